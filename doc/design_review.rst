@@ -1,0 +1,205 @@
+=============
+Design review
+=============
+
+The plan was checked by working concrete cases through it. Every fault below
+was shown with a failing case, and the plan was fixed at the cause with no
+requirement eased. Rows R and m are from the first round, rows S from the
+second. The last column names the bench run (``+test=...``) or sign-off item
+that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two reads of one partition return in consecutive cycles while the
+       first beat still drains into the partition, and a one-beat staging
+       register can refuse the second only by decoding ``axi_rid`` into
+       ``axi_rready`` in the same cycle (81 ps left).
+     - serious
+     - Input register for every beat, two 512-bit staging entries per
+       partition, and a registered ``axi_rready`` that stays high while every
+       partition with reads outstanding keeps a free entry.
+     - ``+test=workload`` (bunched returns, ``token_cycles``),
+       ``+test=stalls`` (data)
+   * - R2
+     - The pair update through subtract, exp, add, log and add takes 14 to
+       16 cycles against the 12 allowed.
+     - serious
+     - One table unit for ln(1 + exp(-d)), scale factors outside the loop.
+       The loop is 9 cycles.
+     - merge-unit assertion in every run, bit-exact results in every run,
+       setup timing of the merge unit in mode func
+   * - R3
+     - With 32 reads outstanding a block lands by 4L + 124 cycles, so at
+       L = 400 the slice runs at about 27 cycles a token.
+     - serious
+     - 64 outstanding per partition. The fill takes 2L + 252 cycles and holds
+       the rate up to L of about 380.
+     - ``+test=workload`` with latencies up to 300 cycles
+   * - R4
+     - Two products a cycle into one FP32 accumulator behind a two-stage
+       adder either halves the rate or needs a one-stage FP32 add.
+     - serious
+     - Feed-forward pair sums into two accumulators alternating by cycle,
+       with the summation order fixed in the spec and the model.
+     - bit-exact scores in every run, setup timing of the score unit in mode
+       func
+   * - R5
+     - Four queries of 16 tokens at latency 100 hold their slots about 1,950
+       cycles each, about 30 cycles a token.
+     - serious
+     - Two split slots per partition, reads started on the K/V credit, and
+       the shortest context for the full rate stated in the spec (48 tokens
+       at L = 300).
+     - ``+test=shortctx`` (rate recorded), ``+test=workload`` at 64 tokens
+       or more
+   * - R6
+     - A context of 1,000 tokens ends in a block with 8 valid tokens, and the
+       stale 8 change m and l, or give NaN through 0 x Inf.
+     - serious
+     - Each split carries its last block's valid count, and tokens past it
+       are skipped without a K/V read or an update.
+     - ``+test=edges`` (contexts 1, 15, 17, 1,000)
+   * - R7
+     - The first token forms o x 0 + p x v, and o is whatever the
+       accumulator held, so a NaN left there survives. The merge's running
+       row has the same fault.
+     - serious
+     - The first token of a split writes p x v, and the first partial of a
+       query is copied into the running row.
+     - gate-level simulation from all ones and from random starts,
+       ``+test=edges``
+   * - R8
+     - ``query_ready`` stays high until the edge after ``core_rst_n`` falls
+       and a beat is lost. A synchronizer on ``ahb_hresetn`` or ``trst_n``
+       loses the first transfer after release.
+     - serious
+     - Handshake outputs gated by the raw core reset, ready outputs raised
+       only after every partition left reset, ``ahb_hresetn`` timed as an
+       input, ``trst_n`` straight to the TAP.
+     - ``+test=resets`` (mid-traffic, first cycle after each reset)
+   * - R9
+     - A core reset after the acknowledge of an AHB map read returns a
+       cleared value with OKAY, or leaves the request up so the core repeats
+       a table write or a BIST start after reset.
+     - serious
+     - The fabric and TCK sides see the core reset through their own
+       synchronizers and end a pending access with ERROR or ERR. The core's
+       request detector resets to the seen state.
+     - ``+test=resets`` (core reset in each cycle of an AHB access and a TAP
+       fetch, at the minimum length)
+   * - m1
+     - The single-port query buffer would take a broadcast write every cycle
+       besides a score read every second cycle.
+     - minor
+     - Broadcast one word every 2 cycles, held in a register and written in
+       the score unit's free cycle.
+     - ``+test=workload`` (queries arrive while splits compute)
+   * - m2
+     - ``LANES`` of 3 or 4 cannot be fed by a 64-bit accumulator port, and
+       128 does not divide by 3.
+     - minor
+     - The RTL accepts 1 and 2 and stops elaboration otherwise.
+     - elaboration check in the RTL. No bench run, because the bench does
+       not override parameters
+   * - m3
+     - An RRESP error or a bad descriptor had no outcome, and a dropped
+       query would stall the in-order results.
+     - minor
+     - A quiet-NaN row in its place and a sticky error bit.
+     - ``+test=errors``
+   * - m4
+     - A core reset during BIST could leave a map that reads as a pass.
+     - minor
+     - A DONE bit set by the last march element, and a map that reads 0
+       until DONE.
+     - ``+test=mbist`` (map read before DONE and after a core reset)
+   * - m5
+     - A 20 ns output delay on ``tdo`` against the rising edge leaves nothing
+       for a falling-edge launch.
+     - minor
+     - The delay is written against the launching falling edge.
+     - port budget check of ``tdo`` in mode func
+   * - m6
+     - The bands were at 84 to 86% of their tracks.
+     - minor
+     - Bands of 18 um (south) and 12 um (north), with the band registers
+       grouped at the partition boundaries.
+     - global and detailed routing of the top
+   * - m7
+     - Scan chains 0 to 7 carried all of the top's flops.
+     - minor
+     - The top's flops are spread over all 16 chains.
+     - scan shift simulation through every chain
+   * - m8
+     - The merge unit was busy only half the time in the power virus, and no
+       KV macro can be accessed every cycle in this data flow.
+     - minor
+     - The merge takes one element every 2 cycles. The IR analysis adds the
+       per-macro power to every macro.
+     - IR analysis at every level with the activity of ``+test=workload``
+   * - m9
+     - The partition estimate left out the second multiplier of each PV
+       lane, and the top's left out the staging entries.
+     - minor
+     - The first synthesis sets the sizes, and ``LANES`` stays at 2 unless
+       the count is far off.
+     - floorplan check of utilization in CI
+   * - S1
+     - With q = k = 2048, V = 1 and 32 tokens in one-block splits, both
+       partials carry the same m + ln(l) = 2^25.5, the ln 2 of the update
+       rounds away, and the result is 2.0 instead of 1.0.
+     - serious
+     - Partials carry m and r = ln(l) apart, and the merge uses
+       d = (M - m_i) + (R - r_i). The loop stays at 9 cycles.
+     - ``+test=edges`` (this case, and the same data as one two-block split)
+   * - S2
+     - Scan capture (``test_mode`` 1, ``scan_en`` 0) is in no timing mode,
+       so a 60 ps path from an AHB register into a core register with the
+       fabric tree 150 ps early fails hold unseen, and the macros make
+       random accesses during capture.
+     - serious
+     - A ``capture`` mode with every domain on ``core_clk`` at 10 ns, and
+       macro enables held off by ``test_mode`` as well as ``scan_en``.
+     - setup and hold in mode capture at SS and FF
+   * - S3
+     - A core reset in the middle of a query or result row leaves the north
+       ports out of step for good, because no beat marks a row's start.
+     - serious
+     - The core reset also resets the tensor engine's query and result
+       ports. Both ends discard partial transfers.
+     - ``+test=resets`` (core reset inside a query and inside a result row)
+   * - S4
+     - With ARID set to the partition, the router may return 64 beats of ID
+       0 and then 64 of ID 1, and one partition drains a beat in 4 cycles,
+       so the rate halves to 32 cycles a token.
+     - serious
+     - One ARID (0) for all reads and a 256-entry queue of partition numbers
+       in issue order.
+     - ``+test=workload`` (``token_cycles``), AR constants checked in every
+       run
+   * - S5
+     - Merging in arrival order makes the result depend on memory latency:
+       V = 2^26, -2^26 and 1 in three splits give 1/3 in order 0, 1, 2 and
+       0 in order 0, 2, 1.
+     - serious
+     - A tag is reserved for each split when it is dealt, and partials are
+       merged in deal order.
+     - ``+test=edges`` (this case with latencies that finish the splits out
+       of order), bit-exact results under random latency in every run
+   * - S6
+     - An AHB reset during a table write clears the request and its payload
+       together while the core samples the payload, and a wrong entry is
+       written.
+     - serious
+     - Only the request flop is reset, and the minimum ``ahb_hresetn`` length
+       covers a request already in the core's synchronizer.
+     - ``+test=resets`` (``ahb_hresetn`` in each cycle of a table write, at
+       its minimum length)

@@ -1,0 +1,961 @@
+=========================
+Markdorf-ATTN design spec
+=========================
+
+Markdorf-ATTN is the split-KV decode attention slice of the inference
+accelerator. A slice takes one BF16 query row of 128 dimensions per head,
+walks the query's paged KV cache in splits, runs an online softmax over each
+split in one of four identical partitions and merges the partial outputs into
+one BF16 result row. The accelerator carries 16 slices. The slice is built in
+ASAP7 for 900 MHz at the SS corner (0.63 V, 100 C).
+
+The ports, the register map and the outcome of requests that meet on one
+resource are given in the interface note (Markdorf-ATTN interface).
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 58
+
+   * - Level
+     - Module
+     - Count
+     - Contents
+   * - top
+     - ``attn_slice``
+     - 1
+     - query intake and broadcast, scheduler, block table, fetch unit, read
+       staging, K/V lanes, merge unit with the partial store, result unit,
+       AHB-Lite slave, TAP, register block, BIST controller, reset tree and
+       test clock muxes
+   * - partition
+     - ``attn_partition``
+     - 4
+     - query buffer, two K/V buffer sets, score unit, online-softmax unit,
+       PV lanes, two output accumulators, partial emitter, BIST sequencers
+
+The partition is hardened once and placed four times (``u_partition0`` to
+``u_partition3``). The sizing parameter ``LANES`` in ``attn_pkg`` is 2. The
+RTL accepts 1 and 2 and stops elaboration on any other value, because the
+64-bit accumulator port carries two FP32 values a cycle and 128 dimensions do
+not divide by 3.
+
+Normal operation
+================
+
+We describe one query from its arrival to its result.
+
+* The tensor engine sends a descriptor beat and eight data beats on the
+  north query port. The descriptor gives the context length in tokens, the
+  first block-table index and the split length in blocks. Up to four queries
+  are in flight, one per query slot.
+* The query row is broadcast to all four partitions as 32 words of 64 bits,
+  one word every 2 cycles. Each partition holds the word in a register and
+  writes it into its query buffer in a cycle that the score unit leaves free.
+* The scheduler cuts the context into blocks of 16 tokens and the blocks
+  into splits of the descriptor's split length, the last split shorter. Each
+  split reserves a partial tag from a ring of 12 and is dealt to one
+  partition. The last block of the context carries its count of valid tokens
+  (1 to 16).
+* The scheduler deals splits round-robin over the partitions. It skips a
+  partition that has no free K/V buffer set or still has blocks of an
+  earlier split to fetch, and it deals only while a tag is free. The first
+  block's reads start at once. The split descriptor follows on the partition's
+  split port as soon as the partition has a free split slot, so the reads of
+  the next split overlap the emission of the partial before it.
+* For each block the fetch unit looks up the page number in the block table,
+  forms the address ``kv_base + page * 8192`` and issues 128 single-beat
+  64-byte reads, 64 for K and then 64 for V. All reads use ARID 0 and return
+  in issue order, and a 256-entry queue of partition numbers routes each
+  returning beat.
+* The read staging unit at the centre of the south band takes every beat
+  into an input register, holds it in one of two 512-bit entries of its
+  partition and writes it out as four 128-bit words over the partition's K/V
+  lane.
+* The partition computes the blocks of a K/V set in fill order, one token
+  every 64 cycles, and returns the set's credit when the block's last valid
+  token has been read from V. At the end of a split it normalizes the output
+  row and emits the partial (m, r, out) as 65 beats of 64 bits.
+* The merge unit takes the partials of all queries in tag-ring order, which
+  is deal order, so each query's partials are merged in split order. When a
+  query's last partial is merged, the row is rounded to BF16 and returned on
+  the north result port. Results leave in query arrival order.
+
+Numerics
+========
+
+Every value is a bit pattern, and the RTL and the reference model agree on
+every input. FP32 is IEEE binary32 and BF16 is the upper half of a binary32
+pattern.
+
+Formats and rounding
+--------------------
+
+* Rounding is to nearest, ties to even, everywhere.
+* A denormal input is read as zero of the same sign (DAZ).
+* A result is first rounded to 24 significant bits with an unbounded
+  exponent. If its magnitude is then below 2^-126 it becomes zero of the same
+  sign (FTZ). If it is above the largest finite value it becomes infinity of
+  the same sign.
+* Every NaN result is the canonical quiet NaN, 0x7FC00000 in FP32 and 0x7FC0
+  in BF16. Inf - Inf and 0 x Inf give NaN.
+* Zero signs follow IEEE for round to nearest: x + (-x) = +0, and a product
+  takes the XOR of the signs.
+* max(a, b) is NaN if either input is NaN and otherwise the larger one, with
+  max(+0, -0) = +0 and max(-Inf, x) = x.
+
+Elementary operations
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 50
+
+   * - Operation
+     - RTL module
+     - Latency
+     - Definition
+   * - ``bf16_to_f32(h)``
+     - (wiring)
+     - 0
+     - h shifted left by 16, then DAZ
+   * - ``bf16_mul(a, b)``
+     - ``bf16_mul``
+     - 2
+     - exact product of two BF16 values (16-bit significand product, no
+       rounding), then FTZ and overflow
+   * - ``f32_add(a, b)``
+     - ``fp32_add``
+     - 2
+     - IEEE sum with the rules above. ``f32_sub(a, b)`` flips the sign of b
+       (port ``subtract``)
+   * - ``f32_mul(a, b)``
+     - ``fp32_mul``
+     - 3
+     - IEEE product with the rules above
+   * - ``f32_max(a, b)``
+     - ``fp32_max``
+     - 0
+     - as defined above
+   * - ``f32_to_bf16(x)``
+     - ``fp32_to_bf16``
+     - 1
+     - round to nearest even from 24 to 8 significant bits, overflow to Inf,
+       NaN to 0x7FC0, a result below 2^-126 flushed to zero
+   * - ``f32_exp(x)``
+     - ``fp32_exp``
+     - 5
+     - table algorithm below (3 multiply, 2 table)
+   * - ``f32_ln(x)``
+     - ``fp32_ln``
+     - 5
+     - table algorithm below (2 table and convert, 3 multiply)
+   * - ``f32_lnadd(d)``
+     - ``fp32_lnadd``
+     - 3
+     - ln(1 + exp(-\|d\|)) by the table algorithm below
+   * - ``f32_recip(x)``
+     - ``fp32_recip``
+     - at most 32
+     - correctly rounded 1/x with DAZ and FTZ, iterative with a start and
+       done handshake. 1/±0 = ±Inf, 1/±Inf = ±0, NaN gives NaN
+
+Pipelines have no enable and no reset. A result appears exactly its latency
+in clock edges after the inputs were applied.
+
+The constants are 1/sqrt(128) = 0x3DB504F3, log2(e) = 0x3FB8AA3B and
+ln(2) = 0x3F317218.
+
+Table functions
+---------------
+
+All three tables are computed with exact rational arithmetic and rounded
+half to even. ``round(x)`` below means that rounding to an integer. A slope
+entry is the difference of two neighbouring table entries, and every
+interpolation shifts the slope product right by 16 with floor rounding (an
+arithmetic shift for a negative slope).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Table
+     - Entries
+     - Definition
+   * - E_TAB
+     - 0 to 128
+     - round(2^(k/128) x 2^23), so E_TAB[128] = 2^24
+   * - G_TAB
+     - 0 to 128
+     - round(log2(1 + k/128) x 2^23), so G_TAB[128] = 2^23
+   * - H_TAB
+     - 0 to 256
+     - round(ln(1 + exp(-k/16)) x 2^24)
+
+The slope tables E_SLOPE, G_SLOPE and H_SLOPE hold TAB[k+1] - TAB[k] for
+k = 0 to 127 (255 for H). The ROM modules ``fp_*_table`` are generated from
+these definitions by ``model/gen_tables.py``.
+
+**Exponential.** ``f32_exp(x)``:
+
+#. t = f32_mul(x, log2(e)).
+#. If t is NaN the result is NaN. If t >= 128 (including +Inf) it is +Inf.
+   If t < -126 (including -Inf) it is +0.
+#. T = floor(t x 2^23) as a signed integer, taken from the exact value of t.
+   i = floor(T / 2^23) and f = T - i x 2^23, so 0 <= f < 2^23 and i is in
+   -126 to 127.
+#. k = f >> 16 (0 to 127) and u = f & 0xFFFF.
+   mant = E_TAB[k] + ((E_SLOPE[k] x u) >> 16).
+#. The result is ((i + 127) << 23) | (mant - 2^23).
+
+**Natural logarithm.** ``f32_ln(x)``:
+
+#. If x is NaN or x < 0 (but not -0) the result is NaN. ±0 gives -Inf and
+   +Inf gives +Inf.
+#. Write x = 2^e x (1 + f / 2^23) with 0 <= f < 2^23.
+#. k = f >> 16 and u = f & 0xFFFF.
+   L = G_TAB[k] + ((G_SLOPE[k] x u) >> 16).
+#. Z = e x 2^23 + L as a signed integer, and y = Z x 2^-23 rounded to FP32
+   (an exact zero gives +0).
+#. The result is f32_mul(y, ln(2)).
+
+**Log-add.** ``f32_lnadd(d)`` = ln(1 + exp(-abs(d))):
+
+#. a = abs(d). If a is NaN the result is NaN. If a >= 16 (including Inf) it
+   is +0.
+#. D = floor(a x 2^20), so 0 <= D < 2^24. k = D >> 16 (0 to 255) and
+   u = D & 0xFFFF.
+#. val = H_TAB[k] + ((H_SLOPE[k] x u) >> 16).
+#. The result is val x 2^-24, exact in FP32 (val = 0 gives +0).
+
+Score
+-----
+
+The score of token t against query row q is summed in a fixed order, so that
+two FP32 accumulators can alternate behind a two-stage adder:
+
+#. For c = 0 to 63 the pair sum is
+   s_c = f32_add(bf16_mul(q[2c], k[2c]), bf16_mul(q[2c+1], k[2c+1])).
+#. A0 = s_0, then A0 = f32_add(A0, s_c) for c = 2, 4, ..., 62 in this order.
+#. A1 = s_1, then A1 = f32_add(A1, s_c) for c = 3, 5, ..., 63 in this order.
+#. raw = f32_add(A0, A1) and s = f32_mul(raw, 1/sqrt(128)).
+
+The same order holds at ``LANES`` = 1, which only takes twice as long.
+
+Online softmax and PV
+---------------------
+
+The partition runs one recurrence per split over the split's valid tokens in
+order. It starts with m = -Inf (0xFF800000) and l = +0. For each token:
+
+* m_new = f32_max(m, s)
+* alpha = f32_exp(f32_sub(m, m_new))
+* p = f32_exp(f32_sub(s, m_new))
+* l = f32_add(f32_mul(l, alpha), p)
+* m = m_new
+
+For every dimension d the PV lanes update the output row o. The first valid
+token of the split writes o[d] = f32_mul(p, bf16_to_f32(v[d])) and does not
+read the old accumulator word. The accumulator holds whatever the previous
+split or the power-up state left in it, possibly NaN, and 0 x NaN would
+poison the row. Every later token writes
+o[d] = f32_add(f32_mul(o[d], alpha), f32_mul(p, bf16_to_f32(v[d]))).
+
+Tokens past the valid count of the split's last block are skipped. They are
+still fetched (every block is fetched whole), but they are not read from the
+K/V buffers and change none of m, l or o.
+
+Partial
+-------
+
+At the end of a split the partition forms:
+
+* rl = f32_recip(l)
+* out[d] = f32_mul(o[d], rl) for d = 0 to 127
+* r = f32_ln(l)
+
+The partial is (m, r, out[0..127]). The running max m and the log of the sum
+r = ln(l) are kept apart and never added. A sum m + ln(l) in FP32 loses ln(l)
+when m is large (at m = 2^25.5 the FP32 step is 4), and partials with equal
+scores would then be summed instead of averaged.
+
+Merge
+-----
+
+The merge unit keeps a running triple (M, R, O) per query slot and takes the
+query's partials in split order.
+
+* The first partial is copied: (M, R, O) = (m, r, out).
+* A later partial (m_i, r_i, o_i) first updates the pair:
+  d = f32_add(f32_sub(M, m_i), f32_sub(R, r_i)).
+  If the sign bit of d is 0 (NaN included), M' = M and
+  R' = f32_add(R, f32_lnadd(d)). Otherwise M' = m_i and
+  R' = f32_add(r_i, f32_lnadd(d)).
+* Then the scale factors are
+  scale_run = f32_exp(f32_add(f32_sub(M, M'), f32_sub(R, R'))) and
+  scale_part = f32_exp(f32_add(f32_sub(m_i, M'), f32_sub(r_i, R'))).
+* Each element is O'[d] = f32_add(f32_mul(O[d], scale_run),
+  f32_mul(o_i[d], scale_part)).
+
+The pair update is the only recurrence. Its loop is the two subtracts in
+parallel (2), the add (2), the log-add (3) and the final add (2), 9 cycles.
+The next partial of the same query may use the updated pair 12 cycles after
+the previous one entered the loop, so the loop has 3 cycles of slack. The
+scale factors are computed outside the loop.
+
+Merging in split order makes the result independent of memory latency. FP
+addition is not associative: three one-block splits with V = 2^26, -2^26 and
+1 and equal scores give 1/3 in order 0, 1, 2 and 0 in order 0, 2, 1.
+
+Result
+------
+
+result[d] = f32_to_bf16(O[d]) for d = 0 to 127.
+
+A query whose descriptor is bad, or any of whose partials is marked in
+error, returns 128 x 0x7FC0 in its place in the order.
+
+Pipeline
+========
+
+The slice is pipelined for 1.111 ns at SS, about 25 FO4 per stage. Each
+stage is kept to that depth with scan, clock gates, 5% OCV and 30 ps of
+setup uncertainty in the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Path
+     - Cycles
+     - Notes
+   * - score: query and K read to pair sum
+     - 1 + 2 + 2
+     - buffer read, ``bf16_mul``, ``fp32_add``
+   * - score accumulators A0 and A1
+     - 2-cycle loop
+     - each accumulator takes a pair sum every second cycle
+   * - score: final add and scale
+     - 2 + 3
+     - overlapped with the next token
+   * - running max
+     - 1-cycle loop
+     - ``fp32_max`` and select in one registered stage
+   * - alpha and p
+     - 2 + 5
+     - subtract, ``fp32_exp``
+   * - l update
+     - 3 + 2
+     - once per token, 64 cycles apart
+   * - PV lane
+     - 1 + 3 + 2 + 1
+     - accumulator read, two ``fp32_mul``, ``fp32_add``, write back.
+       One token touches a word 64 cycles after the previous token
+   * - partial normalization
+     - up to 32 + 3
+     - ``fp32_recip``, then one ``fp32_mul`` per element. ``fp32_ln`` (5)
+       runs beside the multiply
+   * - partial emission
+     - 2 per beat
+     - 65 beats, 130 cycles
+   * - merge pair loop
+     - 9 (12 allowed)
+     - see Merge
+   * - merge scale factors
+     - 2 + 2 + 5
+     - outside the loop
+   * - merge element
+     - 2 per element
+     - 256 cycles per partial, overlapped with the next pair update
+   * - result rounding
+     - 1
+     - ``fp32_to_bf16``
+
+Rates
+=====
+
+These figures are for ``LANES`` = 2. At ``LANES`` = 1 every compute figure
+doubles.
+
+Token rate
+----------
+
+A partition computes one token in 64 cycles: 64 pair sums for the score and
+64 accumulator words for PV, one of each per cycle. A block of 16 tokens
+takes 1,024 cycles. Four partitions together take one token every 16 cycles.
+One token is 4,096 bits of K and V, so the slice reads 256 bits a cycle, half
+of the 512-bit read port, and issues on average one read every 2 cycles.
+
+A KV macro is read one cycle in four while its set is computed, because one
+128-bit word serves 8 dimensions for 4 cycles. Over two blocks it takes 256
+writes and 256 reads, so on average it is accessed one cycle in four. The
+query buffer is read one cycle in two.
+
+Fill time and fabric latency
+----------------------------
+
+We define the fabric latency L as the number of core cycles from the
+handshake of a read address to the handshake of its data beat at the slice's
+pins. A partition's reads are issued at most once every 4 cycles with at
+most 64 outstanding. Reads 0 to 63 go out at cycles 0 to 252. When L is 256
+or more, read 64 waits for the return of read 0 and the last read leaves at
+L + 252. The last beat of the block is then back at 2L + 252. Below 256 the
+issue spacing dominates and the last beat is back at L + 508. Adding about 16
+cycles for the credit's return, the request's way to the AXI unit, the
+staging entry and the lane gives the fill time
+
+  T_fill(L) = 16 + max(L + 508, 2L + 252)
+
+A partition keeps its pace when the next block is full before the current
+one ends. The reads of a block start when the set before it is freed, one
+block (1,024 cycles) earlier, so the condition is T_fill(L) <= 1,024. This
+holds for L up to 378 cycles, about 380. At L = 300, T_fill is 868 cycles.
+Beyond that limit a partition waits T_fill - 1,024 cycles a block.
+
+Two split slots let the next split be dealt while the current one computes.
+A split slot is held until the partial's last beat has left, so with
+one-block splits both slots are taken at the start of each block, by the
+split that computes and by the one before it, which is still emitting. The
+slot comes back about 220 cycles into the block (PV drain about 70, emission
+130, and the pulse's way to the scheduler with the deal about 20). The
+reads of the next split therefore start on the K/V credit, at the start of
+the block, and only its descriptor waits for the split slot (see Normal
+operation). A scheduler that started the reads on the split slot would need
+220 + T_fill(L) <= 1,024. That fails above L = 268 and gives about 17 cycles
+a token at L = 300 with one-block splits. With splits of two blocks or more
+the reads of the next split wait for the K/V set anyway, and the two rules
+give the same rate.
+
+Shortest context
+----------------
+
+The 16-cycle rate also needs enough queued work, and four query slots limit
+it for short contexts. At full rate the slice starts a block every 256
+cycles. A query of n blocks (context 16n tokens) cut into splits of b blocks
+keeps the partitions busy from the start of its first block to the end of
+its last for
+
+  (n - b) x 256 + b x 1,024 = 256n + 768b cycles.
+
+Before that the query spends T_head in intake and table lookup and T_fill(L)
+on its first block, and after it T_tail in normalization, emission, merge
+and result. The four slots keep the slice busy only if one query's slot time
+is no longer than the slice's time for four queries, 4 x 256n cycles:
+
+  T_head + T_fill(L) + 256n + 768b + T_tail <= 1,024n
+
+  n >= b + (T_head + T_fill(L) + T_tail) / 768
+
+From the stage counts above we estimate T_head at 20 cycles (descriptor, check,
+lookup, request to the AXI unit) and T_tail at 570 cycles (PV drain about 70,
+normalization 40, emission 130, merge 300, rounding and eight result beats
+30). At L = 300 and one-block splits (b = 1) the bracket is
+20 + 868 + 570 = 1,458 cycles and n >= 2.90. The shortest context at which
+16 cycles a token holds is therefore 3 blocks, **48 tokens** per query. The
+estimate has about 80 cycles of slack, so the throughput run uses contexts of
+64 tokens or more. A single split per query (b = n) never reaches the rate,
+because the query's own split then takes the whole 1,024n cycles.
+
+Two further limits hold at full rate and need no larger context:
+
+* The merge unit takes one partial every 256 cycles without a gap. With
+  one-block splits the four partitions deliver exactly that, so the merge
+  unit is busy all the time.
+* A tag is held from deal to the end of its merge, about 2,500 cycles with
+  one-block splits. At one deal every 256 cycles about 10 of the 12 tags are
+  in use.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 7 63
+
+   * - Level
+     - Macro
+     - Count
+     - Use
+   * - partition
+     - ``fakeram_256x128``
+     - 4
+     - K0, K1, V0, V1. One 16-token block each: word = token x 16 + dim / 8,
+       dim 8w + i in bits [16i+15:16i]. Sets (K0, V0) and (K1, V1) are filled
+       in the order 0, 1, 0, 1 regardless of split boundaries
+   * - partition
+     - ``fakeregfile_64x64``
+     - 2
+     - ACC0, ACC1. One output row of 128 FP32 values, word i = {o[2i+1],
+       o[2i]}. Splits alternate between them, so a partial is emitted from
+       one while the next split accumulates in the other
+   * - partition
+     - ``fakeram7_128x64``
+     - 1
+     - query buffer. Slot s holds words 32s to 32s + 31, word w = dims 4w to
+       4w + 3
+   * - top
+     - ``fakeram7_256x256``
+     - 1
+     - partial store. 16 rows of 16 words: rows 0 to 3 are the running rows
+       of the query slots, rows 4 to 15 the partial slots of tags 0 to 11.
+       Word j of a row holds elements 8j to 8j + 7. The pairs (m, r) and
+       (M, R) are kept in registers
+   * - top
+     - ``fakeram7_256x32``
+     - 2
+     - block table, entries 0 to 255 and 256 to 511, one 32-bit page number
+       each
+
+That is 7 macros a partition and 31 in all. Every macro sits behind an
+``sram_*`` wrapper that holds the BIST multiplexer and the per-macro
+comparator. A macro is enabled only for a functional or BIST access and
+never while ``scan_en`` or ``test_mode`` is high.
+
+No macro is reset. The block table keeps its contents over a core reset and
+is undefined after power-up. A BIST run overwrites every macro, the block
+table included, so software reloads the table after BIST. The accumulators
+and the partial store need no clearing, because the first token of a split
+and the first partial of a query overwrite them.
+
+The fakeram Liberty files are typical only, so timing takes a 10% derate on
+their arcs, and figures that rest on them are estimates. The kit has no
+usable models for ``fakeram7_128x64`` and ``fakeregfile_64x64``, so the
+project keeps behavioural models of all five macros in ``models/`` with the
+LEF pin names.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 34 36
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``core_clk``
+     - 1.111 ns (func, bist), 10 ns (shift, capture)
+     - everything but the two below
+   * - fabric
+     - ``fabric_clk``
+     - 2.222 ns
+     - AHB-Lite slave
+   * - TCK
+     - ``tck``
+     - 40 ns
+     - TAP controller and its data registers
+
+The three clocks are asynchronous to each other. Every crossing is a
+request and acknowledge handshake. The request and the acknowledge each pass
+a ``sync_2ff`` synchronizer, and the data they qualify is held stable while
+the request is up. The constraints limit the delay of every crossing path to
+one core period (1.111 ns) and time no crossing as a synchronous path.
+
+Clocking plan
+-------------
+
+* ``core_clk`` enters at the centre of the south edge beside the AXI pins.
+  The top's tree runs west and east in the south band and feeds each
+  partition's clock pin on its south edge, the band registers, the staging
+  unit and, at the west end, the control end.
+* Each partition has its own tree from its clock pin. The top's clock tree
+  synthesis takes the partition pin's insertion delay from the partition's
+  timing model, so partition boundary registers and top band registers see
+  the same mean arrival. Port budgets are counted from that mean arrival.
+* ``fabric_clk`` and ``tck`` enter on the west edge with their interfaces and
+  drive small trees in the control end only.
+* In ``test_mode`` the fabric and TCK domains take ``core_clk`` through
+  ``clock_mux`` cells at their roots, so one clock drives every flop during
+  shift and capture.
+* Every register group with an enable sits behind a ``clock_gate`` (an
+  ICGx1 cell) whose test enable is ``scan_en``: query and partial buses,
+  staging entries, score, softmax, PV, merge, BIST and the AHB registers.
+
+Resets
+======
+
+Each domain has its own reset.
+
+* ``core_rst_n`` is asserted asynchronously and released through
+  ``reset_sync`` (two stages). It reaches the partitions through a registered
+  tree of two stages and the partition's boundary stage. All core registers
+  use a synchronous reset, because no ASAP7 scan flop has an asynchronous
+  one.
+* ``ahb_hresetn`` is the AHB-Lite bus reset. It is released synchronously to
+  ``fabric_clk`` as AMBA defines it and is timed as an AHB input, so the
+  slave serves a transfer in the first cycle after release.
+* ``trst_n`` resets the TAP controller and instruction register
+  asynchronously. The other TCK registers reset synchronously from it.
+
+A reset of one domain alone has the following effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Inside the domain
+     - Seen by the other domains
+   * - ``core_rst_n``
+     - Drops every query, split, read and partial. Clears kv_base, the
+       sticky error bits and the BIST state (DONE reads 0 and the map reads
+       0). The block table keeps its contents. ``query_ready``,
+       ``result_valid``, ``axi_arvalid`` and ``axi_rready`` fall at once and
+       rise only after every partition has left reset. The tensor engine's
+       query and result ports and the fabric router's AXI port are reset
+       with it, and both ends discard partial transfers.
+     - The AHB slave ends an access that needs the core, and any pending
+       one, with ERROR while it sees the core in reset. The TAP marks its
+       BIST map snapshot with ERR. The core's request detectors reset to the
+       seen state, so a request held across the reset is never carried out.
+   * - ``ahb_hresetn``
+     - Clears the slave's state and its request flop. Address, write flag
+       and write data registers are not reset. ``ahb_hreadyout`` is high and
+       ``ahb_hresp`` is OKAY while the reset is low.
+     - None. A request that the core has already seen is carried out with
+       the unchanged payload, and its acknowledge is ignored. Whether a
+       request raised just before the reset is carried out is free.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. Its fetch
+       request flop is cleared. ``tdo`` is 0.
+     - None. A BIST start that the core has already seen runs to the end.
+
+Minimum lengths
+---------------
+
+Each minimum covers the clocks, pipelines and handshakes that the reset must
+clear. The bench applies every reset at exactly its minimum.
+
+* ``core_rst_n``: **160 ns** (144 core cycles). The core itself needs 4
+  cycles, one clean edge after the three register stages of the tree. The
+  fabric side sees the reset through its own two-flop synchronizer and needs
+  it for at least two of its cycles (4.4 ns). The TCK side needs the
+  synchronized reset for two of its own cycles, one to end a pending fetch
+  and drop its request and one to mark the snapshot as cut short. With one
+  period for the sampling uncertainty of the first flop that is 3 tck periods
+  plus the flop's aperture, which we round up to 4 periods, 160 ns. The TCK
+  side is the longest of the three.
+* ``ahb_hresetn``: **4 fabric_clk cycles** (8.9 ns). The request flop clears
+  at the first edge of the reset. A request already in the core's
+  synchronizer is taken, payload included, at most 3 core cycles (3.3 ns)
+  after the request rose, and the core sees the request fall at most 3 core
+  cycles after it fell. A new transfer after release can change the payload
+  at the end of its address phase, one fabric cycle after release. Four
+  cycles cover both with more than twice the margin. The slave raises a new
+  request only after its synchronized acknowledge has fallen, so a late
+  acknowledge of the old request is never taken for the new one.
+* ``trst_n``: **2 tck cycles** (80 ns). The TCK registers that reset
+  synchronously need one clean rising edge inside the pulse, which one
+  period plus the flop's aperture guarantees.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 18 48
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - BIST select
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - core 1.111 ns, fabric 2.222 ns, TCK 40 ns
+   * - ``shift``
+     - 1
+     - 1
+     - free
+     - core 10 ns, driving the fabric and TCK domains through the test muxes
+   * - ``capture``
+     - 1
+     - 0
+     - free
+     - core 10 ns, driving the fabric and TCK domains through the test muxes
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - core 1.111 ns, fabric 2.222 ns, TCK 40 ns
+
+The BIST select is the controller's ``bist_active``, set by a BIST start and
+cleared at DONE. Timing holds it at 0 in ``func`` and at 1 in ``bist`` by case
+analysis. In ``shift`` and ``capture`` the macro enables are held off by
+``test_mode`` and ``scan_en``, so the select is left free. In ``test_mode``
+the output of ``reset_sync`` follows ``core_rst_n`` directly, so the tester
+controls the core reset. Capture is timed in its own mode because one clock
+then drives all three domains, and a path from an AHB holding register into
+a core register becomes a synchronous path with a hold check.
+
+Floorplan
+=========
+
+The slice is a 4:1 strip between the tensor engine to the north and the
+fabric router to the south. Query and result traffic stays in a north band,
+K/V traffic in a south band, and the four partitions sit in a row between
+them. The control end on the west holds the AHB slave, the TAP, the BIST
+controller, the scheduler, the block table, the merge unit with the partial
+store, and the north query and result pins.
+
+::
+
+   north: query and result pins
+   +---------+-------------------------------------------------------+
+   | control | north band 12 um: query broadcast, splits, partials   |
+   | end     +----------+---+----------+---+----------+---+----------+
+   |         |  part 0  | 8 |  part 1  | 8 |  part 2  | 8 |  part 3  |
+   | AHB TAP |  135 um  |   |          |   |          |   |          |
+   | BIST    |          |   |          |   |          |   |          |
+   | merge   +----------+---+----------+---+----------+---+----------+
+   | table   | south band 18 um: K/V lanes <- staging, AXI -> lanes  |
+   +---------+-------------------------------------------------------+
+   west: AHB, TAP, scan           south: AXI pins and core_clk at centre
+
+Partition
+---------
+
+The partition's macros take 4 x 16.72 x 84.0 (K and V) + 2 x 8.36 x 28.0
+(accumulators) + 16.72 x 21.6 (query buffer) = 6,447 um2. At 54% utilization
+with macros counted as cells, a 135 um square (18,225 um2) holds 9,842 um2,
+which leaves 3,395 um2, or 0.131 um2 a cell, for the 26,000 planned standard
+cells. That is a thin margin, so the first synthesis sets the final size.
+
+The four KV macros sit on the south edge as two facing pairs: K0 (mirrored,
+pins east) and K1 (pins west) around a 20 um K channel, then V0 and V1
+around a V channel. The pairs take 2 x (2 x 16.72 + 20) = 107 um of the
+135 um width and 84 um of the height. The score unit sits north of the K
+channel, the PV lanes north of the V channel and the softmax between them.
+The query buffer and the accumulators sit along the north edge near the
+``qry_`` and ``part_`` pins. The ``kv_`` pins and the clock pin are on the
+south edge.
+
+Strip
+-----
+
+* Height: north band 12 + partition 135 + south band 18 + 2 x 2 edge margin
+  = 169 um.
+* Width: a 4:1 strip of that height is 676 um, and we take 675 um. The
+  partitions and their channels take 4 x 135 + 4 x 8 = 572 um (three
+  channels between partitions and one to the control end). With a 2 um east
+  margin the control end is 675 - 572 - 2 = 101 um wide, about 100 um.
+* Channels: 8 um, within the 10 um limit. Every partition connects to the
+  bands on its north and south edges, so no signal needs a channel. The
+  channels hold the spacing between the partition blocks and the top's
+  power straps.
+* Control end: 101 x 165 um holds the partial store (33.25 x 84.0), the two
+  block-table macros (8.36 x 42.0 each), 3,495 um2 of macros in all, and the
+  control logic.
+
+Bands
+-----
+
+Band registers are grouped at the partition boundaries, so M2, M4 and M6 run
+free along the bands. The horizontal track pitches are 36 nm (M2), 48 nm
+(M4) and 64 nm (M6).
+
+* North band, 12 um: 333 + 250 + 187 = 770 tracks, about 650 after power
+  rails and straps. It carries the query broadcast (72 wires), the split
+  ports (about 30), four partial buses of 71 wires each near the control end
+  (284) and the BIST bus with its results (about 45), about 430 wires at the
+  control end or 66% of the free tracks.
+* South band, 18 um: 500 + 375 + 281 = 1,156 tracks. Between the centre and
+  the inner partitions it carries two K/V lanes of 140 wires each and the
+  fetch request bus from the control end (about 60), about 340 wires or 35%.
+  The band is wider than its wiring needs because it also holds the staging
+  unit at its centre (the input register and two 512-bit entries per
+  partition, about 4,600 flops) and the lane registers at each boundary.
+
+Every long bus is registered at every partition boundary: the K/V lanes, the
+query broadcast, the split ports, the partial buses, the fetch requests and
+the BIST bus. No lane is longer than two partition pitches from the staging
+unit.
+
+Pins
+----
+
+* North edge, control end: ``query_*`` and ``result_*``, 516 pins.
+* South edge, centre: ``axi_*`` (about 590 pins), ``core_clk`` and
+  ``core_rst_n``.
+* West edge: ``ahb_*``, ``fabric_clk``, the TAP pins and the scan ports.
+
+Partition pins follow the bands: ``qry_``, ``split_``, ``part_`` and
+``bist_`` on the north edge, ``kv_`` and ``core_clk`` on the south edge.
+
+Power grid and IR drop
+======================
+
+Bumps sit on a 50 um grid over the slice, VDD and VSS alternating as a
+checkerboard, each landing as a 16 um square pad on M9. M8 and M9 carry power
+only.
+
+* Top: dense M9 (vertical) and M8 (horizontal) straps under the bumps, M7
+  straps down onto the partitions' M6 straps, and its own M1 and M2 rails
+  with M5 and M6 straps in the bands and the control end.
+* Partition: M1 and M2 rails, M5 and M6 straps, with M5 straps over every
+  macro to reach its M4 power straps. The partition's power pins are its M6
+  straps.
+
+The limit is a static drop of 3% of the supply per rail at 1.25 times the
+power-virus power. Static drop scales with current, so at the power virus
+itself the limit is 3 / 1.25 = 2.4%. The levels' drops add, and we share the
+limit as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - At the power virus
+     - At 0.70 V
+     - At 1.25 times
+   * - partition (to its M6 pins)
+     - 1.0%
+     - 7.0 mV
+     - 1.25%
+   * - top (bumps to partition pins)
+     - 1.4%
+     - 9.8 mV
+     - 1.75%
+   * - flat
+     - 2.4%
+     - 16.8 mV
+     - 3.0%
+
+The power virus is the bench run ``+test=workload``: all four partitions
+stream at full rate on random BF16 data, the AXI model returns at full rate
+and one-block splits keep the merge unit busy. In this data flow a KV macro
+is accessed one cycle in four, so the virus cannot access every macro each
+cycle. The IR analysis therefore adds the per-macro power to every macro
+instance whatever the logic's duty: 5 mW for each 256x128, 8 mW for the
+256x256, 2.5 mW for each 64x64 1R1W, 2 mW for each 128x64 and 1.5 mW for each
+256x32. That is 27 mW a partition and 119 mW for the slice.
+
+With about 190 mW for the slice at 0.70 V (macros and logic), the slice draws
+about 270 mA, or about 340 mA at 1.25 times. The strip covers about 39 bump
+sites, about 20 of them VDD, so a bump carries about 17 mA. These figures are
+estimates until the power run of the routed design.
+
+Test
+====
+
+Bench runs
+----------
+
+The self-checking bench drives the top's ports only. Expected result rows
+come from the reference model through vector files in ``tests/cases/``, and
+every run compares every result bit for bit. The behavioural macro models
+in ``models/`` carry a stuck-at fault hook, set through a variable in a
+package that the bench writes and off by default, so that the BIST run can
+model a fault without reaching into the design. An assertion in the merge unit
+checks that the next partial of a query never uses the pair earlier than 12
+cycles after the previous partial entered the loop, and it is active in every
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content and pass condition
+   * - ``+test=workload``
+     - The power virus and the throughput run. Random BF16 data, contexts
+       of 64 tokens or more in one-block splits, about 4,000 tokens in all,
+       so the 8 blocks fetched ahead at the start bias the figure by less
+       than 4%.
+       The AXI model returns in order with latencies up to 300 cycles and
+       bunched returns, and the result port never stalls. The run prints
+       ``FIGURE token_cycles`` (cycles between the first and the last K/V
+       read beat, divided by the tokens read) and fails above **16.5**.
+   * - ``+test=mbist``
+     - BIST started from AHB-Lite and from the TAP. The run prints ``FIGURE
+       mbist_cycles`` (core cycles from the start to DONE) and fails at
+       **50,000** or more, or if any of the 31 map bits is 0. A second pass
+       with a modelled stuck-at bit in one macro must clear exactly that
+       macro's bit. The map is read over AHB-Lite and through the TAP data
+       register, and a map read before DONE or after a core reset during
+       BIST must not read as a pass.
+   * - ``+test=resets``
+     - Each reset alone in mid-traffic and all three together, each at its
+       minimum length from a random start state. A core reset in each cycle
+       of an AHB access and of a TAP fetch. An access on every port in the
+       first cycle after each reset ends. No port may take a transfer while
+       the logic behind it is in reset.
+   * - ``+test=edges``
+     - Contexts of 1, 15, 16, 17 and 1,000 tokens, split lengths of 1 to
+       more than the context, the last table entry (511), special values
+       (±0, ±Inf, NaN, denormals, overflow of exp), the large equal scores of
+       q = k = 2048 with V = 1, and the split-order case with V = 2^26,
+       -2^26 and 1. Results compared with the model.
+   * - ``+test=errors``
+     - RRESP SLVERR and DECERR, RID other than 0, a beat without RLAST, bad
+       descriptors (context 0, split length 0, a walk past entry 511), AHB
+       errors (unmapped address, size other than 32 bits, table access during
+       BIST, BIST start while busy), AHB and TAP starting BIST together, and
+       block-table writes during lookups of other queries. Error rows and
+       sticky bits checked, and every later query still correct.
+   * - ``+test=shortctx``
+     - Four queries of 16 tokens, then queries at the shortest context of
+       the Rates section, with L = 300. Results compared, and the rate
+       printed as ``FIGURE short_token_cycles`` for the record.
+   * - ``+test=stalls``
+     - Random ``arready`` and ``rvalid`` gaps, bunched returns, random
+       ``result_ready`` and ``query_valid`` gaps. Results compared.
+
+Other checks
+------------
+
+* Gate-level simulation of every run on the synthesized and the final
+  netlists, from all ones and from random starts.
+* Memory BIST on the final netlist (the ``+test=mbist`` run) reports a pass
+  for all 31 macros within the cycle limit above.
+* A scan shift simulation on the final netlist shifts a pattern through each
+  of the 16 chains (``shift`` mode, 10 ns) and checks that it comes out
+  after exactly the chain's length with no bit changed.
+* A short four-state simulation in Icarus checks that no control output
+  (``query_ready``, ``result_valid``, ``axi_arvalid``, ``axi_rready``,
+  ``ahb_hreadyout``, ``ahb_hresp``, ``tdo``) is unknown once the resets have
+  acted.
+* Mutants and line and branch coverage are judged on the bench runs above.
+* Timing is signed off in all four modes at the SS and FF corners, with port
+  budgets from the interface note. The ``capture`` mode covers the hold paths
+  between domains that share ``core_clk`` in test.
+
+Scan
+----
+
+The slice has 16 chains. Chain k (0 to 7) runs through the top's segment k,
+then partition 0 chain k, then partition 1 chain k. Chain 8 + k runs through
+the top's segment 8 + k and partitions 2 and 3. The top's flops are spread
+over all 16 segments so the chains are balanced. Reset synchronizers, the
+first stage of every synchronizer, and the TAP controller and instruction
+register are left out of the chains. Lockup latches are added where a chain
+changes clock tree.
+
+Memory BIST
+-----------
+
+One controller in the control end holds March C- as six march elements:
+{any w0}, {up r0 w1}, {up r1 w0}, {down r0 w1}, {down r1 w0}, {any r0}. It
+runs them with a solid background and then with a checkerboard, 12 elements
+in all. Each element is encoded as address order, operation count and
+operations and broadcast to every macro of a shape at once, as in "NOC-based
+parallel test of memories with March test packets", Section 3 (Tables 1 and
+2). Each shape's sequencer walks its own addresses. The per-macro fail flags
+fold into a 31-bit pass map (Table 3 of the same paper), read over AHB-Lite
+and through a TAP data register as in "A parallel memory test structure for
+eDRAM-based TCM with boundary-scan chains", Section II.
+
+The bit written or expected at word address a, bit j, is
+pol ^ (checker & (a[0] ^ j[0])). A read compares the whole word. For the 1R1W
+macros the write goes to the write port and the read to the read port at the
+same address in separate cycles. The controller waits for every shape's done
+before it broadcasts the next element. The 256-word shapes set the time:
+12 elements take 2 x (256 + 4 x 512 + 256) = 5,120 cycles plus about 20 a
+element for the broadcast and the done, about 5,400 cycles.
