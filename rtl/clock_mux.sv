@@ -1,0 +1,11 @@
+// Test clock multiplexer, selecting clk1 when select is high.
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  assign clk_out = select ? clk1 : clk0;
+
+endmodule
