@@ -1,0 +1,252 @@
+// K/V block fetch: page lookup, address generation and paced AXI read issue.
+module fetch_unit
+  import attn_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic [47:0]  kv_base,
+
+  // block lists from the scheduler
+  input  logic         block_valid,
+  input  logic [1:0]   block_partition,
+  input  logic [8:0]   block_index,
+  input  logic [9:0]   block_count,
+
+  // block table lookup
+  output logic         lookup_valid,
+  output logic [8:0]   lookup_index,
+  input  logic         lookup_done,
+  input  logic [31:0]  lookup_page,
+
+  // buffer credits and returned beats
+  input  logic [3:0]   kv_credit,
+  input  logic [3:0]   beat_done,
+
+  // AXI read address
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+  output logic [47:0]  axi_araddr,
+  output logic         issue_valid,
+  output logic [1:0]   issue_partition
+);
+
+  localparam int OUTSTANDING_WIDTH = $clog2(MAX_OUTSTANDING + 1);
+
+  // SPLIT LISTS, TWO PER PARTITION
+  logic [8:0]  list_index [PARTITIONS][2];
+  logic [9:0]  list_count [PARTITIONS][2];
+  logic        list_head  [PARTITIONS];
+  logic [1:0]  list_size  [PARTITIONS];
+
+  // PAGE PREFETCH
+  logic        lookup_pending;
+  logic [1:0]  lookup_partition;
+  logic [1:0]  lookup_rr;
+  logic [1:0]  lookup_pick;
+  logic        lookup_fire;
+  logic [3:0]  needs_page;
+  logic        base_valid [PARTITIONS];
+  logic [47:0] base_addr  [PARTITIONS];
+
+  // BLOCK ISSUE STATE
+  logic        active      [PARTITIONS];
+  logic [47:0] next_addr   [PARTITIONS];
+  logic [6:0]  beat_count  [PARTITIONS];
+  logic [1:0]  credit      [PARTITIONS];
+  logic [1:0]  spacing     [PARTITIONS];
+  logic [OUTSTANDING_WIDTH-1:0] outstanding [PARTITIONS];
+  logic [3:0]  start;
+  logic [3:0]  eligible;
+  logic [1:0]  issue_rr;
+  logic [1:0]  issue_pick;
+  logic        issue_any;
+  logic        ar_free;
+  logic        ar_load;
+  logic        handshake;
+  logic [1:0]  ar_partition;
+
+  // SPLIT LIST UPDATE
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        list_head[p] <= 1'b0;
+        list_size[p] <= 2'd0;
+      end
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        logic push;
+        logic pop;
+        push = block_valid && block_partition == 2'(p);
+        pop  = lookup_fire && lookup_pick == 2'(p) && list_count[p][list_head[p]] == 10'd1;
+        if (pop)
+          list_head[p] <= ~list_head[p];
+        list_size[p] <= list_size[p] + 2'(push) - 2'(pop);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (lookup_fire && lookup_pick == 2'(p)) begin
+        list_index[p][list_head[p]] <= list_index[p][list_head[p]] + 9'd1;
+        list_count[p][list_head[p]] <= list_count[p][list_head[p]] - 10'd1;
+      end
+      if (block_valid && block_partition == 2'(p)) begin
+        list_index[p][list_head[p] ^ list_size[p][0]] <= block_index;
+        list_count[p][list_head[p] ^ list_size[p][0]] <= block_count;
+      end
+    end
+  end
+
+  // PAGE LOOKUP
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++)
+      needs_page[p] = (list_size[p] != 2'd0) & ~base_valid[p];
+  end
+
+  always_comb begin
+    lookup_pick = lookup_rr;
+    for (int i = 3; i >= 0; i--) begin
+      if (needs_page[2'(lookup_rr + 2'(i))])
+        lookup_pick = 2'(lookup_rr + 2'(i));
+    end
+  end
+
+  assign lookup_fire = ~lookup_pending & (|needs_page);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lookup_pending <= 1'b0;
+      lookup_valid   <= 1'b0;
+      lookup_rr      <= 2'd0;
+    end else begin
+      lookup_valid <= lookup_fire;
+      if (lookup_fire) begin
+        lookup_pending <= 1'b1;
+        lookup_rr      <= lookup_pick + 2'd1;
+      end else if (lookup_done) begin
+        lookup_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lookup_fire) begin
+      lookup_index     <= list_index[lookup_pick][list_head[lookup_pick]];
+      lookup_partition <= lookup_pick;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lookup_done)
+      base_addr[lookup_partition] <= kv_base + {3'd0, lookup_page, 13'd0};
+  end
+
+  // BLOCK START
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++)
+      start[p] = ~active[p] & base_valid[p] & (credit[p] != 2'd0);
+  end
+
+  // READ PACING
+  // A partition may be loaded into the address register three cycles after its last
+  // handshake, which spaces its reads on the port by four cycles.
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      eligible[p] = active[p]
+                  & (spacing[p] <= 2'd1)
+                  & (outstanding[p] < OUTSTANDING_WIDTH'(MAX_OUTSTANDING))
+                  & ~(axi_arvalid & (ar_partition == 2'(p)));
+    end
+  end
+
+  always_comb begin
+    issue_pick = issue_rr;
+    issue_any  = 1'b0;
+    for (int i = 3; i >= 0; i--) begin
+      if (eligible[2'(issue_rr + 2'(i))]) begin
+        issue_pick = 2'(issue_rr + 2'(i));
+        issue_any  = 1'b1;
+      end
+    end
+  end
+
+  assign handshake = axi_arvalid & axi_arready;
+  assign ar_free   = ~axi_arvalid | axi_arready;
+  assign ar_load   = issue_any & ar_free;
+
+  // PARTITION STATE
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        base_valid[p]  <= 1'b0;
+        active[p]      <= 1'b0;
+        credit[p]      <= 2'd2;
+        spacing[p]     <= 2'd0;
+        outstanding[p] <= '0;
+      end
+      issue_rr <= 2'd0;
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        logic loaded;
+        logic sent;
+        loaded = ar_load && issue_pick == 2'(p);
+        sent   = handshake && ar_partition == 2'(p);
+
+        if (lookup_done && lookup_partition == 2'(p))
+          base_valid[p] <= 1'b1;
+        else if (start[p])
+          base_valid[p] <= 1'b0;
+
+        if (start[p])
+          active[p] <= 1'b1;
+        else if (loaded && beat_count[p] == 7'd127)
+          active[p] <= 1'b0;
+
+        credit[p] <= credit[p] - 2'(start[p]) + 2'(kv_credit[p]);
+
+        if (sent)
+          spacing[p] <= 2'd3;
+        else if (spacing[p] != 2'd0)
+          spacing[p] <= spacing[p] - 2'd1;
+
+        outstanding[p] <= outstanding[p] + OUTSTANDING_WIDTH'(sent) - OUTSTANDING_WIDTH'(beat_done[p]);
+      end
+      if (ar_load)
+        issue_rr <= issue_pick + 2'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (start[p]) begin
+        next_addr[p]  <= base_addr[p];
+        beat_count[p] <= 7'd0;
+      end else if (ar_load && issue_pick == 2'(p)) begin
+        next_addr[p]  <= next_addr[p] + 48'd64;
+        beat_count[p] <= beat_count[p] + 7'd1;
+      end
+    end
+  end
+
+  // ADDRESS REGISTER
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      axi_arvalid <= 1'b0;
+    else if (ar_load)
+      axi_arvalid <= 1'b1;
+    else if (axi_arready)
+      axi_arvalid <= 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (ar_load) begin
+      axi_araddr   <= next_addr[issue_pick];
+      ar_partition <= issue_pick;
+    end
+  end
+
+  assign issue_valid     = handshake;
+  assign issue_partition = ar_partition;
+
+endmodule

@@ -1,0 +1,287 @@
+// Split scheduler: cuts each query into splits and deals them to the partitions.
+module scheduler
+  import attn_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         rst_n,
+
+  // accepted queries
+  input  logic         desc_valid,
+  input  logic [1:0]   desc_qslot,
+  input  logic [8:0]   desc_first,
+  input  logic [9:0]   desc_blocks,
+  input  logic [9:0]   desc_split,
+  input  logic [4:0]   desc_last_tokens,
+  input  logic         row_done,
+  input  logic [1:0]   row_done_qslot,
+
+  // partial tags
+  input  logic         alloc_ok,
+  input  logic [3:0]   alloc_tag,
+  output logic         alloc_valid,
+  output logic [1:0]   alloc_qslot,
+  output logic         alloc_first,
+  output logic         alloc_last,
+
+  // split slots
+  input  logic [3:0]   split_done,
+
+  // per partition, one pitch stage each
+  output logic [3:0]   split_valid,
+  output logic [7:0]   split_qslot,
+  output logic [39:0]  split_blocks,
+  output logic [19:0]  split_last_tokens,
+  output logic [15:0]  split_tag,
+
+  // block lists for the fetch unit
+  output logic         fetch_valid,
+  output logic [1:0]   fetch_partition,
+  output logic [8:0]   fetch_index,
+  output logic [9:0]   fetch_blocks,
+
+  output logic         busy
+);
+
+  // QUERY PARAMETERS BY SLOT
+  logic [8:0] slot_first       [QUERY_SLOTS];
+  logic [9:0] slot_blocks      [QUERY_SLOTS];
+  logic [9:0] slot_split       [QUERY_SLOTS];
+  logic [4:0] slot_last_tokens [QUERY_SLOTS];
+  logic [3:0] row_sent;
+  logic       sent_valid;
+  logic [1:0] sent_qslot;
+
+  // ARRIVAL ORDER
+  logic [1:0] order_slot [QUERY_SLOTS];
+  logic [1:0] order_write;
+  logic [1:0] order_read;
+  logic [2:0] order_count;
+  logic       order_pop;
+
+  // QUERY BEING DEALT
+  logic       cur_valid;
+  logic [1:0] cur_slot;
+  logic [8:0] cur_index;
+  logic [9:0] cur_remaining;
+  logic [9:0] cur_split;
+  logic [4:0] cur_last_tokens;
+  logic       cur_first;
+
+  // DEAL DECISION
+  logic [1:0] credit [PARTITIONS];
+  logic [1:0] rr_next;
+  logic [1:0] pick;
+  logic       pick_ok;
+  logic [9:0] take;
+  logic       final_split;
+  logic       deal;
+
+  logic       deal_valid;
+  logic [1:0] deal_partition;
+  logic [1:0] deal_qslot;
+  logic [9:0] deal_blocks;
+  logic [4:0] deal_last_tokens;
+  logic [8:0] deal_index;
+  logic       deal_first;
+  logic       deal_last;
+
+  // SPLIT BUS SOURCE
+  logic       source_valid;
+  logic [1:0] source_partition;
+  logic [1:0] source_qslot;
+  logic [9:0] source_blocks;
+  logic [4:0] source_last_tokens;
+  logic [3:0] source_tag;
+  logic [3:0] tap_valid;
+  logic [91:0] tap_data;
+
+  // ROW SENT FLAGS
+  // A row counts as sent four cycles after its last word left the broadcast source register.
+  // The split bus has the same pitch stages as the query bus and is loaded two cycles after
+  // the deal, so every partition sees a split at least six cycles after the row.
+  pipe_delay #(
+    .WIDTH  (3),
+    .STAGES (3),
+    .RESET  (1'b1)
+  ) u_row_delay (
+    .core_clk (core_clk),
+    .rst_n    (rst_n),
+    .d        ({row_done, row_done_qslot}),
+    .q        ({sent_valid, sent_qslot})
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      row_sent <= '0;
+    end else begin
+      if (sent_valid)
+        row_sent[sent_qslot] <= 1'b1;
+      if (desc_valid)
+        row_sent[desc_qslot] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (desc_valid) begin
+      slot_first[desc_qslot]       <= desc_first;
+      slot_blocks[desc_qslot]      <= desc_blocks;
+      slot_split[desc_qslot]       <= desc_split;
+      slot_last_tokens[desc_qslot] <= desc_last_tokens;
+    end
+  end
+
+  // ARRIVAL ORDER QUEUE
+  assign order_pop = ~cur_valid & (order_count != 3'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      order_write <= 2'd0;
+      order_read  <= 2'd0;
+      order_count <= 3'd0;
+    end else begin
+      if (desc_valid)
+        order_write <= order_write + 2'd1;
+      if (order_pop)
+        order_read <= order_read + 2'd1;
+      order_count <= order_count + 3'(desc_valid) - 3'(order_pop);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (desc_valid)
+      order_slot[order_write] <= desc_qslot;
+  end
+
+  // PARTITION CHOICE
+  always_comb begin
+    pick    = rr_next;
+    pick_ok = 1'b0;
+    for (int i = 3; i >= 0; i--) begin
+      if (credit[2'(rr_next + 2'(i))] != 2'd0) begin
+        pick    = 2'(rr_next + 2'(i));
+        pick_ok = 1'b1;
+      end
+    end
+  end
+
+  assign final_split = (cur_remaining <= cur_split);
+  assign take        = final_split ? cur_remaining : cur_split;
+
+  // One deal every other cycle, so alloc_ok and alloc_tag always reflect the previous deal.
+  assign deal = cur_valid & row_sent[cur_slot] & alloc_ok & pick_ok & ~deal_valid;
+
+  // CURRENT QUERY
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+    end else begin
+      if (order_pop)
+        cur_valid <= 1'b1;
+      else if (deal && final_split)
+        cur_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (order_pop) begin
+      cur_slot        <= order_slot[order_read];
+      cur_index       <= slot_first[order_slot[order_read]];
+      cur_remaining   <= slot_blocks[order_slot[order_read]];
+      cur_split       <= slot_split[order_slot[order_read]];
+      cur_last_tokens <= slot_last_tokens[order_slot[order_read]];
+      cur_first       <= 1'b1;
+    end else if (deal) begin
+      cur_index     <= cur_index + take[8:0];
+      cur_remaining <= cur_remaining - take;
+      cur_first     <= 1'b0;
+    end
+  end
+
+  // SPLIT CREDITS
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        credit[p] <= 2'(SPLIT_SLOTS);
+      rr_next <= 2'd0;
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++)
+        credit[p] <= credit[p] - 2'(deal && pick == 2'(p)) + 2'(split_done[p]);
+      if (deal)
+        rr_next <= pick + 2'd1;
+    end
+  end
+
+  // DEAL REGISTER
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      deal_valid <= 1'b0;
+    else
+      deal_valid <= deal;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (deal) begin
+      deal_partition   <= pick;
+      deal_qslot       <= cur_slot;
+      deal_blocks      <= take;
+      deal_last_tokens <= final_split ? cur_last_tokens : 5'd16;
+      deal_index       <= cur_index;
+      deal_first       <= cur_first;
+      deal_last        <= final_split;
+    end
+  end
+
+  assign alloc_valid     = deal_valid;
+  assign alloc_qslot     = deal_qslot;
+  assign alloc_first     = deal_first;
+  assign alloc_last      = deal_last;
+
+  assign fetch_valid     = deal_valid;
+  assign fetch_partition = deal_partition;
+  assign fetch_index     = deal_index;
+  assign fetch_blocks    = deal_blocks;
+
+  // SPLIT BUS
+  // The tag is taken in the cycle the merge unit reserves it.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      source_valid <= 1'b0;
+    else
+      source_valid <= deal_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (deal_valid) begin
+      source_partition   <= deal_partition;
+      source_qslot       <= deal_qslot;
+      source_blocks      <= deal_blocks;
+      source_last_tokens <= deal_last_tokens;
+      source_tag         <= alloc_tag;
+    end
+  end
+
+  pipe_chain #(
+    .WIDTH (23),
+    .TAPS  (4)
+  ) u_chain (
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .valid_in  (source_valid),
+    .data_in   ({source_partition, source_qslot, source_blocks, source_last_tokens, source_tag}),
+    .valid_out (tap_valid),
+    .data_out  (tap_data)
+  );
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      split_valid[p]            = tap_valid[p] & (tap_data[23*p + 21 +: 2] == 2'(p));
+      split_qslot[2*p +: 2]     = tap_data[23*p + 19 +: 2];
+      split_blocks[10*p +: 10]  = tap_data[23*p + 9 +: 10];
+      split_last_tokens[5*p +: 5] = tap_data[23*p + 4 +: 5];
+      split_tag[4*p +: 4]       = tap_data[23*p +: 4];
+    end
+  end
+
+  assign busy = cur_valid | (order_count != 3'd0);
+
+endmodule
