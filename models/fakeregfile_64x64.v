@@ -12,6 +12,10 @@ module fakeregfile_64x64 (
 );
 
   reg [63:0] mem [0:63];
+  reg [63:0] stuck_mask = {64{1'b0}};
+  reg [63:0] stuck_value = {64{1'b0}};
+  integer stuck_bit;
+  string  instance_path;
 
   // WRITE PORT
   always @(posedge wclk) begin
@@ -22,9 +26,24 @@ module fakeregfile_64x64 (
   // Reads of a word written in the same cycle return the old word, and X when the port is idle.
   always @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= mem[raddr_in];
+      rdata_out <= (mem[raddr_in] & ~stuck_mask) | stuck_value;
     else
       rdata_out <= {64{1'bx}};
+  end
+
+  // STUCK BITS
+  // The bench names faulty bits in macro_fault_pkg, and reads return them stuck.
+  always @(macro_fault_pkg::fault_version) begin
+    stuck_mask = {64{1'b0}};
+    stuck_value = {64{1'b0}};
+    instance_path = $sformatf("%m");
+    for (int slot = 0; slot < macro_fault_pkg::FAULT_SLOTS; slot++) begin
+      stuck_bit = macro_fault_pkg::claim(slot, instance_path, 64);
+      if (stuck_bit >= 0) begin
+        stuck_mask[stuck_bit] = 1'b1;
+        stuck_value[stuck_bit] = macro_fault_pkg::fault_value[slot];
+      end
+    end
   end
 
 endmodule

@@ -15,6 +15,11 @@ module attn_slice_tb;
   localparam logic [31:0] IDCODE_VALUE        = 32'h0A77_0001;
   localparam logic [30:0] MAP_ALL_PASS        = 31'h7FFF_FFFF;
 
+  // Modelled macro faults
+  localparam string FAULT_V1_MACRO    = "g_partition[2].u_partition.u_buffers.buffers[3].u_buffer.macro";
+  localparam string FAULT_TABLE_MACRO = "u_block_table.g_bank[1].u_sram.macro";
+  localparam logic [30:0] MAP_FAULTY  = MAP_ALL_PASS & ~(31'd1 << (7 * 2 + 3)) & ~(31'd1 << 30);
+
   localparam logic [3:0] IR_IDCODE     = 4'b0001;
   localparam logic [3:0] IR_BIST_MAP   = 4'b1000;
   localparam logic [3:0] IR_BIST_START = 4'b1001;
@@ -837,6 +842,27 @@ module attn_slice_tb;
     tap_read_map(map, 1'b0);
     if (map !== {1'b0, 1'b1, MAP_ALL_PASS})
       fail($sformatf("TAP map after a TAP-started test %h", map));
+
+    // stuck bits in partition 2's V1 and the table's high bank
+    macro_fault_pkg::set_fault(0, FAULT_V1_MACRO, 77, 1'b0);
+    macro_fault_pkg::set_fault(1, FAULT_TABLE_MACRO, 5, 1'b1);
+    core_reset();
+    wait_core(50);
+    for (int slot = 0; slot < 2; slot++) begin
+      if (macro_fault_pkg::fault_matches[slot] != 1)
+        fail($sformatf("fault %s taken by %0d macro models, expected 1", macro_fault_pkg::fault_instance[slot],
+                       macro_fault_pkg::fault_matches[slot]));
+    end
+    ahb_read_check(ADDRESS_BIST_STATUS, 32'h0, 32'h3);
+    ahb_read_check(ADDRESS_BIST_MAP, 32'h0);
+    ahb_write_check(ADDRESS_BIST_CTRL, 32'h1);
+    poll_bist(done_cycle, 60000);
+    ahb_read_check(ADDRESS_BIST_STATUS, 32'h1, 32'h3);
+    ahb_read_check(ADDRESS_BIST_MAP, {1'b0, MAP_FAULTY});
+    tap_read_map(map, 1'b1);
+    if (map !== {1'b0, 1'b1, MAP_FAULTY})
+      fail($sformatf("TAP map with two stuck bits %h, expected %h", map, {1'b0, 1'b1, MAP_FAULTY}));
+    macro_fault_pkg::clear_faults();
   endtask
 
   // RESETS

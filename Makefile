@@ -1,0 +1,75 @@
+SHELL       := /bin/bash
+NUM_CORES   ?= 8
+SIGNOFF_J   ?= 8
+FLOW        := NUM_CORES=$(NUM_CORES) flow/orfs.sh
+RESULTS     := build/flow/results/asap7
+PART        := $(RESULTS)/attn_partition/base
+SLICE       := $(RESULTS)/attn_slice/base
+RTL         := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
+
+.PHONY: test bench mutants units xcheck fp-tests cases \
+        partition-place partition partition-views slice-synth slice-place slice \
+        early floorplan-check signoff signoff-partition signoff-slice clean
+
+# CI
+test: bench units xcheck partition-place early floorplan-check
+
+# FUNCTION
+bench:
+	signoff run signoff/attn_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out build/so/bench
+
+cases:
+	python3 model/gen_cases.py
+
+units: fp-tests
+	bash tests/partition/run.sh
+
+fp-tests:
+	bash tests/fp/run.sh
+
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -gno-assertions -s xcheck_tb -o build/xcheck/xcheck.vvp $(RTL) $(MODELS) tb/xcheck_tb.sv
+	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/xcheck.log
+	grep -q "BENCH PASS" build/xcheck/xcheck.log
+
+# PARTITION
+partition-place:
+	$(FLOW) attn_partition $(PART)/3_3_place_gp.odb
+
+partition:
+	$(FLOW) attn_partition
+
+partition-views: partition
+	bash flow/views.sh attn_partition
+
+# TOP
+slice-synth:
+	$(FLOW) attn_slice $(SLICE)/1_synth.v
+
+slice-place: partition-views
+	$(FLOW) attn_slice $(SLICE)/3_3_place_gp.odb
+
+slice: partition-views
+	$(FLOW) attn_slice
+
+# EARLY CHECKS
+early: partition-place slice-synth
+	signoff run signoff/attn_partition.toml --early $(PART)/3_3_place_gp.odb -j $(SIGNOFF_J) --out build/so/early_partition
+	signoff run signoff/attn_slice.toml --early $(SLICE)/1_synth.v -j $(SIGNOFF_J) --out build/so/early_slice
+
+floorplan-check: partition-place
+	python3 flow/check_floorplan.py attn_partition $(PART)/3_3_place_gp.odb
+
+# SIGN-OFF
+signoff: signoff-partition signoff-slice
+
+signoff-partition: partition
+	signoff run signoff/attn_partition.toml -j $(SIGNOFF_J) --out build/so/attn_partition
+
+signoff-slice: slice
+	signoff run signoff/attn_slice.toml -j $(SIGNOFF_J) --out build/so/attn_slice
+
+clean:
+	rm -rf build/*
