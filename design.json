@@ -22,6 +22,7 @@
   "rtl/fp32_mul.sv",
   "rtl/fp32_recip.sv",
   "rtl/fp32_to_bf16.sv",
+  "rtl/fp_carry_save.sv",
   "rtl/fp_exp_table.sv",
   "rtl/fp_leading_zeros.sv",
   "rtl/fp_lnadd_table.sv",
@@ -95,6 +96,7 @@
  "bench": {
   "top": "attn_slice_tb",
   "files": [
+   "tb/macro_fault_pkg.sv",
    "tb/axi_memory_model.sv",
    "tb/ahb_master_model.sv",
    "tb/tap_master_model.sv",
@@ -121,6 +123,7 @@
  "spec": "doc/spec.rst",
  "model": "model/attn_model.py",
  "macros": [
+  "attn_partition",
   "fakeram_256x128",
   "fakeregfile_64x64",
   "fakeram7_128x64",

@@ -16,8 +16,6 @@ module fp32_exp (
   );
 
   // FIXED POINT
-  // The shifted significand carries 24 extra fraction bits, and any of them
-  // set moves a negative value one step down so the integer is an exact floor.
   logic        sign;
   logic [7:0]  exponent;
   logic [23:0] mant;
@@ -25,8 +23,6 @@ module fp32_exp (
   logic [4:0]  shift;
   logic [53:0] shifted;
   logic [29:0] magnitude;
-  logic        inexact;
-  logic [30:0] fixed;
 
   assign sign      = scaled[31];
   assign exponent  = scaled[30:23];
@@ -35,47 +31,91 @@ module fp32_exp (
   assign too_large = exponent >= 8'd134;
   assign shift     = 5'(exponent - 8'd103);
   assign shifted   = exponent >= 8'd103 ? {30'd0, mant} << shift : 54'd0;
-  assign magnitude = too_large ? 30'd0 : shifted[53:24];
-  assign inexact   = exponent >= 8'd103 ? shifted[23:0] != 24'd0 : mant != 24'd0;
-  assign fixed     = sign ? ~{1'b0, magnitude} + 31'(!inexact) : {1'b0, magnitude};
+  assign magnitude = shifted[53:24];
 
-  // RANGE
-  logic overflow, underflow;
+  // EXACTNESS
+  // A shift that drops set bits makes the floor of a negative value one
+  // lower. The test compares trailing zeros with the shift, which keeps it
+  // off the shifter path.
+  logic [31:0] mant_reversed;
+  logic [5:0]  trailing_zeros;
+  logic        exact;
 
+  always_comb begin
+    for (int i = 0; i < 24; i++) mant_reversed[31-i] = mant[i];
+    mant_reversed[7:0] = 8'hFF;
+  end
+
+  fp_leading_zeros #(.WIDTH(32)) count_zeros (
+    .value(mant_reversed),
+    .count(trailing_zeros)
+  );
+
+  assign exact = exponent == 8'd0 || exponent >= 8'd127 || {2'b00, trailing_zeros} >= 8'd127 - exponent;
+
+  // INTEGER AND FRACTION
+  // A negative value is the complement of the magnitude plus one when
+  // exact. The one is added to the step here, and when it carries into the
+  // table index the step is zero and only the next base is needed.
+  logic [15:0] step;
+  logic [6:0]  index;
+  logic        use_next;
+  logic [7:0]  whole;
+  logic        overflow, underflow;
+
+  assign step      = sign ? ~magnitude[15:0] + 16'(exact) : magnitude[15:0];
+  assign index     = sign ? ~magnitude[22:16] : magnitude[22:16];
+  assign use_next  = sign && exact && magnitude[15:0] == 16'd0;
+  assign whole     = sign ? ~{1'b0, magnitude[29:23]} + 8'(exact && magnitude[22:0] == 23'd0)
+                          : {1'b0, magnitude[29:23]};
   assign overflow  = !sign && too_large;
-  assign underflow = sign && (too_large || $signed(fixed[30:23]) < -8'sd126);
+  assign underflow = sign && (too_large || $signed(whole) < -8'sd126);
 
   // TABLE LOOKUP
-  logic [22:0] table_base;
+  logic [22:0] table_base, table_next_base;
   logic signed [17:0] table_slope;
 
   fp_exp_table exp_table (
-    .index(fixed[22:16]),
+    .index,
     .base(table_base),
-    .slope(table_slope)
+    .slope(table_slope),
+    .next_base(table_next_base)
   );
 
   // STAGE 4 REGISTERS
   logic [22:0] base_q;
-  logic signed [17:0] slope_q;
+  logic [16:0] slope_q;
   logic [15:0] step_q;
   logic [7:0]  biased_q;
   logic        is_nan_q, overflow_q, underflow_q;
 
   always_ff @(posedge clk) begin
-    base_q      <= table_base;
-    slope_q     <= table_slope;
-    step_q      <= fixed[15:0];
-    biased_q    <= fixed[30:23] + 8'd127;
+    base_q      <= use_next ? table_next_base : table_base;
+    slope_q     <= table_slope[16:0];
+    step_q      <= step;
+    biased_q    <= whole + 8'd127;
     is_nan_q    <= is_nan;
     overflow_q  <= overflow;
     underflow_q <= underflow;
   end
 
   // INTERPOLATE
-  logic signed [40:0] interpolated;
+  logic [40:0] rows [17];
+  logic [40:0] partial_sum, partial_carry;
+  logic [40:0] interpolated;
 
-  assign interpolated = $signed({2'b00, base_q, 16'd0}) + slope_q * $signed({1'b0, step_q});
+  always_comb begin
+    for (int i = 0; i < 16; i++) rows[i] = step_q[i] ? 41'(slope_q) << i : 41'd0;
+    rows[16] = {2'b00, base_q, 16'd0};
+  end
+
+  fp_carry_save #(.ROWS(17), .WIDTH(41)) reduce (
+    .rows,
+    .sum(partial_sum),
+    .carry(partial_carry)
+  );
+
+  assign interpolated = partial_sum + partial_carry;
 
   // PACK
   always_ff @(posedge clk) begin

@@ -45,40 +45,47 @@ module fp32_ln (
     .slope(table_slope)
   );
 
-  // PARTIAL PRODUCTS
-  logic signed [26:0] product_low, product_high;
+  // INTERPOLATION TERMS
+  // The complemented table entries add 0xFFFF below the base, which turns
+  // the floor of the shifted product into the floor of its negation.
+  logic [41:0] rows [17];
+  logic [41:0] partial_sum, partial_carry;
 
-  assign product_low  = table_slope * $signed({1'b0, fraction[7:0]});
-  assign product_high = table_slope * $signed({1'b0, fraction[15:8]});
+  always_comb begin
+    for (int i = 0; i < 16; i++) rows[i] = fraction[i] ? 42'(table_slope) << i : 42'd0;
+    rows[16] = {2'b00, table_base, {16{negative}}};
+  end
+
+  fp_carry_save #(.ROWS(17), .WIDTH(42)) reduce (
+    .rows,
+    .sum(partial_sum),
+    .carry(partial_carry)
+  );
 
   // STAGE 1 REGISTERS
-  logic [23:0] base_q;
-  logic signed [26:0] product_low_q, product_high_q;
+  logic [41:0] partial_sum_q, partial_carry_q;
   logic        negative_q;
   logic [7:0]  upper_q;
   logic [2:0]  upper_msb_q;
   logic        is_zero_q, is_nan_q, is_inf_q;
 
   always_ff @(posedge clk) begin
-    base_q         <= table_base;
-    product_low_q  <= product_low;
-    product_high_q <= product_high;
-    negative_q     <= negative;
-    upper_q        <= upper;
-    upper_msb_q    <= upper_msb;
-    is_zero_q      <= is_zero;
-    is_nan_q       <= is_nan;
-    is_inf_q       <= is_inf;
+    partial_sum_q   <= partial_sum;
+    partial_carry_q <= partial_carry;
+    negative_q      <= negative;
+    upper_q         <= upper;
+    upper_msb_q     <= upper_msb;
+    is_zero_q       <= is_zero;
+    is_nan_q        <= is_nan;
+    is_inf_q        <= is_inf;
   end
 
   // INTERPOLATE
-  // The complemented table entries add 0xFFFF below the base, which turns
-  // the floor of the shifted product into the floor of its negation.
-  logic signed [41:0] interpolated;
+  logic [41:0] interpolated;
   logic [22:0] lower;
   logic [30:0] magnitude;
 
-  assign interpolated = $signed({2'b00, base_q, {16{negative_q}}}) + 42'(product_low_q) + (42'(product_high_q) <<< 8);
+  assign interpolated = partial_sum_q + partial_carry_q;
   assign lower        = interpolated[38:16];
   assign magnitude    = {upper_q, lower};
 

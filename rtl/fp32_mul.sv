@@ -22,31 +22,41 @@ module fp32_mul (
   assign b_mant    = {1'b1, b[22:0]};
 
   // PARTIAL PRODUCTS
-  logic [35:0] product_low, product_high;
+  // The product leaves the first stage in carry-save form, so the carry
+  // propagating add is the whole of the second stage.
+  logic [47:0] rows [24];
+  logic [47:0] partial_sum, partial_carry;
 
-  assign product_low  = a_mant * b_mant[11:0];
-  assign product_high = a_mant * b_mant[23:12];
+  always_comb begin
+    for (int i = 0; i < 24; i++) rows[i] = b_mant[i] ? 48'(a_mant) << i : 48'd0;
+  end
+
+  fp_carry_save #(.ROWS(24), .WIDTH(48)) reduce (
+    .rows,
+    .sum(partial_sum),
+    .carry(partial_carry)
+  );
 
   // STAGE 1 REGISTERS
-  logic [35:0] product_low_q, product_high_q;
+  logic [47:0] partial_sum_q, partial_carry_q;
   logic [9:0]  exp_sum_q;
   logic        sign_q;
   logic        is_nan_q, is_inf_q, is_zero_q;
 
   always_ff @(posedge clk) begin
-    product_low_q  <= product_low;
-    product_high_q <= product_high;
-    exp_sum_q      <= {2'b00, a[30:23]} + {2'b00, b[30:23]};
-    sign_q         <= a[31] ^ b[31];
-    is_nan_q       <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
-    is_inf_q       <= a_special || b_special;
-    is_zero_q      <= a_zero || b_zero;
+    partial_sum_q   <= partial_sum;
+    partial_carry_q <= partial_carry;
+    exp_sum_q       <= {2'b00, a[30:23]} + {2'b00, b[30:23]};
+    sign_q          <= a[31] ^ b[31];
+    is_nan_q        <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
+    is_inf_q        <= a_special || b_special;
+    is_zero_q       <= a_zero || b_zero;
   end
 
   // FULL PRODUCT
   logic [47:0] full_product;
 
-  assign full_product = {12'd0, product_low_q} + {product_high_q, 12'd0};
+  assign full_product = partial_sum_q + partial_carry_q;
 
   // STAGE 2 REGISTERS
   logic [24:0] top_q;

@@ -154,7 +154,10 @@ module fp_tb;
         repeat (1 + index % 7) begin
           @(negedge clk);
           recip_start = 1'b0;
-          if (recip_done) errors++;
+          if (recip_done) begin
+            errors++;
+            $display("fp32_recip vector %0d: done from an abandoned start", index);
+          end
         end
       end
       @(negedge clk);
@@ -173,7 +176,10 @@ module fp_tb;
       end
       check("fp32_recip", index, recip_result, vectors[index][1]);
       @(negedge clk);
-      if (recip_done) errors++;
+      if (recip_done) begin
+        errors++;
+        $display("fp32_recip vector %0d: done longer than one cycle", index);
+      end
       check("fp32_recip", index, recip_result, vectors[index][1]);
     end
     report("fp32_recip");

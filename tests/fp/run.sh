@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds the FP unit testbench in Verilator and runs every vector file.
 set -e
 cd "$(dirname "$0")/../.."
 out=build/fp/sim
