@@ -111,6 +111,7 @@ module attn_slice
   logic [15:0]  split_tag;
   logic [3:0]   split_done;
   logic [3:0]   split_done_top;
+  logic [3:0]   kv_credit_top;
   logic         sched_busy;
   logic         fetch_valid;
   logic [1:0]   fetch_partition;
@@ -334,6 +335,7 @@ module attn_slice
     .alloc_first       (alloc_first),
     .alloc_last        (alloc_last),
     .split_done        (split_done_top),
+    .kv_credit         (kv_credit_top),
     .split_valid       (split_valid),
     .split_qslot       (split_qslot),
     .split_blocks      (split_blocks),
@@ -595,14 +597,14 @@ module attn_slice
 
     // NORTH BAND RETURNS
     pipe_delay #(
-      .WIDTH  (2),
+      .WIDTH  (3),
       .STAGES (p + 1),
       .RESET  (1'b1)
     ) u_part_valid_pipe (
       .core_clk (core_clk),
       .rst_n    (top_rst_n),
-      .d        ({part_valid[p], split_done[p]}),
-      .q        ({merge_part_valid[p], split_done_top[p]})
+      .d        ({part_valid[p], split_done[p], kv_credit[p]}),
+      .q        ({merge_part_valid[p], split_done_top[p], kv_credit_top[p]})
     );
 
     pipe_delay #(

@@ -45,6 +45,7 @@ module fetch_unit
   logic [1:0]  lookup_pick;
   logic        lookup_fire;
   logic [3:0]  needs_page;
+  logic [3:0]  list_full;
   logic        base_valid [PARTITIONS];
   logic [47:0] base_addr  [PARTITIONS];
 
@@ -100,8 +101,10 @@ module fetch_unit
 
   // PAGE LOOKUP
   always_comb begin
-    for (int p = 0; p < PARTITIONS; p++)
+    for (int p = 0; p < PARTITIONS; p++) begin
       needs_page[p] = (list_size[p] != 2'd0) & ~base_valid[p];
+      list_full[p]  = (list_size[p] == 2'd2);
+    end
   end
 
   always_comb begin
@@ -248,5 +251,9 @@ module fetch_unit
 
   assign issue_valid     = handshake;
   assign issue_partition = ar_partition;
+
+  // CHECKS
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(block_valid && list_full[block_partition]))
+    else $error("split list overrun");
 
 endmodule

@@ -132,7 +132,7 @@ module partial_store_intake (
     else $error("partial word completed while the previous one still waits for the store");
   assert property (@(posedge core_clk) !rst_n || !(part_valid && !data_beat && pair_request && !pair_grant))
     else $error("pair beat arrived while the previous pair still waits");
-  assert property (@(posedge core_clk) !rst_n || !part_valid || part_last == (beat == 7'd64))
+  assert property (@(posedge core_clk) disable iff (!rst_n) !part_valid || part_last == (beat == 7'd64))
     else $error("partial is not 65 beats long");
 
 endmodule

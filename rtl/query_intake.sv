@@ -127,6 +127,8 @@ module query_intake
                         | (split_blocks == 10'd0)
                         | (13'(first_index) + context_blocks > 13'd512);
 
+  // The query joins the result order only when its last beat is taken, so a bad query's
+  // NaN row cannot start while the tensor engine is still sending its data beats.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       order_valid      <= 1'b0;
@@ -134,7 +136,7 @@ module query_intake
       desc_error_event <= 1'b0;
       query_bad        <= 1'b0;
     end else begin
-      order_valid      <= hold_valid & hold_desc;
+      order_valid      <= hold_take & ~hold_desc & (hold_beat == 3'd7);
       desc_valid       <= hold_valid & hold_desc & ~desc_bad;
       desc_error_event <= hold_valid & hold_desc & desc_bad;
       if (hold_valid && hold_desc)
@@ -143,9 +145,14 @@ module query_intake
   end
 
   always_ff @(posedge core_clk) begin
+    if (hold_take && !hold_desc && hold_beat == 3'd7) begin
+      order_qslot <= hold_qslot;
+      order_error <= query_bad;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (hold_valid && hold_desc) begin
-      order_qslot      <= hold_qslot;
-      order_error      <= desc_bad;
       desc_qslot       <= hold_qslot;
       desc_first       <= first_index;
       desc_blocks      <= context_blocks[9:0];

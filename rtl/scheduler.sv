@@ -23,8 +23,9 @@ module scheduler
   output logic         alloc_first,
   output logic         alloc_last,
 
-  // split slots
+  // split slots and K/V buffer sets
   input  logic [3:0]   split_done,
+  input  logic [3:0]   kv_credit,
 
   // per partition, one pitch stage each
   output logic [3:0]   split_valid,
@@ -68,7 +69,8 @@ module scheduler
   logic       cur_first;
 
   // DEAL DECISION
-  logic [1:0] credit [PARTITIONS];
+  logic [9:0] owed [PARTITIONS];          // blocks dealt whose buffer set is not yet free
+  logic [3:0] deal_open;
   logic [1:0] rr_next;
   logic [1:0] pick;
   logic       pick_ok;
@@ -85,6 +87,21 @@ module scheduler
   logic       deal_first;
   logic       deal_last;
 
+  // DEALT SPLITS AWAITING A SPLIT SLOT
+  logic [1:0] wait_qslot       [PARTITIONS][2];
+  logic [9:0] wait_blocks      [PARTITIONS][2];
+  logic [4:0] wait_last_tokens [PARTITIONS][2];
+  logic [3:0] wait_tag         [PARTITIONS][2];
+  logic       wait_head  [PARTITIONS];
+  logic [1:0] wait_count [PARTITIONS];
+  logic [1:0] credit     [PARTITIONS];
+  logic [3:0] ready_to_send;
+  logic [3:0] wait_full;
+  logic [3:0] slots_taken;
+  logic [1:0] send_rr;
+  logic [1:0] send_pick;
+  logic       send;
+
   // SPLIT BUS SOURCE
   logic       source_valid;
   logic [1:0] source_partition;
@@ -97,8 +114,8 @@ module scheduler
 
   // ROW SENT FLAGS
   // A row counts as sent four cycles after its last word left the broadcast source register.
-  // The split bus has the same pitch stages as the query bus and is loaded two cycles after
-  // the deal, so every partition sees a split at least six cycles after the row.
+  // The split bus has the same pitch stages as the query bus and is loaded one cycle after
+  // the send, so every partition sees a split at least five cycles after the row.
   pipe_delay #(
     .WIDTH  (3),
     .STAGES (3),
@@ -153,11 +170,18 @@ module scheduler
   end
 
   // PARTITION CHOICE
+  // A partition takes a new split once at most one dealt block still holds a buffer set, so the
+  // split's first reads start on the freed set while its descriptor may still wait for a slot.
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++)
+      deal_open[p] = (owed[p] < 10'd2) & ~wait_full[p];
+  end
+
   always_comb begin
     pick    = rr_next;
     pick_ok = 1'b0;
     for (int i = 3; i >= 0; i--) begin
-      if (credit[2'(rr_next + 2'(i))] != 2'd0) begin
+      if (deal_open[2'(rr_next + 2'(i))]) begin
         pick    = 2'(rr_next + 2'(i));
         pick_ok = 1'b1;
       end
@@ -168,7 +192,7 @@ module scheduler
   assign take        = final_split ? cur_remaining : cur_split;
 
   // One deal every other cycle, so alloc_ok and alloc_tag always reflect the previous deal.
-  assign deal = cur_valid & row_sent[cur_slot] & alloc_ok & pick_ok & ~deal_valid;
+  assign deal = cur_valid & alloc_ok & pick_ok & ~deal_valid;
 
   // CURRENT QUERY
   always_ff @(posedge core_clk) begin
@@ -197,15 +221,15 @@ module scheduler
     end
   end
 
-  // SPLIT CREDITS
+  // BLOCKS OWED PER PARTITION
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       for (int p = 0; p < PARTITIONS; p++)
-        credit[p] <= 2'(SPLIT_SLOTS);
+        owed[p] <= '0;
       rr_next <= 2'd0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++)
-        credit[p] <= credit[p] - 2'(deal && pick == 2'(p)) + 2'(split_done[p]);
+        owed[p] <= owed[p] + ((deal && pick == 2'(p)) ? take : 10'd0) - 10'(kv_credit[p]);
       if (deal)
         rr_next <= pick + 2'd1;
     end
@@ -241,22 +265,92 @@ module scheduler
   assign fetch_index     = deal_index;
   assign fetch_blocks    = deal_blocks;
 
-  // SPLIT BUS
+  // WAITING SPLITS
   // The tag is taken in the cycle the merge unit reserves it.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        wait_head[p]  <= 1'b0;
+        wait_count[p] <= 2'd0;
+      end
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        logic push;
+        logic pop;
+        push = deal_valid && deal_partition == 2'(p);
+        pop  = send && send_pick == 2'(p);
+        if (pop)
+          wait_head[p] <= ~wait_head[p];
+        wait_count[p] <= wait_count[p] + 2'(push) - 2'(pop);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (deal_valid && deal_partition == 2'(p)) begin
+        wait_qslot[p][wait_head[p] ^ wait_count[p][0]]       <= deal_qslot;
+        wait_blocks[p][wait_head[p] ^ wait_count[p][0]]      <= deal_blocks;
+        wait_last_tokens[p][wait_head[p] ^ wait_count[p][0]] <= deal_last_tokens;
+        wait_tag[p][wait_head[p] ^ wait_count[p][0]]         <= alloc_tag;
+      end
+    end
+  end
+
+  // SEND ON A SPLIT SLOT
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      wait_full[p]   = (wait_count[p] == 2'd2);
+      slots_taken[p] = (credit[p] == 2'd0);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++)
+      ready_to_send[p] = (wait_count[p] != 2'd0)
+                       & ~slots_taken[p]
+                       & row_sent[wait_qslot[p][wait_head[p]]];
+  end
+
+  always_comb begin
+    send_pick = send_rr;
+    send      = 1'b0;
+    for (int i = 3; i >= 0; i--) begin
+      if (ready_to_send[2'(send_rr + 2'(i))]) begin
+        send_pick = 2'(send_rr + 2'(i));
+        send      = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        credit[p] <= 2'(SPLIT_SLOTS);
+      send_rr <= 2'd0;
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++)
+        credit[p] <= credit[p] - 2'(send && send_pick == 2'(p)) + 2'(split_done[p]);
+      if (send)
+        send_rr <= send_pick + 2'd1;
+    end
+  end
+
+  // SPLIT BUS
   always_ff @(posedge core_clk) begin
     if (!rst_n)
       source_valid <= 1'b0;
     else
-      source_valid <= deal_valid;
+      source_valid <= send;
   end
 
   always_ff @(posedge core_clk) begin
-    if (deal_valid) begin
-      source_partition   <= deal_partition;
-      source_qslot       <= deal_qslot;
-      source_blocks      <= deal_blocks;
-      source_last_tokens <= deal_last_tokens;
-      source_tag         <= alloc_tag;
+    if (send) begin
+      source_partition   <= send_pick;
+      source_qslot       <= wait_qslot[send_pick][wait_head[send_pick]];
+      source_blocks      <= wait_blocks[send_pick][wait_head[send_pick]];
+      source_last_tokens <= wait_last_tokens[send_pick][wait_head[send_pick]];
+      source_tag         <= wait_tag[send_pick][wait_head[send_pick]];
     end
   end
 
@@ -283,5 +377,11 @@ module scheduler
   end
 
   assign busy = cur_valid | (order_count != 3'd0);
+
+  // CHECKS
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(deal_valid && wait_full[deal_partition]))
+    else $error("split dealt to a partition with no room to hold it");
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(send && slots_taken[send_pick]))
+    else $error("split sent without a split slot");
 
 endmodule
