@@ -102,7 +102,7 @@ module fp32_exp (
   // INTERPOLATE
   logic [40:0] rows [17];
   logic [40:0] partial_sum, partial_carry;
-  logic [40:0] interpolated;
+  logic [16:0] low_total;
 
   always_comb begin
     for (int i = 0; i < 16; i++) rows[i] = step_q[i] ? 41'(slope_q) << i : 41'd0;
@@ -115,18 +115,41 @@ module fp32_exp (
     .carry(partial_carry)
   );
 
-  assign interpolated = partial_sum + partial_carry;
+  // Only bits 38 to 16 of the sum are kept, so the low half is reduced to
+  // its carry here and only the upper bits of both rows cross the register.
+  assign low_total = {1'b0, partial_sum[15:0]} + {1'b0, partial_carry[15:0]};
+
+  // STAGE 5 REGISTERS
+  logic [22:0] upper_sum_q, upper_carry_q;
+  logic        low_carry_q;
+  logic [7:0]  biased_2q;
+  logic        is_nan_2q, overflow_2q, underflow_2q;
+
+  always_ff @(posedge clk) begin
+    upper_sum_q   <= partial_sum[38:16];
+    upper_carry_q <= partial_carry[38:16];
+    low_carry_q   <= low_total[16];
+    biased_2q     <= biased_q;
+    is_nan_2q     <= is_nan_q;
+    overflow_2q   <= overflow_q;
+    underflow_2q  <= underflow_q;
+  end
+
+  // MANTISSA SUM
+  logic [22:0] interpolated;
+
+  assign interpolated = upper_sum_q + upper_carry_q + 23'(low_carry_q);
 
   // PACK
   always_ff @(posedge clk) begin
-    if (is_nan_q)
+    if (is_nan_2q)
       result <= attn_pkg::F32_QNAN;
-    else if (overflow_q)
+    else if (overflow_2q)
       result <= 32'h7F800000;
-    else if (underflow_q)
+    else if (underflow_2q)
       result <= 32'd0;
     else
-      result <= {1'b0, biased_q, interpolated[38:16]};
+      result <= {1'b0, biased_2q, interpolated};
   end
 
 endmodule

@@ -82,25 +82,40 @@ module fp32_ln (
 
   // INTERPOLATE
   logic [41:0] interpolated;
-  logic [22:0] lower;
-  logic [30:0] magnitude;
 
   assign interpolated = partial_sum_q + partial_carry_q;
-  assign lower        = interpolated[38:16];
-  assign magnitude    = {upper_q, lower};
+
+  // STAGE 2 REGISTERS
+  logic [22:0] lower_q;
+  logic        negative_2q;
+  logic [7:0]  upper_2q;
+  logic [2:0]  upper_msb_2q;
+  logic        is_zero_2q, is_nan_2q, is_inf_2q;
+
+  always_ff @(posedge clk) begin
+    lower_q      <= interpolated[38:16];
+    negative_2q  <= negative_q;
+    upper_2q     <= upper_q;
+    upper_msb_2q <= upper_msb_q;
+    is_zero_2q   <= is_zero_q;
+    is_nan_2q    <= is_nan_q;
+    is_inf_2q    <= is_inf_q;
+  end
 
   // ROUND LARGE MAGNITUDES
+  logic [30:0] magnitude;
   logic [37:0] right_shifted;
   logic [23:0] kept;
   logic        round_up;
   logic [24:0] rounded;
   logic [7:0]  large_exp;
 
-  assign right_shifted = {magnitude, 7'd0} >> upper_msb_q;
+  assign magnitude     = {upper_2q, lower_q};
+  assign right_shifted = {magnitude, 7'd0} >> upper_msb_2q;
   assign kept          = right_shifted[30:7];
   assign round_up      = right_shifted[6] && (right_shifted[5:0] != 6'd0 || kept[0]);
   assign rounded       = {1'b0, kept} + 25'(round_up);
-  assign large_exp     = 8'd127 + 8'(upper_msb_q) + 8'(rounded[24]);
+  assign large_exp     = 8'd127 + 8'(upper_msb_2q) + 8'(rounded[24]);
 
   // NORMALIZE SMALL MAGNITUDES
   logic [5:0]  zero_count;
@@ -108,27 +123,27 @@ module fp32_ln (
   logic [7:0]  small_exp;
 
   fp_leading_zeros #(.WIDTH(32)) count_zeros (
-    .value({lower, 9'd0}),
+    .value({lower_q, 9'd0}),
     .count(zero_count)
   );
 
-  assign left_shifted = {lower, 9'd0} << zero_count[4:0];
+  assign left_shifted = {lower_q, 9'd0} << zero_count[4:0];
   assign small_exp    = 8'd126 - 8'(zero_count);
 
   // PACK
   logic [31:0] log2_value;
 
   always_ff @(posedge clk) begin
-    if (is_nan_q)
+    if (is_nan_2q)
       log2_value <= attn_pkg::F32_QNAN;
-    else if (is_zero_q)
+    else if (is_zero_2q)
       log2_value <= attn_pkg::F32_NEG_INF;
-    else if (is_inf_q)
+    else if (is_inf_2q)
       log2_value <= 32'h7F800000;
-    else if (upper_q != 8'd0)
-      log2_value <= {negative_q, large_exp, rounded[24] ? rounded[23:1] : rounded[22:0]};
-    else if (lower != 23'd0)
-      log2_value <= {negative_q, small_exp, left_shifted[30:8]};
+    else if (upper_2q != 8'd0)
+      log2_value <= {negative_2q, large_exp, rounded[24] ? rounded[23:1] : rounded[22:0]};
+    else if (lower_q != 23'd0)
+      log2_value <= {negative_2q, small_exp, left_shifted[30:8]};
     else
       log2_value <= 32'd0;
   end

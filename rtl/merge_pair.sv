@@ -22,11 +22,12 @@ module merge_pair (
 
   // Steps from the start cycle: 0 M - m and R - r, 2 d, 4 lnadd(d), 7 R',
   // 9 pair written and M - M', R - R', 10 m - M', r - R', 11 and 12 the
-  // exponent sums, 13 and 14 exp, 18 and 19 the scale factors.
+  // exponent sums, 13 and 14 exp, 19 and 20 the scale factors.
   // The loop from reading (M, R) to writing the new pair is 9 cycles
   // (2 + 2 + 3 + 2), so the pair is ready 3 cycles before a later partial of
-  // the same query may enter at 12. Entries are in fact at least 20 apart.
-  localparam logic [4:0] LAST_STEP = 5'd19;
+  // the same query may enter at 12. Entries are in fact at least 22 apart.
+  localparam int EXP_CYCLES = 6;     // fp32_exp latency
+  localparam logic [4:0] LAST_STEP = 5'(14 + EXP_CYCLES);
 
   logic [4:0]  step;
   logic [4:0]  current_step;
@@ -162,7 +163,7 @@ module merge_pair (
 
   // SCALE FACTORS
   always_ff @(posedge merge_clk) begin
-    if (busy && step == 5'd18) begin
+    if (busy && step == LAST_STEP - 5'd1) begin
       scale_run <= exp_result;
     end
   end

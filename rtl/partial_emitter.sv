@@ -28,7 +28,7 @@ module partial_emitter (
   input  logic [31:0] mul_product
 );
 
-  localparam int LOG_CYCLES = 5;      // fp32_ln latency
+  localparam int LOG_CYCLES = 6;      // fp32_ln latency
   localparam int LOAD_STAGE = 1;
   localparam int MUL_STAGE  = 2;
   localparam int OUT_STAGE  = MUL_STAGE + 3;

@@ -26,13 +26,14 @@ module softmax_unit
 );
 
   // STAGES FROM THE SUMS
+  localparam int EXP_CYCLES   = 6;    // fp32_exp latency
   localparam int TOTAL_ADD    = 0;
   localparam int SCALE_MUL    = TOTAL_ADD + 2;
   localparam int SCORE_STAGE  = SCALE_MUL + 3;
   localparam int ALPHA_SUB    = SCORE_STAGE + 1;
   localparam int P_SUB        = SCORE_STAGE + 2;
-  localparam int ALPHA_OUT    = ALPHA_SUB + 2 + 5;
-  localparam int P_OUT        = P_SUB + 2 + 5;
+  localparam int ALPHA_OUT    = ALPHA_SUB + 2 + EXP_CYCLES;
+  localparam int P_OUT        = P_SUB + 2 + EXP_CYCLES;
   localparam int WEIGHT_STAGE = P_OUT + 1;
   localparam int SUM_MUL      = ALPHA_OUT;
   localparam int SUM_ADD      = SUM_MUL + 3;
