@@ -299,8 +299,9 @@ Result port
 
 A result is eight beats with the layout of the data beats: beat j (0 to 7)
 carries dimension 16j + i in bits [16i+15:16i] as BF16. Results leave in the
-order in which the descriptors were taken. There is no first or last marker,
-so both ends count beats from the last reset.
+order in which the descriptors were taken. A result row, also the NaN row of
+a bad query, starts only after the query's ninth beat has been taken. There is
+no first or last marker, so both ends count beats from the last reset.
 
 KV memory and AXI reads
 -----------------------
@@ -796,7 +797,7 @@ The rules at the partition boundary:
 * The top sends the 32 query words of a slot no later than 4 cycles before
   the first split descriptor that uses them.
 * Splits run in the order received, and the blocks of the K/V sets are taken
-  by the splits in that order. Words for the next split's first block may
-  arrive before its descriptor.
+  by the splits in that order. Words for the first blocks of up to two
+  splits may arrive before their descriptors.
 * The partial of a split is emitted while the next split runs, from the
   other accumulator.

@@ -63,8 +63,10 @@ We describe one query from its arrival to its result.
   partition that has no free K/V buffer set or still has blocks of an
   earlier split to fetch, and it deals only while a tag is free. The first
   block's reads start at once. The split descriptor follows on the partition's
-  split port as soon as the partition has a free split slot, so the reads of
-  the next split overlap the emission of the partial before it.
+  split port as soon as the partition has a free split slot and the query
+  row has been broadcast, so the reads of the next split overlap the emission
+  of the partial before it. A partition holds up to two dealt splits that
+  wait for a slot.
 * For each block the fetch unit looks up the page number in the block table,
   forms the address ``kv_base + page * 8192`` and issues 128 single-beat
   64-byte reads, 64 for K and then 64 for V. All reads use ARID 0 and return
@@ -146,12 +148,12 @@ Elementary operations
        NaN to 0x7FC0, a result below 2^-126 flushed to zero
    * - ``f32_exp(x)``
      - ``fp32_exp``
-     - 5
-     - table algorithm below (3 multiply, 2 table)
+     - 6
+     - table algorithm below (3 multiply, 3 table and add)
    * - ``f32_ln(x)``
      - ``fp32_ln``
-     - 5
-     - table algorithm below (2 table and convert, 3 multiply)
+     - 6
+     - table algorithm below (3 table, add and convert, 3 multiply)
    * - ``f32_lnadd(d)``
      - ``fp32_lnadd``
      - 3
@@ -344,7 +346,7 @@ setup uncertainty in the budget.
      - 1-cycle loop
      - ``fp32_max`` and select in one registered stage
    * - alpha and p
-     - 2 + 5
+     - 2 + 6
      - subtract, ``fp32_exp``
    * - l update
      - 3 + 2
@@ -355,7 +357,7 @@ setup uncertainty in the budget.
        One token touches a word 64 cycles after the previous token
    * - partial normalization
      - up to 32 + 3
-     - ``fp32_recip``, then one ``fp32_mul`` per element. ``fp32_ln`` (5)
+     - ``fp32_recip``, then one ``fp32_mul`` per element. ``fp32_ln`` (6)
        runs beside the multiply
    * - partial emission
      - 2 per beat
@@ -364,7 +366,7 @@ setup uncertainty in the budget.
      - 9 (12 allowed)
      - see Merge
    * - merge scale factors
-     - 2 + 2 + 5
+     - 2 + 2 + 6
      - outside the loop
    * - merge element
      - 2 per element
@@ -402,28 +404,35 @@ pins. A partition's reads are issued at most once every 4 cycles with at
 most 64 outstanding. Reads 0 to 63 go out at cycles 0 to 252. When L is 256
 or more, read 64 waits for the return of read 0 and the last read leaves at
 L + 252. The last beat of the block is then back at 2L + 252. Below 256 the
-issue spacing dominates and the last beat is back at L + 508. Adding about 16
-cycles for the credit's return, the request's way to the AXI unit, the
-staging entry and the lane gives the fill time
+issue spacing dominates and the last beat is back at L + 508. We add about
+30 cycles. About 18 of them pass from the credit to the first read, through
+the scheduler and the table lookup, and about 10 from the last beat to a full
+set. The fill time is
 
-  T_fill(L) = 16 + max(L + 508, 2L + 252)
+  T_fill(L) = 30 + max(L + 508, 2L + 252)
 
 A partition keeps its pace when the next block is full before the current
 one ends. The reads of a block start when the set before it is freed, one
 block (1,024 cycles) earlier, so the condition is T_fill(L) <= 1,024. This
-holds for L up to 378 cycles, about 380. At L = 300, T_fill is 868 cycles.
+holds for L up to 371 cycles, about 370. At L = 300, T_fill is 882 cycles.
 Beyond that limit a partition waits T_fill - 1,024 cycles a block.
 
-Two split slots let the next split be dealt while the current one computes.
-A split slot is held until the partial's last beat has left, so with
-one-block splits both slots are taken at the start of each block, by the
+A block with t valid tokens computes in only 64t cycles. The reads of the
+block after it start when the short block starts, on the credit of the block
+before, so the partition then idles for about T_fill - 64t cycles. A run
+whose queries end in partial blocks therefore measures more than 16 cycles a
+token. The workload case measures 16.42 (bench run ``+test=workload``).
+
+Two split slots let the next split's descriptor be sent while the current
+one computes. A split slot is held until the partial's last beat has left, so
+with one-block splits both slots are taken at the start of each block, by the
 split that computes and by the one before it, which is still emitting. The
 slot comes back about 220 cycles into the block (PV drain about 70, emission
-130, and the pulse's way to the scheduler with the deal about 20). The
+130, and the pulse's way to the scheduler with the descriptor about 20). The
 reads of the next split therefore start on the K/V credit, at the start of
 the block, and only its descriptor waits for the split slot (see Normal
 operation). A scheduler that started the reads on the split slot would need
-220 + T_fill(L) <= 1,024. That fails above L = 268 and gives about 17 cycles
+220 + T_fill(L) <= 1,024. That fails above L = 261 and gives about 17 cycles
 a token at L = 300 with one-block splits. With splits of two blocks or more
 the reads of the next split wait for the K/V set anyway, and the two rules
 give the same rate.
@@ -452,20 +461,23 @@ From the stage counts above we estimate T_head at 20 cycles (descriptor, check,
 lookup, request to the AXI unit) and T_tail at 570 cycles (PV drain about 70,
 normalization 40, emission 130, merge 300, rounding and eight result beats
 30). At L = 300 and one-block splits (b = 1) the bracket is
-20 + 868 + 570 = 1,458 cycles and n >= 2.90. The shortest context at which
-16 cycles a token holds is therefore 3 blocks, **48 tokens** per query. The
-estimate has about 80 cycles of slack, so the throughput run uses contexts of
-64 tokens or more. A single split per query (b = n) never reaches the rate,
-because the query's own split then takes the whole 1,024n cycles.
+20 + 882 + 570 = 1,472 cycles and n >= 2.92. The shortest context at which
+16 cycles a token holds is therefore still 3 blocks, **48 tokens** per query.
+The estimate has about 65 cycles of slack, so the throughput run uses
+contexts of 64 tokens or more. A single split per query (b = n) never
+reaches the rate, because the query's own split then takes the whole 1,024n
+cycles.
 
 Two further limits hold at full rate and need no larger context:
 
 * The merge unit takes one partial every 256 cycles without a gap. With
   one-block splits the four partitions deliver exactly that, so the merge
   unit is busy all the time.
-* A tag is held from deal to the end of its merge, about 2,500 cycles with
-  one-block splits. At one deal every 256 cycles about 10 of the 12 tags are
-  in use.
+* A tag is held from deal to the end of its merge, 2,500 to 3,300 cycles
+  with one-block splits, because the partitions run in step and the fourth
+  partial of a round waits up to 768 cycles to merge. At one deal every 256
+  cycles 10 to 12 tags are in use, and the last partition's deal can wait up
+  to about 150 cycles for a tag.
 
 Memories
 ========
@@ -851,12 +863,14 @@ Bench runs
 The self-checking bench drives the top's ports only. Expected result rows
 come from the reference model through vector files in ``tests/cases/``, and
 every run compares every result bit for bit. The behavioural macro models
-in ``models/`` carry a stuck-at fault hook, set through a variable in a
+in ``models/`` carry a stuck-at fault hook, set through variables in a
 package that the bench writes and off by default, so that the BIST run can
-model a fault without reaching into the design. An assertion in the merge unit
-checks that the next partial of a query never uses the pair earlier than 12
-cycles after the previous partial entered the loop, and it is active in every
-run.
+model a fault without reaching into the design. The RTL assertions, among
+them one in the merge unit that checks that the next partial of a query
+never uses the pair earlier than 12 cycles after the previous partial entered
+the loop, are switched on in every run once the first core reset has been
+held for 8 core cycles. Before that the reset tree is still unknown from a
+random start state.
 
 .. list-table::
    :header-rows: 1
@@ -865,48 +879,70 @@ run.
    * - Run
      - Content and pass condition
    * - ``+test=workload``
-     - The power virus and the throughput run. Random BF16 data, contexts
-       of 64 tokens or more in one-block splits, about 4,000 tokens in all,
-       so the 8 blocks fetched ahead at the start bias the figure by less
-       than 4%.
-       The AXI model returns in order with latencies up to 300 cycles and
-       bunched returns, and the result port never stalls. The run prints
-       ``FIGURE token_cycles`` (cycles between the first and the last K/V
-       read beat, divided by the tokens read) and fails above **16.5**.
+     - The power virus and the throughput run. Six queries of 241 to 292
+       tokens on random BF16 data in one-block splits, 1,591 tokens in 102
+       blocks, five of the queries ending in a partial block. The AXI model
+       returns in order with latencies of 40 to 300 cycles and holds its
+       returns for 200 cycles in every 2,500, which bunches them. The result
+       port never stalls. The run prints ``FIGURE token_cycles`` (cycles
+       between the first and the last K/V read beat, divided by the tokens)
+       and fails above **16.5**.
    * - ``+test=mbist``
      - BIST started from AHB-Lite and from the TAP. The run prints ``FIGURE
        mbist_cycles`` (core cycles from the start to DONE) and fails at
-       **50,000** or more, or if any of the 31 map bits is 0. A second pass
-       with a modelled stuck-at bit in one macro must clear exactly that
-       macro's bit. The map is read over AHB-Lite and through the TAP data
-       register, and a map read before DONE or after a core reset during
-       BIST must not read as a pass.
+       **50,000** or more, or if any of the 31 map bits is 0. A last pass
+       with modelled stuck-at bits in two macros, V1 of partition 2 and the
+       high block-table bank, must clear exactly those two bits. The map is
+       read over AHB-Lite and through the TAP data register, and a map read
+       before DONE or after a core reset during BIST must not read as a
+       pass. A table access and a second start during BIST get ERROR. The
+       run also checks IDCODE and BYPASS.
    * - ``+test=resets``
-     - Each reset alone in mid-traffic and all three together, each at its
-       minimum length from a random start state. A core reset in each cycle
-       of an AHB access and of a TAP fetch. An access on every port in the
-       first cycle after each reset ends. No port may take a transfer while
-       the logic behind it is in reset.
+     - Every reset at its minimum length, with queries running. A core reset
+       within a query's beats and within a result row, an AHB reset in each
+       cycle of a table write and a TAP reset in a shift. A core reset in
+       each cycle of an AHB table write and read and of a TAP map fetch, and
+       a TAP BIST start that the core reset drops. An AHB access during a
+       core reset ends with ERROR, and the reset clears kv_base and the
+       sticky bits. Last, all three resets together at a query beat that
+       ``+seed`` picks, followed at once by an AHB access, an IDCODE scan and
+       new queries. The handshake outputs are checked low in every core
+       reset, and every finished result is compared.
    * - ``+test=edges``
-     - Contexts of 1, 15, 16, 17 and 1,000 tokens, split lengths of 1 to
-       more than the context, the last table entry (511), special values
-       (±0, ±Inf, NaN, denormals, overflow of exp), the large equal scores of
-       q = k = 2048 with V = 1, and the split-order case with V = 2^26,
-       -2^26 and 1. Results compared with the model.
+     - Contexts of 1, 15, 16, 17, 32, 90 and 1,000 tokens, split lengths of
+       1, 2, 3, 8 and 1,023 (more than the context), table entries 510 and
+       511, and a query whose table entries are written while the lookups of
+       earlier queries run. The AXI model answers after 20 to 200 cycles,
+       with ``arready`` low in 20% of the cycles and a gap before 10% of
+       the returns, and ``query_valid`` has gaps in 20% of the beats.
+       Results are held back at the start, which must fill all four query
+       slots, and then taken in 30% of the cycles. Results compared with
+       the model.
    * - ``+test=errors``
-     - RRESP SLVERR and DECERR, RID other than 0, a beat without RLAST, bad
-       descriptors (context 0, split length 0, a walk past entry 511), AHB
-       errors (unmapped address, size other than 32 bits, table access during
-       BIST, BIST start while busy), AHB and TAP starting BIST together, and
-       block-table writes during lookups of other queries. Error rows and
-       sticky bits checked, and every later query still correct.
+     - RRESP SLVERR and DECERR, RID other than 0 and a beat without RLAST,
+       each in its own query, and bad descriptors (context 0, split length
+       0, a walk past entry 511). AHB errors for unmapped addresses and
+       sizes other than 32 bits, a write to ID that changes nothing, and a
+       BIST start while a query is in flight. Error rows compared, the
+       sticky bits checked and cleared, and every other query still
+       correct.
    * - ``+test=shortctx``
-     - Four queries of 16 tokens, then queries at the shortest context of
-       the Rates section, with L = 300. Results compared, and the rate
-       printed as ``FIGURE short_token_cycles`` for the record.
-   * - ``+test=stalls``
-     - Random ``arready`` and ``rvalid`` gaps, bunched returns, random
-       ``result_ready`` and ``query_valid`` gaps. Results compared.
+     - Twelve queries of 16 tokens, one block each, with L fixed at 100
+       cycles. Results compared. The run prints ``FIGURE
+       shortctx_token_cycles`` (cycles from the first query beat to the
+       last result beat, divided by the tokens) for the record, with no
+       limit.
+   * - ``+test=merge_order``
+     - A query row of 2048 in every dimension. Two queries of 32 tokens over
+       K = 2048 and V = 1, in one-block and in two-block splits, must return
+       exactly 1.0. Queries of 48 and 33 tokens over one-block splits whose
+       V rows start with 2^26, -2^26 and 1 (K = 0) have the second block's
+       reads delayed by 600 cycles, so their partials finish out of split
+       order. Results compared with the model, which merges in split
+       order.
+
+The runs ``+test=resets +seed=2`` and ``+test=edges +seed=2`` repeat two of
+them with other random choices.
 
 Other checks
 ------------

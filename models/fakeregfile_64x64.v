@@ -14,8 +14,6 @@ module fakeregfile_64x64 (
   reg [63:0] mem [0:63];
   reg [63:0] stuck_mask = {64{1'b0}};
   reg [63:0] stuck_value = {64{1'b0}};
-  integer stuck_bit;
-  string  instance_path;
 
   // WRITE PORT
   always @(posedge wclk) begin
@@ -33,6 +31,11 @@ module fakeregfile_64x64 (
 
   // STUCK BITS
   // The bench names faulty bits in macro_fault_pkg, and reads return them stuck.
+  // Synthesis reads the model without this hook, since Yosys takes neither strings nor package variables.
+  // pragma translate_off
+  integer stuck_bit;
+  string  instance_path;
+
   always @(macro_fault_pkg::fault_version) begin
     stuck_mask = {64{1'b0}};
     stuck_value = {64{1'b0}};
@@ -41,9 +44,10 @@ module fakeregfile_64x64 (
       stuck_bit = macro_fault_pkg::claim(slot, instance_path, 64);
       if (stuck_bit >= 0) begin
         stuck_mask[stuck_bit] = 1'b1;
-        stuck_value[stuck_bit] = macro_fault_pkg::fault_value[slot];
+        stuck_value[stuck_bit] = macro_fault_pkg::fault_value(slot);
       end
     end
   end
+  // pragma translate_on
 
 endmodule

@@ -576,6 +576,20 @@ module attn_slice_tb;
     wait_core(4);
   endtask
 
+  // RTL ASSERTIONS
+  // The RTL assertions wait until the core reset has been held for 8 core cycles, because from a
+  // random start state the synchronized resets are themselves unknown until the reset tree is clocked.
+  initial begin
+    int held_cycles;
+    $assertoff;
+    held_cycles = 0;
+    while (held_cycles < 8) begin
+      @(posedge core_clk);
+      held_cycles = core_rst_n === 1'b0 ? held_cycles + 1 : 0;
+    end
+    $asserton;
+  end
+
   // WATCHDOG
   real watchdog_us = 200.0;
 
@@ -849,9 +863,9 @@ module attn_slice_tb;
     core_reset();
     wait_core(50);
     for (int slot = 0; slot < 2; slot++) begin
-      if (macro_fault_pkg::fault_matches[slot] != 1)
-        fail($sformatf("fault %s taken by %0d macro models, expected 1", macro_fault_pkg::fault_instance[slot],
-                       macro_fault_pkg::fault_matches[slot]));
+      if (macro_fault_pkg::fault_matches(slot) != 1)
+        fail($sformatf("fault %s taken by %0d macro models, expected 1", macro_fault_pkg::fault_instance(slot),
+                       macro_fault_pkg::fault_matches(slot)));
     end
     ahb_read_check(ADDRESS_BIST_STATUS, 32'h0, 32'h3);
     ahb_read_check(ADDRESS_BIST_MAP, 32'h0);
@@ -1103,8 +1117,10 @@ module attn_slice_tb;
       u_ahb.read(ADDRESS_KV_BASE_LO, data, error);
     join_none
     #1;
+    wait (ahb_hresetn === 1'b0);
     wait (ahb_hresetn === 1'b1);
     ahb_read_check(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b1);
+    wait (trst_n === 1'b0);
     wait (trst_n === 1'b1);
     tap_check_idcode(1'b0);
     wait (core_rst_n === 1'b1);

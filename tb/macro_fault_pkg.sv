@@ -4,32 +4,109 @@ package macro_fault_pkg;
 
   // STUCK DATA BITS
   // A slot names a macro instance by the tail of its path, whole names between dots.
-  string fault_instance [FAULT_SLOTS];  // empty for a free slot
-  int    fault_bit      [FAULT_SLOTS];
-  bit    fault_value    [FAULT_SLOTS];
-  int    fault_matches  [FAULT_SLOTS];  // model instances holding the slot
-  int    fault_version;                 // every model rescans on a change
+  string slot0_instance = "";  // empty for a free slot
+  string slot1_instance = "";
+  string slot2_instance = "";
+  string slot3_instance = "";
+  int    slot0_bit = -1;
+  int    slot1_bit = -1;
+  int    slot2_bit = -1;
+  int    slot3_bit = -1;
+  bit    slot0_value;
+  bit    slot1_value;
+  bit    slot2_value;
+  bit    slot3_value;
+  int    slot0_matches;        // model instances holding the slot
+  int    slot1_matches;
+  int    slot2_matches;
+  int    slot3_matches;
+  int    fault_version;        // every model rescans on a change
+
+  // SLOT READS
+  function automatic string fault_instance(int slot);
+    case (slot)
+      0:       return slot0_instance;
+      1:       return slot1_instance;
+      2:       return slot2_instance;
+      3:       return slot3_instance;
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic int fault_bit(int slot);
+    case (slot)
+      0:       return slot0_bit;
+      1:       return slot1_bit;
+      2:       return slot2_bit;
+      3:       return slot3_bit;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic bit fault_value(int slot);
+    case (slot)
+      0:       return slot0_value;
+      1:       return slot1_value;
+      2:       return slot2_value;
+      3:       return slot3_value;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic int fault_matches(int slot);
+    case (slot)
+      0:       return slot0_matches;
+      1:       return slot1_matches;
+      2:       return slot2_matches;
+      3:       return slot3_matches;
+      default: return 0;
+    endcase
+  endfunction
 
   // BENCH SIDE
   function automatic void set_fault(int slot, string tail, int bit_index, bit value);
-    fault_instance[slot] = tail;
-    fault_bit[slot] = bit_index;
-    fault_value[slot] = value;
+    write_slot(slot, tail, bit_index, value);
     publish();
   endfunction
 
   function automatic void clear_faults();
-    for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
-      fault_instance[slot] = "";
-      fault_bit[slot] = -1;
-    end
+    for (int slot = 0; slot < FAULT_SLOTS; slot++)
+      write_slot(slot, "", -1, 1'b0);
     publish();
+  endfunction
+
+  function automatic void write_slot(int slot, string tail, int bit_index, bit value);
+    case (slot)
+      0: begin
+        slot0_instance = tail;
+        slot0_bit = bit_index;
+        slot0_value = value;
+      end
+      1: begin
+        slot1_instance = tail;
+        slot1_bit = bit_index;
+        slot1_value = value;
+      end
+      2: begin
+        slot2_instance = tail;
+        slot2_bit = bit_index;
+        slot2_value = value;
+      end
+      3: begin
+        slot3_instance = tail;
+        slot3_bit = bit_index;
+        slot3_value = value;
+      end
+      default: $fatal(1, "macro fault slot %0d out of range", slot);
+    endcase
   endfunction
 
   // The counts restart here and the models add themselves again on the version change.
   function automatic void publish();
-    for (int slot = 0; slot < FAULT_SLOTS; slot++)
-      fault_matches[slot] = 0;
+    slot0_matches = 0;
+    slot1_matches = 0;
+    slot2_matches = 0;
+    slot3_matches = 0;
     fault_version++;
   endfunction
 
@@ -59,12 +136,19 @@ package macro_fault_pkg;
 
   // Returns the stuck bit for a model of the given width, or -1, and counts the match.
   function automatic int claim(int slot, string path, int width);
-    if (!path_matches(path, fault_instance[slot]))
+    int bit_index;
+    bit_index = fault_bit(slot);
+    if (!path_matches(path, fault_instance(slot)))
       return -1;
-    if (fault_bit[slot] < 0 || fault_bit[slot] >= width)
+    if (bit_index < 0 || bit_index >= width)
       return -1;
-    fault_matches[slot]++;
-    return fault_bit[slot];
+    case (slot)
+      0: slot0_matches++;
+      1: slot1_matches++;
+      2: slot2_matches++;
+      default: slot3_matches++;
+    endcase
+    return bit_index;
   endfunction
 
 endpackage
