@@ -1,0 +1,38 @@
+# PLATFORM
+export PLATFORM          = asap7
+export PROJECT_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR          = $(PROJECT_ROOT)/flow
+export ASAP7_USE_VT      = LVT RVT SLVT
+
+# The platform sets its own list after this file is read, so the list is overridden.
+# DFFHQx4 has no scan twin, and the scan flops and clock gates are placed by our scripts.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# SYNTHESIS
+export CORNER                 = WC
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SLANG_ARGS       =
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 0
+export CLOCK_GATE_MIN_FLOPS   = 4
+export SYNTH_REPEATABLE_BUILD = 1
+
+# TIMING CORNERS
+# The stock flow repairs one corner, so both corners are loaded, SRAM views in each.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+
+# REPAIR
+export HOLD_SLACK_MARGIN     = 15
+export SETUP_SLACK_MARGIN    = 0
+export TNS_END_PERCENT       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS   = 1

@@ -1,0 +1,11 @@
+#!/bin/sh
+# Usage: flow/orfs.sh LEVEL [make targets and variables]
+set -e
+root=$(cd "$(dirname "$0")/.." && pwd)
+level=$1
+shift
+exec make --no-print-directory -f "$FLOW_HOME/Makefile" \
+  DESIGN_CONFIG="$root/flow/$level/config.mk" \
+  WORK_HOME="$root/build/flow" \
+  NUM_CORES="${NUM_CORES:-8}" \
+  "$@"
