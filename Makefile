@@ -8,7 +8,7 @@ SLICE       := $(RESULTS)/attn_slice/base
 RTL         := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 
-.PHONY: test bench mutants units xcheck fp-tests cases \
+.PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
         partition-place partition partition-views slice-synth slice-place slice \
         early floorplan-check signoff signoff-partition signoff-slice clean
 
@@ -36,7 +36,7 @@ xcheck:
 
 # PARTITION
 partition-place:
-	$(FLOW) attn_partition $(PART)/3_3_place_gp.odb
+	$(FLOW) attn_partition $(CURDIR)/$(PART)/3_3_place_gp.odb
 
 partition:
 	$(FLOW) attn_partition
@@ -46,21 +46,25 @@ partition-views: partition
 
 # TOP
 slice-synth:
-	$(FLOW) attn_slice $(SLICE)/1_synth.v
+	$(FLOW) attn_slice $(CURDIR)/$(SLICE)/1_2_yosys.v
 
 slice-place: partition-views
-	$(FLOW) attn_slice $(SLICE)/3_3_place_gp.odb
+	$(FLOW) attn_slice $(CURDIR)/$(SLICE)/3_3_place_gp.odb
 
 slice: partition-views
 	$(FLOW) attn_slice
 
 # EARLY CHECKS
-early: partition-place slice-synth
+early: early-partition early-slice
+
+early-partition: partition-place
 	signoff run signoff/attn_partition.toml --early $(PART)/3_3_place_gp.odb -j $(SIGNOFF_J) --out build/so/early_partition
-	signoff run signoff/attn_slice.toml --early $(SLICE)/1_synth.v -j $(SIGNOFF_J) --out build/so/early_slice
+
+early-slice: slice-synth
+	signoff run signoff/attn_slice.toml --early $(SLICE)/1_2_yosys.v -j $(SIGNOFF_J) --out build/so/early_slice
 
 floorplan-check: partition-place
-	python3 flow/check_floorplan.py attn_partition $(PART)/3_3_place_gp.odb
+	$(FLOW) attn_partition run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl CHECK_ODB=$(CURDIR)/$(PART)/3_3_place_gp.odb
 
 # SIGN-OFF
 signoff: signoff-partition signoff-slice

@@ -3,7 +3,7 @@ design = "designs/attn_partition.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/attn_partition/base/1_synth.v"
+synth = "build/flow/results/asap7/attn_partition/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/attn_partition/base/6_final.odb"
 gds = "build/flow/results/asap7/attn_partition/base/6_final.gds"
 
@@ -27,6 +27,16 @@ vars = { SIGNOFF_MODE = "capture" }
 name = "bist"
 sdc = ["constraints/attn_partition.sdc"]
 vars = { SIGNOFF_MODE = "bist" }
+
+# PORT BUDGETS
+# Every partition port is registered at both ends, so each side takes half the period.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift", "capture", "bist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 # MACROS
 [[macro]]

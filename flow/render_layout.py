@@ -1,0 +1,19 @@
+# Usage: klayout -zz -r flow/render_layout.py -rd def=FILE -rd out=FILE.png -rd lefs="A.lef B.lef ..."
+import pya
+
+platform = "/opt/orfs/flow/platforms/asap7/lef"
+lefs = [platform + "/asap7_tech_1x_201209.lef"]
+lefs += [platform + "/asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("R", "L", "SL")]
+lefs += [name for name in lefs_extra.split()] if "lefs_extra" in globals() else []
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.zoom_fit()
+view.set_config("background-color", "#ffffff")
+view.save_image(out, 1000, 1000)

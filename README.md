@@ -1,0 +1,65 @@
+# Markdorf-ATTN
+
+Markdorf-ATTN is the split-KV decode attention slice of an LLM inference
+accelerator. It takes one BF16 query row of 128 dimensions, walks the query's
+paged KV cache in splits of 16-token blocks, runs an online softmax over each
+split in one of four identical partitions and merges the partial outputs into
+one BF16 result row. It is built in ASAP7 for 900 MHz at the SS corner
+(0.63 V, 100 C) with OpenROAD-flow-scripts and the project's own floorplan,
+power grid, scan and clock scripts. The partition (`attn_partition`) is
+hardened once and placed four times in the top (`attn_slice`).
+
+![partition after placement](runs/attn_partition_place.png)
+
+The design is **not signed off**. The RTL, the reference model and the
+self-checking bench are complete at full size; the partition has been placed
+and its clock tree built, the top has been synthesized. Routing, GDS and the
+full sign-off run of either level have not been done yet, and RTL freeze has
+not been declared. Open items stand in `signoff/pending`.
+
+## Targets and measured results
+
+Each figure names the run that made it; `runs/runs.rst` has the table of runs.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL |
+| memory BIST, 31 macros | pass within 50,000 cycles | all pass, 5,363 cycles; two planted faults shown in the map | bench `+test=mbist`, RTL |
+| partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 44,511 synthesized (with 7 macros) | partition synthesis |
+| top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 73,228 synthesized | top synthesis: **missed** |
+| partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | see runs/runs.rst | partition placement |
+| SLVT share | at most 28% of cells | 13.8% (partition, placed) | partition placement |
+| partition utilization | 54% | 53.9% (153.9 um square) | partition placement |
+| channels between macros | at most 10 um between partitions | partition K and V channels 20 um (inside a partition), accumulators 10 um | partition placement |
+| routing layers | partition M1 to M6, top M7, M8 and M9 power | partition: no signal above M6 after placement | partition placement |
+| static IR drop | 1.0% partition, 1.4% top, 2.4% flat | not run | |
+| setup and hold, every mode, SS and FF | no violation | not run (no routed database) | |
+
+## Use
+
+The tools are the installed `signoff` command (the project's sign-off; only
+SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
+`read_slang`, Verilator, Icarus Verilog and Python 3 with NumPy.
+
+| command | what it does |
+|---|---|
+| `make test` | the CI set: lock, design, bench and mutants through `signoff`, the FP and partition unit benches, the four-state Icarus run, the partition through global placement, `signoff --early` on both levels and the floorplan check |
+| `make cases` | regenerates `tests/cases` from the reference model |
+| `make partition`, `make slice` | the ORFS flow of each level |
+| `make signoff` | both levels to GDS and the full `signoff` run of each |
+
+`.ci/run` installs what is missing and calls `make test`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `attn_pkg` holds the sizes (`LANES` = 2) |
+| `models/` | simulation models of the five SRAM macros and the kit clock gate |
+| `model/` | the bit-exact reference model (`fp.py`, `attn_model.py`) and generators of the ROM tables and test cases |
+| `tb/`, `tests/` | the top-level bench, unit benches and generated cases |
+| `constraints/` | SDC for each level, by mode (func, shift, capture, bist) |
+| `flow/` | ORFS configuration and hooks: synthesis, floorplan, pins, power grid, scan, clock tree |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface, integration notes and review table |
+| `runs/` | run table, run records, layout pictures |
