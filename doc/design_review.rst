@@ -26,8 +26,8 @@ that covers the fix.
      - Input register for every beat, two 512-bit staging entries per
        partition, and a registered ``axi_rready`` that stays high while every
        partition with reads outstanding keeps a free entry.
-     - ``+test=workload`` (bunched returns, ``token_cycles``),
-       ``+test=stalls`` (data)
+     - ``+test=workload`` (bunched returns, ``token_cycles`` and every
+       result row checked)
    * - R2
      - The pair update through subtract, exp, add, log and add takes 14 to
        16 cycles against the 12 allowed.
@@ -159,7 +159,7 @@ that covers the fix.
      - serious
      - Partials carry m and r = ln(l) apart, and the merge uses
        d = (M - m_i) + (R - r_i). The loop stays at 9 cycles.
-     - ``+test=edges`` (this case, and the same data as one two-block split)
+     - ``+test=merge_order`` (this case, result 1.0 in every dimension)
    * - S2
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) is in no timing mode,
        so a 60 ps path from an AHB register into a core register with the
@@ -192,8 +192,9 @@ that covers the fix.
      - serious
      - A tag is reserved for each split when it is dealt, and partials are
        merged in deal order.
-     - ``+test=edges`` (this case with latencies that finish the splits out
-       of order), bit-exact results under random latency in every run
+     - ``+test=merge_order`` (this case with split 1's reads delayed so the
+       splits finish out of order), bit-exact results under random latency
+       in every run
    * - S6
      - An AHB reset during a table write clears the request and its payload
        together while the core samples the payload, and a wrong entry is

@@ -1,0 +1,74 @@
+Runs
+====
+
+Every figure below comes from the run named in its row. Timing is at the SS
+corner with 5% OCV derates and 30 ps of setup uncertainty, with ideal clocks
+before the clock tree. No run has reached routing yet, so overflow, DRC and
+hold columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - P1
+     - partition
+     - 1098c76, FP units before c2d6127
+     - placement and repair (3_6)
+     - -0.084
+     - -18.7
+     - not run
+     - not run
+     - not run
+     - 12,130 um2 design, core 153.9 x 153.9 um, 53.9%
+   * - P1-CTS
+     - partition
+     - as P1
+     - clock tree and repair
+     - -0.216
+     - -70.0
+     - not run
+     - not run
+     - not run
+     - as P1
+   * - T1
+     - top
+     - 9011421
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 13,653 um2 with 3 macros, 73,228 cells
+   * - B1
+     - top bench
+     - 7cf430b, then d897b9a
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - token_cycles 17.41, then 16.41
+   * - M1
+     - top bench
+     - 47609a9
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25 of 30 caught, control 16 of 20
+
+Records: ``p1_partition_place.rst``, ``t1_slice_synth.rst``,
+``b1_throughput.rst``, ``m1_mutants.rst``.
