@@ -5,7 +5,7 @@ export FLOW_DIR          = $(PROJECT_ROOT)/flow
 export ASAP7_USE_VT      = LVT RVT SLVT
 
 # The platform sets its own list after this file is read, so the list is overridden.
-# DFFHQx4 has no scan twin, and the scan flops and clock gates are placed by our scripts.
+# DFFHQx4 has no scan twin. Scan flops and clock gates come only from our own scripts.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # SYNTHESIS

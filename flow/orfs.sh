@@ -1,5 +1,6 @@
 #!/bin/sh
 # Usage: flow/orfs.sh LEVEL [make targets and variables]
+# The thread count is fixed so that every run repeats exactly.
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 level=$1
@@ -7,5 +8,5 @@ shift
 exec make --no-print-directory -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$root/flow/$level/config.mk" \
   WORK_HOME="$root/build/flow" \
-  NUM_CORES="${NUM_CORES:-8}" \
+  NUM_CORES=8 \
   "$@"

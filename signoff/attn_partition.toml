@@ -11,22 +11,27 @@ gds = "build/flow/results/asap7/attn_partition/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/attn_partition.sdc"]
-vars = { SIGNOFF_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/attn_partition.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/attn_partition.sdc"]
-vars = { SIGNOFF_MODE = "capture" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/attn_partition.sdc"]
-vars = { SIGNOFF_MODE = "bist" }
+
+# SCAN CAPTURE
+# Capture runs every domain on core_clk at the scan clock, so it takes the
+# shift-mode clock and port figures.
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
 
 # PORT BUDGETS
 # Every partition port is registered at both ends, so each side takes half the period.
@@ -41,15 +46,15 @@ load_ff = 5.0
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
+model = ["tb/macro_fault_pkg.sv", "models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
+model = ["tb/macro_fault_pkg.sv", "models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.v"]
+model = ["tb/macro_fault_pkg.sv", "models/fakeram7_128x64.v"]
 
 # SCAN
 [[inserted]]

@@ -11,22 +11,62 @@ gds = "build/flow/results/asap7/attn_slice/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/attn_slice.sdc"]
-vars = { SIGNOFF_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/attn_slice.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/attn_slice.sdc"]
-vars = { SIGNOFF_MODE = "capture" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/attn_slice.sdc"]
-vars = { SIGNOFF_MODE = "bist" }
+
+# SCAN CAPTURE
+# Capture runs every domain on core_clk at the scan clock, so it takes the
+# shift-mode clock and port figures.
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["fabric_clk", "tck"]
+modes = ["capture"]
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["query_*", "result_*"]
+modes = ["capture"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["capture"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["capture"]
+input_ns = [0.0, 1.110]
+output_ns = [0.0, 1.110]
+
+[[timing.port]]
+name = ["tms", "tdi", "tdo", "scan_in*", "scan_out*"]
+modes = ["capture"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 # MACROS
 [[macro]]
@@ -37,23 +77,23 @@ lib = { slow = "build/attn_partition/views/attn_partition_slow.lib", fast = "bui
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
+model = ["tb/macro_fault_pkg.sv", "models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
+model = ["tb/macro_fault_pkg.sv", "models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.v"]
+model = ["tb/macro_fault_pkg.sv", "models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["models/fakeram7_256x256.v"]
+model = ["tb/macro_fault_pkg.sv", "models/fakeram7_256x256.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.v"]
+model = ["tb/macro_fault_pkg.sv", "models/fakeram7_256x32.v"]
 
 # CROSSINGS
 [[crossing]]

@@ -21,8 +21,9 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Synthesis gives 6,040 um2 of cells, 6,322 with scan flops, and the SRAMs take 6,447.
-# At 54% that is a core of 153.9 um square, 570 rows, inside a margin of four rows.
+# Synthesis gives 5,590 um2 of cells, 5,880 with scan flops, and the SRAMs take 6,447.
+# A core of 153.9 um square (570 rows) holds that at 52%, and at 53% once placed, inside
+# a margin of four rows.
 export DIE_AREA  = 0 0 156.06 156.06
 export CORE_AREA = 1.08 1.08 154.98 154.98
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/attn_partition/macros.tcl

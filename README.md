@@ -74,5 +74,6 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
   (P1), taken before the FP units were restructured.
 - Mutants: 25 of 30 caught where 26 are needed (run M1).
 - Scan capture is timed as a mode of its own (`capture`), which the locked
-  limits do not name; its SDC items stand in the pending list.
+  limits do not name. The sign-off configurations give it the shift mode's
+  clock, uncertainty and port figures.
 - RTL freeze has not been declared.
