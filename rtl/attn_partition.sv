@@ -46,9 +46,14 @@ module attn_partition
     lanes_must_be_1_or_2 u_stop ();
   end
 
+  // RESET REGISTER
+  // The reset port has half a period of budget like every other port, so it is
+  // registered here before it reaches the clock-gate enables.
   logic rst_n;
 
-  assign rst_n    = core_rst_n;
+  always_ff @(posedge core_clk)
+    rst_n <= core_rst_n;
+
   assign scan_out = '0;
 
   // MEMORY BIST
