@@ -2,6 +2,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 out=build/fp/sim
+mkdir -p build/fp
 cases=tests/cases/fp
 
 if [ ! -f "$cases/fp32_add.txt" ]; then
