@@ -27,8 +27,4 @@ iterations.
 Fix. The adder and multiplier were restructured (carry-save product rows,
 alignment and near-cancellation in the first adder stage; c2d6127), and exp
 and ln got a sixth stage (27872fe). The unit estimates fell to 1.00, 0.86 and
-1.02 ns. The placement has not been rerun on those units in a record run yet,
-so the -0.084 ns above is the last placed figure.
-
-Picture: ``attn_partition_place.png`` (the placed P1 database, drawn by
-``flow/render_layout.py``).
+1.02 ns. Run P2 placed the partition with those units.

@@ -39,6 +39,16 @@ hold columns are empty.
      - not run
      - not run
      - as P1
+   * - P2
+     - partition
+     - 4ac5965
+     - placement and setup repair
+     - +0.031 (worst slack)
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 153.9 x 153.9 um, 53.0%, 47,360 cells synthesized
    * - T1
      - top
      - 9011421
@@ -70,5 +80,5 @@ hold columns are empty.
      - 
      - 25 of 30 caught, control 16 of 20
 
-Records: ``p1_partition_place.rst``, ``t1_slice_synth.rst``,
+Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``t1_slice_synth.rst``,
 ``b1_throughput.rst``, ``m1_mutants.rst``.

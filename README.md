@@ -9,7 +9,7 @@ one BF16 result row. It is built in ASAP7 for 900 MHz at the SS corner
 power grid, scan and clock scripts. The partition (`attn_partition`) is
 hardened once and placed four times in the top (`attn_slice`).
 
-![partition after placement](runs/attn_partition_place.png)
+![partition after placement, run P2](runs/attn_partition_place.png)
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size; the partition has been placed
@@ -25,13 +25,13 @@ Each figure names the run that made it; `runs/runs.rst` has the table of runs.
 |---|---|---|---|
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | B1, bench `+test=workload` on the RTL of 47609a9 |
 | memory BIST, 31 macros | pass within 50,000 cycles | all pass in 5,363 cycles on the RTL; two planted faults shown in the map; not yet simulated on a final netlist | bench `+test=mbist`, 47609a9 |
-| partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 44,511 synthesized (with 7 macros) | P1 |
+| partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,360 synthesized (with 7 macros) | P2 |
 | top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 73,228 synthesized | T1: **missed** |
-| partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | -0.084 ns (314 endpoints), before the FP units were restructured | P1: **missed** |
-| SLVT share | at most 28% of cells | 13.8% (partition, placed) | P1 |
-| partition utilization | 54% | 53.9% (153.9 um square) | P1 |
+| partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns, no failing endpoint | P2, 4ac5965 |
+| SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 |
+| partition utilization | 54% | 53.0% (core 153.9 um square) | P2 |
 | channels between partitions | at most 10 um | not measured: the top is not floorplanned yet | |
-| routing layers | partition M1 to M6, top M7, M8 and M9 power | partition: every pin at or below M6 | P1 |
+| routing layers | partition M1 to M6, top M7, M8 and M9 power | partition: every pin at or below M6 | P2 |
 | static IR drop | 1.0% partition, 1.4% top, 2.4% flat | not run | |
 | setup and hold, every mode, SS and FF | no violation | not run (no routed database) | |
 
@@ -69,9 +69,7 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 - The top is synthesized but not floorplanned or placed; neither level is
   routed, so there is no GDS, no abstract or timing view, no IR map and no
   full `signoff` run yet. `make signoff` stops where the flow stops.
-- The top's own logic is 1.5 times over its cell bar (run T1), and the
-  partition missed the placed-timing aim of -0.055 ns in its last placed run
-  (P1), taken before the FP units were restructured.
+- The top's own logic is 1.5 times over its cell bar (run T1).
 - Mutants: 25 of 30 caught where 26 are needed (run M1).
 - Scan capture is timed as a mode of its own (`capture`), which the locked
   limits do not name. The sign-off configurations give it the shift mode's
