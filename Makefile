@@ -36,7 +36,7 @@ xcheck:
 
 # PARTITION
 partition-place:
-	$(FLOW) attn_partition $(CURDIR)/$(PART)/3_3_place_gp.odb
+	$(FLOW) attn_partition $(CURDIR)/$(PART)/3_place.odb
 
 partition:
 	$(FLOW) attn_partition
@@ -49,7 +49,7 @@ slice-synth:
 	$(FLOW) attn_slice $(CURDIR)/$(SLICE)/1_2_yosys.v
 
 slice-place: partition-views
-	$(FLOW) attn_slice $(CURDIR)/$(SLICE)/3_3_place_gp.odb
+	$(FLOW) attn_slice $(CURDIR)/$(SLICE)/3_place.odb
 
 slice: partition-views
 	$(FLOW) attn_slice
@@ -58,13 +58,13 @@ slice: partition-views
 early: early-partition early-slice
 
 early-partition: partition-place
-	signoff run signoff/attn_partition.toml --early $(PART)/3_3_place_gp.odb -j $(SIGNOFF_J) --out build/so/early_partition
+	signoff run signoff/attn_partition.toml --early $(PART)/3_place.odb -j $(SIGNOFF_J) --out build/so/early_partition
 
 early-slice: slice-synth
 	signoff run signoff/attn_slice.toml --early $(SLICE)/1_2_yosys.v -j $(SIGNOFF_J) --out build/so/early_slice
 
 floorplan-check: partition-place
-	$(FLOW) attn_partition run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl CHECK_ODB=$(CURDIR)/$(PART)/3_3_place_gp.odb
+	$(FLOW) attn_partition run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl CHECK_ODB=$(CURDIR)/$(PART)/3_place.odb
 
 # SIGN-OFF
 signoff: signoff-partition signoff-slice

@@ -59,6 +59,16 @@ hold columns are empty.
      - not run
      - not run
      - 13,653 um2 with 3 macros, 73,228 cells
+   * - T2
+     - top
+     - working tree after 7eab438, T1 netlist
+     - placement and setup repair
+     - -0.235
+     - -12.9
+     - -0.085 (not repaired)
+     - global route stopped in overflow
+     - not run
+     - die 761.94 x 188.46 um, 78,934 cells
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -80,5 +90,5 @@ hold columns are empty.
      - 
      - 25 of 30 caught, control 16 of 20
 
-Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``t1_slice_synth.rst``,
+Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``b1_throughput.rst``, ``m1_mutants.rst``.

@@ -15,22 +15,59 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_MEMORY_MAX_BITS  = 16384
 
 # PARTITIONS
-# The four partitions are one hardened block. Until its views exist the top is
-# synthesized with the partition as a black box.
+# The four partitions are one hardened block, synthesized here as a black box and
+# placed from its abstract and timing views.
 export SYNTH_BLACKBOXES = attn_partition
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/attn_partition/views
 
 # SRAM MACROS
 # The partition's SRAMs are listed too, so that its RTL elaborates around the black box.
 SRAMS = fakeram7_256x256 fakeram7_256x32 fakeram_256x128 fakeregfile_64x64 fakeram7_128x64
-export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) \
+                         $(wildcard $(PARTITION_VIEWS)/attn_partition.lef)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
+# The views are taken only once they exist, so the top can be synthesized first.
+# The partition's Liberty goes to each corner alone. In ADDITIONAL_LIBS it would also
+# reach synthesis, which must keep the partition a black box.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(PARTITION_VIEWS)/attn_partition_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(PARTITION_VIEWS)/attn_partition_fast.lib)
+
+# FLOORPLAN
+# Four partitions of 156.06 um at a pitch of 164.16 um take 648.54 um. A control end of
+# 105.84 um on the west and 5.4 um on the east make the core 759.78 um long. The south
+# band is 18.09 um and the north band 12.15 um, so the core is 186.3 um high (690 rows).
+export DIE_AREA  = 0 0 761.94 188.46
+export CORE_AREA = 1.08 1.08 760.86 187.38
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(FLOW_DIR)/attn_slice/pdn.tcl
+
 # ROUTING
 export MAX_ROUTING_LAYER = M7
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/pins.tcl
+export IO_PLACER_H     = M4
+export IO_PLACER_V     = M5
 
 # SCAN
 # The first stage of every synchronizer stays out of the chains. Reset synchronizers and the
 # TAP's state and instruction registers have asynchronous resets and no scan twin.
 export SCAN_CHAINS  = 16
 export SCAN_EXCLUDE = *.meta*
+export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/attn_slice/scan.tcl
+
+# PLACEMENT
+# The top's own logic fills about a third of the free rows, so the density is kept low
+# to hold the band registers near their partitions.
+export PLACE_DENSITY   = 0.45
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL     = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL    = $(FLOW_DIR)/post_cts.tcl

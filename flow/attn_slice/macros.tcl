@@ -1,0 +1,83 @@
+# MACRO FLOORPLAN
+# The four partitions stand in a row between the south and north bands, one pitch of
+# partition width plus channel apart. The control end on the west holds the partial
+# store against the north edge and the two block-table banks against the south edge,
+# each next to partition 0 with its pins facing west into the control logic.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+
+set control_width     105.84
+set south_band        18.09
+set partition_channel 8.1
+set macro_channel     4.0
+set bank_gap          2.0
+
+proc find_macros {master_pattern name_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $master_pattern [[$inst getMaster] getName]] && [string match $name_pattern $name]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc macro_width {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+}
+
+proc macro_height {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+}
+
+# PARTITIONS
+set partitions [find_macros attn_partition *]
+if {[llength $partitions] != 4} {
+  utl::error FLW 930 "[llength $partitions] attn_partition instances, expected 4"
+}
+set partition_x0 [expr {$core_x0 + $control_width}]
+set partition_y0 [expr {$core_y0 + $south_band}]
+set partition_pitch [expr {[macro_width [lindex $partitions 0]] + $partition_channel}]
+set index 0
+foreach partition $partitions {
+  set x [expr {$partition_x0 + $index * $partition_pitch}]
+  place_macro -macro_name [$partition getName] -location [list $x $partition_y0] -orientation R0
+  incr index
+}
+
+# PARTIAL STORE
+set store [find_macros fakeram7_256x256 *]
+if {[llength $store] != 1} {
+  utl::error FLW 931 "[llength $store] partial stores, expected 1"
+}
+set store_x [expr {$partition_x0 - $macro_channel - [macro_width $store]}]
+set store_y [expr {$core_y1 - [macro_height $store] - 0.1}]
+place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0
+
+# BLOCK TABLE
+set banks [find_macros fakeram7_256x32 *]
+if {[llength $banks] != 2} {
+  utl::error FLW 932 "[llength $banks] block-table banks, expected 2"
+}
+set bank_y $core_y0
+foreach bank $banks {
+  set bank_x [expr {$partition_x0 - $macro_channel - [macro_width $bank]}]
+  place_macro -macro_name [$bank getName] -location [list $bank_x $bank_y] -orientation R0
+  set bank_y [expr {$bank_y + [macro_height $bank] + $bank_gap}]
+}
+
+# Every macro must stay inside the core after snapping.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    utl::error FLW 933 "macro [$inst getName] leaves the core"
+  }
+  utl::info FLW 934 "[$inst getName] at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]"
+}

@@ -12,8 +12,9 @@ hardened once and placed four times in the top (`attn_slice`).
 ![partition after placement, run P2](runs/attn_partition_place.png)
 
 The design is **not signed off**. The RTL, the reference model and the
-self-checking bench are complete at full size; the partition has been placed
-and its clock tree built, the top has been synthesized. Routing, GDS and the
+self-checking bench are complete at full size. The partition has been placed
+(run P2), and the top has been placed once (run T2), far from timing and with
+its global route congested in the bands. Routing, GDS and the
 full sign-off run of either level have not been done yet, and RTL freeze has
 not been declared. Open items stand in `signoff/pending`.
 
@@ -30,7 +31,7 @@ Each figure names the run that made it; `runs/runs.rst` has the table of runs.
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns, no failing endpoint | P2, 4ac5965 |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 |
 | partition utilization | 54% | 53.0% (core 153.9 um square) | P2 |
-| channels between partitions | at most 10 um | not measured: the top is not floorplanned yet | |
+| channels between partitions | at most 10 um | 8.1 um | T2 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition: every pin at or below M6 | P2 |
 | static IR drop | 1.0% partition, 1.4% top, 2.4% flat | not run | |
 | setup and hold, every mode, SS and FF | no violation | not run (no routed database) | |
@@ -66,8 +67,8 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 ## Open
 
-- The top is synthesized but not floorplanned or placed; neither level is
-  routed, so there is no GDS, no abstract or timing view, no IR map and no
+- The top's first placement (T2) misses setup by 235 ps and its global
+  route did not converge. Neither level is routed, so there is no GDS, no abstract or timing view, no IR map and no
   full `signoff` run yet. `make signoff` stops where the flow stops.
 - The top's own logic is 1.5 times over its cell bar (run T1).
 - Mutants: 25 of 30 caught where 26 are needed (run M1).
