@@ -1,10 +1,13 @@
+import math
 import os
 import random
+import struct
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import attn_model as model  # noqa: E402
+import fp  # noqa: E402
 
 MASK32 = 0xFFFFFFFF
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -15,8 +18,11 @@ FAULT_RID = 2
 FAULT_RLAST = 3
 
 BF16_ONE = 0x3F80
+BF16_MINUS_ONE = 0xBF80
 BF16_2048 = 0x4500
 BF16_2P26 = 0x4C80
+BF16_POS_INF = 0x7F80
+BF16_NEG_INF = 0xFF80
 
 
 # MEMORY CONTENTS
@@ -50,11 +56,18 @@ class Memory:
         self.kv_base = kv_base
         self.seed = seed
         self.const_pages = {}
+        self.overrides = []
+        self.override_lanes = {}
 
     def set_const(self, page, k_value, v0_value, v_value, delay=False):
         self.const_pages[page] = (k_value, v0_value, v_value, delay)
 
-    def read_beat(self, address):
+    def override(self, address, lane, count, value):
+        """Set lanes lane .. lane + count - 1 of one beat, on top of the fill."""
+        self.overrides.append((address, lane, count, value))
+        self.override_lanes.setdefault(address, []).append((lane, count, value))
+
+    def fill_beat(self, address):
         offset = (address - self.kv_base) & model.ADDRESS_MASK
         page = offset >> 13
         if page not in self.const_pages:
@@ -68,6 +81,13 @@ class Memory:
             if beat_index % 4 == 0:
                 values[0] = v0_value
         return sum(v << (16 * i) for i, v in enumerate(values))
+
+    def read_beat(self, address):
+        beat = self.fill_beat(address)
+        for lane, count, value in self.override_lanes.get(address, ()):
+            for i in range(lane, lane + count):
+                beat = beat & ~(0xFFFF << (16 * i)) | value << (16 * i)
+        return beat
 
 
 # CASE FILE
@@ -89,6 +109,22 @@ class Case:
     def fault(self, address, kind):
         self.faults.append((address, kind))
 
+    def element_address(self, first, position, dim, value=False):
+        """Beat address and lane of one K or V element of a query's token."""
+        page = self.table[first + position // model.BLOCK_TOKENS]
+        beat = 4 * (position % model.BLOCK_TOKENS) + dim // 32
+        base = self.memory.kv_base + page * model.PAGE_BYTES + (model.V_OFFSET if value else 0)
+        return (base + model.BEAT_BYTES * beat) & model.ADDRESS_MASK, dim % 32
+
+    def element(self, first, position, dim, bf16, value=False):
+        address, lane = self.element_address(first, position, dim, value)
+        self.memory.override(address, lane, 1, bf16)
+
+    def token_row(self, first, position, bf16, value=False):
+        for quarter in range(4):
+            address, _ = self.element_address(first, position, 32 * quarter, value)
+            self.memory.override(address, 0, 32, bf16)
+
     def random_q(self):
         return [shape_bf16(self.rng.getrandbits(16)) for _ in range(model.DIMS)]
 
@@ -106,6 +142,7 @@ class Case:
         header |= len(self.faults) << 48
         header |= memory.kv_base << 64
         header |= memory.seed << 112
+        header |= len(memory.overrides) << 144
         words.append(header)
         for index, page, late in self.table_writes:
             words.append(index | page << 32 | int(late) << 64)
@@ -113,6 +150,8 @@ class Case:
             words.append(page | k_value << 32 | v0_value << 48 | v_value << 64 | int(delay) << 80)
         for address, kind in self.faults:
             words.append(address | kind << 48)
+        for address, lane, count, value in memory.overrides:
+            words.append(address | lane << 48 | count << 56 | value << 64)
         for context, first, split, q in self.queries:
             row, error = model.run_query(memory.kv_base, self.table, memory.read_beat,
                                          context, first, split, q, read_error)
@@ -176,10 +215,170 @@ def edges():
     case.query(17, 7, 2)
     case.query(16, 511, 1)
     case.query(32, 510, 1023)
+    special_values(case, 64)
     for index in range(200, 206):
         case.write_table(index, case.rng.getrandbits(32), late=True)
     case.query(90, 200, 3)
     case.save()
+
+
+def f32_bits(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def f32_value(bits):
+    return struct.unpack("<f", struct.pack("<I", bits))[0]
+
+
+def bf16_near(value):
+    return model.f32_to_bf16(f32_bits(value))
+
+
+def bf16_value(bf16):
+    return f32_value(model.bf16_to_f32(bf16))
+
+
+def exact_bf16_terms(raw):
+    """Three BF16 values whose sum is the FP32 value raw without rounding."""
+    sign = -1.0 if raw >> 31 else 1.0
+    mantissa = raw & 0x7FFFFF | 0x800000
+    exponent = ((raw >> 23) & 0xFF) - 150
+    terms = []
+    for shift in (16, 8, 0):
+        chunk = (mantissa >> shift) & 0xFF
+        terms.append(bf16_near(sign * math.ldexp(chunk, exponent + shift)) if chunk else 0)
+    return terms
+
+
+def raw_for_exp_argument(t):
+    """A score total whose score s has f32_mul(s, LOG2E) == t."""
+    guess = f32_bits(f32_value(t) * math.log(2))
+    for score in sorted(range(guess - 400, guess + 400), key=lambda x: abs(x - guess)):
+        if model.f32_mul(score, fp.F32_LOG2E) != t:
+            continue
+        raw_guess = f32_bits(f32_value(score) * math.sqrt(model.DIMS))
+        for raw in range(raw_guess - 400, raw_guess + 400):
+            if model.f32_mul(raw, model.F32_RSQRT_DIMS) == score:
+                return raw
+    raise ValueError("no score total for exp argument %08x" % t)
+
+
+def large_dims(q, start=0):
+    """Dimensions whose query element has a magnitude of at least 0.5, from start on."""
+    order = [(start + n) % model.DIMS for n in range(model.DIMS)]
+    return [dim for dim in order if (q[dim] >> 7) & 0xFF >= 126]
+
+
+def special_values(case, start):
+    """Queries with NaN, Inf, huge and denormal values, spread over splits on all partitions."""
+    index = start
+
+    def pages(count):
+        nonlocal index
+        random_pages(case, count, index)
+        index += count
+        return index - count
+
+    def inf_with_sign(q, dim, positive):
+        return BF16_POS_INF if (q[dim] >> 15 == 0) == positive else BF16_NEG_INF
+
+    def key_for_product(q, dim, product):
+        return bf16_near(product / bf16_value(q[dim]))
+
+    # NaN keys in the second and fourth split
+    first = pages(4)
+    case.element(first, 16 + 5, 10, 0x7FC1)
+    case.element(first, 48, 100, 0xFF81)
+    case.query(64, first, 1)
+
+    # infinite keys that give a score of +Inf
+    first = pages(4)
+    q = case.random_q()
+    case.element(first, 32 + 9, 20, inf_with_sign(q, 20, True))
+    case.element(first, 12, 33, inf_with_sign(q, 33, True))
+    case.query(64, first, 1, q)
+
+    # scores of -Inf after the first token, and specials in tokens past the context
+    first = pages(4)
+    q = case.random_q()
+    for block, token in enumerate((3, 8, 15, 11)):
+        case.element(first, 16 * block + token, 7 * block + 2, inf_with_sign(q, 7 * block + 2, False))
+    case.element(first, 16 + 8, 90, inf_with_sign(q, 90, False))
+    case.element(first, 48 + 14, 5, 0x7FC0)
+    case.element(first, 48 + 13, 6, BF16_POS_INF, value=True)
+    case.query(60, first, 1, q)
+
+    # a score of -Inf as the first token of a split
+    first = pages(3)
+    q = case.random_q()
+    case.element(first, 16, 64, inf_with_sign(q, 64, False))
+    case.query(48, first, 1, q)
+
+    # finite products near 2^125 whose totals overflow, to -Inf and to +Inf
+    first = pages(4)
+    q = case.random_q()
+    for position in (4, 37):
+        for dim in large_dims(q)[:32]:
+            case.element(first, position, dim, key_for_product(q, dim, -math.ldexp(1.0, 125)))
+    case.query(64, first, 2, q)
+    first = pages(3)
+    q = case.random_q()
+    for dim in large_dims(q)[:32]:
+        case.element(first, 20, dim, key_for_product(q, dim, math.ldexp(1.0, 125)))
+    case.query(48, first, 1, q)
+
+    # denormal query elements, with keys that would make them count
+    first = pages(3)
+    q = case.random_q()
+    for dim in range(32):
+        q[dim] = (0x8000 if dim % 3 == 0 else 0) | (1 + 5 * dim) % 0x80
+    for position in (2, 17, 33, 46):
+        for dim in range(0, 32, 4):
+            case.element(first, position, dim, 0x7E00 if dim % 8 else 0xFE00)
+        case.element(first, position, 40, 0x0055)
+        case.element(first, position, 41, 0x8003, value=True)
+    case.query(48, first, 1, q)
+
+    # infinite values, one of them weighted by p = 0
+    first = pages(4)
+    q = case.random_q()
+    case.element(first, 4, 9, BF16_POS_INF, value=True)
+    case.element(first, 20, 50, BF16_NEG_INF, value=True)
+    case.element(first, 40, 77, BF16_POS_INF, value=True)
+    case.element(first, 40, 30, inf_with_sign(q, 30, False))
+    case.element(first, 53, 9, BF16_POS_INF, value=True)
+    case.query(64, first, 1, q)
+
+    # finite scores near -1.3e36 in every split, and one near +1.3e36
+    first = pages(8)
+    q = case.random_q()
+    for block, token in enumerate((0, 5, 9, 15, 3, 12, 7, 1)):
+        dim = large_dims(q, 17 * block)[0]
+        case.element(first, 16 * block + token, dim, key_for_product(q, dim, -1.5e37))
+    case.query(128, first, 1, q)
+    first = pages(4)
+    q = case.random_q()
+    for position, product in ((22, 1.5e37), (50, -1.5e37)):
+        dim = large_dims(q, position)[0]
+        case.element(first, position, dim, key_for_product(q, dim, product))
+    case.query(64, first, 1, q)
+
+    # exp arguments just below zero whose fixed-point value is an exact integer
+    # The token below zero has V = +1 and one token at zero has V = -1, so o is
+    # exp(s) - 1 without rounding and a one-ulp error in exp shows in the result.
+    first = pages(8)
+    q = case.random_q()
+    q[0:3] = [BF16_ONE] * 3
+    for block in range(8):
+        case.memory.set_const(case.table[first + block], 0, 0, 0)
+        t = (0xB4000000, 0xB5200000, 0xB5600000)[block % 3]
+        low, high = sorted(((3 * block + 1) % 16, (5 * block + 8) % 16))
+        below, level = (low, high) if block % 2 else (high, low)
+        for dim, term in enumerate(exact_bf16_terms(raw_for_exp_argument(t))):
+            case.element(first, 16 * block + below, dim, term)
+        case.token_row(first, 16 * block + below, BF16_ONE, value=True)
+        case.token_row(first, 16 * block + level, BF16_MINUS_ONE, value=True)
+    case.query(128, first, 1, q)
 
 
 def errors():

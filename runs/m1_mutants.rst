@@ -9,6 +9,14 @@ drawn mutants (26 needed) and 16 of 20 in control logic (14 needed)::
 
 Three of the five survivors sit on NaN and infinity detection (``fp32_lnadd``
 ``is_nan``, ``fp32_max`` and ``fp32_exp`` exponent compare), which no case
-reaches because the bench's KV data is random BF16 of moderate size. The
-answer is a set of queries with special values in the edges run. Until it
-lands the miss stands in the pending list. The run took 704 s for the mutants.
+reaches because the bench's KV data is random BF16 of moderate size. The run
+took 704 s for the mutants.
+
+Fix. The edges run gained eleven queries with special values spread over 2
+to 8 splits each: NaN and infinite keys, scores that overflow, denormal q, K
+and V, infinite V, and exp arguments that sit on table boundaries. Every one
+agrees with the model. The mutant run then caught 27 of 30 (26 needed) and 16
+of 20 in control logic. The three left cannot change a result: a NaN log-add
+input only arises with a NaN partial row, a score never reaches the exponent
+that the inverted NaN test would match, and the inverted hold bit is reloaded
+before it is read.

@@ -88,7 +88,8 @@ hold columns are empty.
      - 
      - 
      - 
-     - 25 of 30 caught, control 16 of 20
+     - 25 of 30 caught, control 16 of 20; 27 of 30 after the special-value
+       cases
 
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``b1_throughput.rst``, ``m1_mutants.rst``.

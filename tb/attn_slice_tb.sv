@@ -243,13 +243,14 @@ module attn_slice_tb;
   int           table_count;
   int           const_count;
   int           fault_count;
+  int           override_count;
   logic [47:0]  case_kv_base;
   logic [31:0]  case_seed;
   logic [31:0]  table_shadow [0:511];
   bit           table_known [0:511];
 
   function automatic int query_base(int n);
-    return 1 + table_count + const_count + fault_count + 18 * n;
+    return 1 + table_count + const_count + fault_count + override_count + 18 * n;
   endfunction
 
   function automatic logic [255:0] query_info(int n);
@@ -274,6 +275,7 @@ module attn_slice_tb;
     fault_count = int'(word[63:48]);
     case_kv_base = word[111:64];
     case_seed = word[143:112];
+    override_count = int'(word[159:144]);
     if (query_count == 0 && table_count == 0) begin
       fail({"case file ", path, " is empty"});
     end
@@ -290,6 +292,10 @@ module attn_slice_tb;
     for (int i = 0; i < fault_count; i++) begin
       word = case_words[1 + table_count + const_count + i];
       u_memory.add_fault(word[47:0], int'(word[49:48]));
+    end
+    for (int i = 0; i < override_count; i++) begin
+      word = case_words[1 + table_count + const_count + fault_count + i];
+      u_memory.add_override(word[47:0], int'(word[52:48]), int'(word[61:56]), word[79:64]);
     end
     for (int i = 0; i < 512; i++)
       table_known[i] = 1'b0;

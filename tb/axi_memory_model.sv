@@ -41,6 +41,8 @@ module axi_memory_model (
   logic [48:0] const_page [longint];
   int          fault_kind [longint];
   bit          known_page [longint];
+  logic [511:0] override_data [longint]; // lanes set on top of the fill, by beat address
+  logic [511:0] override_mask [longint];
 
   // STATISTICS
   longint      cycle = 0;
@@ -127,6 +129,8 @@ module axi_memory_model (
         beat[32*w +: 32] = {shape_bf16(h[31:16]), shape_bf16(h[15:0])};
       end
     end
+    if (override_mask.exists(longint'(address)))
+      beat = beat & ~override_mask[longint'(address)] | override_data[longint'(address)];
     return beat;
   endfunction
 
@@ -138,6 +142,19 @@ module axi_memory_model (
 
   function automatic void add_fault(logic [47:0] address, int kind);
     fault_kind[longint'(address)] = kind;
+  endfunction
+
+  function automatic void add_override(logic [47:0] address, int lane, int count, logic [15:0] value);
+    longint key;
+    key = longint'(address);
+    if (!override_mask.exists(key)) begin
+      override_mask[key] = '0;
+      override_data[key] = '0;
+    end
+    for (int i = lane; i < lane + count && i < 32; i++) begin
+      override_mask[key][16*i +: 16] = 16'hFFFF;
+      override_data[key][16*i +: 16] = value;
+    end
   endfunction
 
   function automatic void add_known_page(logic [31:0] page);

@@ -71,7 +71,6 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
   route did not converge. Neither level is routed, so there is no GDS, no abstract or timing view, no IR map and no
   full `signoff` run yet. `make signoff` stops where the flow stops.
 - The top's own logic is 1.5 times over its cell bar (run T1).
-- Mutants: 25 of 30 caught where 26 are needed (run M1).
 - Scan capture is timed as a mode of its own (`capture`), which the locked
   limits do not name. The sign-off configurations give it the shift mode's
   clock, uncertainty and port figures.
