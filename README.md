@@ -33,6 +33,7 @@ Each figure names the run that made it; `runs/runs.rst` has the table of runs.
 | partition utilization | 54% | 53.0% (core 153.9 um square) | P2 |
 | channels between partitions | at most 10 um | 8.1 um | T2 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition: every pin at or below M6 | P2 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | M1 rerun with the edges cases of 06a7c96 (RTL of f812cc6) |
 | static IR drop | 1.0% partition, 1.4% top, 2.4% flat | not run | |
 | setup and hold, every mode, SS and FF | no violation | not run (no routed database) | |
 
@@ -68,8 +69,11 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 ## Open
 
 - The top's first placement (T2) misses setup by 235 ps and its global
-  route did not converge. Neither level is routed, so there is no GDS, no abstract or timing view, no IR map and no
-  full `signoff` run yet. `make signoff` stops where the flow stops.
+  route did not converge. Neither level is routed, so there is no GDS, no
+  IR map, no abstract or timing view from a routed partition (T2 used views
+  of an earlier clock-tree database) and no full `signoff` run yet. Coverage,
+  gate-level simulation, the scan shift simulation and BIST on the final
+  netlist have not been run. `make signoff` stops where the flow stops.
 - The top's own logic is 1.5 times over its cell bar (run T1).
 - Scan capture is timed as a mode of its own (`capture`), which the locked
   limits do not name. The sign-off configurations give it the shift mode's
