@@ -75,6 +75,10 @@ proc remove_dead_tie {net} {
   }
 }
 
+# CHAIN LIST
+# The scan shift simulation reads the planned order back from this file.
+set chain_list [open $::env(RESULTS_DIR)/scan_chains.txt w]
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
@@ -83,6 +87,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set inst [lindex $flops $index 3]
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst QN]
+    puts $chain_list "$chain [expr {$index - $first}] [$inst getName]"
   }
 
   # The scan output was tied low in the RTL; the tie and its buffers go.
@@ -95,3 +100,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $scan_out connect $previous
   utl::info FLW 924 "scan chain $chain: [expr {$last - $first + 1}] flops"
 }
+close $chain_list
