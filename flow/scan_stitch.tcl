@@ -6,6 +6,58 @@ set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set band [ord::microns_to_dbu 10.0]
 
+# CLOCK DOMAINS
+# A flop's domain is the set of clock ports that reach its clock pin through buffers,
+# clock gates and the test clock muxes. Chains keep each domain together, and a lockup
+# latch stands wherever a chain passes from one domain to the next.
+set clock_port_names [expr {[info exists ::env(SCAN_CLOCK_PORTS)] ? $::env(SCAN_CLOCK_PORTS) : "core_clk"}]
+set ::scan_clock_ports {}
+set ::scan_clock_cache {}
+foreach bterm [$block getBTerms] {
+  if {[lsearch $clock_port_names [$bterm getName]] >= 0} {
+    lappend ::scan_clock_ports [$bterm getName]
+  }
+}
+
+proc clock_sources {net depth} {
+  set key [$net getName]
+  if {[dict exists $::scan_clock_cache $key]} { return [dict get $::scan_clock_cache $key] }
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[lsearch $::scan_clock_ports [$bterm getName]] >= 0} { lappend found [$bterm getName] }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $depth == 0} { return [lsort -unique $found] }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set inputs [list [$inst findITerm CLK]]
+  } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return [lsort -unique $found]
+  } else {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+  }
+  foreach iterm $inputs {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend found {*}[clock_sources [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  set found [lsort -unique $found]
+  dict set ::scan_clock_cache $key $found
+  return $found
+}
+
+proc flop_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 925 "scan stitch: [$inst getName] has no clock"
+  }
+  return [join [clock_sources $net 8] +]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFHx*_ASAP7_75t_* [[$inst getMaster] getName]]} continue
@@ -15,14 +67,41 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
   set key [expr {$row % 2 ? -$x : $x}]
-  lappend flops [list $row $key [$inst getName] $inst]
+  lappend flops [list $row $key [$inst getName] $inst [flop_domain $inst]]
 }
-# lsort is a merge sort, so the second sort keeps the x order within a band.
+# lsort is a merge sort, so each later sort keeps the order of the one before.
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
+set flops [lsort -index 4 $flops]
+set domains {}
+foreach flop $flops { dict incr domains [lindex $flop 4] }
+dict for {domain count} $domains {
+  utl::info FLW 926 "scan stitch: $count flops clocked from $domain"
+}
 set total [llength $flops]
 if {$total < $chains} {
   utl::error FLW 921 "scan stitch: $total scan flops for $chains chains"
+}
+
+# Lockup latch between a net launched by a flop or block on one clock and the next stage.
+# It opens while the launching clock is low, so the next stage sees the data half a
+# cycle late and tolerates that much skew between the trees.
+proc insert_lockup {data_net clock_net near name} {
+  # near: the pin that the latch is placed by
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm CLK] connect $clock_net
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  lassign [$near getAvgXY] found x y
+  if {!$found} {
+    lassign [[$near getInst] getLocation] x y
+  }
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $output
 }
 
 # Net of a port, made if the port has none.
@@ -83,9 +162,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set previous [port_net scan_in\[$chain\]]
+  set previous_inst ""
   for {set index $first} {$index <= $last} {incr index} {
     set inst [lindex $flops $index 3]
+    if {$previous_inst ne "" && [lindex $flops $index 4] ne [lindex $flops [expr {$index - 1}] 4]} {
+      set previous [insert_lockup $previous [[$previous_inst findITerm CLK] getNet] [$previous_inst findITerm QN] \
+        scan_lockup_${chain}_[expr {$index - $first}]]
+      utl::info FLW 927 "scan chain $chain: lockup latch into [lindex $flops $index 4]"
+    }
     [$inst findITerm SI] connect $previous
+    set previous_inst $inst
     set previous [output_net $inst QN]
     puts $chain_list "$chain [expr {$index - $first}] [$inst getName]"
   }

@@ -30,7 +30,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_ODB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 if {![string match {[123]_*} [file tail $::env(VIEW_ODB)]]} {
   set_propagated_clock [all_clocks]
 }
@@ -48,7 +52,7 @@ TCL
 run_corner() {
   local corner=$1 lef=$2
   shift 2
-  VIEW_ODB=$results/$source_stage.odb VIEW_SDC=$views/$level.views.sdc \
+  VIEW_ODB=$results/$source_stage.odb VIEW_SPEF=$results/$source_stage.spef VIEW_SDC=$views/$level.views.sdc \
   VIEW_LIB=$views/${level}_$corner.lib VIEW_LIBRARY=${level}_$corner VIEW_LEF=$lef \
     "$root/flow/orfs.sh" "$level" run FLOW_VARIANT="$variant" \
       RUN_SCRIPT="$views/write_views.tcl" RUN_LOG_NAME_STEM=views_$corner "$@" \

@@ -65,6 +65,8 @@ module fetch_unit
   logic        ar_load;
   logic        handshake;
   logic [1:0]  ar_partition;
+  logic        sent_valid;               // handshake of the cycle before
+  logic [1:0]  sent_partition;
 
   // SPLIT LIST UPDATE
   always_ff @(posedge core_clk) begin
@@ -159,7 +161,8 @@ module fetch_unit
       eligible[p] = active[p]
                   & (spacing[p] <= 2'd1)
                   & (outstanding[p] < OUTSTANDING_WIDTH'(MAX_OUTSTANDING))
-                  & ~(axi_arvalid & (ar_partition == 2'(p)));
+                  & ~(axi_arvalid & (ar_partition == 2'(p)))
+                  & ~(sent_valid & (sent_partition == 2'(p)));
     end
   end
 
@@ -178,6 +181,19 @@ module fetch_unit
   assign ar_free   = ~axi_arvalid | axi_arready;
   assign ar_load   = issue_any & ar_free;
 
+  // The pacing and outstanding counts take the handshake one cycle late, so that
+  // axi_arready, which arrives late in the cycle, reaches only the address register.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      sent_valid <= 1'b0;
+    else
+      sent_valid <= handshake;
+  end
+
+  always_ff @(posedge core_clk) begin
+    sent_partition <= ar_partition;
+  end
+
   // PARTITION STATE
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -194,7 +210,7 @@ module fetch_unit
         logic loaded;
         logic sent;
         loaded = ar_load && issue_pick == 2'(p);
-        sent   = handshake && ar_partition == 2'(p);
+        sent   = sent_valid && sent_partition == 2'(p);
 
         if (lookup_done && lookup_partition == 2'(p))
           base_valid[p] <= 1'b1;
@@ -209,7 +225,7 @@ module fetch_unit
         credit[p] <= credit[p] - 2'(start[p]) + 2'(kv_credit[p]);
 
         if (sent)
-          spacing[p] <= 2'd3;
+          spacing[p] <= 2'd2;
         else if (spacing[p] != 2'd0)
           spacing[p] <= spacing[p] - 2'd1;
 

@@ -109,6 +109,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan"
 
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, inserted where a chain passes from one clock tree to another"
+
 [power]
 mode = "func"
 workload = "test=workload"

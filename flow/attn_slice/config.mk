@@ -59,8 +59,13 @@ export IO_PLACER_V     = M5
 # TAP's state and instruction registers have asynchronous resets and no scan twin.
 export SCAN_CHAINS  = 16
 export SCAN_EXCLUDE = *.meta*
+export SCAN_CLOCK_PORTS = core_clk fabric_clk tck
 export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/attn_slice/scan.tcl
+
+# RESET CLONES
+export RESET_CLONE_REGISTERS = u_reset_tree.top_rst_n*
+export RESET_CLONE_TILE      = 40
 
 # PLACEMENT
 # The top's own logic fills about a third of the free rows, so the density is kept low

@@ -1,7 +1,8 @@
 # SCAN CHAINS
-# The top's flops are stitched into 16 segments first. Chain k then runs on from
-# segment k through chain k mod 8 of two partitions, 0 and 1 for k below 8, 2 and 3
-# above, and ends on scan_out[k].
+# The top's flops are stitched into 16 segments first. Chain k then enters chain k mod 8
+# of two partitions, 0 and 1 for k below 8 and 2 and 3 above, and ends with the top's
+# segment k on scan_out[k]. The segment comes last because the partitions' outputs would
+# otherwise cross the strip to the west edge within half a functional period.
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 set block [ord::get_db_block]
@@ -26,19 +27,37 @@ proc iterm_net {iterm} {
   return $net
 }
 
+# Each partition has a clock tree of its own, so every hop out of a partition passes a
+# lockup latch on that partition's clock net.
 for {set chain 0} {$chain < 16} {incr chain} {
   set lane [expr {$chain % 8}]
-  set first [partition_of [expr {$chain < 8 ? 0 : 2}]]
-  set second [partition_of [expr {$chain < 8 ? 1 : 3}]]
-  set scan_out [$block findBTerm scan_out\[$chain\]]
-  set segment_end [$scan_out getNet]
+  set head [partition_of [expr {$chain < 8 ? 0 : 2}]]
+  set tail [partition_of [expr {$chain < 8 ? 1 : 3}]]
 
-  # The RTL feeds the first partition straight from the port; it now follows the segment.
-  set first_in [$first findITerm scan_in\[$lane\]]
-  $first_in disconnect
-  $first_in connect $segment_end
+  set port_net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set segment_in {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { lappend segment_in $iterm }
+  }
+  if {[llength $segment_in] != 1} {
+    utl::error FLW 942 "scan: scan_in\[$chain\] feeds [llength $segment_in] segment heads"
+  }
+  if {[[$head findITerm scan_in\[$lane\]] getNet] ne $port_net} {
+    utl::error FLW 943 "scan: scan_in\[$chain\] does not reach [$head getName]"
+  }
 
-  $scan_out disconnect
-  $scan_out connect [iterm_net [$second findITerm scan_out\[$lane\]]]
+  set tail_in [$tail findITerm scan_in\[$lane\]]
+  set link [$tail_in getNet]
+  $tail_in disconnect
+  $tail_in connect [insert_lockup $link [[$head findITerm core_clk] getNet] \
+    [$head findITerm scan_out\[$lane\]] scan_lockup_head_$chain]
+
+  set segment_in [lindex $segment_in 0]
+  $segment_in disconnect
+  $segment_in connect [insert_lockup [iterm_net [$tail findITerm scan_out\[$lane\]]] \
+    [[$tail findITerm core_clk] getNet] [$tail findITerm scan_out\[$lane\]] scan_lockup_tail_$chain]
 }
-utl::info FLW 941 "scan: 16 chains run through the top's segments and the partitions"
+utl::info FLW 941 "scan: 16 chains run through the partitions and then the top's segments"
+
+# RESET REGISTER CLONES
+source $::env(FLOW_DIR)/clone_resets.tcl

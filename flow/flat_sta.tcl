@@ -1,0 +1,54 @@
+# FLAT TIMING
+# Times the slice across the hierarchy: the top's final netlist with the partition's own
+# final netlist under each of the four instances, each with its extracted parasitics.
+# One corner a session, so that each view of a corner keeps its own clock latencies.
+# Environment: FLAT_CORNER (slow or fast), FLAT_MODE (func, shift, capture or bist),
+# FLAT_REPORT (output file).
+set corner $::env(FLAT_CORNER)
+set results $::env(FLAT_RESULTS)
+set platform $::env(PLATFORM_DIR)/lib/NLDM
+set partition_results $results/attn_partition/base
+set slice_results $results/attn_slice/base
+
+# LIBRARIES
+set corner_tag [dict get {slow SS fast FF} $corner]
+foreach lib [lsort [glob $platform/asap7sc7p5t_*_{L,R,SL}VT_${corner_tag}_nldm_*.lib*]] {
+  read_liberty $lib
+}
+foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x256 fakeram7_256x32} {
+  read_liberty $platform/$macro.lib
+}
+
+# NETLISTS AND PARASITICS
+read_verilog $partition_results/6_final.v
+read_verilog $slice_results/6_final.v
+link_design attn_slice
+read_spef $slice_results/6_final.spef
+set partitions [get_cells -hierarchical -filter "ref_name == attn_partition"]
+if {[llength $partitions] != 4} {
+  error "flat_sta: [llength $partitions] partition instances, expected 4"
+}
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $partition_results/6_final.spef
+}
+
+# CONSTRAINTS
+set ::SIGNOFF_MODE $::env(FLAT_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# REPORTS
+set report [open $::env(FLAT_REPORT) w]
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts $report "corner $corner mode $::env(FLAT_MODE)"
+puts $report [format "setup_wns_ns %.4f" [expr {$setup * 1e9}]]
+puts $report [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+puts $report [format "hold_wns_ns %.4f" [expr {$hold * 1e9}]]
+puts $report [format "hold_tns_ns %.4f" [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+puts $report [format "unconstrained_endpoints %d" [llength [sta::endpoints_without_requireds]]]
+close $report
+report_checks -path_delay max -group_path_count 5 -format end >> $::env(FLAT_REPORT)
+report_checks -path_delay min -group_path_count 5 -format end >> $::env(FLAT_REPORT)
+report_checks -path_delay max -fields {slew cap input_pins} -digits 3 >> $::env(FLAT_REPORT)
+report_checks -path_delay min -fields {slew cap input_pins} -digits 3 >> $::env(FLAT_REPORT)
