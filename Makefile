@@ -10,7 +10,8 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
         partition-place partition partition-views slice-synth slice-place slice \
-        early floorplan-check signoff signoff-partition signoff-slice clean
+        early floorplan-check scan-sim-partition scan-sim-slice scan-sim-selftest \
+        signoff signoff-partition signoff-slice clean
 
 # CI
 test: bench units xcheck partition-place early floorplan-check
@@ -65,6 +66,27 @@ early-slice: slice-synth
 
 floorplan-check: partition-place
 	$(FLOW) attn_partition run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl CHECK_ODB=$(CURDIR)/$(PART)/3_place.odb
+
+# SCAN SHIFT SIMULATION
+# Each level's final database by default. Any database with stitched chains can be given.
+SCAN_DIR         ?= build/scan
+PARTITION_ODB    ?= $(PART)/6_final.odb
+PARTITION_CHAINS ?= $(PART)/scan_chains.txt
+SLICE_ODB        ?= $(SLICE)/6_final.odb
+SLICE_CHAINS     ?= $(SLICE)/scan_chains.txt
+
+scan-sim-partition:
+	bash tests/scan/run.sh --out $(SCAN_DIR)/partition --top attn_partition \
+	  --odb $(PARTITION_ODB) --chains $(PARTITION_CHAINS) --reset core_rst_n
+
+scan-sim-slice:
+	bash tests/scan/run.sh --out $(SCAN_DIR)/slice --top attn_slice \
+	  --odb $(SLICE_ODB) --chains $(SLICE_CHAINS) \
+	  --partition-odb $(PARTITION_ODB) --partition-chains $(PARTITION_CHAINS) \
+	  --reset core_rst_n --reset ahb_hresetn --reset trst_n
+
+scan-sim-selftest:
+	bash tests/scan/selftest.sh $(SCAN_DIR)/selftest $(PARTITION_ODB) $(PARTITION_CHAINS)
 
 # SIGN-OFF
 signoff: signoff-partition signoff-slice
