@@ -951,9 +951,10 @@ Other checks
   netlists, from all ones and from random starts.
 * Memory BIST on the final netlist (the ``+test=mbist`` run) reports a pass
   for all 31 macros within the cycle limit above.
-* A scan shift simulation on the final netlist shifts a pattern through each
-  of the 16 chains (``shift`` mode, 10 ns) and checks that it comes out
-  after exactly the chain's length with no bit changed.
+* A scan shift simulation on the final netlist of each level shifts a
+  pattern through every chain (``shift`` mode, 10 ns) and checks the stream
+  at each ``scan_out`` and the value in every flop, as described under Scan
+  shift simulation below.
 * A short four-state simulation in Icarus checks that no control output
   (``query_ready``, ``result_valid``, ``axi_arvalid``, ``axi_rready``,
   ``ahb_hreadyout``, ``ahb_hresp``, ``tdo``) is unknown once the resets have
@@ -973,6 +974,68 @@ over all 16 segments so the chains are balanced. Reset synchronizers, the
 first stage of every synchronizer, and the TAP controller and instruction
 register are left out of the chains. Lockup latches are added where a chain
 changes clock tree.
+
+Scan shift simulation
+---------------------
+
+The sign-off run does not trace the chains, so we simulate a shift through
+every chain of a level's final netlist. OpenROAD writes the netlist from the
+level's database, and Icarus simulates it with functional models of the
+standard cells that Yosys makes from the SS Liberty views of all three
+threshold voltages. The clock gates have no function in the Liberty files, so
+the bench models each ICG as a latch on ``ENA | SE`` that is open while
+``CLK`` is low. The SRAM macros are empty modules because no macro is in a
+chain.
+
+The bench holds ``test_mode`` and ``scan_en`` at 1 and every other input at
+0, the other clocks included, so the fabric and TAP flops of the top shift
+only through the test clock muxes. ``core_clk`` runs at 10 ns. The resets
+are held low for the first four cycles, and then a pseudo-random bit goes
+into every ``scan_in`` in each of 2L + 64 cycles, where L is the longest
+chain. The run passes when every chain passes both checks:
+
+* Stream. Every ``scan_out`` returns its ``scan_in`` stream after exactly
+  the chain's length in cycles, inverted when the length is odd because
+  every SDFH stage inverts. At least L + 65 bits are compared.
+* Loads. In each of the last 32 cycles every flop named in the stitch
+  script's chain list (``scan_chains.txt`` in the level's results) is read
+  by its hierarchical name and must hold the bit that its position
+  predicts. Flops that trade places keep the stream intact, so only this
+  check finds them. The bench rejects a pattern that alternates for more
+  than 32 bits, so two neighbours that trade places are always seen.
+
+The run also fails on a missing file, a tool error, a netlist or chain-list
+line it cannot parse, a scan flop that is in no chain and a listed flop that
+is not a scan flop. It prints one line per chain and ends with ``SCAN PASS``
+or ``SCAN FAIL``. The simulation has no delays, so shift hold is left to the
+``shift`` timing mode.
+
+For the slice, chain k is the top's segment k followed by the two
+partitions given under Scan above, and the top's netlist is simulated with
+the partition's final netlist in each of the four instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Inputs (make variables)
+   * - ``scan-sim-partition``
+     - ``PARTITION_ODB``, ``PARTITION_CHAINS``
+   * - ``scan-sim-slice``
+     - ``SLICE_ODB``, ``SLICE_CHAINS``, ``PARTITION_ODB``,
+       ``PARTITION_CHAINS``
+   * - ``scan-sim-selftest``
+     - ``PARTITION_ODB``, ``PARTITION_CHAINS``
+
+The databases default to ``6_final.odb`` of each level and the chain lists
+to the level's ``scan_chains.txt``. Work files go to ``SCAN_DIR``
+(``build/scan``). The self-test must end with ``SELFTEST PASS``. It runs the
+good partition netlist, a copy with chain 2 opened at the ``SI`` pin of
+position 200, a copy in which positions 300 and 301 of chain 5 trade places,
+and a chain list with a malformed line. Each faulty netlist must fail on
+the chain it was made on and on no other, and the bad list must stop the run
+before the bench is built.
 
 Memory BIST
 -----------
