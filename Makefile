@@ -69,7 +69,9 @@ floorplan-check: partition-place
 
 # SCAN SHIFT SIMULATION
 # Each level's final database by default. Any database with stitched chains can be given.
+# SCAN_FLAGS=--full simulates every cell instead of the shift cone alone.
 SCAN_DIR         ?= build/scan
+SCAN_FLAGS       ?=
 PARTITION_ODB    ?= $(PART)/6_final.odb
 PARTITION_CHAINS ?= $(PART)/scan_chains.txt
 SLICE_ODB        ?= $(SLICE)/6_final.odb
@@ -77,13 +79,13 @@ SLICE_CHAINS     ?= $(SLICE)/scan_chains.txt
 
 scan-sim-partition:
 	bash tests/scan/run.sh --out $(SCAN_DIR)/partition --top attn_partition \
-	  --odb $(PARTITION_ODB) --chains $(PARTITION_CHAINS) --reset core_rst_n
+	  --odb $(PARTITION_ODB) --chains $(PARTITION_CHAINS) --reset core_rst_n $(SCAN_FLAGS)
 
 scan-sim-slice:
 	bash tests/scan/run.sh --out $(SCAN_DIR)/slice --top attn_slice \
 	  --odb $(SLICE_ODB) --chains $(SLICE_CHAINS) \
 	  --partition-odb $(PARTITION_ODB) --partition-chains $(PARTITION_CHAINS) \
-	  --reset core_rst_n --reset ahb_hresetn --reset trst_n
+	  --reset core_rst_n --reset ahb_hresetn --reset trst_n $(SCAN_FLAGS)
 
 scan-sim-selftest:
 	bash tests/scan/selftest.sh $(SCAN_DIR)/selftest $(PARTITION_ODB) $(PARTITION_CHAINS)

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: tests/scan/run.sh --out DIR --top MODULE (--odb FILE | --netlist FILE) --chains FILE
 #          [--partition-odb FILE | --partition-netlist FILE] [--partition-chains FILE] [--reset PORT]...
+#          [--full]
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 
@@ -11,8 +12,13 @@ fail() {
 }
 
 out= top= odb= netlist= chains= partition_odb= partition_netlist= partition_chains=
-resets=()
+resets=() full=()
 while [ $# -gt 0 ]; do
+  if [ "$1" = --full ]; then
+    full=(--full)
+    shift
+    continue
+  fi
   [ $# -ge 2 ] || fail "option $1 has no value"
   case $1 in
     --out) out=$2 ;;
@@ -38,7 +44,7 @@ for tool in python3 yosys iverilog vvp timeout; do
 done
 mkdir -p "$out" || fail "cannot make $out"
 out=$(cd "$out" && pwd)
-for file in cells.v macros.v models.v scan_tb.sv scan_tb.vvp shift.log plan.json pattern.txt; do
+for file in cells.v macros.v models.v dut.v scan_tb.sv scan_tb.vvp shift.log plan.json pattern.txt; do
   rm -f "$out/$file"
 done
 start=$SECONDS
@@ -89,15 +95,13 @@ if [ -n "$partition_netlist" ]; then
   partition=(--partition-netlist "$partition_netlist" --partition-chains "$partition_chains")
 fi
 python3 "$here/scan_sim.py" bench --netlist "$netlist" --top "$top" --chains "$chains" \
-  --library "$out/cells.v" --library "$out/macros.v" --out "$out" "${partition[@]}" "${resets[@]}" || fail "no bench"
+  --library "$out/cells.v" --library "$out/macros.v" --out "$out" "${partition[@]}" "${resets[@]}" "${full[@]}" || fail "no bench"
 
 # SIMULATION
-sources=("$netlist")
-[ -n "$partition_netlist" ] && sources+=("$partition_netlist")
-iverilog -g2012 -o "$out/scan_tb.vvp" -s scan_tb "$out/scan_tb.sv" "${sources[@]}" \
+iverilog -g2012 -o "$out/scan_tb.vvp" -s scan_tb "$out/scan_tb.sv" "$out/dut.v" \
   "$out/cells.v" "$out/macros.v" "$out/models.v" > "$out/compile.log" 2>&1 \
   || { tail -20 "$out/compile.log"; fail "iverilog failed (see $out/compile.log)"; }
-timeout 900 vvp -n "$out/scan_tb.vvp" > "$out/simulation.log" 2>&1 \
+timeout "${SCAN_TIMEOUT:-1800}" vvp -n "$out/scan_tb.vvp" > "$out/simulation.log" 2>&1 \
   || { tail -20 "$out/simulation.log"; fail "vvp failed or timed out (see $out/simulation.log)"; }
 
 # CHECK

@@ -54,6 +54,9 @@ class Module:
         self.name = name
         self.ports = []  # (direction, name, width)
         self.instances = {}  # name -> (master, {pin: (text, start, end)})
+        self.spans = {}  # instance name -> (start, end) of its statement
+        self.assigns = []  # (left, right) text
+        self.span = (0, 0)
 
 
 def read_netlist(path):
@@ -76,15 +79,17 @@ def read_netlist(path):
             fail(at, f"expected {value!r}")
         return at + 1
 
-    def skip_statement(at):
+    def statement(at):
+        first = at
         while at < len(stream) and stream[at][1] != ";":
             at += 1
-        return expect(at, ";")
+        return expect(at, ";"), text[stream[first][2]:stream[at][2]]
 
     while index < len(stream):
         if stream[index][1] != "module":
             fail(index, f"unexpected {stream[index][1]!r}")
         module = Module(plain(stream[index + 1][1]))
+        module_start = stream[index][2]
         index = expect(index + 2, "(")
         while stream[index][1] != ")":
             index += 1
@@ -95,6 +100,7 @@ def read_netlist(path):
                 fail(index, f"module {module.name} has no endmodule")
             word = stream[index][1]
             if word == "endmodule":
+                module.span = (module_start, stream[index][3])
                 index += 1
                 break
             if word in ("input", "output", "inout", "wire"):
@@ -115,9 +121,12 @@ def read_netlist(path):
                     index = expect(index, ",")
                 index += 1
             elif word == "assign":
-                index = skip_statement(index)
+                index, body = statement(index + 1)
+                left, _, right = body.partition("=")
+                module.assigns.append((left, right))
             elif stream[index][0] == "name" and stream[index + 1][0] == "name":
                 master, name = plain(word), plain(stream[index + 1][1])
+                instance_start = stream[index][2]
                 index = expect(index + 2, "(")
                 pins = {}
                 while stream[index][1] != ")":
@@ -138,6 +147,7 @@ def read_netlist(path):
                 if name in module.instances:
                     fail(index, f"instance {name} appears twice")
                 module.instances[name] = (master, pins)
+                module.spans[name] = (instance_start, stream[index - 1][3])
             else:
                 fail(index, f"unexpected {word!r}")
         modules[module.name] = module
@@ -189,6 +199,94 @@ def port_width(module, name):
     raise ScanError(f"{module.name} has no port {name}")
 
 
+# SHIFT CONE
+# Only the fan-in of the scan outputs and of the SI, SE and CLK pins of the scan flops can
+# change a shift, so the rest of the netlist is left out to keep the run short. The D pins
+# are then open, and a scan flop whose SE is not 1 loads an unknown value. A cell missing
+# from the cone can therefore only make the run fail.
+def nets(expression):
+    found = []
+    stream = list(tokens(expression, "connection"))
+    for at, (kind, value, _, _) in enumerate(stream):
+        if kind != "name":
+            continue
+        index = ""
+        if at + 3 < len(stream) and stream[at + 1][1] == "[" and stream[at + 3][1] == "]":
+            index = stream[at + 2][1]
+        found.append((plain(value), index))
+    return found
+
+
+def pin_directions(paths, modules):
+    directions = {}
+    for path in paths:
+        for name, body in re.findall(r"^module\s+(\S+?)\s*\((.*?)^endmodule", open(path).read(), re.M | re.S):
+            pins = {}
+            for direction, names in re.findall(r"^\s*(input|output|inout)\b\s*(?:\[[^\]]*\])?([^;]*);",
+                                               body, re.M):
+                for pin in names.split(","):
+                    pins[plain(pin.strip())] = direction
+            directions[name] = pins
+    for module in modules.values():
+        directions[module.name] = {name: direction for direction, name, _ in module.ports}
+    return directions
+
+
+def shift_cone(module, directions, used):
+    drivers = {}
+    for name, (master, pins) in module.instances.items():
+        for pin, (expression, _, _) in pins.items():
+            if directions[master].get(pin) == "output":
+                for base, index in nets(expression):
+                    drivers.setdefault(base, []).append((index, name, None))
+    for left, right in module.assigns:
+        for base, index in nets(left):
+            drivers.setdefault(base, []).append((index, None, right))
+    inputs = {name for direction, name, _ in module.ports if direction == "input"}
+
+    kept, reached, work = set(), set(), [("scan_out", "")]
+    for name, (master, pins) in module.instances.items():
+        if SCAN_FLOP.match(master):
+            kept.add(name)
+            for pin in ("SI", "SE", "CLK"):
+                work += nets(pins[pin][0]) if pin in pins else []
+    seen = set()
+    while work:
+        base, index = work.pop()
+        if (base, index) in seen:
+            continue
+        seen.add((base, index))
+        if base in inputs:
+            reached.add(base)
+            continue
+        for driven, instance, right in drivers.get(base, []):
+            if index and driven and index != driven:
+                continue
+            if right is not None:
+                work += nets(right)
+                continue
+            if instance in kept:
+                continue
+            kept.add(instance)
+            master, pins = module.instances[instance]
+            for pin, (expression, _, _) in pins.items():
+                if directions[master].get(pin) == "input" and pin in used.get(master, [pin]):
+                    work += nets(expression)
+    return kept, reached
+
+
+def module_text(text, module, kept):
+    start, end = module.span
+    pieces, position = [], start
+    for name, (first, last) in sorted(module.spans.items(), key=lambda item: item[1][0]):
+        if kept is None or name in kept:
+            continue
+        pieces.append(text[position:first])
+        position = last
+    pieces.append(text[position:end])
+    return "".join(pieces) + "\n"
+
+
 # BENCH
 CLOCK_GATE_MODEL = """module {name} (GCLK, ENA, SE, CLK);
   output GCLK;
@@ -232,7 +330,7 @@ def build(args):
 
     # The slice's chain k continues through chain k mod 8 of two partitions after its own segment.
     if args.partition_netlist:
-        _, partition_modules = read_netlist(args.partition_netlist)
+        partition_text, partition_modules = read_netlist(args.partition_netlist)
         partition = partition_modules.get(args.partition_module)
         if partition is None:
             raise ScanError(f"{args.partition_netlist} has no module {args.partition_module}")
@@ -268,6 +366,20 @@ def build(args):
 
     with open(f"{args.out}/models.v", "w") as handle:
         handle.write(cell_models(modules, args.library))
+
+    used, kept = {}, {}
+    if not args.full:
+        directions = pin_directions(args.library + [f"{args.out}/models.v"], modules)
+        if args.partition_netlist:
+            kept[partition.name], used[partition.name] = shift_cone(partition, directions, {})
+        kept[top.name], _ = shift_cone(top, directions, used)
+    with open(f"{args.out}/dut.v", "w") as handle:
+        for module in modules.values():
+            source = partition_text if args.partition_netlist and module.name in partition_modules else text
+            handle.write(module_text(source, module, kept.get(module.name)))
+    total = sum(len(module.instances) for module in modules.values())
+    if kept:
+        print(f"shift cone: {sum(map(len, kept.values()))} of {total} cells")
 
     with open(f"{args.out}/scan_tb.sv", "w") as handle:
         handle.write(bench(top, args, paths, cycles))
@@ -494,6 +606,7 @@ def main():
     command.add_argument("--period", type=float, default=10.0)
     command.add_argument("--reset", action="append", default=[])
     command.add_argument("--seed", type=int, default=1)
+    command.add_argument("--full", action="store_true", help="simulate every cell, not only the shift cone")
     command.add_argument("--partition-netlist")
     command.add_argument("--partition-chains")
     command.add_argument("--partition-module", default="attn_partition")
