@@ -987,6 +987,13 @@ the bench models each ICG as a latch on ``ENA | SE`` that is open while
 ``CLK`` is low. The SRAM macros are empty modules because no macro is in a
 chain.
 
+By default only the shift cone is simulated, that is the fan-in of every
+``scan_out`` and of the ``SI``, ``SE`` and ``CLK`` pins of every scan flop
+(4,557 of the placed partition's 50,168 cells, tap cells included). The
+``D`` pins are then open, and a flop whose ``SE`` is not 1 loads an unknown
+value, so a cell missing from the cone can only make the run fail.
+``SCAN_FLAGS=--full`` simulates every cell.
+
 The bench holds ``test_mode`` and ``scan_en`` at 1 and every other input at
 0, the other clocks included, so the fabric and TAP flops of the top shift
 only through the test clock muxes. ``core_clk`` runs at 10 ns. The resets
@@ -1031,11 +1038,11 @@ the partition's final netlist in each of the four instances.
 The databases default to ``6_final.odb`` of each level and the chain lists
 to the level's ``scan_chains.txt``. Work files go to ``SCAN_DIR``
 (``build/scan``). The self-test must end with ``SELFTEST PASS``. It runs the
-good partition netlist, a copy with chain 2 opened at the ``SI`` pin of
-position 200, a copy in which positions 300 and 301 of chain 5 trade places,
-and a chain list with a malformed line. Each faulty netlist must fail on
-the chain it was made on and on no other, and the bad list must stop the run
-before the bench is built.
+good partition netlist as a cone and in full, a copy with chain 2 opened at
+the ``SI`` pin of position 200, a copy in which positions 300 and 301 of
+chain 5 trade places, and a chain list with a malformed line. Each faulty
+netlist must fail on the chain it was made on and on no other, and the bad
+list must stop the run before the bench is built.
 
 Memory BIST
 -----------

@@ -28,6 +28,9 @@ expect good 0 "^SCAN PASS$" --odb "$odb" --chains "$chains"
 netlist=$out/good/netlist.v
 [ -s "$netlist" ] || { echo "SELFTEST FAIL"; exit 1; }
 
+# The whole netlist must give the same result as the shift cone.
+expect good_full 0 "^SCAN PASS$" --netlist "$netlist" --chains "$chains" --full
+
 # CUT CHAIN
 # Chain 2 is opened at the SI pin of its flop at position 200.
 python3 "$here/scan_sim.py" mutate --netlist "$netlist" --top attn_partition --chains "$chains" \
@@ -48,6 +51,10 @@ grep -q "^  position 300 .* holds the bits of position 301$" "$out/swap.log" \
 # BAD CHAIN LIST
 sed '10s/$/ extra/' "$chains" > "$out/bad_chains.txt"
 expect bad_list 1 "unparsed line" --netlist "$netlist" --chains "$out/bad_chains.txt"
+
+# MISSING FILE AND TOOL ERROR
+expect missing 1 "missing input" --netlist "$netlist" --chains "$out/no_such_list.txt"
+SCAN_TIMEOUT=1 expect timeout 1 "vvp failed or timed out" --netlist "$netlist" --chains "$chains"
 
 if [ $failures -eq 0 ]; then
   echo "SELFTEST PASS"

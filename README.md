@@ -49,7 +49,7 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make partition`, `make slice` | the ORFS flow of each level |
 | `make signoff` | both levels to GDS and the full `signoff` run of each |
-| `make scan-sim-partition`, `make scan-sim-slice` | scan shift simulation of each level's final netlist; `scan-sim-selftest` shows it failing on a cut and on a swapped chain |
+| `make scan-sim-partition`, `make scan-sim-slice` | scan shift simulation of each level's final netlist (`PARTITION_ODB` and the other inputs can be set); `make scan-sim-selftest` shows it failing on a cut and on a swapped chain |
 
 `.ci/run` installs what is missing and calls `make test`.
 
