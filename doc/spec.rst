@@ -967,13 +967,24 @@ Other checks
 Scan
 ----
 
-The slice has 16 chains. Chain k (0 to 7) runs through the top's segment k,
-then partition 0 chain k, then partition 1 chain k. Chain 8 + k runs through
-the top's segment 8 + k and partitions 2 and 3. The top's flops are spread
-over all 16 segments so the chains are balanced. Reset synchronizers, the
-first stage of every synchronizer, and the TAP controller and instruction
-register are left out of the chains. Lockup latches are added where a chain
-changes clock tree.
+The slice has 16 chains. Chain k (0 to 7) runs from ``scan_in[k]`` through
+partition 0 chain k, then partition 1 chain k, then the top's segment k to
+``scan_out[k]``. Chain 8 + k runs through partitions 2 and 3 and then the
+top's segment 8 + k. The top's segment comes last because a partition's
+``scan_out`` would otherwise have to cross the strip to the west edge within
+the port budget of half a functional period. The top's flops are spread over
+all 16 segments so the chains are balanced, and each clock domain (core,
+fabric and TCK, all on ``core_clk`` in shift) is kept together in the
+serpentine order. Reset synchronizers, the first stage of every
+synchronizer, and the TAP controller and instruction register are left out
+of the chains.
+
+A lockup latch (``DLLx1``, open while its clock is low) is added wherever a
+chain changes clock tree: on each partition's ``scan_out`` at the top, clocked
+by that partition's clock pin net, and inside a top segment where the chain
+passes from one domain to the next, clocked by the launching flop's clock.
+The next stage then sees the shifted bit half a cycle late, which covers the
+skew between the trees.
 
 Scan shift simulation
 ---------------------
@@ -1017,8 +1028,8 @@ is not a scan flop. It prints one line per chain and ends with ``SCAN PASS``
 or ``SCAN FAIL``. The simulation has no delays, so shift hold is left to the
 ``shift`` timing mode.
 
-For the slice, chain k is the top's segment k followed by the two
-partitions given under Scan above, and the top's netlist is simulated with
+For the slice, chain k is the two partitions given under Scan above followed
+by the top's segment k, and the top's netlist is simulated with
 the partition's final netlist in each of the four instances.
 
 .. list-table::

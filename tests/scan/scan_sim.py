@@ -328,7 +328,7 @@ def build(args):
     check_list(top, chains, args.chains)
     paths = [["dut." + escaped(name) for name in flops] for flops in chains]
 
-    # The slice's chain k continues through chain k mod 8 of two partitions after its own segment.
+    # The slice's chain k runs through chain k mod 8 of two partitions and then its own segment.
     if args.partition_netlist:
         partition_text, partition_modules = read_netlist(args.partition_netlist)
         partition = partition_modules.get(args.partition_module)
@@ -338,13 +338,16 @@ def build(args):
         lanes = read_chains(args.partition_chains)
         check_list(partition, lanes, args.partition_chains)
         for chain in range(len(chains)):
+            head_flops = []
+            head_paths = []
             for instance in (2 * (chain // len(lanes)), 2 * (chain // len(lanes)) + 1):
                 name = args.partition_instance.format(instance)
                 if top.instances.get(name, ("",))[0] != args.partition_module:
                     raise ScanError(f"{args.top} has no {args.partition_module} {name}")
-                chains[chain] = chains[chain] + [f"{name}/{flop}" for flop in lanes[chain % len(lanes)]]
-                paths[chain] = paths[chain] + [f"dut.{escaped(name)}.{escaped(flop)}"
-                                               for flop in lanes[chain % len(lanes)]]
+                head_flops += [f"{name}/{flop}" for flop in lanes[chain % len(lanes)]]
+                head_paths += [f"dut.{escaped(name)}.{escaped(flop)}" for flop in lanes[chain % len(lanes)]]
+            chains[chain] = head_flops + chains[chain]
+            paths[chain] = head_paths + paths[chain]
 
     count = len(chains)
     if port_width(top, "scan_in") != count or port_width(top, "scan_out") != count:
