@@ -10,11 +10,11 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
         partition-place partition partition-views slice-synth slice-place slice \
-        early floorplan-check scan-sim-partition scan-sim-slice scan-sim-selftest \
+        early floorplan-check scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
         signoff signoff-partition signoff-slice clean
 
 # CI
-test: bench units xcheck partition-place early floorplan-check
+test: bench units xcheck partition-place early floorplan-check scan-sim-placed
 
 # FUNCTION
 bench:
@@ -86,6 +86,10 @@ scan-sim-slice:
 	  --odb $(SLICE_ODB) --chains $(SLICE_CHAINS) \
 	  --partition-odb $(PARTITION_ODB) --partition-chains $(PARTITION_CHAINS) \
 	  --reset core_rst_n --reset ahb_hresetn --reset trst_n $(SCAN_FLAGS)
+
+# CI shifts through the placed partition's chains.
+scan-sim-placed: partition-place
+	$(MAKE) scan-sim-partition PARTITION_ODB=$(PART)/3_place.odb
 
 scan-sim-selftest:
 	bash tests/scan/selftest.sh $(SCAN_DIR)/selftest $(PARTITION_ODB) $(PARTITION_CHAINS)

@@ -66,3 +66,11 @@ reason = "scan flops are swapped in and stitched after floorplan"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# COVERAGE
+# The log2 table is a ROM written as case statements, one item an entry. The bench
+# reaches only the entries that its data needs; the FP unit bench (tests/fp) drives both
+# edges of every table segment against the reference model.
+[[coverage.exclude]]
+module = "fp_log2_table"
+reason = "ROM entries; every segment is driven by the FP unit bench in tests/fp"

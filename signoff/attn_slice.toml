@@ -1,4 +1,4 @@
-include = "signoff/attn_slice.limits.toml"
+include = ["signoff/attn_slice.limits.toml", "signoff/attn_slice.bumps.toml"]
 design = "design.json"
 patience = 6
 
@@ -118,3 +118,15 @@ reason = "scan lockup latches, inserted where a chain passes from one clock tree
 [power]
 mode = "func"
 workload = "test=workload"
+
+# COVERAGE
+# The function tables are ROMs written as case statements, one item an entry. The bench
+# reaches only the entries that its data needs; the FP unit bench (tests/fp) drives both
+# edges of every table segment against the reference model.
+[[coverage.exclude]]
+module = "fp_log2_table"
+reason = "ROM entries; every segment is driven by the FP unit bench in tests/fp"
+
+[[coverage.exclude]]
+module = "fp_lnadd_table"
+reason = "ROM entries; every segment is driven by the FP unit bench in tests/fp"

@@ -4,8 +4,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../asap7.mk
 export DESIGN_NAME     = attn_partition
 export DESIGN_NICKNAME = attn_partition
 RTL_DIR               ?= $(PROJECT_ROOT)/rtl
-export VERILOG_FILES   = $(RTL_DIR)/attn_pkg.sv \
-                         $(filter-out %/attn_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+# The partition's own file list, so that a change to the top's RTL does not make the
+# partition out of date.
+export VERILOG_FILES   = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/attn_partition.json'))['files']))"))
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/attn_partition.sdc
 export SIGNOFF_MODE    = flow
 export LEVEL_SDC       = $(SDC_FILE)

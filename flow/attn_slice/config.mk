@@ -35,12 +35,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(PAR
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(PARTITION_VIEWS)/attn_partition_fast.lib)
 
 # FLOORPLAN
-# Four partitions of 156.06 um at a pitch of 164.16 um take 648.54 um. A control end of
-# 105.84 um on the west and 5.4 um on the east make the core 759.78 um long. The south
-# band is 18.09 um and the north band 12.15 um, so the core is 186.3 um high (690 rows).
-export DIE_AREA  = 0 0 761.94 188.46
-export CORE_AREA = 1.08 1.08 760.86 187.38
+# Four partitions of 156.06 um at a pitch of 164.16 um take 648.54 um. The south band is
+# 18.09 um and the north band 24.3 um, so the core is 198.45 um high (735 rows) and the
+# die 200.61 um. A 4:1 strip of that height is 802.44 um long, which leaves a control end
+# of 146.34 um on the west after 5.4 um on the east.
+export DIE_AREA  = 0 0 802.44 200.61
+export CORE_AREA = 1.08 1.08 801.36 199.53
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/macros.tcl
+export CONTROL_END_UNITS   = u_merge_unit u_scheduler u_fetch_unit u_query_intake u_block_table \
+                             u_ahb_slave u_tap_ctrl u_core_regs u_bist_ctrl u_store_bist_seq \
+                             u_table_bist_seq
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
@@ -68,9 +72,9 @@ export RESET_CLONE_REGISTERS = u_reset_tree.top_rst_n*
 export RESET_CLONE_TILE      = 40
 
 # PLACEMENT
-# The top's own logic fills about a third of the free rows, so the density is kept low
-# to hold the band registers near their partitions.
-export PLACE_DENSITY   = 0.45
+# The control units are fenced into the control end, where they fill about half of the
+# free rows, so the target density must sit above that.
+export PLACE_DENSITY   = 0.60
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # CLOCK TREE

@@ -10,7 +10,7 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
-set control_width     105.84
+set control_width     146.34
 set south_band        18.09
 set partition_channel 8.1
 set macro_channel     4.0
@@ -81,3 +81,27 @@ foreach inst [$block getInsts] {
   }
   utl::info FLW 934 "[$inst getName] at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]"
 }
+
+# CONTROL END FENCE
+# The control units stay west of partition 0. Left free, the placer spread the merge
+# unit's pair path along the whole north band, and its nets then crossed the partitions
+# on M7, the only layer open over them. Buffers added later join no group.
+set fence_x1 [expr {$partition_x0 - $macro_channel}]
+set region [odb::dbRegion_create $block control_end]
+odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
+  [ord::microns_to_dbu $fence_x1] [ord::microns_to_dbu $core_y1]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region control_end]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  foreach unit $::env(CONTROL_END_UNITS) {
+    if {[string match $unit.* $name]} {
+      $group addInst $inst
+      incr fenced
+      break
+    }
+  }
+}
+utl::info FLW 935 "control end: $fenced cells fenced west of x = $fence_x1"
