@@ -2,6 +2,8 @@ SHELL       := /bin/bash
 NUM_CORES   ?= 8
 SIGNOFF_J   ?= 8
 FLOW        := NUM_CORES=$(NUM_CORES) flow/orfs.sh
+# A level's stages rerun when the content of their inputs changes (flow/stamps.sh).
+STAGES      = flow/stamps.sh $(1) && NUM_CORES=$(NUM_CORES) flow/orfs.sh $(1) $(2) && flow/stamps.sh $(1) --record
 RESULTS     := build/flow/results/asap7
 PART        := $(RESULTS)/attn_partition/base
 SLICE       := $(RESULTS)/attn_slice/base
@@ -37,23 +39,23 @@ xcheck:
 
 # PARTITION
 partition-place:
-	$(FLOW) attn_partition $(CURDIR)/$(PART)/3_place.odb
+	$(call STAGES,attn_partition,$(CURDIR)/$(PART)/3_place.odb)
 
 partition:
-	$(FLOW) attn_partition
+	$(call STAGES,attn_partition,)
 
 partition-views: partition
 	bash flow/views.sh attn_partition
 
 # TOP
 slice-synth:
-	$(FLOW) attn_slice $(CURDIR)/$(SLICE)/1_2_yosys.v
+	$(call STAGES,attn_slice,$(CURDIR)/$(SLICE)/1_2_yosys.v)
 
 slice-place: partition-views
-	$(FLOW) attn_slice $(CURDIR)/$(SLICE)/3_place.odb
+	$(call STAGES,attn_slice,$(CURDIR)/$(SLICE)/3_place.odb)
 
 slice: partition-views
-	$(FLOW) attn_slice
+	$(call STAGES,attn_slice,)
 
 # EARLY CHECKS
 early: early-partition early-slice

@@ -1,0 +1,79 @@
+#!/bin/bash
+# Usage: flow/stamps.sh LEVEL [--record]
+# ORFS decides by file dates, so a fresh checkout would rebuild everything and a changed
+# hook script would rebuild nothing. Each stage's inputs are hashed here instead: a stage
+# whose hash has changed loses its results and those of every later stage, and the
+# results of unchanged stages all get one date, newer than the sources, so that ORFS
+# keeps them.
+set -e
+root=$(cd "$(dirname "$0")/.." && pwd)
+level=$1
+record=${2:-}
+variant=${FLOW_VARIANT:-base}
+work=$root/build/flow
+stamps=$root/build/stamps/$level/$variant
+mkdir -p "$stamps"
+cd "$root"
+
+rtl_files() {
+  if [ "$level" = attn_partition ]; then
+    python3 -c "import json; print('\n'.join(json.load(open('designs/attn_partition.json'))['files']))"
+  else
+    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"
+  fi
+}
+
+# STAGE INPUTS
+stage_inputs() {
+  case $1 in
+    1) rtl_files; echo flow/synth.tcl flow/asap7.mk constraints/$level.sdc ;;
+    2) echo flow/$level/config.mk flow/$level/macros.tcl flow/$level/pins.tcl flow/$level/pdn.tcl \
+         flow/scan_swap.tcl
+       if [ "$level" = attn_slice ]; then echo build/attn_partition/views/attn_partition.lef; fi ;;
+    3) echo flow/scan_stitch.tcl flow/$level/scan.tcl flow/clone_resets.tcl flow/post_place.tcl ;;
+    4) echo flow/pre_cts.tcl flow/post_cts.tcl
+       if [ "$level" = attn_slice ]; then
+         echo build/attn_partition/views/attn_partition_slow.lib build/attn_partition/views/attn_partition_fast.lib
+       fi ;;
+    5) echo ;;
+    6) echo ;;
+  esac
+}
+
+stage_hash() {
+  local previous=$2
+  {
+    echo "$previous"
+    for file in $(stage_inputs "$1"); do
+      if [ -f "$file" ]; then
+        echo "$file $(sha1sum < "$file")"
+      else
+        echo "$file missing"
+      fi
+    done
+  } | sha1sum | cut -c1-40
+}
+
+previous=""
+stale=0
+now=@$(date +%s)
+for stage in 1 2 3 4 5 6; do
+  hash=$(stage_hash $stage "$previous")
+  previous=$hash
+  stamp=$stamps/$stage
+  results=$(ls "$work"/results/asap7/$level/$variant/${stage}_* "$work"/logs/asap7/$level/$variant/${stage}_* \
+    2>/dev/null || true)
+  if [ -n "$record" ]; then
+    [ -n "$results" ] && echo "$hash" > "$stamp"
+    continue
+  fi
+  if [ $stale -eq 0 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
+    if [ $stage -eq 1 ]; then
+      find "$work"/objects/asap7/$level/$variant -type f -exec touch -d "$now" {} + 2>/dev/null || true
+    fi
+    if [ -n "$results" ]; then touch -d "$now" $results; fi
+  else
+    stale=1
+    rm -f $results "$stamp"
+  fi
+done
