@@ -720,13 +720,13 @@ store, and the north query and result pins.
 
    north: query and result pins
    +---------+-------------------------------------------------------+
-   | control | north band 12 um: query broadcast, splits, partials   |
+   | control | north band 24.3 um: query broadcast, splits, partials |
    | end     +----------+---+----------+---+----------+---+----------+
-   |         |  part 0  | 8 |  part 1  | 8 |  part 2  | 8 |  part 3  |
-   | AHB TAP |  135 um  |   |          |   |          |   |          |
+   | 146 um  |  part 0  | 8 |  part 1  | 8 |  part 2  | 8 |  part 3  |
+   | AHB TAP | 156.06 um|   |          |   |          |   |          |
    | BIST    |          |   |          |   |          |   |          |
    | merge   +----------+---+----------+---+----------+---+----------+
-   | table   | south band 18 um: K/V lanes <- staging, AXI -> lanes  |
+   | table   | south band 18.1 um: K/V lanes <- staging, AXI -> lanes|
    +---------+-------------------------------------------------------+
    west: AHB, TAP, scan           south: AXI pins and core_clk at centre
 
@@ -734,55 +734,55 @@ Partition
 ---------
 
 The partition's macros take 4 x 16.72 x 84.0 (K and V) + 2 x 8.36 x 28.0
-(accumulators) + 16.72 x 21.6 (query buffer) = 6,447 um2. At 54% utilization
-with macros counted as cells, a 135 um square (18,225 um2) holds 9,842 um2,
-which leaves 3,395 um2, or 0.131 um2 a cell, for the 26,000 planned standard
-cells. That is a thin margin, so the first synthesis sets the final size.
+(accumulators) + 16.72 x 21.6 (query buffer) = 6,447 um2. The plan sized the
+partition at 135 um for 26,000 cells, but the first synthesis gave 47,360
+cells and 5,590 um2 of standard cells (5,880 um2 with scan flops). At 54%
+with the macros counted as cells that needs 22,900 um2, so the partition is
+156.06 um square, with a core of 153.9 um (570 rows) inside a margin of four
+rows, and places at 53%.
 
 The four KV macros sit on the south edge as two facing pairs: K0 (mirrored,
-pins east) and K1 (pins west) around a 20 um K channel, then V0 and V1
-around a V channel. The pairs take 2 x (2 x 16.72 + 20) = 107 um of the
-135 um width and 84 um of the height. The score unit sits north of the K
-channel, the PV lanes north of the V channel and the softmax between them.
-The query buffer and the accumulators sit along the north edge near the
-``qry_`` and ``part_`` pins. The ``kv_`` pins and the clock pin are on the
-south edge.
+pins east) and K1 (pins west) around the K channel, then V0 and V1 around
+the V channel. The score unit sits north of the K channel, the PV lanes
+north of the V channel and the softmax between them. The query buffer and
+the accumulators sit along the north edge near the ``qry_`` and ``part_``
+pins. The ``kv_`` pins and the clock pin are on the south edge.
 
 Strip
 -----
 
-* Height: north band 12 + partition 135 + south band 18 + 2 x 2 edge margin
-  = 169 um.
-* Width: a 4:1 strip of that height is 676 um, and we take 675 um. The
-  partitions and their channels take 4 x 135 + 4 x 8 = 572 um (three
-  channels between partitions and one to the control end). With a 2 um east
-  margin the control end is 675 - 572 - 2 = 101 um wide, about 100 um.
-* Channels: 8 um, within the 10 um limit. Every partition connects to the
-  bands on its north and south edges, so no signal needs a channel. The
-  channels hold the spacing between the partition blocks and the top's
-  power straps.
-* Control end: 101 x 165 um holds the partial store (33.25 x 84.0), the two
-  block-table macros (8.36 x 42.0 each), 3,495 um2 of macros in all, and the
-  control logic.
+* Partitions: 4 x 156.06 um at a pitch of 164.16 um, 648.54 um in all with
+  three channels of 8.1 um, within the 10 um limit. Every partition
+  connects to the bands on its north and south edges, so no signal needs a
+  channel.
+* Height: south band 18.09 + partition 156.06 + north band 24.3 = 198.45 um
+  of core (735 rows), 200.61 um of die.
+* Width: a 4:1 strip of that height is 802.44 um. After the partitions and a
+  5.4 um east margin the control end is 146.34 um wide.
+* Control end: 146.34 x 198.45 um holds the partial store (33.25 x 84.0),
+  the two block-table macros (8.36 x 42.0 each), 3,495 um2 of macros in all,
+  and the control logic, which is fenced into it so that the placer keeps
+  it there.
 
 Bands
 -----
 
-Band registers are grouped at the partition boundaries, so M2, M4 and M6 run
-free along the bands. The horizontal track pitches are 36 nm (M2), 48 nm
-(M4) and 64 nm (M6).
+Band registers are grouped at the partition boundaries. The horizontal track
+pitches are 39 nm (M2), 48 nm (M4) and 64 nm (M6), and the router keeps about
+72% of the tracks after the rails, straps and its own derating.
 
-* North band, 12 um: 333 + 250 + 187 = 770 tracks, about 650 after power
-  rails and straps. It carries the query broadcast (72 wires), the split
-  ports (about 30), four partial buses of 71 wires each near the control end
-  (284) and the BIST bus with its results (about 45), about 430 wires at the
-  control end or 66% of the free tracks.
-* South band, 18 um: 500 + 375 + 281 = 1,156 tracks. Between the centre and
-  the inner partitions it carries two K/V lanes of 140 wires each and the
-  fetch request bus from the control end (about 60), about 340 wires or 35%.
-  The band is wider than its wiring needs because it also holds the staging
-  unit at its centre (the input register and two 512-bit entries per
-  partition, about 4,600 flops) and the lane registers at each boundary.
+* North band, 24.3 um: 623 + 506 + 380 = 1,509 tracks, about 1,090 usable.
+  It carries the query broadcast (72 wires), four split ports of 23 wires,
+  four partial buses of 71 wires and the BIST bus with its results (about
+  50), about 500 wires next to the control end. A 12 um band (the plan's)
+  overflowed global routing there, because the band's own registers also
+  take M2.
+* South band, 18.09 um: 464 + 377 + 283 = 1,124 tracks, about 800 usable.
+  Between the centre and the inner partitions it carries two K/V lanes of
+  140 wires each and the fetch request bus from the control end (about 60),
+  about 340 wires. It also holds the staging unit at its centre (the input
+  register and two 512-bit entries per partition, about 4,600 flops) and the
+  lane registers at each boundary.
 
 Every long bus is registered at every partition boundary: the K/V lanes, the
 query broadcast, the split ports, the partial buses, the fetch requests and
