@@ -85,23 +85,88 @@ foreach inst [$block getInsts] {
 # CONTROL END FENCE
 # The control units stay west of partition 0. Left free, the placer spread the merge
 # unit's pair path along the whole north band, and its nets then crossed the partitions
-# on M7, the only layer open over them. Buffers added later join no group.
+# on M7, the only layer open over them. The placer keeps every other cell out of a
+# fence, so the unnamed gates of the flattened netlist join the fence too when most of
+# their neighbours are in it. Buffers added later join no group.
 set fence_x1 [expr {$partition_x0 - $macro_channel}]
 set region [odb::dbRegion_create $block control_end]
 odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
   [ord::microns_to_dbu $fence_x1] [ord::microns_to_dbu $core_y1]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region control_end]
-set fenced 0
+
+set fenced {}
+set free {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
   set name [string map {\\ {}} [$inst getName]]
+  set in_unit 0
   foreach unit $::env(CONTROL_END_UNITS) {
     if {[string match $unit.* $name]} {
-      $group addInst $inst
-      incr fenced
+      set in_unit 1
       break
     }
   }
+  if {$in_unit} {
+    dict set fenced [$inst getId] 1
+  } else {
+    lappend free $inst
+  }
 }
-utl::info FLW 935 "control end: $fenced cells fenced west of x = $fence_x1"
+set named [dict size $fenced]
+
+# A gate joins when everything that its output reaches, through other gates, is a
+# fenced register. Flags per gate: 1 reaches a fenced register, 2 anything else.
+set sinks {}
+foreach inst $free {
+  if {[[$inst getMaster] isSequential]} continue
+  set list {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} { lappend list -2 }
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} continue
+      set other_inst [$other getInst]
+      set other_id [$other_inst getId]
+      if {[dict exists $fenced $other_id]} {
+        lappend list -1
+      } elseif {[[$other_inst getMaster] isSequential] || [[$other_inst getMaster] isBlock]} {
+        lappend list -2
+      } else {
+        lappend list $other_id
+      }
+    }
+  }
+  dict set sinks [$inst getId] $list
+}
+
+set flags {}
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {id list} $sinks {
+    set value 0
+    foreach sink $list {
+      if {$sink < 0} {
+        set value [expr {$value | -$sink}]
+      } elseif {[dict exists $flags $sink]} {
+        set value [expr {$value | [dict get $flags $sink]}]
+      }
+    }
+    if {![dict exists $flags $id] || [dict get $flags $id] != $value} {
+      dict set flags $id $value
+      set changed 1
+    }
+  }
+}
+dict for {id value} $flags {
+  if {$value == 1} { dict set fenced $id 1 }
+}
+
+foreach inst [$block getInsts] {
+  if {[dict exists $fenced [$inst getId]]} { $group addInst $inst }
+}
+utl::info FLW 935 "control end: $named named cells and [expr {[dict size $fenced] - $named}] of their gates fenced west of x = $fence_x1"
