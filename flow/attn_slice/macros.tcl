@@ -88,10 +88,46 @@ foreach inst [$block getInsts] {
 # on M7, the only layer open over them. The placer keeps every other cell out of a
 # fence, so the unnamed gates of the flattened netlist join the fence too when most of
 # their neighbours are in it. Buffers added later join no group.
+# The fence leaves out the macros and their halos, because the legalizer could not move
+# a gate placed over the partial store back into the fence within its reach.
 set fence_x1 [expr {$partition_x0 - $macro_channel}]
 set region [odb::dbRegion_create $block control_end]
-odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
-  [ord::microns_to_dbu $fence_x1] [ord::microns_to_dbu $core_y1]
+set halo 2.0
+set blocked {}
+set cuts [list $core_x0 $fence_x1]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $halo}]
+  set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]
+  if {$x0 >= $fence_x1} continue
+  lappend blocked [list $x0 $x1 [expr {[ord::dbu_to_microns [$box yMin]] - $halo}] \
+    [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]]
+  lappend cuts [expr {max($x0, $core_x0)}] [expr {min($x1, $fence_x1)}]
+}
+set cuts [lsort -real -unique $cuts]
+for {set slab 0} {$slab < [llength $cuts] - 1} {incr slab} {
+  set left [lindex $cuts $slab]
+  set right [lindex $cuts [expr {$slab + 1}]]
+  set spans {}
+  foreach macro $blocked {
+    lassign $macro x0 x1 y0 y1
+    if {$x0 < $right && $x1 > $left} { lappend spans [list $y0 $y1] }
+  }
+  set bottom $core_y0
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span y0 y1
+    if {$y0 > $bottom + 1.0} {
+      odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $y0]
+    }
+    set bottom [expr {max($bottom, $y1)}]
+  }
+  if {$core_y1 > $bottom + 1.0} {
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+      [ord::microns_to_dbu $right] [ord::microns_to_dbu $core_y1]
+  }
+}
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region control_end]
 
