@@ -153,7 +153,9 @@ set_output_delay {*}$core_side -min 0 [get_ports {scan_out[*]}]
 
 # SCAN ENABLE IN THE FLOW
 # Shift runs at 10 ns, so in flow mode scan_en gets nine extra cycles for setup while
-# its hold check stays at the launch edge.
+# its hold check stays at the launch edge. Into the fabric and TAP registers the
+# crossing bound below would otherwise take precedence, though in shift those
+# registers run on core_clk.
 if {$sdc_mode eq "flow"} {
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   set_multicycle_path -hold 8 -from [get_ports scan_en]
@@ -175,4 +177,7 @@ if {!$test_clocks} {
     set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
+}
+if {$sdc_mode eq "flow"} {
+  set_max_delay [expr {9 * $core_period_func}] -from [get_ports scan_en] -to [get_clocks {fabric_clk tck}]
 }

@@ -204,3 +204,46 @@ that covers the fix.
        covers a request already in the core's synchronizer.
      - ``+test=resets`` (``ahb_hresetn`` in each cycle of a table write, at
        its minimum length)
+   * - S7
+     - The clock tree builder hangs every SRAM on the tree of the clock gates,
+       so all nine SRAM clock pins of the partition share one leaf buffer
+       (277 fF, 1,037 ps slew, 464 ps of wire delay) and 2,169 endpoints
+       miss hold after the tree.
+     - serious
+     - The SRAM clock pins leave their net before the tree is built, and each
+       SRAM then gets a clock buffer of its own fed from the branch above
+       the nearest register leaf.
+     - run P3 (partition clock tree, hold met after repair)
+   * - S8
+     - A partition's ``scan_out`` travels up to 600 um to the west edge
+       within half a functional period (run T2, -235 ps), and chains pass
+       between clock trees without a lockup latch.
+     - moderate
+     - Chains run through the partitions first and end on the top's
+       segment, and a lockup latch stands on every hop out of a partition
+       and at every change of clock domain inside a segment.
+     - run T3 (placed timing), scan shift simulation
+   * - S9
+     - The top's registered core reset drives every unit from one register,
+       and its buffer tree takes 1,162 ps across the control end.
+     - moderate
+     - The register is copied, after the first placement, once for each
+       40 um tile of its loads (synthesis would merge copies written in the
+       RTL).
+     - run T3 (placed timing)
+   * - S10
+     - ``axi_arready`` arrives 500 ps into the cycle and reached the
+       outstanding counters through ten levels of logic (-166 ps).
+     - moderate
+     - The pacing and outstanding counts take the handshake one cycle late,
+       and the partition just handed over is held ineligible for that
+       cycle, so the limits are unchanged.
+     - ``+test=workload`` (16.42 cycles a token, unchanged), run T3
+   * - S11
+     - The plan's 12 um north band carries about 500 wires next to the
+       control end beside its own registers, and global routing of the top
+       overflowed there and over partition 0.
+     - serious
+     - The north band is 24.3 um, the strip 802.44 x 200.61 um, and the
+       control units are fenced into the control end.
+     - run T3 (global route)

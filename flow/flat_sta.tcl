@@ -1,14 +1,14 @@
 # FLAT TIMING
 # Times the slice across the hierarchy: the top's final netlist with the partition's own
-# final netlist under each of the four instances, each with its extracted parasitics.
-# One corner a session, so that each view of a corner keeps its own clock latencies.
-# Environment: FLAT_CORNER (slow or fast), FLAT_MODE (func, shift, capture or bist),
-# FLAT_REPORT (output file).
+# final netlist under each of the four instances, each with the parasitics that the
+# sign-off run extracted. One corner a session, so that each copy keeps the clock
+# latencies of that corner. Environment: FLAT_CORNER (slow or fast), FLAT_MODE (func,
+# shift, capture or bist), FLAT_PARTITION and FLAT_SLICE (the levels' sign-off output
+# folders), FLAT_SDC and FLAT_REPORT.
 set corner $::env(FLAT_CORNER)
-set results $::env(FLAT_RESULTS)
 set platform $::env(PLATFORM_DIR)/lib/NLDM
-set partition_results $results/attn_partition/base
-set slice_results $results/attn_slice/base
+set partition_out $::env(FLAT_PARTITION)
+set slice_out $::env(FLAT_SLICE)
 
 # LIBRARIES
 set corner_tag [dict get {slow SS fast FF} $corner]
@@ -20,16 +20,16 @@ foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x25
 }
 
 # NETLISTS AND PARASITICS
-read_verilog $partition_results/6_final.v
-read_verilog $slice_results/6_final.v
+read_verilog $partition_out/layout/final.v
+read_verilog $slice_out/layout/final.v
 link_design attn_slice
-read_spef $slice_results/6_final.spef
+read_spef $slice_out/parasitics/$corner.spef
 set partitions [get_cells -hierarchical -filter "ref_name == attn_partition"]
 if {[llength $partitions] != 4} {
   error "flat_sta: [llength $partitions] partition instances, expected 4"
 }
 foreach partition $partitions {
-  read_spef -path [get_full_name $partition] $partition_results/6_final.spef
+  read_spef -path [get_full_name $partition] $partition_out/parasitics/$corner.spef
 }
 
 # CONSTRAINTS

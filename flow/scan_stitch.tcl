@@ -75,6 +75,37 @@ set flops [lsort -integer -index 0 $flops]
 set flops [lsort -index 4 $flops]
 set domains {}
 foreach flop $flops { dict incr domains [lindex $flop 4] }
+
+# CHAIN ENDS
+# With SCAN_TERMINALS set, each chain ends on one of the core-clock flops nearest the
+# west edge, where the scan outputs leave, so that the last hop to the port is short.
+set terminals {}
+if {[info exists ::env(SCAN_TERMINALS)] && $::env(SCAN_TERMINALS)} {
+  set core_flops {}
+  foreach flop $flops {
+    if {[lindex $flop 4] ne "core_clk"} continue
+    lassign [[lindex $flop 3] getLocation] x y
+    lappend core_flops [list $x $y [lindex $flop 2]]
+  }
+  foreach flop [lrange [lsort -integer -index 0 $core_flops] 0 [expr {$chains - 1}]] {
+    lappend terminals [lindex $flop 2]
+  }
+  set kept {}
+  set ends {}
+  foreach flop $flops {
+    if {[lsearch -exact $terminals [lindex $flop 2]] >= 0} {
+      lappend ends $flop
+    } else {
+      lappend kept $flop
+    }
+  }
+  set flops $kept
+  set terminals [lsort -integer -index 1 [lmap flop $ends {
+    lassign [[lindex $flop 3] getLocation] x y
+    list $flop $y
+  }]]
+  set terminals [lmap entry $terminals { lindex $entry 0 }]
+}
 dict for {domain count} $domains {
   utl::info FLW 926 "scan stitch: $count flops clocked from $domain"
 }
@@ -176,6 +207,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $chain_list "$chain [expr {$index - $first}] [$inst getName]"
   }
 
+  if {[llength $terminals] > 0} {
+    set end [lindex $terminals $chain]
+    set inst [lindex $end 3]
+    if {[lindex $end 4] ne [lindex $flops $last 4]} {
+      set previous [insert_lockup $previous [[$previous_inst findITerm CLK] getNet] [$previous_inst findITerm QN] \
+        scan_lockup_${chain}_end]
+    }
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst QN]
+    puts $chain_list "$chain [expr {$last - $first + 1}] [$inst getName]"
+  }
+
   # The scan output was tied low in the RTL; the tie and its buffers go.
   set scan_out [$block findBTerm scan_out\[$chain\]]
   set tied [$scan_out getNet]
@@ -184,6 +227,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     remove_dead_tie $tied
   }
   $scan_out connect $previous
-  utl::info FLW 924 "scan chain $chain: [expr {$last - $first + 1}] flops"
+  utl::info FLW 924 "scan chain $chain: [expr {$last - $first + 1 + ([llength $terminals] > 0)}] flops"
 }
 close $chain_list

@@ -30,7 +30,8 @@ stage_inputs() {
     2) echo flow/$level/config.mk flow/$level/macros.tcl flow/$level/pins.tcl flow/$level/pdn.tcl \
          flow/scan_swap.tcl
        if [ "$level" = attn_slice ]; then echo build/attn_partition/views/attn_partition.lef; fi ;;
-    3) echo flow/scan_stitch.tcl flow/$level/scan.tcl flow/clone_resets.tcl flow/post_place.tcl ;;
+    3) echo flow/scan_stitch.tcl flow/$level/scan.tcl flow/clone_resets.tcl flow/release_fences.tcl \
+         flow/post_place.tcl ;;
     4) echo flow/pre_cts.tcl flow/post_cts.tcl
        if [ "$level" = attn_slice ]; then
          echo build/attn_partition/views/attn_partition_slow.lib build/attn_partition/views/attn_partition_fast.lib

@@ -64,6 +64,7 @@ export IO_PLACER_V     = M5
 export SCAN_CHAINS  = 16
 export SCAN_EXCLUDE = *.meta*
 export SCAN_CLOCK_PORTS = core_clk fabric_clk tck
+export SCAN_TERMINALS   = 1
 export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/attn_slice/scan.tcl
 
@@ -75,6 +76,7 @@ export RESET_CLONE_TILE      = 40
 # The control units are fenced into the control end, where they fill about half of the
 # free rows, so the target density must sit above that.
 export PLACE_DENSITY   = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # CLOCK TREE
