@@ -33,7 +33,7 @@ that covers the fix.
        16 cycles against the 12 allowed.
      - serious
      - One table unit for ln(1 + exp(-d)), scale factors outside the loop.
-       The loop is 9 cycles.
+       The loop is 11 cycles.
      - merge-unit assertion in every run, bit-exact results in every run,
        setup timing of the merge unit in mode func
    * - R3
@@ -158,7 +158,7 @@ that covers the fix.
        rounds away, and the result is 2.0 instead of 1.0.
      - serious
      - Partials carry m and r = ln(l) apart, and the merge uses
-       d = (M - m_i) + (R - r_i). The loop stays at 9 cycles.
+       d = (M - m_i) + (R - r_i). The loop stays within 12 cycles.
      - ``+test=merge_order`` (this case, result 1.0 in every dimension)
    * - S2
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) is in no timing mode,

@@ -148,8 +148,10 @@ Elementary operations
        NaN to 0x7FC0, a result below 2^-126 flushed to zero
    * - ``f32_exp(x)``
      - ``fp32_exp``
-     - 6
-     - table algorithm below (3 multiply, 3 table and add)
+     - 6 or 7
+     - table algorithm below (3 multiply, 3 table and add). With
+       ``LOOKUP_STAGE`` (the merge unit's instance) the table index is
+       registered before the table is read
    * - ``f32_ln(x)``
      - ``fp32_ln``
      - 6
@@ -301,11 +303,14 @@ query's partials in split order.
 * Each element is O'[d] = f32_add(f32_mul(O[d], scale_run),
   f32_mul(o_i[d], scale_part)).
 
-The pair update is the only recurrence. Its loop is the two subtracts in
-parallel (2), the add (2), the log-add (3) and the final add (2), 9 cycles.
-The next partial of the same query may use the updated pair 12 cycles after
-the previous one entered the loop, so the loop has 3 cycles of slack. The
-scale factors are computed outside the loop.
+The pair update is the only recurrence. One adder takes every add and
+subtract of the pair in turn, from operands registered when the partial
+enters. The loop is the operand register (1), the second subtract one cycle
+behind the first (1 + 2), the add (2), the log-add (3) and the final add
+(2), 11 cycles. The next partial of the same query may use the updated pair
+12 cycles after the previous one entered the loop, so the loop has 1 cycle
+of slack. The scale factors are computed outside the loop, on the same adder
+after the pair is written.
 
 Merging in split order makes the result independent of memory latency. FP
 addition is not associative: three one-block splits with V = 2^26, -2^26 and
@@ -363,11 +368,13 @@ setup uncertainty in the budget.
      - 2 per beat
      - 65 beats, 130 cycles
    * - merge pair loop
-     - 9 (12 allowed)
+     - 11 (12 allowed)
      - see Merge
    * - merge scale factors
-     - 2 + 2 + 6
-     - outside the loop
+     - 8 + 7
+     - four subtracts and two adds on the pair adder, then ``fp32_exp`` with
+       its lookup stage. Outside the loop, both ready 27 cycles after the
+       partial enters
    * - merge element
      - 2 per element
      - 256 cycles per partial, overlapped with the next pair update

@@ -1,5 +1,7 @@
 // FP32 natural exponential by a base-2 table with linear interpolation.
-module fp32_exp (
+module fp32_exp #(
+  parameter bit LOOKUP_STAGE = 1'b0     // registers the table index, 7 cycles instead of 6
+) (
   input  logic        clk,
   input  logic [31:0] x,
   output logic [31:0] result
@@ -58,22 +60,57 @@ module fp32_exp (
   // exact. The one is added to the step here, and when it carries into the
   // table index the step is zero and only the next base is needed.
   logic [15:0] step;
-  logic [6:0]  index;
   logic        use_next;
   logic [7:0]  whole;
   logic        overflow, underflow;
 
   assign step      = sign ? ~magnitude[15:0] + 16'(exact) : magnitude[15:0];
-  assign index     = sign ? ~magnitude[22:16] : magnitude[22:16];
   assign use_next  = sign && exact && magnitude[15:0] == 16'd0;
   assign whole     = sign ? ~{1'b0, magnitude[29:23]} + 8'(exact && magnitude[22:0] == 23'd0)
                           : {1'b0, magnitude[29:23]};
   assign overflow  = !sign && too_large;
   assign underflow = sign && (too_large || $signed(whole) < -8'sd126);
 
+  // LOOKUP STAGE
+  // With LOOKUP_STAGE the table is read in a stage of its own, so the wide
+  // decode of the index does not follow the fixed-point shift. The index is
+  // complemented after the register, which keeps synthesis from moving the
+  // register behind the table.
+  logic [15:0] lookup_step;
+  logic        lookup_sign;
+  logic [6:0]  lookup_fraction;
+  logic [6:0]  index;
+  logic        lookup_next;
+  logic [7:0]  lookup_whole;
+  logic        lookup_nan, lookup_overflow, lookup_underflow;
+
+  if (LOOKUP_STAGE) begin : g_lookup_stage
+    always_ff @(posedge clk) begin
+      lookup_step      <= step;
+      lookup_sign      <= sign;
+      lookup_fraction  <= magnitude[22:16];
+      lookup_next      <= use_next;
+      lookup_whole     <= whole;
+      lookup_nan       <= is_nan;
+      lookup_overflow  <= overflow;
+      lookup_underflow <= underflow;
+    end
+  end else begin : g_lookup_direct
+    assign lookup_step      = step;
+    assign lookup_sign      = sign;
+    assign lookup_fraction  = magnitude[22:16];
+    assign lookup_next      = use_next;
+    assign lookup_whole     = whole;
+    assign lookup_nan       = is_nan;
+    assign lookup_overflow  = overflow;
+    assign lookup_underflow = underflow;
+  end
+
   // TABLE LOOKUP
   logic [22:0] table_base, table_next_base;
   logic signed [17:0] table_slope;
+
+  assign index = lookup_sign ? ~lookup_fraction : lookup_fraction;
 
   fp_exp_table exp_table (
     .index,
@@ -82,7 +119,7 @@ module fp32_exp (
     .next_base(table_next_base)
   );
 
-  // STAGE 4 REGISTERS
+  // TABLE REGISTERS
   logic [22:0] base_q;
   logic [16:0] slope_q;
   logic [15:0] step_q;
@@ -90,13 +127,13 @@ module fp32_exp (
   logic        is_nan_q, overflow_q, underflow_q;
 
   always_ff @(posedge clk) begin
-    base_q      <= use_next ? table_next_base : table_base;
+    base_q      <= lookup_next ? table_next_base : table_base;
     slope_q     <= table_slope[16:0];
-    step_q      <= step;
-    biased_q    <= whole + 8'd127;
-    is_nan_q    <= is_nan;
-    overflow_q  <= overflow;
-    underflow_q <= underflow;
+    step_q      <= lookup_step;
+    biased_q    <= lookup_whole + 8'd127;
+    is_nan_q    <= lookup_nan;
+    overflow_q  <= lookup_overflow;
+    underflow_q <= lookup_underflow;
   end
 
   // INTERPOLATE
@@ -119,7 +156,7 @@ module fp32_exp (
   // its carry here and only the upper bits of both rows cross the register.
   assign low_total = {1'b0, partial_sum[15:0]} + {1'b0, partial_carry[15:0]};
 
-  // STAGE 5 REGISTERS
+  // INTERPOLATION REGISTERS
   logic [22:0] upper_sum_q, upper_carry_q;
   logic        low_carry_q;
   logic [7:0]  biased_2q;

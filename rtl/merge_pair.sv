@@ -20,37 +20,45 @@ module merge_pair (
   output logic        busy
 );
 
-  // Steps from the start cycle: 0 M - m and R - r, 2 d, 4 lnadd(d), 7 R',
-  // 9 pair written and M - M', R - R', 10 m - M', r - R', 11 and 12 the
-  // exponent sums, 13 and 14 exp, 19 and 20 the scale factors.
-  // The loop from reading (M, R) to writing the new pair is 9 cycles
-  // (2 + 2 + 3 + 2), so the pair is ready 3 cycles before a later partial of
-  // the same query may enter at 12. Entries are in fact at least 22 apart.
-  localparam int EXP_CYCLES = 6;     // fp32_exp latency
-  localparam logic [4:0] LAST_STEP = 5'(14 + EXP_CYCLES);
+  // One adder takes every add and subtract, in these steps from the start
+  // cycle, in which the operands are registered: 1 M - m, 2 R - r, 4 d,
+  // 6 lnadd(d), 9 R', 11 pair written and M - M', 12 R - R', 13 m - M',
+  // 14 the run exponent sum, 15 r - R', 16 exp, 17 the partial exponent sum,
+  // 19 exp, 23 and 26 the scale factors.
+  // The loop from reading (M, R) to writing the new pair is 11 cycles
+  // (1 + 2 + 1 + 2 + 3 + 2), so a later partial of the same query entering
+  // at 12 reads the new pair. Entries are in fact at least 28 apart.
+  localparam int EXP_CYCLES = 7;     // fp32_exp latency with its lookup stage
+  localparam logic [4:0] RUN_SCALE_STEP = 5'(16 + EXP_CYCLES);
+  localparam logic [4:0] LAST_STEP      = 5'(19 + EXP_CYCLES);
 
   logic [4:0]  step;
-  logic [4:0]  current_step;
+  logic [4:0]  next_step;
 
   logic [31:0] old_m;
   logic [31:0] old_r;
   logic [31:0] hold_m;
   logic [31:0] hold_r;
+  logic [31:0] first_term;
   logic        not_negative;
   logic [31:0] updated_r;
 
-  logic [31:0] add_a_x;
-  logic [31:0] add_a_y;
-  logic        add_a_subtract;
-  logic [31:0] add_a_sum;
-  logic [31:0] add_b_x;
-  logic [31:0] add_b_y;
-  logic        add_b_subtract;
-  logic [31:0] add_b_sum;
+  // one-hot operand selects of the adder, registered for the next step
+  logic [4:0]  x_select;             // old_m, old_r, hold_m, hold_r, first_term
+  logic [3:0]  y_select;             // hold_m, hold_r, sum, lnadd result
+  logic        y_new_m;
+  logic        y_updated_r;
+  logic        add_subtract;
+
+  logic [31:0] add_x;
+  logic [31:0] add_y;
+  logic [31:0] add_sum;
   logic [31:0] lnadd_result;
   logic [31:0] exp_result;
 
   // SEQUENCER
+  assign next_step = start ? 5'd1 : step + 5'd1;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -64,9 +72,69 @@ module merge_pair (
     end
   end
 
-  assign current_step = busy ? step : 5'd0;
-  assign pair_write   = busy && step == 5'd9;
-  assign done         = busy && step == LAST_STEP;
+  assign pair_write = busy && step == 5'd11;
+  assign done       = busy && step == LAST_STEP;
+
+  // OPERAND SELECTS
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      x_select     <= '0;
+      y_select     <= '0;
+      y_new_m      <= 1'b0;
+      y_updated_r  <= 1'b0;
+      add_subtract <= 1'b0;
+    end else begin
+      x_select     <= '0;
+      y_select     <= '0;
+      y_new_m      <= 1'b0;
+      y_updated_r  <= 1'b0;
+      add_subtract <= 1'b0;
+      if (start || busy) begin
+        case (next_step)
+          5'd1: begin
+            x_select     <= 5'b00001;
+            y_select     <= 4'b0001;
+            add_subtract <= 1'b1;
+          end
+          5'd2: begin
+            x_select     <= 5'b00010;
+            y_select     <= 4'b0010;
+            add_subtract <= 1'b1;
+          end
+          5'd4, 5'd14, 5'd17: begin
+            x_select <= 5'b10000;
+            y_select <= 4'b0100;
+          end
+          5'd9: begin
+            x_select <= 5'b10000;
+            y_select <= 4'b1000;
+          end
+          5'd11: begin
+            x_select     <= 5'b00001;
+            y_new_m      <= 1'b1;
+            add_subtract <= 1'b1;
+          end
+          5'd12: begin
+            x_select     <= 5'b00010;
+            y_updated_r  <= 1'b1;
+            add_subtract <= 1'b1;
+          end
+          5'd13: begin
+            x_select     <= 5'b00100;
+            y_new_m      <= 1'b1;
+            add_subtract <= 1'b1;
+          end
+          5'd15: begin
+            x_select     <= 5'b01000;
+            y_updated_r  <= 1'b1;
+            add_subtract <= 1'b1;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
 
   // OPERANDS
   always_ff @(posedge merge_clk) begin
@@ -79,91 +147,70 @@ module merge_pair (
   end
 
   always_ff @(posedge merge_clk) begin
-    if (busy && step == 5'd4) begin
-      not_negative <= ~add_a_sum[31];
+    if (busy && step == 5'd6) begin
+      not_negative <= ~add_sum[31];
+    end
+  end
+
+  // The first term of a two-term sum waits here for the second, and the
+  // kept log-sum waits here for the log-add result.
+  always_ff @(posedge merge_clk) begin
+    if (busy && (step == 5'd3 || step == 5'd13 || step == 5'd15)) begin
+      first_term <= add_sum;
+    end else if (busy && step == 5'd7) begin
+      first_term <= not_negative ? old_r : hold_r;
     end
   end
 
   always_ff @(posedge merge_clk) begin
     if (pair_write) begin
-      updated_r <= add_a_sum;
+      updated_r <= add_sum;
     end
   end
 
   assign new_m = not_negative ? old_m : hold_m;
-  assign new_r = add_a_sum;
+  assign new_r = add_sum;
 
   // ADDER INPUTS
-  always_comb begin
-    add_a_x        = add_a_sum;
-    add_a_y        = add_b_sum;
-    add_a_subtract = 1'b0;
-    add_b_x        = old_r;
-    add_b_y        = hold_r;
-    add_b_subtract = 1'b1;
-    case (current_step)
-      5'd0: begin
-        add_a_x        = run_m;
-        add_a_y        = part_m;
-        add_a_subtract = 1'b1;
-        add_b_x        = run_r;
-        add_b_y        = part_r;
-      end
-      5'd7: begin
-        add_a_x = not_negative ? old_r : hold_r;
-        add_a_y = lnadd_result;
-      end
-      5'd9: begin
-        add_a_x        = old_m;
-        add_a_y        = new_m;
-        add_a_subtract = 1'b1;
-        add_b_x        = old_r;
-        add_b_y        = add_a_sum;
-      end
-      5'd10: begin
-        add_a_x        = hold_m;
-        add_a_y        = new_m;
-        add_a_subtract = 1'b1;
-        add_b_x        = hold_r;
-        add_b_y        = updated_r;
-      end
-      default: begin
-      end
-    endcase
-  end
+  assign add_x = {32{x_select[0]}} & old_m
+               | {32{x_select[1]}} & old_r
+               | {32{x_select[2]}} & hold_m
+               | {32{x_select[3]}} & hold_r
+               | {32{x_select[4]}} & first_term;
+
+  assign add_y = {32{y_select[0]}} & hold_m
+               | {32{y_select[1]}} & hold_r
+               | {32{y_select[2]}} & add_sum
+               | {32{y_select[3]}} & lnadd_result
+               | {32{y_new_m}}     & new_m
+               | {32{y_updated_r}} & updated_r;
 
   // FP UNITS
-  fp32_add u_add_a (
+  fp32_add u_add (
     .clk      (merge_clk),
-    .a        (add_a_x),
-    .b        (add_a_y),
-    .subtract (add_a_subtract),
-    .sum      (add_a_sum)
-  );
-
-  fp32_add u_add_b (
-    .clk      (merge_clk),
-    .a        (add_b_x),
-    .b        (add_b_y),
-    .subtract (add_b_subtract),
-    .sum      (add_b_sum)
+    .a        (add_x),
+    .b        (add_y),
+    .subtract (add_subtract),
+    .sum      (add_sum)
   );
 
   fp32_lnadd u_lnadd (
     .clk    (merge_clk),
-    .d      (add_a_sum),
+    .d      (add_sum),
     .result (lnadd_result)
   );
 
-  fp32_exp u_exp (
+  fp32_exp #(
+    .LOOKUP_STAGE (1'b1)
+  ) u_exp (
     .clk    (merge_clk),
-    .x      (add_a_sum),
+    .x      (add_sum),
     .result (exp_result)
   );
 
   // SCALE FACTORS
   always_ff @(posedge merge_clk) begin
-    if (busy && step == LAST_STEP - 5'd1) begin
+    if (busy && step == RUN_SCALE_STEP) begin
       scale_run <= exp_result;
     end
   end
