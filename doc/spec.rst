@@ -377,7 +377,9 @@ setup uncertainty in the budget.
        partial enters
    * - merge element
      - 2 per element
-     - 256 cycles per partial, overlapped with the next pair update
+     - one ``fp32_mul`` takes O[d] x scale_run and then o_i[d] x scale_part,
+       so ``fp32_add`` starts 4 cycles after the issue and the sum is ready
+       after 6. 256 cycles per partial, overlapped with the next pair update
    * - result rounding
      - 1
      - ``fp32_to_bf16``

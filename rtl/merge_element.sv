@@ -30,7 +30,7 @@ module merge_element (
   output logic         busy
 );
 
-  localparam int PIPE = 5;                 // multiply 3, add 2
+  localparam int PIPE = 6;                 // multiply 3 and 1 behind it, add 2
 
   // FETCH CONTEXT
   logic        fetch_valid;
@@ -75,11 +75,14 @@ module merge_element (
   logic [31:0]  current_scale_part;
   logic         issue;
   logic         issue_gap;
+  logic         word_end;
   logic         copy_move;
 
   // ELEMENT PIPELINE
+  logic [31:0]  multiply_a;
+  logic [31:0]  multiply_b;
+  logic [31:0]  product;
   logic [31:0]  run_product;
-  logic [31:0]  part_product;
   logic [31:0]  element_sum;
   logic [PIPE-1:0] pipe_valid;
   logic [PIPE-1:0] pipe_word_end;
@@ -169,7 +172,7 @@ module merge_element (
   // The word's description is taken with the partial slot read, which always
   // comes first.
   assign next_ready = next_part_full && (next_copy || next_run_full);
-  assign next_move  = next_ready && (!current_valid || copy_move || issue && current_index == 3'd7);
+  assign next_move  = next_ready && (!current_valid || copy_move || word_end);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -204,8 +207,12 @@ module merge_element (
 
   // CURRENT WORD
   // A word 0 takes the scale factors of the fetch context, which still holds
-  // its partial because the fetch cannot finish 16 words ahead of it.
+  // its partial because the fetch cannot finish 16 words ahead of it. An
+  // element is issued in two cycles, the running value first, and the word
+  // shifts in the second, which is also the cycle in which the next word can
+  // take its place.
   assign issue     = current_valid && !current_copy && !issue_gap && outstanding < 5'd16;
+  assign word_end  = issue_gap && current_index == 3'd7;
   assign copy_move = current_valid && current_copy && !hold_valid && outstanding == 5'd0;
 
   always_ff @(posedge core_clk) begin
@@ -218,9 +225,9 @@ module merge_element (
       if (next_move) begin
         current_valid <= 1'b1;
         current_index <= '0;
-      end else if (copy_move || issue && current_index == 3'd7) begin
+      end else if (copy_move || word_end) begin
         current_valid <= 1'b0;
-      end else if (issue) begin
+      end else if (issue_gap) begin
         current_index <= current_index + 3'd1;
       end
     end
@@ -239,7 +246,7 @@ module merge_element (
     if (next_move) begin
       current_part <= next_part;
       current_run  <= next_run;
-    end else if (issue) begin
+    end else if (issue_gap) begin
       current_part <= {32'd0, current_part[255:32]};
       current_run  <= {32'd0, current_run[255:32]};
     end
@@ -253,24 +260,29 @@ module merge_element (
   end
 
   // ELEMENT DATAPATH
-  fp32_mul u_run_mul (
+  // One multiplier takes O[d] x scale_run in the issue cycle and
+  // o_i[d] x scale_part in the next. The first product waits one cycle for
+  // the second.
+  assign multiply_a = issue_gap ? current_part[31:0] : current_run[31:0];
+  assign multiply_b = issue_gap ? current_scale_part : current_scale_run;
+
+  fp32_mul u_mul (
     .clk     (merge_clk),
-    .a       (current_run[31:0]),
-    .b       (current_scale_run),
-    .product (run_product)
+    .a       (multiply_a),
+    .b       (multiply_b),
+    .product (product)
   );
 
-  fp32_mul u_part_mul (
-    .clk     (merge_clk),
-    .a       (current_part[31:0]),
-    .b       (current_scale_part),
-    .product (part_product)
-  );
+  always_ff @(posedge merge_clk) begin
+    if (pipe_valid[2]) begin
+      run_product <= product;
+    end
+  end
 
   fp32_add u_add (
     .clk      (merge_clk),
     .a        (run_product),
-    .b        (part_product),
+    .b        (product),
     .subtract (1'b0),
     .sum      (element_sum)
   );
