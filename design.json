@@ -16,15 +16,18 @@
   "rtl/fetch_unit.sv",
   "rtl/fp32_add.sv",
   "rtl/fp32_exp.sv",
+  "rtl/fp32_exp_lnadd.sv",
   "rtl/fp32_ln.sv",
-  "rtl/fp32_lnadd.sv",
   "rtl/fp32_max.sv",
   "rtl/fp32_mul.sv",
   "rtl/fp32_recip.sv",
   "rtl/fp32_to_bf16.sv",
   "rtl/fp_carry_save.sv",
+  "rtl/fp_exp_front.sv",
   "rtl/fp_exp_table.sv",
+  "rtl/fp_interpolate.sv",
   "rtl/fp_leading_zeros.sv",
+  "rtl/fp_lnadd_front.sv",
   "rtl/fp_lnadd_table.sv",
   "rtl/fp_log2_table.sv",
   "rtl/kv_lane.sv",

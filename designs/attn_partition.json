@@ -25,6 +25,8 @@
   "rtl/fp32_max.sv",
   "rtl/fp_leading_zeros.sv",
   "rtl/fp32_exp.sv",
+  "rtl/fp_exp_front.sv",
+  "rtl/fp_interpolate.sv",
   "rtl/fp32_ln.sv",
   "rtl/fp32_recip.sv",
   "rtl/fp_exp_table.sv",
@@ -53,8 +55,9 @@
    "rtl/clock_mux.sv",
    "rtl/core_regs.sv",
    "rtl/fetch_unit.sv",
-   "rtl/fp32_lnadd.sv",
+   "rtl/fp32_exp_lnadd.sv",
    "rtl/fp32_to_bf16.sv",
+   "rtl/fp_lnadd_front.sv",
    "rtl/fp_lnadd_table.sv",
    "rtl/kv_lane.sv",
    "rtl/merge_element.sv",

@@ -147,19 +147,20 @@ Elementary operations
      - round to nearest even from 24 to 8 significant bits, overflow to Inf,
        NaN to 0x7FC0, a result below 2^-126 flushed to zero
    * - ``f32_exp(x)``
-     - ``fp32_exp``
-     - 6 or 7
-     - table algorithm below (3 multiply, 3 table and add). With
-       ``LOOKUP_STAGE`` (the merge unit's instance) the table index is
-       registered before the table is read
+     - ``fp32_exp``, ``fp32_exp_lnadd``
+     - 6, 7
+     - table algorithm below (3 multiply, 3 table and add). The merge unit's
+       ``fp32_exp_lnadd`` registers the table index before the table is read
    * - ``f32_ln(x)``
      - ``fp32_ln``
      - 6
      - table algorithm below (3 table, add and convert, 3 multiply)
    * - ``f32_lnadd(d)``
-     - ``fp32_lnadd``
+     - ``fp32_exp_lnadd``
      - 3
-     - ln(1 + exp(-\|d\|)) by the table algorithm below
+     - ln(1 + exp(-\|d\|)) by the table algorithm below. The unit has one
+       interpolation stage for both functions, so an exp argument given 4
+       cycles before a log-add argument has no result
    * - ``f32_recip(x)``
      - ``fp32_recip``
      - at most 32
@@ -305,12 +306,13 @@ query's partials in split order.
 
 The pair update is the only recurrence. One adder takes every add and
 subtract of the pair in turn, from operands registered when the partial
-enters. The loop is the operand register (1), the second subtract one cycle
-behind the first (1 + 2), the add (2), the log-add (3) and the final add
-(2), 11 cycles. The next partial of the same query may use the updated pair
-12 cycles after the previous one entered the loop, so the loop has 1 cycle
-of slack. The scale factors are computed outside the loop, on the same adder
-after the pair is written.
+enters, and one ``fp32_exp_lnadd`` takes the log-add and both exps. The loop
+is the operand register (1), the second subtract one cycle behind the first
+(1 + 2), the add (2), the log-add (3) and the final add (2), 11 cycles. The
+next partial of the same query may use the updated pair 12 cycles after the
+previous one entered the loop, so the loop has 1 cycle of slack. The scale
+factors are computed outside the loop, on the same adder after the pair is
+written.
 
 Merging in split order makes the result independent of memory latency. FP
 addition is not associative: three one-block splits with V = 2^26, -2^26 and
@@ -372,8 +374,8 @@ setup uncertainty in the budget.
      - see Merge
    * - merge scale factors
      - 8 + 7
-     - four subtracts and two adds on the pair adder, then ``fp32_exp`` with
-       its lookup stage. Outside the loop, both ready 27 cycles after the
+     - four subtracts and two adds on the pair adder, then the exp of
+       ``fp32_exp_lnadd``. Outside the loop, both ready 27 cycles after the
        partial enters
    * - merge element
      - 2 per element

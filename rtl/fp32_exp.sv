@@ -1,192 +1,54 @@
 // FP32 natural exponential by a base-2 table with linear interpolation.
-module fp32_exp #(
-  parameter bit LOOKUP_STAGE = 1'b0     // registers the table index, 7 cycles instead of 6
-) (
+module fp32_exp (
   input  logic        clk,
   input  logic [31:0] x,
   output logic [31:0] result
 );
 
-  // SCALE BY LOG2(E)
-  logic [31:0] scaled;
-
-  fp32_mul scale (
-    .clk,
-    .a(x),
-    .b(attn_pkg::F32_LOG2E),
-    .product(scaled)
-  );
-
-  // FIXED POINT
-  logic        sign;
-  logic [7:0]  exponent;
-  logic [23:0] mant;
-  logic        is_nan, too_large;
-  logic [4:0]  shift;
-  logic [53:0] shifted;
-  logic [29:0] magnitude;
-
-  assign sign      = scaled[31];
-  assign exponent  = scaled[30:23];
-  assign mant      = {exponent != 8'd0, scaled[22:0]};
-  assign is_nan    = exponent == 8'hFF && scaled[22:0] != 23'd0;
-  assign too_large = exponent >= 8'd134;
-  assign shift     = 5'(exponent - 8'd103);
-  assign shifted   = exponent >= 8'd103 ? {30'd0, mant} << shift : 54'd0;
-  assign magnitude = shifted[53:24];
-
-  // EXACTNESS
-  // A shift that drops set bits makes the floor of a negative value one
-  // lower. The test compares trailing zeros with the shift, which keeps it
-  // off the shifter path.
-  logic [31:0] mant_reversed;
-  logic [5:0]  trailing_zeros;
-  logic        exact;
-
-  always_comb begin
-    for (int i = 0; i < 24; i++) mant_reversed[31-i] = mant[i];
-    mant_reversed[7:0] = 8'hFF;
-  end
-
-  fp_leading_zeros #(.WIDTH(32)) count_zeros (
-    .value(mant_reversed),
-    .count(trailing_zeros)
-  );
-
-  assign exact = exponent == 8'd0 || exponent >= 8'd127 || {2'b00, trailing_zeros} >= 8'd127 - exponent;
-
-  // INTEGER AND FRACTION
-  // A negative value is the complement of the magnitude plus one when
-  // exact. The one is added to the step here, and when it carries into the
-  // table index the step is zero and only the next base is needed.
+  // SCALE, FIXED POINT AND TABLE
+  logic [22:0] base;
+  logic [16:0] slope;
   logic [15:0] step;
-  logic        use_next;
-  logic [7:0]  whole;
-  logic        overflow, underflow;
+  logic [7:0]  biased;
+  logic        is_nan, overflow, underflow;
 
-  assign step      = sign ? ~magnitude[15:0] + 16'(exact) : magnitude[15:0];
-  assign use_next  = sign && exact && magnitude[15:0] == 16'd0;
-  assign whole     = sign ? ~{1'b0, magnitude[29:23]} + 8'(exact && magnitude[22:0] == 23'd0)
-                          : {1'b0, magnitude[29:23]};
-  assign overflow  = !sign && too_large;
-  assign underflow = sign && (too_large || $signed(whole) < -8'sd126);
-
-  // LOOKUP STAGE
-  // With LOOKUP_STAGE the table is read in a stage of its own, so the wide
-  // decode of the index does not follow the fixed-point shift. The index is
-  // complemented after the register, which keeps synthesis from moving the
-  // register behind the table.
-  logic [15:0] lookup_step;
-  logic        lookup_sign;
-  logic [6:0]  lookup_fraction;
-  logic [6:0]  index;
-  logic        lookup_next;
-  logic [7:0]  lookup_whole;
-  logic        lookup_nan, lookup_overflow, lookup_underflow;
-
-  if (LOOKUP_STAGE) begin : g_lookup_stage
-    always_ff @(posedge clk) begin
-      lookup_step      <= step;
-      lookup_sign      <= sign;
-      lookup_fraction  <= magnitude[22:16];
-      lookup_next      <= use_next;
-      lookup_whole     <= whole;
-      lookup_nan       <= is_nan;
-      lookup_overflow  <= overflow;
-      lookup_underflow <= underflow;
-    end
-  end else begin : g_lookup_direct
-    assign lookup_step      = step;
-    assign lookup_sign      = sign;
-    assign lookup_fraction  = magnitude[22:16];
-    assign lookup_next      = use_next;
-    assign lookup_whole     = whole;
-    assign lookup_nan       = is_nan;
-    assign lookup_overflow  = overflow;
-    assign lookup_underflow = underflow;
-  end
-
-  // TABLE LOOKUP
-  logic [22:0] table_base, table_next_base;
-  logic signed [17:0] table_slope;
-
-  assign index = lookup_sign ? ~lookup_fraction : lookup_fraction;
-
-  fp_exp_table exp_table (
-    .index,
-    .base(table_base),
-    .slope(table_slope),
-    .next_base(table_next_base)
+  fp_exp_front front (
+    .clk,
+    .x,
+    .base_q      (base),
+    .slope_q     (slope),
+    .step_q      (step),
+    .biased_q    (biased),
+    .is_nan_q    (is_nan),
+    .overflow_q  (overflow),
+    .underflow_q (underflow)
   );
 
-  // TABLE REGISTERS
-  logic [22:0] base_q;
-  logic [16:0] slope_q;
-  logic [15:0] step_q;
+  // INTERPOLATE
+  logic [23:0] interpolated;
   logic [7:0]  biased_q;
   logic        is_nan_q, overflow_q, underflow_q;
 
-  always_ff @(posedge clk) begin
-    base_q      <= lookup_next ? table_next_base : table_base;
-    slope_q     <= table_slope[16:0];
-    step_q      <= lookup_step;
-    biased_q    <= lookup_whole + 8'd127;
-    is_nan_q    <= lookup_nan;
-    overflow_q  <= lookup_overflow;
-    underflow_q <= lookup_underflow;
-  end
-
-  // INTERPOLATE
-  logic [40:0] rows [17];
-  logic [40:0] partial_sum, partial_carry;
-  logic [16:0] low_total;
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) rows[i] = step_q[i] ? 41'(slope_q) << i : 41'd0;
-    rows[16] = {2'b00, base_q, 16'd0};
-  end
-
-  fp_carry_save #(.ROWS(17), .WIDTH(41)) reduce (
-    .rows,
-    .sum(partial_sum),
-    .carry(partial_carry)
+  fp_interpolate #(.TAG_WIDTH(11)) interpolate (
+    .clk,
+    .base  ({1'b0, base}),
+    .slope ({3'b000, slope}),
+    .step,
+    .tag   ({biased, is_nan, overflow, underflow}),
+    .value (interpolated),
+    .tag_q ({biased_q, is_nan_q, overflow_q, underflow_q})
   );
-
-  // Only bits 38 to 16 of the sum are kept, so the low half is reduced to
-  // its carry here and only the upper bits of both rows cross the register.
-  assign low_total = {1'b0, partial_sum[15:0]} + {1'b0, partial_carry[15:0]};
-
-  // INTERPOLATION REGISTERS
-  logic [22:0] upper_sum_q, upper_carry_q;
-  logic        low_carry_q;
-  logic [7:0]  biased_2q;
-  logic        is_nan_2q, overflow_2q, underflow_2q;
-
-  always_ff @(posedge clk) begin
-    upper_sum_q   <= partial_sum[38:16];
-    upper_carry_q <= partial_carry[38:16];
-    low_carry_q   <= low_total[16];
-    biased_2q     <= biased_q;
-    is_nan_2q     <= is_nan_q;
-    overflow_2q   <= overflow_q;
-    underflow_2q  <= underflow_q;
-  end
-
-  // MANTISSA SUM
-  logic [22:0] interpolated;
-
-  assign interpolated = upper_sum_q + upper_carry_q + 23'(low_carry_q);
 
   // PACK
   always_ff @(posedge clk) begin
-    if (is_nan_2q)
+    if (is_nan_q)
       result <= attn_pkg::F32_QNAN;
-    else if (overflow_2q)
+    else if (overflow_q)
       result <= 32'h7F800000;
-    else if (underflow_2q)
+    else if (underflow_q)
       result <= 32'd0;
     else
-      result <= {1'b0, biased_2q, interpolated};
+      result <= {1'b0, biased_q, interpolated[22:0]};
   end
 
 endmodule

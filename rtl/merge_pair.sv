@@ -20,15 +20,15 @@ module merge_pair (
   output logic        busy
 );
 
-  // One adder takes every add and subtract, in these steps from the start
-  // cycle, in which the operands are registered: 1 M - m, 2 R - r, 4 d,
-  // 6 lnadd(d), 9 R', 11 pair written and M - M', 12 R - R', 13 m - M',
-  // 14 the run exponent sum, 15 r - R', 16 exp, 17 the partial exponent sum,
-  // 19 exp, 23 and 26 the scale factors.
+  // One adder takes every add and subtract, and one table unit the log-add
+  // and both exps, in these steps from the start cycle, in which the operands
+  // are registered: 1 M - m, 2 R - r, 4 d, 6 lnadd(d), 9 R', 11 pair written
+  // and M - M', 12 R - R', 13 m - M', 14 the run exponent sum, 15 r - R',
+  // 16 exp, 17 the partial exponent sum, 19 exp, 23 and 26 the scale factors.
   // The loop from reading (M, R) to writing the new pair is 11 cycles
   // (1 + 2 + 1 + 2 + 3 + 2), so a later partial of the same query entering
   // at 12 reads the new pair. Entries are in fact at least 28 apart.
-  localparam int EXP_CYCLES = 7;     // fp32_exp latency with its lookup stage
+  localparam int EXP_CYCLES = 7;     // fp32_exp_lnadd latency of an exp
   localparam logic [4:0] RUN_SCALE_STEP = 5'(16 + EXP_CYCLES);
   localparam logic [4:0] LAST_STEP      = 5'(19 + EXP_CYCLES);
 
@@ -45,7 +45,7 @@ module merge_pair (
 
   // one-hot operand selects of the adder, registered for the next step
   logic [4:0]  x_select;             // old_m, old_r, hold_m, hold_r, first_term
-  logic [3:0]  y_select;             // hold_m, hold_r, sum, lnadd result
+  logic [3:0]  y_select;             // hold_m, hold_r, sum, table result
   logic        y_new_m;
   logic        y_updated_r;
   logic        add_subtract;
@@ -53,8 +53,7 @@ module merge_pair (
   logic [31:0] add_x;
   logic [31:0] add_y;
   logic [31:0] add_sum;
-  logic [31:0] lnadd_result;
-  logic [31:0] exp_result;
+  logic [31:0] table_result;
 
   // SEQUENCER
   assign next_step = start ? 5'd1 : step + 5'd1;
@@ -181,7 +180,7 @@ module merge_pair (
   assign add_y = {32{y_select[0]}} & hold_m
                | {32{y_select[1]}} & hold_r
                | {32{y_select[2]}} & add_sum
-               | {32{y_select[3]}} & lnadd_result
+               | {32{y_select[3]}} & table_result
                | {32{y_new_m}}     & new_m
                | {32{y_updated_r}} & updated_r;
 
@@ -194,30 +193,23 @@ module merge_pair (
     .sum      (add_sum)
   );
 
-  fp32_lnadd u_lnadd (
-    .clk    (merge_clk),
-    .d      (add_sum),
-    .result (lnadd_result)
-  );
-
-  fp32_exp #(
-    .LOOKUP_STAGE (1'b1)
-  ) u_exp (
-    .clk    (merge_clk),
-    .x      (add_sum),
-    .result (exp_result)
+  fp32_exp_lnadd u_table (
+    .clk     (merge_clk),
+    .x       (add_sum),
+    .log_add (busy && step == 5'd6),
+    .result  (table_result)
   );
 
   // SCALE FACTORS
   always_ff @(posedge merge_clk) begin
     if (busy && step == RUN_SCALE_STEP) begin
-      scale_run <= exp_result;
+      scale_run <= table_result;
     end
   end
 
   always_ff @(posedge merge_clk) begin
     if (done) begin
-      scale_part <= exp_result;
+      scale_part <= table_result;
     end
   end
 

@@ -20,10 +20,11 @@ module fp_tb;
 
   logic [31:0] bf16_in;
   logic [15:0] bf16_result;
-  logic [31:0] exp_x, exp_result, exp_staged_result;
-  logic        exp_staged;
+  logic [31:0] exp_x, exp_result;
   logic [31:0] ln_x, ln_result;
-  logic [31:0] lnadd_d, lnadd_result;
+  logic [31:0] table_x, table_result;
+  logic        table_log_add;
+  logic        shared_table;       // exp vectors go to the shared table unit
   logic        rst_n;
   logic        recip_start, recip_done;
   logic [31:0] recip_x, recip_result;
@@ -32,9 +33,8 @@ module fp_tb;
 
   fp32_to_bf16 convert_unit (.clk, .a(bf16_in), .result(bf16_result));
   fp32_exp exp_unit (.clk, .x(exp_x), .result(exp_result));
-  fp32_exp #(.LOOKUP_STAGE(1'b1)) exp_staged_unit (.clk, .x(exp_x), .result(exp_staged_result));
   fp32_ln ln_unit (.clk, .x(ln_x), .result(ln_result));
-  fp32_lnadd lnadd_unit (.clk, .d(lnadd_d), .result(lnadd_result));
+  fp32_exp_lnadd table_unit (.clk, .x(table_x), .log_add(table_log_add), .result(table_result));
   fp32_recip recip_unit (.clk, .rst_n, .start(recip_start), .x(recip_x), .done(recip_done), .result(recip_result));
 
   // VECTOR FILES
@@ -105,9 +105,16 @@ module fp_tb;
         max_b = row[1];
       end
       "fp32_to_bf16": bf16_in = row[0];
-      "fp32_exp": exp_x = row[0];
+      "fp32_exp": begin
+        exp_x         = row[0];
+        table_x       = row[0];
+        table_log_add = 1'b0;
+      end
       "fp32_ln": ln_x = row[0];
-      "fp32_lnadd": lnadd_d = row[0];
+      "fp32_lnadd": begin
+        table_x       = row[0];
+        table_log_add = 1'b1;
+      end
       default: $fatal(1, "no unit %s", unit);
     endcase
   endfunction
@@ -119,9 +126,9 @@ module fp_tb;
       "bf16_mul": return bf16_product;
       "fp32_max": return max_result;
       "fp32_to_bf16": return {16'd0, bf16_result};
-      "fp32_exp": return exp_staged ? exp_staged_result : exp_result;
+      "fp32_exp": return shared_table ? table_result : exp_result;
       "fp32_ln": return ln_result;
-      "fp32_lnadd": return lnadd_result;
+      "fp32_lnadd": return table_result;
       default: return 'x;
     endcase
   endfunction
@@ -137,6 +144,64 @@ module fp_tb;
         check(unit, cycle - latency, observed(unit), vectors[cycle-latency][expected_field]);
     end
     report(unit);
+  endtask
+
+  // SHARED TABLE UNIT
+  // Exp and log-add arguments are mixed in one stream. An exp argument given
+  // 4 cycles before a log-add argument has no result and is not checked.
+  task automatic run_mixed(input int count);
+    fields_t     exp_rows[$];
+    fields_t     lnadd_rows[$];
+    bit          log_add[];
+    int          row[];
+    int          exp_next;
+    int          lnadd_next;
+    int          checked;
+    bit          expected;
+    logic [31:0] want;
+
+    load("fp32_exp");
+    exp_rows = vectors;
+    load("fp32_lnadd");
+    lnadd_rows = vectors;
+    log_add    = new[count];
+    row        = new[count];
+    errors     = 0;
+    checked    = 0;
+    exp_next   = 0;
+    lnadd_next = 0;
+    for (int cycle = 0; cycle < count + 7; cycle++) begin
+      @(negedge clk);
+      table_log_add = 1'b0;
+      if (cycle < count) begin
+        log_add[cycle] = cycle % 7 == 0 || cycle % 11 == 3 || cycle % 13 == 5;
+        if (log_add[cycle]) begin
+          row[cycle] = lnadd_next++ % lnadd_rows.size();
+          table_x    = lnadd_rows[row[cycle]][0];
+        end else begin
+          row[cycle] = exp_next++ % exp_rows.size();
+          table_x    = exp_rows[row[cycle]][0];
+        end
+        table_log_add = log_add[cycle];
+      end
+      expected = 1'b0;
+      if (cycle >= 3 && cycle - 3 < count && log_add[cycle-3]) begin
+        expected = 1'b1;
+        want     = lnadd_rows[row[cycle-3]][1];
+      end else if (cycle >= 7 && cycle - 7 < count && !log_add[cycle-7]) begin
+        expected = 1'b1;
+        want     = exp_rows[row[cycle-7]][1];
+      end
+      if (expected) begin
+        checked++;
+        if (table_result !== want) begin
+          errors++;
+          if (errors <= 10) $display("fp32_exp_lnadd cycle %0d: got %h, expected %h", cycle, table_result, want);
+        end
+      end
+    end
+    $display("%-13s %6d mixed results, %0d mismatches", "exp and lnadd", checked, errors);
+    total_errors += errors;
   endtask
 
   // RECIPROCAL
@@ -199,12 +264,13 @@ module fp_tb;
     run_stream("bf16_mul", 2, 2);
     run_stream("fp32_max", 0, 2);
     run_stream("fp32_to_bf16", 1, 1);
-    exp_staged = 1'b0;
+    shared_table = 1'b0;
     run_stream("fp32_exp", 6, 1);
-    exp_staged = 1'b1;
+    shared_table = 1'b1;
     run_stream("fp32_exp", 7, 1);
-    run_stream("fp32_ln", 6, 1);
     run_stream("fp32_lnadd", 3, 1);
+    run_mixed(20000);
+    run_stream("fp32_ln", 6, 1);
     run_recip();
     if (total_errors != 0) $fatal(1, "%0d mismatches", total_errors);
     $display("all FP vectors match");

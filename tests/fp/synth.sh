@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../.."
 out=build/fp/synth
 mkdir -p "$out"
 
-units="${*:-bf16_mul fp32_add fp32_mul fp32_max fp32_to_bf16 fp32_exp fp32_ln fp32_lnadd fp32_recip}"
+units="${*:-bf16_mul fp32_add fp32_mul fp32_max fp32_to_bf16 fp32_exp fp32_exp_lnadd fp32_ln fp32_recip}"
 for unit in $units; do
   yosys -p "read_slang rtl/attn_pkg.sv rtl/fp_*.sv rtl/bf16_mul.sv rtl/fp32_*.sv --top $unit; synth -flatten -top $unit; write_verilog -noattr $out/$unit.v; stat" > "$out/$unit.log" 2>&1 &
 done

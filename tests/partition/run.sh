@@ -6,7 +6,7 @@ mkdir -p "$WORK"
 
 RTL="attn_pkg part_types attn_partition part_bist part_query_buffer part_kv_buffers part_split_ctrl
   score_unit softmax_unit pv_unit pv_lane partial_emitter bist_seq clock_gate sram_256x128
-  sram_64x64_1r1w sram_128x64 bf16_mul fp32_add fp32_mul fp_carry_save fp32_max fp32_exp fp32_ln fp32_recip
+  sram_64x64_1r1w sram_128x64 bf16_mul fp32_add fp32_mul fp_carry_save fp32_max fp32_exp fp_exp_front fp_interpolate fp32_ln fp32_recip
   fp_leading_zeros fp_exp_table fp_log2_table"
 MODELS="ICGx1_ASAP7_75t_R fakeram_256x128 fakeregfile_64x64 fakeram7_128x64"
 
