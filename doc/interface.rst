@@ -732,7 +732,9 @@ at 5 ns in shift and capture as at the top.
    * - ``part_valid``
      - out
      - 1
-     - partial beat, at most one every 2 cycles
+     - partial beat, at most one every 2 cycles. Beat 0 of a partial comes
+       at least 4 cycles after the last beat of the one before (at least 28
+       in the partition, behind the reciprocal)
    * - ``part_tag``
      - out
      - 4

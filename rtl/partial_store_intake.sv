@@ -13,7 +13,7 @@ module partial_store_intake (
   // PAIR TO THE TAG REGISTERS
   output logic         pair_request,
   output logic [3:0]   pair_tag,
-  output logic [63:0]  pair_data,     // {r, m}
+  output logic [63:0]  pair_data,     // {r, m}, valid while pair_request
   input  logic         pair_grant,
 
   // WORD TO THE STORE
@@ -67,6 +67,8 @@ module partial_store_intake (
   end
 
   // PAIR BEAT
+  // The pair waits in slot 3, which the partial's fourth data beat takes 8
+  // cycles later. The pair port serves the four partitions in at most 4.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       pair_request <= 1'b0;
@@ -79,10 +81,11 @@ module partial_store_intake (
 
   always_ff @(posedge core_clk) begin
     if (part_valid && !data_beat) begin
-      pair_data <= part_data;
-      pair_tag  <= part_tag;
+      pair_tag <= part_tag;
     end
   end
+
+  assign pair_data = slot3;
 
   // WORD SLOTS
   // Position 0 has two slots by word parity. The first beat of the next word
@@ -102,6 +105,8 @@ module partial_store_intake (
         2'd2: slot2 <= part_data;
         default: slot3 <= part_data;
       endcase
+    end else if (part_valid) begin
+      slot3 <= part_data;
     end
   end
 
@@ -132,6 +137,10 @@ module partial_store_intake (
     else $error("partial word completed while the previous one still waits for the store");
   assert property (@(posedge core_clk) !rst_n || !(part_valid && !data_beat && pair_request && !pair_grant))
     else $error("pair beat arrived while the previous pair still waits");
+  assert property (@(posedge core_clk) !rst_n || !(part_valid && !data_beat && write_request && !write_grant))
+    else $error("pair beat arrived while the last word of the previous partial still waits");
+  assert property (@(posedge core_clk) !rst_n || !(part_valid && data_beat && position == 2'd3 && pair_request && !pair_grant))
+    else $error("partial word completed while its pair still waits");
   assert property (@(posedge core_clk) disable iff (!rst_n) !part_valid || part_last == (beat == 7'd64))
     else $error("partial is not 65 beats long");
 
