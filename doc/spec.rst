@@ -143,7 +143,7 @@ Elementary operations
      - as defined above
    * - ``f32_to_bf16(x)``
      - ``fp32_to_bf16``
-     - 1
+     - 0
      - round to nearest even from 24 to 8 significant bits, overflow to Inf,
        NaN to 0x7FC0, a result below 2^-126 flushed to zero
    * - ``f32_exp(x)``
@@ -383,8 +383,8 @@ setup uncertainty in the budget.
        so ``fp32_add`` starts 4 cycles after the issue and the sum is ready
        after 6. 256 cycles per partial, overlapped with the next pair update
    * - result rounding
-     - 1
-     - ``fp32_to_bf16``
+     - 0
+     - ``fp32_to_bf16`` between the store output and the result beat register
 
 Rates
 =====

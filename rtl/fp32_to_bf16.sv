@@ -1,6 +1,5 @@
-// FP32 to BF16 conversion with round to nearest even, one stage.
+// FP32 to BF16 conversion with round to nearest even, combinational.
 module fp32_to_bf16 (
-  input  logic        clk,
   input  logic [31:0] a,
   output logic [15:0] result
 );
@@ -14,13 +13,13 @@ module fp32_to_bf16 (
 
   // A carry out of the fraction lands in the exponent, which also takes the
   // largest finite values to infinity.
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (a_nan)
-      result <= attn_pkg::BF16_QNAN;
+      result = attn_pkg::BF16_QNAN;
     else if (a_zero)
-      result <= {a[31], 15'd0};
+      result = {a[31], 15'd0};
     else
-      result <= a[31:16] + 16'(round_up);
+      result = a[31:16] + 16'(round_up);
   end
 
 endmodule

@@ -51,8 +51,6 @@ module result_unit (
   logic [1:0] requested;                  // store reads granted for this beat
   logic       return_valid;
   logic       return_half;
-  logic       convert_valid;
-  logic       convert_half;
   logic [127:0] converted;
   logic       start;
   logic       beat_taken;
@@ -159,22 +157,19 @@ module result_unit (
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      return_valid  <= 1'b0;
-      convert_valid <= 1'b0;
+      return_valid <= 1'b0;
     end else begin
-      return_valid  <= read_grant;
-      convert_valid <= return_valid;
+      return_valid <= read_grant;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    return_half  <= requested[0];
-    convert_half <= return_half;
+    return_half <= requested[0];
   end
 
+  // A returning word is rounded on its way into the result beat.
   for (genvar i = 0; i < 8; i++) begin : g_convert
     fp32_to_bf16 u_convert (
-      .clk    (core_clk),
       .a      (read_data[32*i+31:32*i]),
       .result (converted[16*i+15:16*i])
     );
@@ -188,7 +183,7 @@ module result_unit (
       result_valid <= 1'b0;
     end else if (active && nan_row && !result_valid) begin
       result_valid <= 1'b1;
-    end else if (convert_valid && convert_half) begin
+    end else if (return_valid && return_half) begin
       result_valid <= 1'b1;
     end
   end
@@ -196,9 +191,9 @@ module result_unit (
   always_ff @(posedge core_clk) begin
     if (active && nan_row && !result_valid) begin
       result_data <= {16{16'h7FC0}};
-    end else if (convert_valid && !convert_half) begin
+    end else if (return_valid && !return_half) begin
       result_data[127:0] <= converted;
-    end else if (convert_valid && convert_half) begin
+    end else if (return_valid && return_half) begin
       result_data[255:128] <= converted;
     end
   end

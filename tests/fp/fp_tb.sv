@@ -31,7 +31,7 @@ module fp_tb;
 
   localparam int RECIP_CYCLES = 26;   // start in cycle 0, done in cycle 26
 
-  fp32_to_bf16 convert_unit (.clk, .a(bf16_in), .result(bf16_result));
+  fp32_to_bf16 convert_unit (.a(bf16_in), .result(bf16_result));
   fp32_exp exp_unit (.clk, .x(exp_x), .result(exp_result));
   fp32_ln ln_unit (.clk, .x(ln_x), .result(ln_result));
   fp32_exp_lnadd table_unit (.clk, .x(table_x), .log_add(table_log_add), .result(table_result));
@@ -263,7 +263,7 @@ module fp_tb;
     run_stream("fp32_mul", 3, 2);
     run_stream("bf16_mul", 2, 2);
     run_stream("fp32_max", 0, 2);
-    run_stream("fp32_to_bf16", 1, 1);
+    run_stream("fp32_to_bf16", 0, 1);
     shared_table = 1'b0;
     run_stream("fp32_exp", 6, 1);
     shared_table = 1'b1;
