@@ -23,6 +23,7 @@
   "rtl/fp32_recip.sv",
   "rtl/fp32_to_bf16.sv",
   "rtl/fp_carry_save.sv",
+  "rtl/fp_exp_base_table.sv",
   "rtl/fp_exp_front.sv",
   "rtl/fp_exp_table.sv",
   "rtl/fp_interpolate.sv",

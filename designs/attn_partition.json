@@ -57,6 +57,7 @@
    "rtl/fetch_unit.sv",
    "rtl/fp32_exp_lnadd.sv",
    "rtl/fp32_to_bf16.sv",
+   "rtl/fp_exp_base_table.sv",
    "rtl/fp_lnadd_front.sv",
    "rtl/fp_lnadd_table.sv",
    "rtl/kv_lane.sv",

@@ -151,6 +151,7 @@ Elementary operations
      - 6, 7
      - table algorithm below (3 multiply, 3 table and add). The merge unit's
        ``fp32_exp_lnadd`` registers the table index before the table is read
+       and adds the index carry there, so its table has no next-base column
    * - ``f32_ln(x)``
      - ``fp32_ln``
      - 6

@@ -80,6 +80,13 @@ def main():
               ["[6:0] index"], 7, exp_entries, 23, signed_width([s for _, s, _ in exp_entries]),
               extra=[("next_base", 23)])
 
+    # the same without the next base, for an exp that registers its index
+    # and adds the carry into it before the table
+    write_rom(os.path.join(folder, "fp_exp_base_table.sv"), "fp_exp_base_table",
+              "2^(k/128) as base and slope, read with a carried index.",
+              ["[6:0] index"], 7, [(base, slope) for base, slope, _ in exp_entries], 23,
+              signed_width([s for _, s, _ in exp_entries]))
+
     # log2(1 + k/128); the upper half holds 2^23 - G_TAB[k] and the negated
     # slope, so a negative exponent needs no negation of the sum
     log2_entries = [(fp.G_TAB[k], fp.G_SLOPE[k]) for k in range(128)]

@@ -113,21 +113,38 @@ module fp_exp_front #(
   end
 
   // TABLE LOOKUP
-  logic [22:0] table_base, table_next_base;
+  // Without the lookup stage the table holds the next base beside each
+  // entry, so the index carry needs no adder ahead of the table. With it the
+  // carry is added into the index, and a step of zero makes the slope unused.
+  logic [22:0] table_base;
   logic signed [17:0] table_slope;
 
-  assign index = lookup_sign ? ~lookup_fraction : lookup_fraction;
+  if (LOOKUP_STAGE) begin : g_carried_index
+    assign index = (lookup_sign ? ~lookup_fraction : lookup_fraction) + 7'(lookup_next);
 
-  fp_exp_table exp_table (
-    .index,
-    .base(table_base),
-    .slope(table_slope),
-    .next_base(table_next_base)
-  );
+    fp_exp_base_table exp_table (
+      .index,
+      .base(table_base),
+      .slope(table_slope)
+    );
+  end else begin : g_next_base
+    logic [22:0] entry_base, entry_next_base;
+
+    assign index = lookup_sign ? ~lookup_fraction : lookup_fraction;
+
+    fp_exp_table exp_table (
+      .index,
+      .base(entry_base),
+      .slope(table_slope),
+      .next_base(entry_next_base)
+    );
+
+    assign table_base = lookup_next ? entry_next_base : entry_base;
+  end
 
   // TABLE REGISTERS
   always_ff @(posedge clk) begin
-    base_q      <= lookup_next ? table_next_base : table_base;
+    base_q      <= table_base;
     slope_q     <= table_slope[16:0];
     step_q      <= lookup_step;
     biased_q    <= lookup_whole + 8'd127;
