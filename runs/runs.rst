@@ -69,6 +69,16 @@ hold columns are empty.
      - global route stopped in overflow
      - not run
      - die 761.94 x 188.46 um, 78,934 cells
+   * - T3
+     - top
+     - 71ce587
+     - synthesis, timed without wire load
+     - +0.182 (merge paths)
+     - 
+     - not run
+     - not run
+     - not run
+     - 12,696 um2 with 3 macros, 65,446 cells
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -92,4 +102,4 @@ hold columns are empty.
        cases
 
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
-``b1_throughput.rst``, ``m1_mutants.rst``.
+``t3_merge_synth.rst``, ``b1_throughput.rst``, ``m1_mutants.rst``.

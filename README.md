@@ -27,13 +27,13 @@ Each figure names the run that made it; `runs/runs.rst` has the table of runs.
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | B1, bench `+test=workload` on the RTL of 47609a9 |
 | memory BIST, 31 macros | pass within 50,000 cycles | all pass in 5,363 cycles on the RTL; two planted faults shown in the map; not yet simulated on a final netlist | bench `+test=mbist`, 47609a9 |
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,360 synthesized (with 7 macros) | P2 |
-| top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 73,228 synthesized | T1: **missed** |
+| top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 65,446 synthesized | T3: **missed** |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns, no failing endpoint | P2, 4ac5965 |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 |
 | partition utilization | 54% | 53.0% (core 153.9 um square) | P2 |
 | channels between partitions | at most 10 um | 8.1 um | T2 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition: every pin at or below M6 | P2 |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 16 of 20 | M1 rerun with the edges cases of 06a7c96 (RTL of f812cc6) |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 17 of 20 | `signoff` mutants on the RTL of 71ce587 |
 | static IR drop | 1.0% partition, 1.4% top, 2.4% flat | not run | |
 | setup and hold, every mode, SS and FF | no violation | not run (no routed database) | |
 
@@ -74,7 +74,7 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
   of an earlier clock-tree database) and no full `signoff` run yet. Coverage,
   gate-level simulation, the scan shift simulation and BIST on the final
   netlist have not been run. `make signoff` stops where the flow stops.
-- The top's own logic is 1.5 times over its cell bar (run T1).
+- The top's own logic is 1.36 times its cell bar (run T3).
 - Scan capture is timed as a mode of its own (`capture`), which the locked
   limits do not name. The sign-off configurations give it the shift mode's
   clock, uncertainty and port figures.
