@@ -143,21 +143,25 @@ Elementary operations
      - as defined above
    * - ``f32_to_bf16(x)``
      - ``fp32_to_bf16``
-     - 1
+     - 0
      - round to nearest even from 24 to 8 significant bits, overflow to Inf,
        NaN to 0x7FC0, a result below 2^-126 flushed to zero
    * - ``f32_exp(x)``
-     - ``fp32_exp``
-     - 6
-     - table algorithm below (3 multiply, 3 table and add)
+     - ``fp32_exp``, ``fp32_exp_lnadd``
+     - 6, 7
+     - table algorithm below (3 multiply, 3 table and add). The merge unit's
+       ``fp32_exp_lnadd`` registers the table index before the table is read
+       and adds the index carry there, so its table has no next-base column
    * - ``f32_ln(x)``
      - ``fp32_ln``
      - 6
      - table algorithm below (3 table, add and convert, 3 multiply)
    * - ``f32_lnadd(d)``
-     - ``fp32_lnadd``
+     - ``fp32_exp_lnadd``
      - 3
-     - ln(1 + exp(-\|d\|)) by the table algorithm below
+     - ln(1 + exp(-\|d\|)) by the table algorithm below. The unit has one
+       interpolation stage for both functions, so an exp argument given 4
+       cycles before a log-add argument has no result
    * - ``f32_recip(x)``
      - ``fp32_recip``
      - at most 32
@@ -301,11 +305,15 @@ query's partials in split order.
 * Each element is O'[d] = f32_add(f32_mul(O[d], scale_run),
   f32_mul(o_i[d], scale_part)).
 
-The pair update is the only recurrence. Its loop is the two subtracts in
-parallel (2), the add (2), the log-add (3) and the final add (2), 9 cycles.
-The next partial of the same query may use the updated pair 12 cycles after
-the previous one entered the loop, so the loop has 3 cycles of slack. The
-scale factors are computed outside the loop.
+The pair update is the only recurrence. One adder takes every add and
+subtract of the pair in turn, from operands registered when the partial
+enters, and one ``fp32_exp_lnadd`` takes the log-add and both exps. The loop
+is the operand register (1), the second subtract one cycle behind the first
+(1 + 2), the add (2), the log-add (3) and the final add (2), 11 cycles. The
+next partial of the same query may use the updated pair 12 cycles after the
+previous one entered the loop, so the loop has 1 cycle of slack. The scale
+factors are computed outside the loop, on the same adder after the pair is
+written.
 
 Merging in split order makes the result independent of memory latency. FP
 addition is not associative: three one-block splits with V = 2^26, -2^26 and
@@ -363,17 +371,21 @@ setup uncertainty in the budget.
      - 2 per beat
      - 65 beats, 130 cycles
    * - merge pair loop
-     - 9 (12 allowed)
+     - 11 (12 allowed)
      - see Merge
    * - merge scale factors
-     - 2 + 2 + 6
-     - outside the loop
+     - 8 + 7
+     - four subtracts and two adds on the pair adder, then the exp of
+       ``fp32_exp_lnadd``. Outside the loop, both ready 27 cycles after the
+       partial enters
    * - merge element
      - 2 per element
-     - 256 cycles per partial, overlapped with the next pair update
+     - one ``fp32_mul`` takes O[d] x scale_run and then o_i[d] x scale_part,
+       so ``fp32_add`` starts 4 cycles after the issue and the sum is ready
+       after 6. 256 cycles per partial, overlapped with the next pair update
    * - result rounding
-     - 1
-     - ``fp32_to_bf16``
+     - 0
+     - ``fp32_to_bf16`` between the store output and the result beat register
 
 Rates
 =====
