@@ -20,7 +20,7 @@ test: bench units xcheck partition-place early floorplan-check scan-sim-placed
 
 # FUNCTION
 bench:
-	signoff run signoff/attn_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out build/so/bench
+	signoff run signoff/attn_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_J) --out build/so/bench
 
 cases:
 	python3 model/gen_cases.py

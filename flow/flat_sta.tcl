@@ -23,13 +23,13 @@ foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x25
 read_verilog $partition_out/layout/final.v
 read_verilog $slice_out/layout/final.v
 link_design attn_slice
-read_spef $slice_out/parasitics/$corner.spef
+read_spef $slice_out/parasitics/$corner_tag.spef
 set partitions [get_cells -hierarchical -filter "ref_name == attn_partition"]
 if {[llength $partitions] != 4} {
   error "flat_sta: [llength $partitions] partition instances, expected 4"
 }
 foreach partition $partitions {
-  read_spef -path [get_full_name $partition] $partition_out/parasitics/$corner.spef
+  read_spef -path [get_full_name $partition] $partition_out/parasitics/$corner_tag.spef
 }
 
 # CONSTRAINTS

@@ -74,3 +74,9 @@ workload = "test=workload"
 [[coverage.exclude]]
 module = "fp_log2_table"
 reason = "ROM entries; every segment is driven by the FP unit bench in tests/fp"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["split_last_tokens[4]"]
+reason = "the last block's token count (1 to 16) is kept as count - 1 in four bits, which bit 4 does not change"
