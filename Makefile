@@ -12,7 +12,7 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
         partition-place partition partition-views slice-synth slice-place slice \
-        early floorplan-check scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
+        early floorplan-check flat-timing scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
         signoff signoff-partition signoff-slice clean
 
 # CI
@@ -97,7 +97,24 @@ scan-sim-selftest:
 	bash tests/scan/selftest.sh $(SCAN_DIR)/selftest $(PARTITION_ODB) $(PARTITION_CHAINS)
 
 # SIGN-OFF
+# The sign-off command at both levels, then the project's own checks that it does not make.
 signoff: signoff-partition signoff-slice
+	$(MAKE) flat-timing scan-sim-partition scan-sim-slice
+
+# FLAT TIMING
+# The top with the partition's netlist in each instance, from both levels' sign-off output,
+# one corner and mode a session.
+FLAT_MODES ?= func shift capture bist
+flat-timing:
+	mkdir -p build/flat
+	for corner in slow fast; do for mode in $(FLAT_MODES); do \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_PARTITION=$(CURDIR)/build/so/attn_partition \
+	  FLAT_SLICE=$(CURDIR)/build/so/attn_slice FLAT_SDC=$(CURDIR)/constraints/attn_slice.sdc \
+	  FLAT_REPORT=$(CURDIR)/build/flat/$$corner.$$mode.rpt \
+	  $(FLOW) attn_slice run RUN_SCRIPT=$(CURDIR)/flow/flat_sta.tcl > build/flat/$$corner.$$mode.log 2>&1 \
+	  || { tail -20 build/flat/$$corner.$$mode.log; exit 1; }; \
+	  head -7 build/flat/$$corner.$$mode.rpt; \
+	done; done
 
 signoff-partition: partition
 	signoff run signoff/attn_partition.toml -j $(SIGNOFF_J) --out build/so/attn_partition
