@@ -86,48 +86,23 @@ foreach inst [$block getInsts] {
 # The control units stay west of partition 0. Left free, the placer spread the merge
 # unit's pair path along the whole north band, and its nets then crossed the partitions
 # on M7, the only layer open over them. The placer keeps every other cell out of a
-# fence, so the unnamed gates of the flattened netlist join the fence too when most of
-# their neighbours are in it. Buffers added later join no group.
-# The fence leaves out the macros and their halos, because the legalizer could not move
-# a gate placed over the partial store back into the fence within its reach.
-set fence_x1 [expr {$partition_x0 - $macro_channel}]
-set region [odb::dbRegion_create $block control_end]
+# fence, so the unnamed gates of the flattened netlist join it too where their whole
+# fan-out ends on fenced registers. flow/release_fences.tcl removes the fence after
+# global placement.
+# The fence is one rectangle west of the control end's macros and their halos. The
+# placer takes a fence as its bounding box, so with the gaps between the macros in
+# the fence it placed gates over the partial store, where the legalizer could not
+# reach them.
 set halo 2.0
-set blocked {}
-set cuts [list $core_x0 $fence_x1]
+set fence_x1 [expr {$partition_x0 - $macro_channel}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $halo}]
-  set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]
-  if {$x0 >= $fence_x1} continue
-  lappend blocked [list $x0 $x1 [expr {[ord::dbu_to_microns [$box yMin]] - $halo}] \
-    [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]]
-  lappend cuts [expr {max($x0, $core_x0)}] [expr {min($x1, $fence_x1)}]
+  set macro_x0 [expr {[ord::dbu_to_microns [[$inst getBBox] xMin]] - $halo}]
+  if {$macro_x0 < $fence_x1} { set fence_x1 $macro_x0 }
 }
-set cuts [lsort -real -unique $cuts]
-for {set slab 0} {$slab < [llength $cuts] - 1} {incr slab} {
-  set left [lindex $cuts $slab]
-  set right [lindex $cuts [expr {$slab + 1}]]
-  set spans {}
-  foreach macro $blocked {
-    lassign $macro x0 x1 y0 y1
-    if {$x0 < $right && $x1 > $left} { lappend spans [list $y0 $y1] }
-  }
-  set bottom $core_y0
-  foreach span [lsort -real -index 0 $spans] {
-    lassign $span y0 y1
-    if {$y0 > $bottom + 1.0} {
-      odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-        [ord::microns_to_dbu $right] [ord::microns_to_dbu $y0]
-    }
-    set bottom [expr {max($bottom, $y1)}]
-  }
-  if {$core_y1 > $bottom + 1.0} {
-    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-      [ord::microns_to_dbu $right] [ord::microns_to_dbu $core_y1]
-  }
-}
+set region [odb::dbRegion_create $block control_end]
+odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
+  [ord::microns_to_dbu $fence_x1] [ord::microns_to_dbu $core_y1]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region control_end]
 
