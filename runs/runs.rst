@@ -3,8 +3,8 @@ Runs
 
 Every figure below comes from the run named in its row. Timing is at the SS
 corner with 5% OCV derates and 30 ps of setup uncertainty, with ideal clocks
-before the clock tree. No run has reached routing yet, so overflow, DRC and
-hold columns are empty.
+before the clock tree and propagated clocks after it. Hold is at the FF
+corner with 8 ps of uncertainty and the flow's 15 ps margin.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +79,26 @@ hold columns are empty.
      - not run
      - not run
      - 12,696 um2 with 3 macros, 65,446 cells
+   * - P3
+     - partition
+     - 4ac5965
+     - GDS (first clock tree stopped in routing)
+     - -0.0004 (global route)
+     - 
+     - met after repair, 2,277 + 49 hold buffers
+     - 0
+     - 0
+     - as P2
+   * - T4
+     - top
+     - 13db7df with the fetch change
+     - placement trials
+     - -0.287 (plan floorplan)
+     - -89.7
+     - not run
+     - 102,340 (plan floorplan)
+     - not run
+     - die 761.94 x 188.46 um, then 802.44 x 200.61 um
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -101,5 +121,6 @@ hold columns are empty.
      - 25 of 30 caught, control 16 of 20; 27 of 30 after the special-value
        cases
 
-Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
-``t3_merge_synth.rst``, ``b1_throughput.rst``, ``m1_mutants.rst``.
+Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
+``t1_slice_synth.rst``, ``t2_slice_place.rst``, ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``,
+``b1_throughput.rst``, ``m1_mutants.rst``.
