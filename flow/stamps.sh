@@ -37,7 +37,7 @@ stage_inputs() {
          echo build/attn_partition/views/attn_partition_slow.lib build/attn_partition/views/attn_partition_fast.lib
        fi ;;
     5) echo ;;
-    6) echo ;;
+    6) echo flow/pre_final_report.tcl ;;
   esac
 }
 

@@ -82,3 +82,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 # CLOCK TREE
 export PRE_CTS_TCL     = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL    = $(FLOW_DIR)/post_cts.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
