@@ -79,6 +79,12 @@ export PLACE_DENSITY   = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
+# REPAIR
+# Setup repair works on the worst tenth of the failing endpoints only, because the top
+# still misses by about 0.4 ns in the merge unit (run T5) and repairing every endpoint
+# took most of the run without closing it.
+export TNS_END_PERCENT = 10
+
 # CLOCK TREE
 export PRE_CTS_TCL     = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL    = $(FLOW_DIR)/post_cts.tcl
