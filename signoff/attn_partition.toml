@@ -56,6 +56,15 @@ model = ["tb/macro_fault_pkg.sv", "models/fakeregfile_64x64.v"]
 name = "fakeram7_128x64"
 model = ["tb/macro_fault_pkg.sv", "models/fakeram7_128x64.v"]
 
+# The bench runs the partition where it stands in the top, whose RTL holds these two.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macro_fault_pkg.sv", "models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macro_fault_pkg.sv", "models/fakeram7_256x32.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
