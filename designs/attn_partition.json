@@ -90,7 +90,7 @@
   ],
   "seconds": 6,
   "timescale": "1ns/1ps",
-  "instance": "dut.u_partition0",
+  "instance": "dut.g_partition[0].u_partition",
   "plusargs": [
    "+test=workload",
    "+test=mbist",

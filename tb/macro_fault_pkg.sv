@@ -122,16 +122,44 @@ package macro_fault_pkg;
     return result;
   endfunction
 
+  // Names are compared from the end, one between dots at a time. A flattened netlist
+  // can carry a name with a "u_" put in front of it, which also matches.
   function automatic bit path_matches(string path, string tail);
-    string plain;
-    int    start;
-    plain = plain_path(path);
-    start = plain.len() - tail.len();
-    if (tail.len() == 0 || start < 0)
+    string path_names[$];
+    string tail_names[$];
+    int    offset;
+    if (tail.len() == 0)
       return 1'b0;
-    if (plain.substr(start, plain.len() - 1) != tail)
+    split_names(plain_path(path), path_names);
+    split_names(tail, tail_names);
+    offset = path_names.size() - tail_names.size();
+    if (offset < 0)
       return 1'b0;
-    return start == 0 || plain[start - 1] == ".";
+    foreach (tail_names[i]) begin
+      if (path_names[offset + i] != tail_names[i] && path_names[offset + i] != {"u_", tail_names[i]})
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Splits at dots outside brackets.
+  function automatic void split_names(string path, ref string names[$]);
+    int start;
+    int depth;
+    names.delete();
+    start = 0;
+    depth = 0;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "[")
+        depth++;
+      else if (path[i] == "]")
+        depth--;
+      else if (path[i] == "." && depth == 0) begin
+        names.push_back(path.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    names.push_back(path.substr(start, path.len() - 1));
   endfunction
 
   // Returns the stuck bit for a model of the given width, or -1, and counts the match.
