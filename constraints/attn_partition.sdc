@@ -100,3 +100,10 @@ if {$sdc_mode eq "flow"} {
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   set_multicycle_path -hold 8 -from [get_ports scan_en]
 }
+
+# SLEW IN THE FLOW
+# Sign-off holds every pin to 320 ps, below some Liberty tables' own limits, so the
+# flow's repair aims at 300 ps.
+if {$sdc_mode eq "flow"} {
+  set_max_transition 300 [current_design]
+}

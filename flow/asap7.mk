@@ -34,8 +34,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # REPAIR
-export HOLD_SLACK_MARGIN     = 15
-export SETUP_SLACK_MARGIN    = 0
+# The sign-off run of P4 missed setup by 13 ps and hold by 8 ps at FF after the flow met
+# both, so the repairs keep margins of that size.
+export HOLD_SLACK_MARGIN     = 25
+export SETUP_SLACK_MARGIN    = 20
 export TNS_END_PERCENT       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS   = 1

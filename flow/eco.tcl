@@ -56,12 +56,37 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING OF WHAT CHANGED
-# Nets on new, resized or moved cells lose their wires and are routed again.
-set touched 0
+# Nets on new, resized or moved cells lose their wires and are routed again, and so do
+# the nets of their neighbours in the row: a pin beside a new cell can lose its access
+# point (DRT-1231) though its own net did not change.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   lassign [$inst getLocation] x y
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y]} continue
+  lappend changed $inst
+}
+set reach [ord::microns_to_dbu 1.0]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set reroute $changed
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      lappend reroute $inst
+      break
+    }
+  }
+}
+set touched 0
+foreach inst [lsort -unique $reroute] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -72,7 +97,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 970 "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets to route again"
+utl::info FLW 970 "eco: [llength $changed] cells changed, $touched nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
