@@ -52,6 +52,13 @@ export PDN_TCL             = $(FLOW_DIR)/attn_slice/pdn.tcl
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
+# The top is routed once for a first full pass while it still misses timing by about
+# 0.4 ns (run T5): global routing keeps what overflow five rounds leave, the repair at
+# global route is skipped (hold was repaired after the tree), and detailed routing
+# stops after ten iterations. The sign-off run then shows where the top is short.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/pins.tcl

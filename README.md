@@ -9,33 +9,38 @@ one BF16 result row. It is built in ASAP7 for 900 MHz at the SS corner
 power grid, scan and clock scripts. The partition (`attn_partition`) is
 hardened once and placed four times in the top (`attn_slice`).
 
-![partition after placement, run P2](runs/attn_partition_place.png)
+![routed partition, run P4](runs/attn_partition_route.png)
 
 The design is **not signed off**. The RTL, the reference model and the
-self-checking bench are complete at full size. The partition has been placed
-(run P2), and the top has been placed once (run T2), far from timing and with
-its global route congested in the bands. Routing, GDS and the
-full sign-off run of either level have not been done yet, and RTL freeze has
-not been declared. Open items stand in `signoff/pending`.
+self-checking bench are complete at full size. The partition is routed to
+GDS (runs P4 and P5), and its sign-off run passes everything but the items
+in `signoff/pending`. The top has been routed once (run T5) while it still
+misses setup by about 0.4 ns in the merge unit, so its first sign-off run is
+dirty. RTL freeze is declared below. Open items stand in `signoff/pending`
+and under Open.
 
 ## Targets and measured results
 
 Each figure names the run that made it; `runs/runs.rst` has the table of runs.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, workload run | at most 16.5 cycles per cached token | 16.42 | B1, bench `+test=workload` on the RTL of 47609a9 |
-| memory BIST, 31 macros | pass within 50,000 cycles | all pass in 5,363 cycles on the RTL; two planted faults shown in the map; not yet simulated on a final netlist | bench `+test=mbist`, 47609a9 |
-| partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,360 synthesized (with 7 macros) | P2 |
+| throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 |
+| memory BIST, 31 macros | pass within 50,000 cycles | all pass in 5,363 cycles on the RTL; two planted faults shown in the map | bench `+test=mbist`, d77e3c6 |
+| partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P4 |
 | top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 65,446 synthesized | T3: **missed** |
-| partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns, no failing endpoint | P2, 4ac5965 |
+| partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 |
+| top setup, placed | WNS no worse than -0.055 ns | -0.213 ns after placement repair | T5: **missed** |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 |
 | partition utilization | 54% | 53.0% (core 153.9 um square) | P2 |
-| channels between partitions | at most 10 um | 8.1 um | T2 |
-| routing layers | partition M1 to M6, top M7, M8 and M9 power | partition: every pin at or below M6 | P2 |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 17 of 20 | `signoff` mutants on the RTL of 71ce587 |
-| static IR drop | 1.0% partition, 1.4% top, 2.4% flat | not run | |
-| setup and hold, every mode, SS and FF | no violation | not run (no routed database) | |
+| channels between partitions | at most 10 um | 8.1 um | T5 |
+| routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P4 |
+| mutants, slice | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 17 of 20 | T3 |
+| coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | d77e3c6 |
+| scan shift, partition final netlist | every chain shifts and loads in order | 8 of 8 chains pass | P4 |
+| static IR drop | 1.0% partition, 1.4% top, 2.4% flat | see Open | |
+| setup and hold, every mode, SS and FF | no violation | see Open | |
 
 ## Use
 
