@@ -216,6 +216,7 @@ def edges():
     case.query(16, 511, 1)
     case.query(32, 510, 1023)
     special_values(case, 64)
+    rounding_values(case, 120)
     for index in range(200, 206):
         case.write_table(index, case.rng.getrandbits(32), late=True)
     case.query(90, 200, 3)
@@ -379,6 +380,133 @@ def special_values(case, start):
         case.token_row(first, 16 * block + below, BF16_ONE, value=True)
         case.token_row(first, 16 * block + level, BF16_MINUS_ONE, value=True)
     case.query(128, first, 1, q)
+
+
+def score_total(score):
+    """A score total whose score is exactly score, near score * sqrt(DIMS)."""
+    guess = f32_bits(f32_value(score) * math.sqrt(model.DIMS))
+    for raw in sorted(range(guess - 400, guess + 400), key=lambda x: abs(x - guess)):
+        if model.f32_mul(raw, model.F32_RSQRT_DIMS) == score:
+            return raw
+    raise ValueError("no score total for score %08x" % score)
+
+
+def max_key(x):
+    return (~x & MASK32) if x >> 31 else x | 0x80000000
+
+
+def close_scores(magnitude):
+    """Scores a < b at least 89 apart whose ordered keys differ only below bit 5."""
+    raw_guess = f32_bits(magnitude * math.sqrt(model.DIMS))
+    for raw_a in range(raw_guess, raw_guess + 400):
+        a = model.f32_mul(raw_a, model.F32_RSQRT_DIMS)
+        if a & 0x1F:
+            continue
+        for raw_b in range(raw_a + 1, raw_a + 400):
+            b = model.f32_mul(raw_b, model.F32_RSQRT_DIMS)
+            if max_key(a) < max_key(b) <= max_key(a) | 0x1F and model.f32_exp(model.f32_sub(b, a)) == fp.F32_POS_INF:
+                return raw_a, raw_b
+    raise ValueError("no close scores near %g" % magnitude)
+
+
+def ln_scale_ties(l):
+    """True when ln(l) rounds an exact tie to even in its final multiply by ln(2)."""
+    exponent = ((l >> 23) & 0xFF) - 127
+    fraction = l & 0x7FFFFF
+    k = fraction >> 16
+    total = (exponent << 23) + fp.G_TAB[k] + ((fp.G_SLOPE[k] * (fraction & 0xFFFF)) >> 16)
+    log2_l = fp.round_pack(0, total, -23)
+    product = (log2_l & 0x7FFFFF | 0x800000) * (fp.F32_LN2 & 0x7FFFFF | 0x800000)
+    shift = product.bit_length() - 24
+    return product & ((1 << shift) - 1) == 1 << (shift - 1) and not (product >> shift) & 1
+
+
+def rounding_values(case, start):
+    """Queries where one FP32 rounding or compare step alone decides the result."""
+    rng = random.Random(17)
+    ones = [BF16_ONE] * model.DIMS
+    index = start
+
+    def pages(count):
+        nonlocal index
+        for _ in range(count):
+            case.write_table(index, rng.getrandbits(32))
+            index += 1
+        return index - count
+
+    def score_row(first, position, raw):
+        case.token_row(first, position, 0)
+        for dim, term in enumerate(exact_bf16_terms(raw)):
+            case.element(first, position, dim, term)
+
+    # Two scores near 1.3e8 whose max keys differ only in bits 4 to 0. The max
+    # must pick the later one, else its weight exp(b - a) overflows.
+    first = pages(1)
+    case.memory.set_const(case.table[first], 0, 0, 0)
+    raw_a, raw_b = close_scores(1.3e8)
+    score_row(first, 3, raw_a)
+    score_row(first, 10, raw_b)
+    case.token_row(first, 3, BF16_MINUS_ONE, value=True)
+    case.token_row(first, 10, BF16_ONE, value=True)
+    case.query(16, first, 1, ones)
+
+    # A split whose sum l = 1 + p has ln(l) on an exact tie in the scale by ln(2),
+    # merged with a one-token split. Its other 14 tokens score about -1131 and
+    # weigh nothing. Values are picked where the tie's rounding shows in BF16.
+    first = pages(2)
+    tie_sum = 0x3FF5258E
+    assert ln_scale_ties(tie_sum), "ln(l) is not a tie"
+    case.memory.set_const(case.table[first], 0xC2C8, 0, 0)
+    case.memory.set_const(case.table[first + 1], 0, 0, 0)
+    target = f32_bits(math.log(f32_value(tie_sum) - 1.0))
+    for score in sorted(range(target - 4000, target + 4000), key=lambda x: abs(x - target)):
+        if model.f32_add(0x3F800000, model.f32_exp(score)) == tie_sum:
+            break
+    else:
+        raise ValueError("no score gives the tie sum")
+    case.token_row(first, 0, 0)
+    score_row(first, 1, score_total(score))
+
+    recip = model.f32_recip(tie_sum)
+    r_tie = model.f32_ln(tie_sum)
+    r_last = model.f32_ln(0x3F800000)
+    chosen = []
+    small = [v | sign for v in range(0x3B00, 0x3D00) for sign in (0, 0x8000)]
+    for v_last in range(0x3F00, 0x4000):
+        for offset in range(0, len(small), model.DIMS):
+            batch = small[offset:offset + model.DIMS]
+            row = [model.f32_mul(model.bf16_to_f32(v), recip) for v in batch]
+            last = [model.bf16_to_f32(v_last)] * len(batch)
+            even = model.merge([(0, r_tie, row), (0, r_last, last)])
+            up = model.merge([(0, r_tie + 1, row), (0, r_last, last)])
+            chosen.extend((v, v_last) for v, x, y in zip(batch, even, up) if x != y)
+        if len(chosen) >= 16:
+            break
+    assert len(chosen) >= 4, "too few values show the tie"
+    for dim in range(model.DIMS):
+        v_first, v_last = chosen[dim % len(chosen)]
+        case.element(first, 0, dim, v_first, value=True)
+        case.element(first, 16, dim, v_last, value=True)
+    case.query(17, first, 1, ones)
+
+    # The case itself must hold the tie and show its rounding.
+    parts = query_partials(case, 17, first, 1, ones)
+    assert parts[0][1] == r_tie, "the first split's sum is not the tie"
+    rounded_up = [(parts[0][0], parts[0][1] + 1, parts[0][2])] + parts[1:]
+    assert model.merge(parts) != model.merge(rounded_up), "the tie's rounding does not show"
+
+
+def query_partials(case, context, first, split, q):
+    memory = case.memory
+    parts = []
+    for entry in model.splits_of(context, split):
+        ks, vs = [], []
+        for b, valid in entry:
+            k_addresses, v_addresses = model.block_addresses(memory.kv_base, case.table[first + b])
+            ks.extend(model.unpack_block([memory.read_beat(a) for a in k_addresses])[:valid])
+            vs.extend(model.unpack_block([memory.read_beat(a) for a in v_addresses])[:valid])
+        parts.append(model.split_partial(q, ks, vs))
+    return parts
 
 
 def errors():
