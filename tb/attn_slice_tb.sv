@@ -25,6 +25,12 @@ module attn_slice_tb;
   localparam logic [3:0] IR_BIST_START = 4'b1001;
   localparam logic [3:0] IR_BYPASS     = 4'b1111;
 
+  // The 12 March C- elements cost 2 x (256 + 4 x 512 + 256) accesses on the 256-word shapes.
+  // Partition 3 takes each start 5 cycles after the controller and its done
+  // returns 5 cycles after its 3-cycle drain, so no element ends sooner than
+  // 13 cycles after its last access.
+  localparam int MBIST_MIN_CYCLES = 5120 + 12 * 13;
+
   // Minimum reset lengths
   localparam real CORE_RESET_NS = 160.0;
   localparam int  AHB_RESET_CYCLES = 4;
@@ -842,6 +848,9 @@ module attn_slice_tb;
     $display("FIGURE mbist_cycles %0d", done_cycle - start);
     if (done_cycle - start >= 50000)
       fail("memory BIST took 50,000 cycles or more");
+    if (done_cycle - start < MBIST_MIN_CYCLES)
+      fail($sformatf("memory BIST done after %0d cycles, before the farthest partition could finish (%0d)",
+                     done_cycle - start, MBIST_MIN_CYCLES));
     ahb_read_check(ADDRESS_BIST_MAP, {1'b0, MAP_ALL_PASS});
     tap_read_map(map, 1'b1);
     if (map !== {1'b0, 1'b1, MAP_ALL_PASS})
