@@ -120,7 +120,18 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 
      - 25 of 30 caught, control 16 of 20; 27 of 30 after the special-value
        cases
+   * - M2
+     - partition, through the top bench
+     - 6efd1f0
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22 of 30 caught, control 19 of 20; 25 of 30 after the rounding
+       cases and the BIST time floor
 
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``t1_slice_synth.rst``, ``t2_slice_place.rst``, ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``,
-``b1_throughput.rst``, ``m1_mutants.rst``.
+``b1_throughput.rst``, ``m1_mutants.rst``, ``m2_partition_mutants.rst``.
