@@ -13,6 +13,7 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
         partition-place partition partition-views slice-synth slice-place slice \
         early floorplan-check scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
+        gate-bist gate-bist-selftest \
         signoff signoff-partition signoff-slice clean
 
 # CI
@@ -95,6 +96,21 @@ scan-sim-placed: partition-place
 
 scan-sim-selftest:
 	bash tests/scan/selftest.sh $(SCAN_DIR)/selftest $(PARTITION_ODB) $(PARTITION_CHAINS)
+
+# FLAT GATE-LEVEL BIST
+# A database (.odb) or a netlist can be given for each level. GATE_ARGS go to the bench as
+# plusargs, for example +verilator+rand+reset+2 for a random start.
+GATE_DIR       ?= build/gates
+GATE_SLICE     ?= $(SLICE)/6_final.odb
+GATE_PARTITION ?= $(PART)/6_final.odb
+GATE_ARGS      ?=
+
+gate-bist:
+	bash tests/gates/run.sh --out $(GATE_DIR)/bist --slice $(GATE_SLICE) --partition $(GATE_PARTITION) \
+	  $(foreach arg,$(GATE_ARGS),--plusarg $(arg))
+
+gate-bist-selftest:
+	bash tests/gates/selftest.sh $(GATE_DIR)/selftest $(GATE_SLICE) $(GATE_PARTITION)
 
 # SIGN-OFF
 signoff: signoff-partition signoff-slice
