@@ -962,7 +962,8 @@ Other checks
 * Gate-level simulation of every run on the synthesized and the final
   netlists, from all ones and from random starts.
 * Memory BIST on the final netlist (the ``+test=mbist`` run) reports a pass
-  for all 31 macros within the cycle limit above.
+  for all 31 macros within the cycle limit above, on the flat design as
+  described under Gate-level BIST run below.
 * A scan shift simulation on the final netlist of each level shifts a
   pattern through every chain (``shift`` mode, 10 ns) and checks the stream
   at each ``scan_out`` and the value in every flop, as described under Scan
@@ -1088,3 +1089,53 @@ same address in separate cycles. The controller waits for every shape's done
 before it broadcasts the next element. The 256-word shapes set the time:
 12 elements take 2 x (256 + 4 x 512 + 256) = 5,120 cycles plus about 20 a
 element for the broadcast and the done, about 5,400 cycles.
+
+Gate-level BIST run
+-------------------
+
+The sign-off run simulates each level's netlist with the other level as RTL,
+so we also run ``+test=mbist`` on the flat gate-level design. OpenROAD writes
+each level's netlist from its database, and the partition's netlist is placed
+under all four instances ``g_partition[0].u_partition`` to
+``g_partition[3].u_partition``. The standard cells are the Yosys models of the
+SS Liberty views used by the scan shift simulation, with the same latch model
+for every ICG and empty modules for the tap and filler cells. The lockup
+latches (``DLLx1``) have a Liberty function and need no model of their own.
+The SRAM macros are the behavioural models in ``models/``, so the bench's
+last pass with two stuck bits is run on the netlists too. Verilator builds the
+design with ``--binary --timing`` and 4 jobs, and the bench is used
+unchanged.
+
+The bench holds ``scan_en``, ``test_mode`` and ``scan_in`` at 0. A netlist
+input that the bench does not connect would be held at 0 in a wrapper and
+named in the log, and an unconnected netlist output stops the run. The run
+passes when the log holds ``BENCH PASS``, one ``FIGURE mbist_cycles`` below
+50,000 and no failed check. It prints ``GATE BIST PASS`` or ``GATE BIST
+FAIL`` and also fails on a missing file, a cell with no model, a tool error
+and a time-out (``GATE_BIST_TIMEOUT``, 3,600 s of simulation). The
+simulation has no delays, so timing is left to the sign-off STA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Inputs (make variables)
+   * - ``gate-bist``
+     - ``GATE_SLICE``, ``GATE_PARTITION``, ``GATE_ARGS``
+   * - ``gate-bist-selftest``
+     - ``GATE_SLICE``, ``GATE_PARTITION``
+
+Each input is a database (``.odb``) or a netlist and defaults to the
+level's ``6_final.odb``. ``GATE_ARGS`` are passed to the bench as plusargs,
+for example ``+verilator+rand+reset+2 +verilator+seed+3`` for a random start
+state. Work files go to ``GATE_DIR`` (``build/gates``), and a build whose
+inputs have not changed is kept.
+
+The self-test must end with ``SELFTEST PASS``. It ties bit 9 of the query
+buffer's read data (``u_query.u_query.macro``) to 1 in a copy of the
+partition netlist. The QBUF bit of every partition (map bits 6, 13, 20 and
+27) must then fail, so the map reads ``77efdfbf`` over AHB-Lite instead of
+``7fffffff``. The same build is then run with a 1 s time-out, and the last
+two cases give a missing netlist and a netlist with a macro that has no
+model.
