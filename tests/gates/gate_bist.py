@@ -230,10 +230,17 @@ def split_concatenation(body):
 def check(args):
     text = read(args.log)
     failed = re.findall(r"^CHECK FAILED.*$", text, re.M)
-    for line in failed[:20]:
-        print(line)
-    if len(failed) > 20:
-        print(f"and {len(failed) - 20} more failed checks")
+
+    # Failed checks are grouped by their message with the numbers taken out.
+    kinds = {}
+    for line in failed:
+        message = line.split("): ", 1)[-1]
+        kind = re.sub(r"\b[0-9a-fA-FxXzZ]*[0-9][0-9a-fA-FxXzZ]*\b", "N", message)
+        kinds.setdefault(kind, []).append(line)
+    for kind, lines in kinds.items():
+        print(lines[0])
+        if len(lines) > 1:
+            print(f"  and {len(lines) - 1} more like it")
     figures = re.findall(r"^FIGURE mbist_cycles (\d+)$", text, re.M)
     passed = re.search(r"^BENCH PASS$", text, re.M)
     verdict = re.search(r"^BENCH (PASS|FAIL.*)$", text, re.M)
