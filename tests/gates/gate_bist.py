@@ -15,7 +15,7 @@ class GateError(Exception):
 
 
 # NETLIST SCAN
-# Module headers, port declarations and instance statements are found line by line, which
+# Module headers, port declarations and instance statements are matched by pattern, which
 # covers the Verilog that Yosys and OpenROAD write. Attributes are dropped first.
 MODULE = re.compile(r"^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)\s*[(;#]", re.M)
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+|reg\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]*);", re.M)
@@ -78,7 +78,7 @@ def prepare(args):
     if shared:
         raise GateError(f"both netlists define {', '.join(sorted(shared))}")
 
-    # Partition placements
+    # Partition instances
     placed = {name: master for master, name in instances(top_modules[args.top])}
     for name in PARTITION_INSTANCES:
         if placed.get(name) != PARTITION:
