@@ -134,10 +134,13 @@ def prepare(args):
     with open(top_path, "w") as handle:
         handle.write(text)
 
-    own = len(instances(top_modules[args.top])) - count
-    inside = len(instances(partition_modules[PARTITION]))
+    def logic(body):
+        return sum(not PHYSICAL.match(master) for master, _ in instances(body))
+
+    own = logic(top_modules[args.top]) - count
+    inside = logic(partition_modules[PARTITION])
     print(f"netlists: {own} cells in {args.top}, {inside} in {PARTITION}, "
-          f"{own + 4 * inside} in the flat design")
+          f"{own + 4 * inside} in the flat design (tap, fill and decap cells left out)")
     print(f"models: {len(extra)} written for {', '.join(sorted(m for m in masters if m not in defined))}")
 
 
