@@ -234,11 +234,11 @@ def check(args):
     text = read(args.log)
     failed = re.findall(r"^CHECK FAILED.*$", text, re.M)
 
-    # Failed checks are grouped by their message with the numbers taken out.
+    # Failed checks are grouped by their message with the numbers and hex values taken out.
     kinds = {}
     for line in failed:
         message = line.split("): ", 1)[-1]
-        kind = re.sub(r"\b[0-9a-fA-FxXzZ]*[0-9][0-9a-fA-FxXzZ]*\b", "N", message)
+        kind = re.sub(r"\b(?:[0-9a-fA-FxXzZ]*[0-9][0-9a-fA-FxXzZ]*|[0-9a-fA-FxXzZ]{4,})\b", "N", message)
         kinds.setdefault(kind, []).append(line)
     for kind, lines in kinds.items():
         print(lines[0])
