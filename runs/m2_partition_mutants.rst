@@ -77,6 +77,6 @@ bench only sees the slice ports and must not reach into the design.
 
 The slice's own check (``signoff run signoff/attn_slice.toml --only
 lock,design,bench,mutants,coverage -j 4``) on 1ca6c9e passed every bench run
-and coverage, and caught 27 of 30 and 17 of 20 in control logic. The nine
-slice runs took 3.3 s of RTL simulation together, and the edges run still
-ends at 44 us.
+and coverage, and caught 27 of 30 and 17 of 20 in control logic, with the
+same six survivors as the bench of 6efd1f0. The nine slice runs took 3.3 s
+of RTL simulation together, and the edges run still ends at 44 us.
