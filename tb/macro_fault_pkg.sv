@@ -125,41 +125,46 @@ package macro_fault_pkg;
   // Names are compared from the end, one between dots at a time. A flattened netlist
   // can carry a name with a "u_" put in front of it, which also matches.
   function automatic bit path_matches(string path, string tail);
-    string path_names[$];
-    string tail_names[$];
-    int    offset;
+    string plain;
+    string path_name;
+    string tail_name;
+    int    path_end;
+    int    tail_end;
+    int    path_start;
+    int    tail_start;
     if (tail.len() == 0)
       return 1'b0;
-    split_names(plain_path(path), path_names);
-    split_names(tail, tail_names);
-    offset = path_names.size() - tail_names.size();
-    if (offset < 0)
-      return 1'b0;
-    foreach (tail_names[i]) begin
-      if (path_names[offset + i] != tail_names[i] && path_names[offset + i] != {"u_", tail_names[i]})
+    plain = plain_path(path);
+    path_end = plain.len();
+    tail_end = tail.len();
+    while (tail_end > 0) begin
+      if (path_end <= 0)
         return 1'b0;
+      tail_start = name_start(tail, tail_end);
+      path_start = name_start(plain, path_end);
+      tail_name = tail.substr(tail_start, tail_end - 1);
+      path_name = plain.substr(path_start, path_end - 1);
+      if (path_name != tail_name && path_name != {"u_", tail_name})
+        return 1'b0;
+      tail_end = tail_start - 1;
+      path_end = path_start - 1;
     end
     return 1'b1;
   endfunction
 
-  // Splits at dots outside brackets.
-  function automatic void split_names(string path, ref string names[$]);
-    int start;
+  // First character of the last name before stop, with dots inside brackets skipped.
+  function automatic int name_start(string path, int stop);
     int depth;
-    names.delete();
-    start = 0;
     depth = 0;
-    for (int i = 0; i < path.len(); i++) begin
-      if (path[i] == "[")
+    for (int i = stop - 1; i >= 0; i--) begin
+      if (path[i] == "]")
         depth++;
-      else if (path[i] == "]")
+      else if (path[i] == "[")
         depth--;
-      else if (path[i] == "." && depth == 0) begin
-        names.push_back(path.substr(start, i - 1));
-        start = i + 1;
-      end
+      else if (path[i] == "." && depth == 0)
+        return i + 1;
     end
-    names.push_back(path.substr(start, path.len() - 1));
+    return 0;
   endfunction
 
   // Returns the stuck bit for a model of the given width, or -1, and counts the match.
