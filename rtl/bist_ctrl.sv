@@ -52,6 +52,10 @@ module bist_ctrl #(
 
   wire last_element = (element == 3'(ELEMENTS - 1)) && background;
 
+  // The running status is the macro select itself, so that synthesis keeps one register
+  // under the name the constraints hold.
+  assign running = bist_active;
+
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,7 +63,6 @@ module bist_ctrl #(
       bist_active <= 1'b0;
       bist_start  <= 1'b0;
       bist_clear  <= 1'b0;
-      running     <= 1'b0;
       done        <= 1'b0;
       map         <= '0;
     end else begin
@@ -73,7 +76,6 @@ module bist_ctrl #(
             background  <= 1'b0;
             bist_active <= 1'b1;
             bist_clear  <= 1'b1;
-            running     <= 1'b1;
             done        <= 1'b0;
             map         <= '0;
           end
@@ -114,7 +116,6 @@ module bist_ctrl #(
           end else begin
             state       <= IDLE;
             bist_active <= 1'b0;
-            running     <= 1'b0;
             done        <= 1'b1;
             map         <= ~macro_fail;
           end

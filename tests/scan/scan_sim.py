@@ -187,9 +187,17 @@ def check_list(module, chains, path):
             master = module.instances[name][0]
             if not SCAN_FLOP.match(master):
                 raise ScanError(f"{path}: chain {chain} flop {name} is a {master}")
-    for name, (master, _) in module.instances.items():
+    # A register copy made by layout (flow/clone_resets.tcl names it after its register,
+    # with _clone and a number) shifts beside that register and is not a stage.
+    copies = 0
+    for name, (master, pins) in module.instances.items():
         if SCAN_FLOP.match(master) and name not in listed:
+            if re.sub(r"_clone\d+$", "", name) in listed:
+                copies += 1
+                continue
             raise ScanError(f"{module.name}: scan flop {name} is in no chain of {path}")
+    if copies:
+        print(f"{module.name}: {copies} register copies shift beside a listed flop and are not checked")
 
 
 def port_width(module, name):
