@@ -9,7 +9,8 @@ import zlib
 
 import numpy as np
 
-PIXELS = 1000
+BINS = 160      # across the longer side
+BLOCK = 4       # pixels a bin
 
 
 def read_nodes(path):
@@ -70,16 +71,17 @@ def main():
     drop = nodes[:, 2] if ground else supply - nodes[:, 2]
     x, y = nodes[:, 0], nodes[:, 1]
     span_x, span_y = x.max() - x.min(), y.max() - y.min()
-    scale = PIXELS / max(span_x, span_y)
+    scale = BINS / max(span_x, span_y)
     width, height = int(span_x * scale) + 1, int(span_y * scale) + 1
 
-    # Worst drop seen in each pixel, white where no node lies.
+    # Worst drop seen in each bin, white where no node lies.
     worst = np.full((height, width), -1.0)
     columns = ((x - x.min()) * scale).astype(int).clip(0, width - 1)
     rows = (height - 1 - (y - y.min()) * scale).astype(int).clip(0, height - 1)
     np.maximum.at(worst, (rows, columns), drop)
     image = colour(worst / drop.max())
     image[worst < 0] = 255
+    image = image.repeat(BLOCK, axis=0).repeat(BLOCK, axis=1)
     write_png(sys.argv[3], image)
     peak = np.argmax(drop)
     print(f"peak drop {drop[peak] * 1000:.2f} mV ({100 * drop[peak] / supply:.2f}%) "

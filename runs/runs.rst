@@ -99,6 +99,36 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 102,340 (plan floorplan)
      - not run
      - die 761.94 x 188.46 um, then 802.44 x 200.61 um
+   * - P4
+     - partition
+     - d77e3c6
+     - GDS
+     - -0.0127 (sign-off, SS)
+     - -0.054
+     - -0.0083 at FF (sign-off)
+     - 0
+     - 0
+     - 22,189 um2 with fill, 7 macros
+   * - P5
+     - partition
+     - d77e3c6, repair margins
+     - GDS and sign-off
+     - +0.0123 (sign-off, every mode)
+     - 0
+     - +0.0079 (sign-off, every mode)
+     - 0
+     - 0
+     - core 153.9 um square, 55.7% (sign-off figure)
+   * - T5
+     - top
+     - d77e3c6
+     - clock tree, global route stopped
+     - -0.213 placed, -0.459 after the tree
+     - -39.9 placed
+     - -0.249 after 13,359 hold buffers
+     - 65,200 after ten rounds
+     - not run
+     - die 802.44 x 200.61 um
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -133,5 +163,7 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
        cases and the BIST time floor
 
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
-``t1_slice_synth.rst``, ``t2_slice_place.rst``, ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``,
-``b1_throughput.rst``, ``m1_mutants.rst``, ``m2_partition_mutants.rst``.
+``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
+``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
+``m1_mutants.rst``, ``m2_partition_mutants.rst``. The sign-off figures of each level's last
+full run are in ``signoff.csv``, which the sign-off command writes.

@@ -13,34 +13,38 @@ hardened once and placed four times in the top (`attn_slice`).
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
-GDS (runs P4 and P5), and its sign-off run passes everything but the items
-in `signoff/pending`. The top has been routed once (run T5) while it still
-misses setup by about 0.4 ns in the merge unit, so its first sign-off run is
-dirty. RTL freeze is declared below. Open items stand in `signoff/pending`
-and under Open.
+GDS and its full sign-off run (run P5) passes 24 checks, timing in every
+mode and corner, IR, LVS, DRC and gate-level simulation among them, and
+fails three that stand in `signoff/pending`: mutants (25 of 30), port skew
+(60 ps against 56) and slew on 27 pins (0.341 ns against 0.32). The top has
+been placed and its clock tree built (run T5), but it misses setup by
+0.2 to 0.5 ns in the merge unit and its global route did not converge, so
+it has no routed database, GDS or full sign-off run yet.
 
 ## Targets and measured results
 
-Each figure names the run that made it; `runs/runs.rst` has the table of runs.
-Figures that rest on the SRAMs' typical-only views are estimates.
+Each figure names the run that made it; `runs/runs.rst` has the table of runs
+and `runs/signoff.csv` the figures of the last full sign-off run. Figures that
+rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 |
-| memory BIST, 31 macros | pass within 50,000 cycles | all pass in 5,363 cycles on the RTL; two planted faults shown in the map | bench `+test=mbist`, d77e3c6 |
-| partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P4 |
+| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; the partition's 28 macros also pass on its final netlist (sign-off gate-level runs), the top's three only on the RTL | P5; bench `+test=mbist` |
+| partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P5 |
 | top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 65,446 synthesized | T3: **missed** |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 |
-| top setup, placed | WNS no worse than -0.055 ns | -0.213 ns after placement repair | T5: **missed** |
+| partition setup and hold, every mode, SS, TT and FF | no violation | setup +12.3 ps, hold +7.9 ps worst (72 of 72 items) | P5 |
+| top setup, placed | WNS no worse than -0.055 ns | -0.213 ns | T5: **missed** |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 |
-| partition utilization | 54% | 53.0% (core 153.9 um square) | P2 |
+| partition utilization | 54% | 55.7% routed (53.0% placed) | P5 |
 | channels between partitions | at most 10 um | 8.1 um | T5 |
-| routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P4 |
-| mutants, slice | 26 of 30 drawn, 14 of 20 in control logic | 27 of 30, 17 of 20 | T3 |
-| coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | d77e3c6 |
-| scan shift, partition final netlist | every chain shifts and loads in order | 8 of 8 chains pass | P4 |
-| static IR drop | 1.0% partition, 1.4% top, 2.4% flat | see Open | |
-| setup and hold, every mode, SS and FF | no violation | see Open | |
+| routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P5 |
+| static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P5 |
+| static IR drop, top and flat | 1.4% top, 2.4% flat | not run (top not routed) | |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30: **missed** | M2 |
+| coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI |
+| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's clock-tree database | P5, T5 |
 
 ## Use
 
@@ -50,13 +54,20 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: lock, design, bench and mutants through `signoff`, the FP and partition unit benches, the four-state Icarus run, the partition through global placement, `signoff --early` on both levels and the floorplan check |
+| `make test` | the CI set: lock, design, bench, mutants and coverage through `signoff`, the FP and partition unit benches, the four-state Icarus run, the partition through placement, `signoff --early` on both levels, the floorplan check and the scan shift simulation of the placed partition |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make partition`, `make slice` | the ORFS flow of each level |
 | `make signoff` | both levels to GDS and the full `signoff` run of each |
 | `make scan-sim-partition`, `make scan-sim-slice` | scan shift simulation of each level's final netlist (`PARTITION_ODB` and the other inputs can be set); `make scan-sim-selftest` shows it failing on a cut and on a swapped chain |
 
-`.ci/run` installs what is missing and calls `make test`.
+| `make gate-bist`, `make gate-bist-selftest` | memory BIST on the flat gate-level slice (top netlist with the partition netlist in each instance) |
+| `make flat-timing` | flat timing of the slice in `sta` from both levels' sign-off output, one corner and mode a session |
+
+`.ci/run` installs what is missing and calls `make test`. The flow reruns a
+stage when the content of its inputs changes (`flow/stamps.sh`). The
+project's own checks beside `signoff` are the scan shift simulation, the
+four-state Icarus run, the flat gate-level BIST run, flat timing and flat IR
+(`flow/flat_ir.py`).
 
 ## Layout of the repository
 
@@ -72,16 +83,25 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records, layout pictures |
 
+## RTL freeze
+
+The RTL is frozen at 5fc7a09. From here on an RTL change needs a reason from a
+report, a review or a failing test, recorded in `runs/`. The top's timing
+(run T5) calls for such changes in the merge unit and the control end.
+
 ## Open
 
-- The top's first placement (T2) misses setup by 235 ps and its global
-  route did not converge. Neither level is routed, so there is no GDS, no
-  IR map, no abstract or timing view from a routed partition (T2 used views
-  of an earlier clock-tree database) and no full `signoff` run yet. Coverage,
-  gate-level simulation, the scan shift simulation and BIST on the final
-  netlist have not been run. `make signoff` stops where the flow stops.
+- The top misses setup (-213 ps placed, -459 ps after the tree) and hold
+  (-249 ps after repair), and its global route did not converge (run T5). It
+  has no routed database, GDS, abstract, timing views or full `signoff` run.
+  Flat timing (`make flat-timing`, `flow/flat_sta.tcl`) and flat IR
+  (`flow/flat_ir.py`) are written but have not run, since they need the top's
+  final netlist, parasitics and IR run.
+- The partition fails mutants (25 of 30), port skew and slew in its sign-off
+  run (P5); the rows in `signoff/pending` give the figures and causes.
 - The top's own logic is 1.36 times its cell bar (run T3).
+- The top's three SRAMs have run memory BIST on the RTL only; the flat
+  gate-level BIST run (`make gate-bist`) needs the top's final netlist.
 - Scan capture is timed as a mode of its own (`capture`), which the locked
   limits do not name. The sign-off configurations give it the shift mode's
   clock, uncertainty and port figures.
-- RTL freeze has not been declared.
