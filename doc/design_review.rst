@@ -247,3 +247,19 @@ that covers the fix.
      - The north band is 24.3 um, the strip 802.44 x 200.61 um, and the
        control units are fenced into the control end.
      - run T3 (global route)
+   * - S12
+     - The merge unit is one register stage wide across the control end: the
+       pair path takes operands from the intake (north-east), the store and
+       the scheduler (south) within one cycle, and placed across 100 x 198 um
+       it misses setup by 213 ps (run T5).
+     - serious
+     - Open. Registers between the control end's units and a deeper pair
+       path are the next RTL change under the freeze rule.
+     - run T5
+   * - S13
+     - The synthesized top merged the BIST select register into its equal
+       twin, so the constraints' case analysis found no register and every
+       timing mode stopped.
+     - moderate
+     - The running status is the select register itself.
+     - ``signoff --early`` on the synthesized top in CI
