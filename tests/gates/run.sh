@@ -115,7 +115,7 @@ sim_start=$SECONDS
   "$out/obj/Vattn_slice_tb" +test=mbist "${plusargs[@]}") > "$out/simulation.log" 2>&1
 status=$?
 echo "simulation: $((SECONDS - sim_start)) s, $(awk '/Maximum resident/ {printf "%.0f", $NF / 1024}' "$out/simulation.time") MB"
-[ $status -eq 124 ] && { tail -5 "$out/simulation.log"; fail "the simulation timed out (see $out/simulation.log)"; }
+[ $status -eq 124 ] && fail "the simulation timed out (see $out/simulation.log)"
 [ $status -eq 0 ] || { tail -20 "$out/simulation.log"; fail "the simulation ended with status $status (see $out/simulation.log)"; }
 
 # CHECK
