@@ -120,7 +120,18 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 
      - 25 of 30 caught, control 16 of 20; 27 of 30 after the special-value
        cases
+   * - G1
+     - flat netlist
+     - 8ce4b44
+     - gate-level ``+test=mbist``, top at the clock tree, final partition
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mbist_cycles 5,363, every BIST check passes; the run fails the
+       bench's ``scan_out`` check
 
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``t1_slice_synth.rst``, ``t2_slice_place.rst``, ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``,
-``b1_throughput.rst``, ``m1_mutants.rst``.
+``b1_throughput.rst``, ``m1_mutants.rst``, ``g1_gate_bist.rst``.

@@ -25,7 +25,7 @@ Each figure names the run that made it; `runs/runs.rst` has the table of runs.
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | B1, bench `+test=workload` on the RTL of 47609a9 |
-| memory BIST, 31 macros | pass within 50,000 cycles | all pass in 5,363 cycles on the RTL; two planted faults shown in the map; not yet simulated on a final netlist | bench `+test=mbist`, 47609a9 |
+| memory BIST, 31 macros | pass within 50,000 cycles | all pass in 5,363 cycles on the RTL; two planted faults shown in the map. On the flat netlist (final partition, top at the clock tree) all pass in 5,363 cycles, but the run fails the bench's `scan_out` check | bench `+test=mbist`, 47609a9; G1 |
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,360 synthesized (with 7 macros) | P2 |
 | top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 65,446 synthesized | T3: **missed** |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns, no failing endpoint | P2, 4ac5965 |
@@ -50,6 +50,7 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make partition`, `make slice` | the ORFS flow of each level |
 | `make signoff` | both levels to GDS and the full `signoff` run of each |
 | `make scan-sim-partition`, `make scan-sim-slice` | scan shift simulation of each level's final netlist (`PARTITION_ODB` and the other inputs can be set); `make scan-sim-selftest` shows it failing on a cut and on a swapped chain |
+| `make gate-bist` | the `+test=mbist` bench run on the flat gate-level design, the top's netlist with the partition's under all four instances (`GATE_SLICE`, `GATE_PARTITION`); `make gate-bist-selftest` shows it failing on a stuck macro read bit |
 
 `.ci/run` installs what is missing and calls `make test`.
 
