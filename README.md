@@ -30,7 +30,7 @@ rest on the SRAMs' typical-only views are estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 |
-| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; the partition's 28 macros also pass on its final netlist (sign-off gate-level runs), the top's three only on the RTL | P5; bench `+test=mbist` |
+| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; the partition's 28 macros also pass on its final netlist (sign-off gate-level runs); on the flat netlist (final partition, top at the clock tree) every BIST check passes in 5,363 cycles, but the run fails the bench's `scan_out` check | P5; G1 |
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P5 |
 | top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 65,446 synthesized | T3: **missed** |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 |
@@ -59,6 +59,7 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make partition`, `make slice` | the ORFS flow of each level |
 | `make signoff` | both levels to GDS and the full `signoff` run of each |
 | `make scan-sim-partition`, `make scan-sim-slice` | scan shift simulation of each level's final netlist (`PARTITION_ODB` and the other inputs can be set); `make scan-sim-selftest` shows it failing on a cut and on a swapped chain |
+| `make gate-bist` | the `+test=mbist` bench run on the flat gate-level design, the top's netlist with the partition's under all four instances (`GATE_SLICE`, `GATE_PARTITION`); `make gate-bist-selftest` shows it failing on a stuck macro read bit |
 
 | `make gate-bist`, `make gate-bist-selftest` | memory BIST on the flat gate-level slice (top netlist with the partition netlist in each instance) |
 | `make flat-timing` | flat timing of the slice in `sta` from both levels' sign-off output, one corner and mode a session |
