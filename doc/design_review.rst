@@ -263,3 +263,11 @@ that covers the fix.
      - moderate
      - The running status is the select register itself.
      - ``signoff --early`` on the synthesized top in CI
+   * - S14
+     - A stitched top drives each chain's last stage onto ``scan_out`` in
+       functional mode, while the RTL ties the port low, so every bench run
+       on the top's netlist fails its ``scan_out`` check (run G1).
+     - moderate
+     - The flow ANDs each chain end with ``scan_en`` at the port. Not yet
+       in a top netlist.
+     - run G1; gate-level runs once the top is rebuilt

@@ -249,7 +249,7 @@ with its data unchanged, until the transfer.
      - out
      - 16
      - core
-     - scan chain outputs, tied 0 in RTL and stitched in the flow
+     - scan chain outputs, tied 0 in RTL and stitched in the flow; low while ``scan_en`` is low
 
 Query port
 ----------

@@ -999,6 +999,9 @@ passes from one domain to the next, clocked by the launching flop's clock.
 The next stage then sees the shifted bit half a cycle late, which covers the
 skew between the trees.
 
+Each ``scan_out`` is the chain's last stage ANDed with ``scan_en``, so the port
+stays low outside shift, as the RTL's tie does.
+
 Scan shift simulation
 ---------------------
 

@@ -226,6 +226,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$tied ne "NULL"} {
     remove_dead_tie $tied
   }
+  # With SCAN_GATE_OUTPUTS set, the port is the chain end AND scan_en, so that it stays
+  # low outside shift as the RTL's tie does.
+  if {[info exists ::env(SCAN_GATE_OUTPUTS)] && $::env(SCAN_GATE_OUTPUTS)} {
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net scan_en]
+    set previous [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm Y] connect $previous
+    lassign [[lindex $flops $last 3] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
   $scan_out connect $previous
   utl::info FLW 924 "scan chain $chain: [expr {$last - $first + 1 + ([llength $terminals] > 0)}] flops"
 }

@@ -72,6 +72,7 @@ export SCAN_CHAINS  = 16
 export SCAN_EXCLUDE = *.meta*
 export SCAN_CLOCK_PORTS = core_clk fabric_clk tck
 export SCAN_TERMINALS   = 1
+export SCAN_GATE_OUTPUTS = 1
 export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/attn_slice/scan.tcl
 
