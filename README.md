@@ -101,8 +101,11 @@ report, a review or a failing test, recorded in `runs/`. The top's timing
 - The partition fails mutants (25 of 30), port skew and slew in its sign-off
   run (P5); the rows in `signoff/pending` give the figures and causes.
 - The top's own logic is 1.36 times its cell bar (run T3).
-- The top's three SRAMs have run memory BIST on the RTL only; the flat
-  gate-level BIST run (`make gate-bist`) needs the top's final netlist.
+- The flat gate-level BIST run (run G1, final partition and the top at the
+  clock tree) passes every BIST check in 5,363 cycles but fails the bench's
+  `scan_out` check, because the stitched top drove the chain ends onto the
+  ports in functional mode. The flow now ANDs them with `scan_en`; no top
+  netlist has that yet.
 - Scan capture is timed as a mode of its own (`capture`), which the locked
   limits do not name. The sign-off configurations give it the shift mode's
   clock, uncertainty and port figures.
