@@ -61,7 +61,6 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make scan-sim-partition`, `make scan-sim-slice` | scan shift simulation of each level's final netlist (`PARTITION_ODB` and the other inputs can be set); `make scan-sim-selftest` shows it failing on a cut and on a swapped chain |
 | `make gate-bist` | the `+test=mbist` bench run on the flat gate-level design, the top's netlist with the partition's under all four instances (`GATE_SLICE`, `GATE_PARTITION`); `make gate-bist-selftest` shows it failing on a stuck macro read bit |
 
-| `make gate-bist`, `make gate-bist-selftest` | memory BIST on the flat gate-level slice (top netlist with the partition netlist in each instance) |
 | `make flat-timing` | flat timing of the slice in `sta` from both levels' sign-off output, one corner and mode a session |
 
 `.ci/run` installs what is missing and calls `make test`. The flow reruns a
