@@ -37,9 +37,10 @@ and so the abstract, are the same as P4's.
    * - scan shift simulation
      - 8 of 8 chains pass on the final netlist
 
-The run's verdict::
+The run's verdict, and again with the three rows in the pending list::
 
     SIGNOFF FAIL attn_partition (not signed off): 24 passed; failed: mutants, clocks, electrical
+    SIGNOFF OPEN attn_partition (not signed off): 24 passed; open: mutants, clocks, electrical
 
 * electrical: 27 pins over the 0.32 ns slew limit, at most 0.341 ns at FF,
   all B inputs of the K/V write-data multiplexers on one select net of 64

@@ -13,10 +13,11 @@ hardened once and placed four times in the top (`attn_slice`).
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
-GDS and its full sign-off run (run P5) passes 24 checks, timing in every
-mode and corner, IR, LVS, DRC and gate-level simulation among them, and
-fails three that stand in `signoff/pending`: mutants (25 of 30), port skew
-(60 ps against 56) and slew on 27 pins (0.341 ns against 0.32). The top has
+GDS and its full sign-off run (run P5) ends SIGNOFF OPEN: 24 checks pass,
+timing in every mode and corner, IR, LVS, DRC and gate-level simulation
+among them, and the three that fail stand in `signoff/pending`: mutants
+(25 of 30), port skew (60 ps against 56) and slew on 27 pins (0.341 ns
+against 0.32). The top has
 been placed and its clock tree built (run T5), but it misses setup by
 0.2 to 0.5 ns in the merge unit and its global route did not converge, so
 it has no routed database, GDS or full sign-off run yet.
