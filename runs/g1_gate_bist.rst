@@ -3,8 +3,8 @@ G1: memory BIST on the flat gate-level netlist
 
 We ran ``+test=mbist`` with ``make gate-bist`` on the top's netlist with the
 partition's netlist under all four instances. The netlists come from the
-flow at 8ce4b44. The partition's database is its final one (``6_final.odb``,
-after the ECO step). The top had only reached the clock tree
+flow at 8ce4b44. The partition's database is its final one (``6_final.odb``
+of run P5). The top had only reached the clock tree
 (``4_cts.odb``), because its global route was stopped before it finished, so
 no final top database existed for this run. Verilator 5.046, 4 build jobs,
 one simulation thread.
@@ -31,7 +31,7 @@ one simulation thread.
      - pass
      - GATE BIST PASS
    * - ``3_4_place_resized.odb``
-     - ``6_final.odb`` before the ECO
+     - ``6_final.odb`` of run P4
      - 273,873
      - 5,363
      - pass
