@@ -185,6 +185,8 @@ if {!$test_clocks} {
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
 }
+# In flow mode scan_en into the fabric and TAP registers keeps the nine cycles given
+# above; the crossing bound would otherwise take precedence over the multicycle path.
 if {$sdc_mode eq "flow"} {
   set_max_delay [expr {9 * $core_period_func}] -from [get_ports scan_en] -to [get_clocks {fabric_clk tck}]
 }

@@ -11,7 +11,10 @@ hold +10.0 ps, 17 hold buffers) but its detailed route stopped twice on
 its SE pin), also after the neighbours' nets were routed again. We then
 rebuilt the partition from its placement with repair margins of 20 ps for
 setup and 25 ps for hold and a 300 ps slew target in the flow mode. The pins,
-and so the abstract, are the same as P4's.
+and so the abstract, are the same as P4's. The run restarted from P4's
+placement, whose synthesis had read the constraints before the flow-mode
+slew target was added; synthesis uses them only for the clock period, so a
+rebuild from the committed files gives the same placement.
 
 .. list-table::
    :header-rows: 1
