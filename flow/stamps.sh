@@ -35,6 +35,7 @@ stage_inputs() {
     4) echo flow/pre_cts.tcl flow/post_cts.tcl
        if [ "$level" = attn_slice ]; then
          echo build/attn_partition/views/attn_partition_slow.lib build/attn_partition/views/attn_partition_fast.lib
+         echo flow/attn_slice/pre_cts.tcl flow/attn_slice/post_cts.tcl
        fi ;;
     5) echo ;;
     6) echo flow/pre_final_report.tcl ;;

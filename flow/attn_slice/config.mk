@@ -42,9 +42,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(PAR
 export DIE_AREA  = 0 0 802.44 200.61
 export CORE_AREA = 1.08 1.08 801.36 199.53
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/macros.tcl
-export CONTROL_END_UNITS   = u_merge_unit u_scheduler u_fetch_unit u_query_intake u_block_table \
-                             u_ahb_slave u_tap_ctrl u_core_regs u_bist_ctrl u_store_bist_seq \
-                             u_table_bist_seq
+export MERGE_UNITS         = u_merge_unit u_query_intake
+export CONTROL_END_UNITS   = u_scheduler u_block_table u_ahb_slave u_tap_ctrl u_core_regs u_bist_ctrl \
+                             u_store_bist_seq u_table_bist_seq
+export FENCE_EXCLUDE       = u_scheduler.u_chain
+export FETCH_UNITS         = u_fetch_unit
+export FETCH_FENCE_WIDTH   = 160
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
@@ -94,8 +97,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export TNS_END_PERCENT = 10
 
 # CLOCK TREE
-export PRE_CTS_TCL     = $(FLOW_DIR)/pre_cts.tcl
-export POST_CTS_TCL    = $(FLOW_DIR)/post_cts.tcl
+export PRE_CTS_TCL        = $(FLOW_DIR)/attn_slice/pre_cts.tcl
+export POST_CTS_TCL       = $(FLOW_DIR)/attn_slice/post_cts.tcl
+export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/attn_partition_slow.lib
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

@@ -1,8 +1,9 @@
 # MACRO FLOORPLAN
 # The four partitions stand in a row between the south and north bands, one pitch of
 # partition width plus channel apart. The control end on the west holds the partial
-# store against the north edge and the two block-table banks against the south edge,
-# each next to partition 0 with its pins facing west into the control logic.
+# store, level with the partitions' north edge, and the two block-table banks against
+# the south edge, each next to partition 0 with its pins facing west into the control
+# logic.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
@@ -55,8 +56,12 @@ set store [find_macros fakeram7_256x256 *]
 if {[llength $store] != 1} {
   utl::error FLW 931 "[llength $store] partial stores, expected 1"
 }
+# The north band runs on over the store into the control end. Against the north edge,
+# the store left the band's 700 nets to the control end only M6 over itself and the
+# 4 um channel beside it, and global routing overflowed there and over partition 0
+# (run T5).
 set store_x [expr {$partition_x0 - $macro_channel - [macro_width $store]}]
-set store_y [expr {$core_y1 - [macro_height $store] - 0.1}]
+set store_y [expr {$partition_y0 + [macro_height [lindex $partitions 0]] - [macro_height $store]}]
 place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0
 
 # BLOCK TABLE
@@ -82,102 +87,134 @@ foreach inst [$block getInsts] {
   utl::info FLW 934 "[$inst getName] at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]"
 }
 
-# CONTROL END FENCE
-# The control units stay west of partition 0. Left free, the placer spread the merge
-# unit's pair path along the whole north band, and its nets then crossed the partitions
-# on M7, the only layer open over them. The placer keeps every other cell out of a
-# fence, so the unnamed gates of the flattened netlist join it too where their whole
-# fan-out ends on fenced registers. flow/release_fences.tcl removes the fence after
-# global placement.
-# The fence is one rectangle west of the control end's macros and their halos. The
-# placer takes a fence as its bounding box, so with the gaps between the macros in
-# the fence it placed gates over the partial store, where the legalizer could not
-# reach them.
+# FENCES
+# Each fence holds the cells of some units during global placement, and the unnamed
+# gates of the flattened netlist join it where their whole fan-out ends on its
+# registers. flow/release_fences.tcl removes the fences after global placement. The
+# placer takes a fence as its bounding box, so each fence is one rectangle. Register
+# chains that carry a bus along the bands, one stage per partition pitch, stay out of
+# the fences (FENCE_EXCLUDE).
+proc fence_units {name x0 y0 x1 y1 units} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+
+  set fenced {}
+  set free {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$inst getGroup] ne "NULL"} continue
+    set inst_name [string map {\\ {}} [$inst getName]]
+    set in_unit 0
+    set excluded 0
+    foreach part $::env(FENCE_EXCLUDE) {
+      if {[string match $part.* $inst_name]} { set excluded 1 }
+    }
+    if {$excluded} {
+      lappend free $inst
+      continue
+    }
+    foreach unit $units {
+      if {[string match $unit.* $inst_name]} {
+        set in_unit 1
+        break
+      }
+    }
+    if {$in_unit} {
+      dict set fenced [$inst getId] 1
+    } else {
+      lappend free $inst
+    }
+  }
+  set named [dict size $fenced]
+
+  # Flags per gate: 1 reaches a fenced register, 2 anything else.
+  set sinks {}
+  foreach inst $free {
+    if {[[$inst getMaster] isSequential]} continue
+    set list {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} { lappend list -2 }
+      foreach other [$net getITerms] {
+        if {![$other isInputSignal]} continue
+        set other_inst [$other getInst]
+        set other_id [$other_inst getId]
+        if {[dict exists $fenced $other_id]} {
+          lappend list -1
+        } elseif {[[$other_inst getMaster] isSequential] || [[$other_inst getMaster] isBlock]} {
+          lappend list -2
+        } else {
+          lappend list $other_id
+        }
+      }
+    }
+    dict set sinks [$inst getId] $list
+  }
+
+  set flags {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {id list} $sinks {
+      set value 0
+      foreach sink $list {
+        if {$sink < 0} {
+          set value [expr {$value | -$sink}]
+        } elseif {[dict exists $flags $sink]} {
+          set value [expr {$value | [dict get $flags $sink]}]
+        }
+      }
+      if {![dict exists $flags $id] || [dict get $flags $id] != $value} {
+        dict set flags $id $value
+        set changed 1
+      }
+    }
+  }
+  dict for {id value} $flags {
+    if {$value == 1} { dict set fenced $id 1 }
+  }
+
+  foreach inst [$block getInsts] {
+    if {[dict exists $fenced [$inst getId]]} { $group addInst $inst }
+  }
+  utl::info FLW 935 "fence $name: $named named cells and [expr {[dict size $fenced] - $named}] of their gates in ($x0 $y0) ($x1 $y1)"
+}
+
+# CONTROL END
+# The control units stay west of the control end's macros. Left free, the placer spread
+# the merge unit's pair path along the whole north band, and its nets then crossed the
+# partitions on M7, the only layer open over them. With the gaps between the macros in
+# a fence, the placer put gates over the partial store, where the legalizer could not
+# reach them. The merge unit and the query intake, which meet the partial store, the
+# north band and the query and result pins, hold the part north of the block-table
+# banks. Over the whole control end, the pair and element paths spread over 110 um and
+# missed by 190 ps after placement (run T5).
 set halo 2.0
 set fence_x1 [expr {$partition_x0 - $macro_channel}]
+set split_y $core_y0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set macro_x0 [expr {[ord::dbu_to_microns [[$inst getBBox] xMin]] - $halo}]
   if {$macro_x0 < $fence_x1} { set fence_x1 $macro_x0 }
-}
-set region [odb::dbRegion_create $block control_end]
-odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
-  [ord::microns_to_dbu $fence_x1] [ord::microns_to_dbu $core_y1]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region control_end]
-
-set fenced {}
-set free {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  set name [string map {\\ {}} [$inst getName]]
-  set in_unit 0
-  foreach unit $::env(CONTROL_END_UNITS) {
-    if {[string match $unit.* $name]} {
-      set in_unit 1
-      break
-    }
-  }
-  if {$in_unit} {
-    dict set fenced [$inst getId] 1
-  } else {
-    lappend free $inst
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    set split_y [expr {max($split_y, [ord::dbu_to_microns [[$inst getBBox] yMax]] + $halo)}]
   }
 }
-set named [dict size $fenced]
+fence_units merge $core_x0 $split_y $fence_x1 $core_y1 $::env(MERGE_UNITS)
+fence_units control_end $core_x0 $core_y0 $fence_x1 $split_y $::env(CONTROL_END_UNITS)
 
-# A gate joins when everything that its output reaches, through other gates, is a
-# fenced register. Flags per gate: 1 reaches a fenced register, 2 anything else.
-set sinks {}
-foreach inst $free {
-  if {[[$inst getMaster] isSequential]} continue
-  set list {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} { lappend list -2 }
-    foreach other [$net getITerms] {
-      if {![$other isInputSignal]} continue
-      set other_inst [$other getInst]
-      set other_id [$other_inst getId]
-      if {[dict exists $fenced $other_id]} {
-        lappend list -1
-      } elseif {[[$other_inst getMaster] isSequential] || [[$other_inst getMaster] isBlock]} {
-        lappend list -2
-      } else {
-        lappend list $other_id
-      }
-    }
-  }
-  dict set sinks [$inst getId] $list
-}
-
-set flags {}
-set changed 1
-while {$changed} {
-  set changed 0
-  dict for {id list} $sinks {
-    set value 0
-    foreach sink $list {
-      if {$sink < 0} {
-        set value [expr {$value | -$sink}]
-      } elseif {[dict exists $flags $sink]} {
-        set value [expr {$value | [dict get $flags $sink]}]
-      }
-    }
-    if {![dict exists $flags $id] || [dict get $flags $id] != $value} {
-      dict set flags $id $value
-      set changed 1
-    }
-  }
-}
-dict for {id value} $flags {
-  if {$value == 1} { dict set fenced $id 1 }
-}
-
-foreach inst [$block getInsts] {
-  if {[dict exists $fenced [$inst getId]]} { $group addInst $inst }
-}
-utl::info FLW 935 "control end: $named named cells and [expr {[dict size $fenced] - $named}] of their gates fenced west of x = $fence_x1"
+# FETCH UNIT
+# The fetch unit meets the AXI pins and the read staging at the centre of the south band.
+# Its traffic to the control end passes registered pipes, so it is held at the centre.
+# In the control end, axi_arready crossed 300 um to its address registers (run T5).
+set centre [expr {($partition_x0 + 2 * $partition_pitch) - $partition_channel / 2}]
+set fetch_half_width [expr {$::env(FETCH_FENCE_WIDTH) / 2.0}]
+fence_units fetch [expr {$centre - $fetch_half_width}] $core_y0 [expr {$centre + $fetch_half_width}] \
+  $partition_y0 $::env(FETCH_UNITS)

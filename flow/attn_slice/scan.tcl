@@ -52,6 +52,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $tail_in connect [insert_lockup $link [[$head findITerm core_clk] getNet] \
     [$head findITerm scan_out\[$lane\]] scan_lockup_head_$chain]
 
+  # The head partition takes its chain input through an AND with scan_en. Outside shift
+  # the input is then held at 0, so case analysis removes the path from the west-edge
+  # port to the partition's first scan flop, which took half a functional period at the
+  # port and crossed up to 480 um (-208 ps after placement in run T5).
+  set head_in [$head findITerm scan_in\[$lane\]]
+  $head_in disconnect
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_in_gate_$chain]
+  [$gate findITerm A] connect $port_net
+  [$gate findITerm B] connect [port_net scan_en]
+  set gated [odb::dbNet_create $block scan_in_gated_$chain]
+  [$gate findITerm Y] connect $gated
+  $head_in connect $gated
+  lassign [$head_in getAvgXY] found x y
+  if {!$found} {
+    lassign [$head getLocation] x y
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
   set segment_in [lindex $segment_in 0]
   $segment_in disconnect
   $segment_in connect [insert_lockup [iterm_net [$tail findITerm scan_out\[$lane\]]] \
