@@ -152,13 +152,14 @@ set_output_delay {*}$core_side -max $scan_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core_side -min 0 [get_ports {scan_out[*]}]
 
 # SCAN ENABLE IN THE FLOW
-# Shift runs at 10 ns, so in flow mode scan_en gets nine extra cycles for setup while
-# its hold check stays at the launch edge. Into the fabric and TAP registers the
-# crossing bound below would otherwise take precedence, though in shift those
-# registers run on core_clk.
+# Shift runs at 10 ns, so in flow mode scan_en and scan_in get nine extra cycles for
+# setup while their hold checks stay at the launch edge. scan_in reaches only the
+# partitions' chain inputs, through an AND with scan_en that holds them at 0 in every
+# other mode. Into the fabric and TAP registers the crossing bound below would
+# otherwise take precedence, though in shift those registers run on core_clk.
 if {$sdc_mode eq "flow"} {
-  set_multicycle_path -setup 9 -from [get_ports scan_en]
-  set_multicycle_path -hold 8 -from [get_ports scan_en]
+  set_multicycle_path -setup 9 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -hold 8 -from [get_ports {scan_en scan_in[*]}]
 }
 
 # SLEW IN THE FLOW

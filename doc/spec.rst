@@ -583,13 +583,19 @@ Clocking plan
 -------------
 
 * ``core_clk`` enters at the centre of the south edge beside the AXI pins.
-  The top's tree runs west and east in the south band and feeds each
-  partition's clock pin on its south edge, the band registers, the staging
-  unit and, at the west end, the control end.
-* Each partition has its own tree from its clock pin. The top's clock tree
-  synthesis takes the partition pin's insertion delay from the partition's
-  timing model, so partition boundary registers and top band registers see
-  the same mean arrival. Port budgets are counted from that mean arrival.
+  The tree builder makes the top's register tree from it: the band
+  registers, the staging unit, the control end, the clock gates and the
+  scan lockup latches. The partitions' clock pins are held out of that tree.
+* A trunk of its own feeds the four partition clock pins: a BUFx12 at the
+  port, one between each pair of partitions and one beside each pin, all in
+  the south band. Each partition has its own tree from its clock pin, and
+  its registers see the edge between 316 and 441 ps after the pin at SS
+  (the shortest and longest clock paths of its slow timing model).
+* Once the register tree is built, the flow compares the mean arrival at
+  the top's registers with the partition pins' arrival plus 379 ps (the
+  middle of that range), and a chain of buffers (about 24 ps each at SS) at
+  the root of whichever side is early brings them within 12 ps. Port
+  budgets are counted from that mean arrival.
 * ``fabric_clk`` and ``tck`` enter on the west edge with their interfaces and
   drive small trees in the control end only.
 * In ``test_mode`` the fabric and TCK domains take ``core_clk`` through
@@ -773,8 +779,16 @@ Strip
   5.4 um east margin the control end is 146.34 um wide.
 * Control end: 146.34 x 198.45 um holds the partial store (33.25 x 84.0),
   the two block-table macros (8.36 x 42.0 each), 3,495 um2 of macros in all,
-  and the control logic, which is fenced into it so that the placer keeps
-  it there.
+  and the control logic. The store stands beside partition 0, its top edge
+  level with the partitions' north edge, so the north band runs on above it
+  into the control end. The block-table macros stand against the south edge
+  below it. All three face west into the control logic.
+* For global placement only, the merge unit and the query intake are fenced
+  into the control end north of the block table, and the other control
+  units into the part south of it. The fetch unit, whose traffic to the
+  control end passes registered pipes, is fenced into the south band beside
+  the AXI pins, 160 um wide. The split chain, one register stage per
+  partition pitch, is left free.
 
 Bands
 -----

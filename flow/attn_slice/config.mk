@@ -54,14 +54,10 @@ export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_DIR)/attn_slice/pdn.tcl
 
 # ROUTING
+# Global routing keeps what overflow five rounds leave, so that a congested run still
+# reaches detailed routing and shows where it is short.
 export MAX_ROUTING_LAYER = M7
-# The top is routed once for a first full pass while it still misses timing by about
-# 0.4 ns (run T5): global routing keeps what overflow five rounds leave, the repair at
-# global route is skipped (hold was repaired after the tree), and detailed routing
-# stops after ten iterations. The sign-off run then shows where the top is short.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 10
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/pins.tcl
@@ -89,12 +85,6 @@ export RESET_CLONE_TILE      = 40
 export PLACE_DENSITY   = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
-
-# REPAIR
-# Setup repair works on the worst tenth of the failing endpoints only, because the top
-# still misses by about 0.4 ns in the merge unit (run T5) and repairing every endpoint
-# took most of the run without closing it.
-export TNS_END_PERCENT = 10
 
 # CLOCK TREE
 export PRE_CTS_TCL        = $(FLOW_DIR)/attn_slice/pre_cts.tcl

@@ -64,6 +64,13 @@ set store_x [expr {$partition_x0 - $macro_channel - [macro_width $store]}]
 set store_y [expr {$partition_y0 + [macro_height [lindex $partitions 0]] - [macro_height $store]}]
 place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0
 
+# The band's way into the control end, above the store, is kept free of cells, so that
+# its 500 wires find every horizontal layer there (run T6 overflowed on M2 and M4).
+set door [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [expr {$store_x - 2.0}]] [ord::microns_to_dbu [expr {$store_y + [macro_height $store]}]] \
+  [ord::microns_to_dbu $partition_x0] [ord::microns_to_dbu $core_y1]]
+$door setSoft
+
 # BLOCK TABLE
 set banks [find_macros fakeram7_256x32 *]
 if {[llength $banks] != 2} {
