@@ -84,7 +84,7 @@ export RESET_CLONE_TILE      = 40
 # free rows, so the target density must sit above that.
 export PLACE_DENSITY   = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/attn_slice/post_place.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL        = $(FLOW_DIR)/attn_slice/pre_cts.tcl

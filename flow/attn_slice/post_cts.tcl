@@ -129,3 +129,12 @@ for {set pass 0} {$pass < 3 && abs($offset) > 12.0} {incr pass} {
 }
 
 source $::env(FLOW_DIR)/post_cts.tcl
+source $::env(FLOW_DIR)/attn_slice/buffer_chains.tcl
+
+# SETUP REPAIR AFTER THE CHAINS
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+global_connect

@@ -1,0 +1,13 @@
+source $::env(FLOW_DIR)/post_place.tcl
+source $::env(FLOW_DIR)/attn_slice/buffer_chains.tcl
+
+# SETUP REPAIR AFTER THE CHAINS
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+global_connect
