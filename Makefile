@@ -12,7 +12,7 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
         partition-place partition partition-views slice-synth slice-place slice \
-        early floorplan-check flat-timing scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
+        early floorplan-check flat-timing flat-ir scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
         gate-bist gate-bist-selftest \
         signoff signoff-partition signoff-slice clean
 
@@ -115,7 +115,7 @@ gate-bist-selftest:
 # SIGN-OFF
 # The sign-off command at both levels, then the project's own checks that it does not make.
 signoff: signoff-partition signoff-slice
-	$(MAKE) flat-timing scan-sim-partition scan-sim-slice
+	$(MAKE) flat-timing flat-ir scan-sim-partition scan-sim-slice gate-bist
 
 # FLAT TIMING
 # The top with the partition's netlist in each instance, from both levels' sign-off output,
@@ -131,6 +131,13 @@ flat-timing:
 	  || { tail -20 build/flat/$$corner.$$mode.log; exit 1; }; \
 	  head -7 build/flat/$$corner.$$mode.rpt; \
 	done; done
+
+# FLAT IR
+# The top's drop over each partition plus the partition's own, from both levels' sign-off
+# IR runs (0.7 V at TT), against 2.4% at the power virus.
+FLAT_IR_LIMIT ?= 2.4
+flat-ir:
+	python3 flow/flat_ir.py build/so/attn_partition build/so/attn_slice $(SLICE)/6_final.def 0.7 $(FLAT_IR_LIMIT)
 
 signoff-partition: partition
 	signoff run signoff/attn_partition.toml -j $(SIGNOFF_J) --out build/so/attn_partition

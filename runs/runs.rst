@@ -119,6 +119,16 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 0
      - 0
      - core 153.9 um square, 55.7% (sign-off figure)
+   * - P6
+     - partition
+     - 5fc7a09 (partition files as d77e3c6)
+     - rebuilt from placement, GDS and sign-off
+     - +0.0123 (sign-off, every mode)
+     - 0
+     - +0.0079 (sign-off, every mode)
+     - 0
+     - 0
+     - as P5; views equal to P5's byte for byte
    * - T5
      - top
      - d77e3c6

@@ -1,7 +1,7 @@
 # PIN PLACEMENT
-# Query and result pins sit on the north edge over the control end, west of the partial
-# store. The AXI bus, the core clock and reset enter at the centre of the south edge,
-# between partitions 1 and 2. AHB, the TAP, the fabric clock and scan use the west edge.
+# Query and result pins sit on the north edge over the control end. The AXI bus, the
+# core clock and reset enter at the centre of the south edge, between partitions 1 and 2.
+# AHB, the TAP, the fabric clock and scan use the west edge.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
@@ -37,15 +37,13 @@ proc partitions_by_x {} {
 }
 
 # NORTH EDGE
-# West of the partial store, so that the 516 query and result wires do not join the
-# north band where it passes over the store into the control end (run T6).
-set store_x0 $core_x1
+set partition_x0 $core_x1
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-    set store_x0 [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  if {[[$inst getMaster] getName] eq "attn_partition"} {
+    set partition_x0 [expr {min($partition_x0, [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
   }
 }
-set_io_pin_constraint -region top:[expr {$core_x0 + $clearance}]-[expr {$store_x0 - $clearance}] \
+set_io_pin_constraint -region top:[expr {$core_x0 + $clearance}]-[expr {$partition_x0 - $clearance}] \
   -pin_names [ports_like {query_* result_*}]
 
 # SOUTH EDGE

@@ -132,6 +132,9 @@ source $::env(FLOW_DIR)/post_cts.tcl
 source $::env(FLOW_DIR)/attn_slice/buffer_chains.tcl
 
 # SETUP REPAIR AFTER THE CHAINS
+# The estimate is made again first: after global_connect, remove_buffers stopped on an
+# inconsistent parasitics state (EST-0104).
+estimate_parasitics -placement
 remove_buffer_chains
 estimate_parasitics -placement
 repair_timing_helper -setup
