@@ -781,7 +781,8 @@ Strip
   the two block-table macros (8.36 x 42.0 each), 3,495 um2 of macros in all,
   and the control logic. The store stands beside partition 0, its top edge
   level with the partitions' north edge, so the north band runs on above it
-  into the control end. No cell is placed in that passage above the store.
+  into the control end. No cell is placed in that passage above the store,
+  where the query and result wires also come down from the pins above it.
   The block-table macros stand against the south edge below it. All three
   face west into the control logic.
 * For global placement only, the merge unit and the query intake are fenced
@@ -819,8 +820,7 @@ unit.
 Pins
 ----
 
-* North edge, control end, west of the partial store: ``query_*`` and
-  ``result_*``, 516 pins.
+* North edge, control end: ``query_*`` and ``result_*``, 516 pins.
 * South edge, centre: ``axi_*`` (about 590 pins), ``core_clk`` and
   ``core_rst_n``.
 * West edge: ``ahb_*``, ``fabric_clk``, the TAP pins and the scan ports.

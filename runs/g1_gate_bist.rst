@@ -99,3 +99,18 @@ The time-out, missing-netlist and missing-model cases failed as expected,
 and the self-test ended in ``SELFTEST PASS``. The simulation has no delays,
 so it says nothing about timing, and it was run with Verilator alone, which
 is two-state.
+
+After the scan_out gate (run G2)
+--------------------------------
+
+The flow now ANDs each chain end with ``scan_en`` before ``scan_out``
+(``SCAN_GATE_OUTPUTS``), and the partitions' chain inputs pass the same kind
+of gate. ``make gate-bist`` on the top's placed database of run T7 (a copy
+of its ``3_place.odb``) with the partition's ``6_final.odb`` of run P6,
+281,565 flat cells, took 9.6 minutes and ended::
+
+    FIGURE mbist_cycles 5363
+    BENCH PASS
+    GATE BIST PASS
+
+The top's final database is run in the sign-off section of run T7.

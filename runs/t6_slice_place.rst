@@ -91,8 +91,10 @@ gcells' entries were ``result_data`` wires.
 Next (run T7)
 -------------
 
-Query and result pins back west of the store, a soft placement blockage over
-the band's passage above the store, the flow mode's shift allowance for
-``scan_in`` as for ``scan_en``, setup repair on every endpoint, rebuffer
-chains removed before the setup repairs after placement and after the tree,
-and global-route repair and detailed routing at the stock settings.
+The flow mode's shift allowance for ``scan_in`` as for ``scan_en``, setup
+repair on every endpoint, rebuffer chains removed before the setup repairs
+after placement and after the tree, global-route repair and detailed routing
+at the stock settings, and a soft placement blockage over the band's passage
+above the store. Two placements were made side by side to choose the pins,
+the first with the query and result pins west of the store and the second
+with them over the whole north edge of the control end. See run T7.
