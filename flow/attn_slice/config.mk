@@ -58,6 +58,13 @@ export PDN_TCL             = $(FLOW_DIR)/attn_slice/pdn.tcl
 # reaches detailed routing and shows where it is short.
 export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_slice/pre_grt.tcl
+# Repair on global-route parasitics is skipped. After the tree, hold repair took 40
+# minutes on 18,660 endpoints and left 227 ps on scan hops, whose cause is the spread
+# of the register tree rather than a lack of buffers (run T7). Detailed routing stops
+# after 20 iterations, so that a run that does not converge still ends.
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/pins.tcl
