@@ -12,3 +12,17 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 980 "global route: non-default rule taken off $cleared nets"
+
+# INCREMENTAL ROUTES WITH CONGESTION
+# The stock script ends global routing with an incremental pass without
+# -allow_congestion, which stops on the overflow that the first pass was allowed to
+# keep (GRT-0116). Every incremental end takes the flag here too.
+if {[info commands global_route_stock] eq ""} {
+  rename global_route global_route_stock
+  proc global_route {args} {
+    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    global_route_stock {*}$args
+  }
+}
