@@ -13,15 +13,18 @@ foreach net [$block getNets] {
 }
 utl::info FLW 980 "global route: non-default rule taken off $cleared nets"
 
-# INCREMENTAL ROUTES WITH CONGESTION
-# The stock script ends global routing with an incremental pass without
-# -allow_congestion, which stops on the overflow that the first pass was allowed to
-# keep (GRT-0116). Every incremental end takes the flag here too.
-if {[info commands global_route_stock] eq ""} {
+# INCREMENTAL ROUTES
+# The stock script ends global routing with an incremental pass around power
+# recovery. Here neither that nor the repair before it changes the netlist
+# (SKIP_INCREMENTAL_REPAIR, RECOVER_POWER 0), but the pass stopped on the overflow
+# that the first pass was allowed to keep (GRT-0116), and with -allow_congestion it
+# left no routes for the parasitics estimate (EST-0005). The empty pass is skipped.
+if {$::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0 && [info commands global_route_stock] eq ""} {
   rename global_route global_route_stock
   proc global_route {args} {
-    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
-      lappend args -allow_congestion
+    if {[lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0} {
+      utl::info FLW 981 "global route: incremental pass skipped, the netlist is unchanged"
+      return
     }
     global_route_stock {*}$args
   }
