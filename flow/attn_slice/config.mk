@@ -64,6 +64,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_slice/pre_grt.tcl
 # of the register tree rather than a lack of buffers (run T7). Detailed routing stops
 # after 20 iterations, so that a run that does not converge still ends.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules, and on the congested route repair_antennas left no
+# routes for the parasitics estimate after it (EST-0005), so it is skipped.
+export SKIP_ANTENNA_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # PINS
