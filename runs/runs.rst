@@ -139,6 +139,26 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 65,200 after ten rounds
      - not run
      - die 802.44 x 200.61 um
+   * - T6
+     - top
+     - 5fc7a09
+     - placement (and a clock-tree trial on T5's placement)
+     - -0.205 flow mode (``scan_in``), -0.077 func
+     - -4.0 flow mode, -2.9 func
+     - not run
+     - 197,598 (three rounds, replay)
+     - not run
+     - die 802.44 x 200.61 um
+   * - T7
+     - top
+     - 5fc7a09
+     - clock tree, global route
+     - 0 placed (flow and func); -0.109 after the tree (flow mode)
+     - 0 placed; -0.53 after the tree
+     - -0.227 after 12,552 hold buffers (flow mode)
+     - 88,365 router total, 28,651 in the report (T5's report: 65,200)
+     - detailed routing started
+     - die 802.44 x 200.61 um
    * - B1
      - top bench
      - 7cf430b, then d897b9a

@@ -13,14 +13,15 @@ hardened once and placed four times in the top (`attn_slice`).
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
-GDS and its full sign-off run (run P5) ends SIGNOFF OPEN: 24 checks pass,
-timing in every mode and corner, IR, LVS, DRC and gate-level simulation
-among them, and the three that fail stand in `signoff/pending`: mutants
-(25 of 30), port skew (60 ps against 56) and slew on 27 pins (0.341 ns
-against 0.32). The top has
-been placed and its clock tree built (run T5), but it misses setup by
-0.2 to 0.5 ns in the merge unit and its global route did not converge, so
-it has no routed database, GDS or full sign-off run yet.
+GDS, rebuilt from the committed files (run P6, views equal to run P5's), and
+its full sign-off run ends SIGNOFF OPEN: 25 checks pass, timing in every
+mode and corner, IR, LVS, DRC and gate-level simulation among them, and the
+three that fail stand in `signoff/pending`: mutants (25 of 30), port skew
+(60 ps against 56) and slew on 27 pins (0.341 ns against 0.32). The top
+meets setup after placement (run T7) with the partial store moved off the
+north edge, fences by unit and the fetch unit at the AXI pins. After its
+clock tree it misses setup on 13 partition chain inputs and hold on scan
+hops, and its routing is the open work (see Open).
 
 ## Targets and measured results
 
@@ -31,17 +32,18 @@ rest on the SRAMs' typical-only views are estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 |
-| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; the partition's 28 macros also pass on its final netlist (sign-off gate-level runs); on the flat netlist (final partition, top at the clock tree) every BIST check passes in 5,363 cycles, but the run fails the bench's `scan_out` check | P5; G1 |
-| partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P5 |
+| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; the partition's 28 macros also pass on its final netlist (sign-off gate-level runs); all 31 pass in 5,363 cycles on the flat netlist of the final partition and the placed top | P6; G2 |
+| partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 |
 | top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 65,446 synthesized | T3: **missed** |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 |
-| partition setup and hold, every mode, SS, TT and FF | no violation | setup +12.3 ps, hold +7.9 ps worst (72 of 72 items) | P5 |
-| top setup, placed | WNS no worse than -0.055 ns | -0.213 ns | T5: **missed** |
+| partition setup and hold, every mode, SS, TT and FF | no violation | setup +12.3 ps, hold +7.9 ps worst (72 of 72 items) | P6 |
+| top setup, placed | WNS no worse than -0.055 ns | no failing endpoint (func and flow modes) | T7 |
+| top setup and hold after the clock tree | no violation | setup -109 ps on 13 partition chain inputs, hold -227 ps on scan hops after 12,552 hold buffers (flow mode) | T7: **missed** |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 |
-| partition utilization | 54% | 55.7% routed (53.0% placed) | P5 |
+| partition utilization | 54% | 55.7% routed (53.0% placed) | P6 |
 | channels between partitions | at most 10 um | 8.1 um | T5 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P5 |
-| static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P5 |
+| static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P6 |
 | static IR drop, top and flat | 1.4% top, 2.4% flat | not run (top not routed) | |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30: **missed** | M2 |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI |
@@ -61,8 +63,8 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make signoff` | both levels to GDS and the full `signoff` run of each |
 | `make scan-sim-partition`, `make scan-sim-slice` | scan shift simulation of each level's final netlist (`PARTITION_ODB` and the other inputs can be set); `make scan-sim-selftest` shows it failing on a cut and on a swapped chain |
 | `make gate-bist` | the `+test=mbist` bench run on the flat gate-level design, the top's netlist with the partition's under all four instances (`GATE_SLICE`, `GATE_PARTITION`); `make gate-bist-selftest` shows it failing on a stuck macro read bit |
-
 | `make flat-timing` | flat timing of the slice in `sta` from both levels' sign-off output, one corner and mode a session |
+| `make flat-ir` | flat static IR drop from both levels' sign-off IR runs (`flow/flat_ir.py`), against 2.4% at the power virus |
 
 `.ci/run` installs what is missing and calls `make test`. The flow reruns a
 stage when the content of its inputs changes (`flow/stamps.sh`). The
@@ -87,25 +89,23 @@ four-state Icarus run, the flat gate-level BIST run, flat timing and flat IR
 ## RTL freeze
 
 The RTL is frozen at 5fc7a09. From here on an RTL change needs a reason from a
-report, a review or a failing test, recorded in `runs/`. The top's timing
-(run T5) calls for such changes in the merge unit and the control end.
+report, a review or a failing test, recorded in `runs/`. The top met setup
+after placement without an RTL change (run T7).
 
 ## Open
 
-- The top misses setup (-213 ps placed, -459 ps after the tree) and hold
-  (-249 ps after repair), and its global route did not converge (run T5). It
-  has no routed database, GDS, abstract, timing views or full `signoff` run.
-  Flat timing (`make flat-timing`, `flow/flat_sta.tcl`) and flat IR
-  (`flow/flat_ir.py`) are written but have not run, since they need the top's
-  final netlist, parasitics and IR run.
+- The top (run T7) meets setup after placement, but after its clock tree it
+  misses setup by 109 ps on 13 chain inputs of partitions 1 and 3, whose
+  lockup latches leave half a period, and hold by 227 ps on scan hops after
+  12,552 hold buffers, because its register tree spreads from 800 to 1,170 ps
+  at SS. Global routing ends with overflow over partition 0 beside the store
+  and over the centre partitions, where the staging unit spills into the
+  north band. The top has no GDS, abstract, timing views or full `signoff`
+  run yet, and flat timing (`make flat-timing`) and flat IR (`make flat-ir`)
+  have not run, since they need the top's sign-off output.
 - The partition fails mutants (25 of 30), port skew and slew in its sign-off
-  run (P5); the rows in `signoff/pending` give the figures and causes.
+  run (P6); the rows in `signoff/pending` give the figures and causes.
 - The top's own logic is 1.36 times its cell bar (run T3).
-- The flat gate-level BIST run (run G1, final partition and the top at the
-  clock tree) passes every BIST check in 5,363 cycles but fails the bench's
-  `scan_out` check, because the stitched top drove the chain ends onto the
-  ports in functional mode. The flow now ANDs them with `scan_en`; no top
-  netlist has that yet.
 - Scan capture is timed as a mode of its own (`capture`), which the locked
   limits do not name. The sign-off configurations give it the shift mode's
   clock, uncertainty and port figures.
