@@ -120,12 +120,14 @@ signoff: signoff-partition signoff-slice
 # FLAT TIMING
 # The top with the partition's netlist in each instance, from both levels' sign-off output,
 # one corner and mode a session.
-FLAT_MODES ?= func shift capture bist
+FLAT_MODES     ?= func shift capture bist
+PARTITION_SO   ?= build/so/attn_partition
+SLICE_SO       ?= build/so/attn_slice
 flat-timing:
 	mkdir -p build/flat
 	for corner in slow fast; do for mode in $(FLAT_MODES); do \
-	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_PARTITION=$(CURDIR)/build/so/attn_partition \
-	  FLAT_SLICE=$(CURDIR)/build/so/attn_slice FLAT_SDC=$(CURDIR)/constraints/attn_slice.sdc \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_PARTITION=$(CURDIR)/$(PARTITION_SO) \
+	  FLAT_SLICE=$(CURDIR)/$(SLICE_SO) FLAT_SDC=$(CURDIR)/constraints/attn_slice.sdc \
 	  FLAT_REPORT=$(CURDIR)/build/flat/$$corner.$$mode.rpt \
 	  $(FLOW) attn_slice run RUN_SCRIPT=$(CURDIR)/flow/flat_sta.tcl > build/flat/$$corner.$$mode.log 2>&1 \
 	  || { tail -20 build/flat/$$corner.$$mode.log; exit 1; }; \
@@ -137,7 +139,7 @@ flat-timing:
 # IR runs (0.7 V at TT), against 2.4% at the power virus.
 FLAT_IR_LIMIT ?= 2.4
 flat-ir:
-	python3 flow/flat_ir.py build/so/attn_partition build/so/attn_slice $(SLICE)/6_final.def 0.7 $(FLAT_IR_LIMIT)
+	python3 flow/flat_ir.py $(PARTITION_SO) $(SLICE_SO) $(SLICE)/6_final.def 0.7 $(FLAT_IR_LIMIT)
 
 signoff-partition: partition
 	signoff run signoff/attn_partition.toml -j $(SIGNOFF_J) --out build/so/attn_partition

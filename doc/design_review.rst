@@ -253,9 +253,10 @@ that covers the fix.
        the scheduler (south) within one cycle, and placed across 100 x 198 um
        it misses setup by 213 ps (run T5).
      - serious
-     - Open. Registers between the control end's units and a deeper pair
-       path are the next RTL change under the freeze rule.
-     - run T5
+     - Closed without an RTL change. With the merge unit fenced north of the
+       block table, the fetch unit at the AXI pins and the split chain left
+       free, the top meets setup after placement.
+     - runs T6, T7
    * - S13
      - The synthesized top merged the BIST select register into its equal
        twin, so the constraints' case analysis found no register and every
@@ -268,6 +269,31 @@ that covers the fix.
        functional mode, while the RTL ties the port low, so every bench run
        on the top's netlist fails its ``scan_out`` check (run G1).
      - moderate
-     - The flow ANDs each chain end with ``scan_en`` at the port. Not yet
-       in a top netlist.
-     - run G1; gate-level runs once the top is rebuilt
+     - The flow ANDs each chain end with ``scan_en`` at the port.
+     - run G2 (flat BIST run passes on the placed top)
+   * - S15
+     - The partial store against the north edge closed the end of the north
+       band: its 500 wires into the control end had M6 over the store and
+       a 4 um channel, and global routing spilled over partition 0, where
+       only M7 crosses.
+     - serious
+     - The store's top edge is level with the partitions', and a soft
+       placement blockage keeps the passage above it free of cells.
+     - runs T6, T7
+   * - S16
+     - A lockup latch on a chain hop into partition 1 or 3 opens on the
+       falling edge, so in func mode the hop has half a period to reach the
+       partition's first scan flop, and the partition's timing model keeps
+       that arc whatever ``scan_en`` is (-109 ps after the tree).
+     - moderate
+     - Open. The chain heads already pass an AND with ``scan_en``; the same
+       gate on the partitions' other chain inputs removes the arc from func
+       and bist.
+     - run T7
+   * - S17
+     - The top's register tree spreads from about 800 to 1,170 ps at SS, so
+       scan hops between its branches fail hold by up to 227 ps after
+       12,552 hold buffers.
+     - serious
+     - Open. The tree needs balancing before hold repair.
+     - run T7
