@@ -124,15 +124,16 @@ FLAT_MODES     ?= func shift capture bist
 PARTITION_SO   ?= build/so/attn_partition
 SLICE_SO       ?= build/so/attn_slice
 flat-timing:
-	mkdir -p build/flat
+	mkdir -p build/flat && rm -f build/flat/*.rpt
 	for corner in slow fast; do for mode in $(FLAT_MODES); do \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_PARTITION=$(CURDIR)/$(PARTITION_SO) \
 	  FLAT_SLICE=$(CURDIR)/$(SLICE_SO) FLAT_SDC=$(CURDIR)/constraints/attn_slice.sdc \
 	  FLAT_REPORT=$(CURDIR)/build/flat/$$corner.$$mode.rpt \
 	  $(FLOW) attn_slice run RUN_SCRIPT=$(CURDIR)/flow/flat_sta.tcl > build/flat/$$corner.$$mode.log 2>&1 \
 	  || { tail -20 build/flat/$$corner.$$mode.log; exit 1; }; \
-	  head -7 build/flat/$$corner.$$mode.rpt; \
+	  head -8 build/flat/$$corner.$$mode.rpt; \
 	done; done
+	! grep -l "verdict FAIL" build/flat/*.rpt
 
 # FLAT IR
 # The top's drop over each partition plus the partition's own, from both levels' sign-off

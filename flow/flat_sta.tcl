@@ -46,7 +46,9 @@ puts $report [format "setup_wns_ns %.4f" [expr {$setup * 1e9}]]
 puts $report [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 puts $report [format "hold_wns_ns %.4f" [expr {$hold * 1e9}]]
 puts $report [format "hold_tns_ns %.4f" [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
-puts $report [format "unconstrained_endpoints %d" [llength [sta::endpoints_without_requireds]]]
+set unconstrained [llength [sta::endpoints_without_requireds]]
+puts $report [format "unconstrained_endpoints %d" $unconstrained]
+puts $report "verdict [expr {$setup < 0 || $hold < 0 || $unconstrained > 0 ? {FAIL} : {PASS}}]"
 close $report
 report_checks -path_delay max -group_path_count 5 -format end >> $::env(FLAT_REPORT)
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(FLAT_REPORT)
