@@ -152,12 +152,12 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
    * - T7
      - top
      - 5fc7a09
-     - clock tree, global route
+     - clock tree, global route, first detailed-route pass (stopped)
      - 0 placed (flow and func); -0.109 after the tree (flow mode)
      - 0 placed; -0.53 after the tree
      - -0.227 after 12,552 hold buffers (flow mode)
      - 88,365 router total, 28,651 in the report (T5's report: 65,200)
-     - detailed routing started
+     - 358,097 after the first pass
      - die 802.44 x 200.61 um
    * - B1
      - top bench

@@ -109,5 +109,42 @@ channels (over partition 0 beside the store, and at the centre, where
 in the control end (T5: 20,007), 2,351 in the north band and 301 in the
 south band.
 
-Detailed routing was started on this global route with at most 20
-iterations.
+Detailed routing
+----------------
+
+Detailed routing on this global route took 34 minutes for its first pass
+and left 358,097 violations, most of them shorts and end-of-line keep-outs
+on M6 and M7 and cut spacing on V3 to V6, where the global route had
+overflowed::
+
+    [INFO DRT-0199]   Number of violations = 358097.
+    Short          M2 9088  M3 13485  M4 19225  M5 17475  M6 38712  M7 15047
+    eolKeepOut     M2 10179 M4 15775  M5 17341  M6 50462  M7 40032
+
+The second pass stood at 330,488 after a tenth of its work. At that rate the
+20 passes would have needed many hours and would not have converged, so the
+run was stopped. The top has no routed database or GDS from this run.
+
+Checks on this run's databases
+------------------------------
+
+* ``signoff run signoff/attn_slice.toml --early`` on a copy of
+  ``5_1_grt.odb`` (3.3 minutes): SIGNOFF PARTIAL, lock, placement,
+  exceptions, constrained and sdc passed (137,030 timed endpoints, 7
+  exceptions).
+* ``make scan-sim-slice`` on the same database: 16 of 16 chains shift and
+  load in order (1,994 or 1,995 flops each, 373 s), SCAN PASS.
+* ``make gate-bist`` on the placed database (run G2): GATE BIST PASS.
+
+The layout picture ``runs/attn_slice_place.png`` is this run's placement.
+
+Next
+----
+
+* The global route must end without overflow before detailed routing:
+  the staging unit needs room in the south band (a taller band or part of
+  it in the central channel), so that ``axi_rdata`` does not climb over the
+  partitions, and the passage beside the store over partition 0 needs more
+  tracks.
+* S16 and S17 of the review table: the gate on the partitions' other chain
+  inputs, and a register tree balanced before hold repair.

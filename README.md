@@ -11,6 +11,8 @@ hardened once and placed four times in the top (`attn_slice`).
 
 ![routed partition, run P4](runs/attn_partition_route.png)
 
+![placed top, run T7](runs/attn_slice_place.png)
+
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
 GDS, rebuilt from the committed files (run P6, views equal to run P5's), and
@@ -21,7 +23,8 @@ three that fail stand in `signoff/pending`: mutants (25 of 30), port skew
 meets setup after placement (run T7) with the partial store moved off the
 north edge, fences by unit and the fetch unit at the AXI pins. After its
 clock tree it misses setup on 13 partition chain inputs and hold on scan
-hops, and its routing is the open work (see Open).
+hops, and it does not route yet: the first detailed-route pass left
+358,097 violations where global routing had overflowed (see Open).
 
 ## Targets and measured results
 
@@ -41,13 +44,14 @@ rest on the SRAMs' typical-only views are estimates.
 | top setup and hold after the clock tree | no violation | setup -109 ps on 13 partition chain inputs, hold -227 ps on scan hops after 12,552 hold buffers (flow mode) | T7: **missed** |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 |
 | partition utilization | 54% | 55.7% routed (53.0% placed) | P6 |
-| channels between partitions | at most 10 um | 8.1 um | T5 |
+| channels between partitions | at most 10 um | 8.1 um | T7 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P5 |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P6 |
 | static IR drop, top and flat | 1.4% top, 2.4% flat | not run (top not routed) | |
+| top routing | M7 and below, no violation | global route 88,365 overflow, 358,097 violations after the first detailed pass; stopped | T7: **missed** |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30: **missed** | M2 |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI |
-| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's clock-tree database | P5, T5 |
+| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's global-route database | P5, T7 |
 
 ## Use
 
@@ -98,10 +102,11 @@ after placement without an RTL change (run T7).
   misses setup by 109 ps on 13 chain inputs of partitions 1 and 3, whose
   lockup latches leave half a period, and hold by 227 ps on scan hops after
   12,552 hold buffers, because its register tree spreads from 800 to 1,170 ps
-  at SS. Global routing ends with overflow over partition 0 beside the store
-  and over the centre partitions, where the staging unit spills into the
-  north band. The top has no GDS, abstract, timing views or full `signoff`
-  run yet, and flat timing (`make flat-timing`) and flat IR (`make flat-ir`)
+  at SS. Global routing ends with 88,365 overflow over partition 0 beside
+  the store and over the centre partitions, where the staging unit spills
+  into the north band, and the first detailed-route pass left 358,097
+  violations, so the run was stopped. The top has no routed database, GDS,
+  abstract, timing views or full `signoff` run yet, and flat timing (`make flat-timing`) and flat IR (`make flat-ir`)
   have not run, since they need the top's sign-off output.
 - The partition fails mutants (25 of 30), port skew and slew in its sign-off
   run (P6); the rows in `signoff/pending` give the figures and causes.
