@@ -286,14 +286,43 @@ that covers the fix.
        partition's first scan flop, and the partition's timing model keeps
        that arc whatever ``scan_en`` is (-109 ps after the tree).
      - moderate
-     - Open. The chain heads already pass an AND with ``scan_en``; the same
-       gate on the partitions' other chain inputs removes the arc from func
-       and bist.
-     - run T7
+     - The hop into each tail partition passes an AND with ``scan_en`` after
+       the lockup latch, as the chain heads do, so case analysis removes the
+       arc from func and bist.
+     - run T8
    * - S17
      - The top's register tree spreads from about 800 to 1,170 ps at SS, so
        scan hops between its branches fail hold by up to 227 ps after
        12,552 hold buffers.
      - serious
-     - Open. The tree needs balancing before hold repair.
-     - run T7
+     - Open. The tree builder balances the gated branches against the free
+       register tree with chains of about 12 delay buffers at both roots, and
+       its H-tree over the 4:1 strip turns north and south at each level, so
+       every register sees about 1.0 to 1.4 ns. Sinks at the strip's ends get
+       two more wire buffers (lane 3: 1,408 ps against 1,129 ps for staging
+       registers near the centre). A trunk of the project's own, as for the
+       partitions, with the tree builder used only below its taps, or a scan
+       order that follows the clock leaves, are the fixes in view.
+     - runs T7, T8
+   * - S18
+     - The read staging unit (about 4,600 flops, 2,100 um2) and the fetch
+       unit do not fit the plan's 18 um south band beside the lanes: a tenth
+       of the staging registers were placed in the north band, and 1,536 of
+       the congested routing entries were 512-bit read data climbing over
+       the centre partitions (run T7).
+     - serious
+     - The south band is 27 um, the strip 838.08 x 209.52 um, and the staging
+       unit is fenced with the fetch unit into 320 um of the band at the AXI
+       pins.
+     - run T8 (global route)
+   * - S19
+     - The partitions' scan pins are on their west edges and only M7, which
+       runs north to south, crosses a partition. Each chain hop from
+       partition 0 to 1 and from 2 to 3, and each chain input for partition
+       2, runs from one west edge to the next, and global routing left all
+       of them across the partitions as overflow (run T8b).
+     - moderate
+     - The lockup latches and gates of each hop stand fixed in the north band
+       above the channel west of the partition that they serve, so that
+       every hop runs along the channels and the band.
+     - run T8 (global route), scan shift simulation

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-The slice is an 802.44 x 200.61 um strip placed 16 times on the chip, between the
+The slice is an 838.08 x 209.52 um strip placed 16 times on the chip, between the
 tensor engine to the north and the memory fabric router to the south. Each
 copy is a hard block with its own clocks, resets, TAP and scan chains. The
 function, rates and floorplan are in the design spec (Markdorf-ATTN design

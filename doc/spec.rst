@@ -740,11 +740,11 @@ store, and the north query and result pins.
    +---------+-------------------------------------------------------+
    | control | north band 24.3 um: query broadcast, splits, partials |
    | end     +----------+---+----------+---+----------+---+----------+
-   | 146 um  |  part 0  | 8 |  part 1  | 8 |  part 2  | 8 |  part 3  |
+   | 182 um  |  part 0  | 8 |  part 1  | 8 |  part 2  | 8 |  part 3  |
    | AHB TAP | 156.06 um|   |          |   |          |   |          |
    | BIST    |          |   |          |   |          |   |          |
    | merge   +----------+---+----------+---+----------+---+----------+
-   | table   | south band 18.1 um: K/V lanes <- staging, AXI -> lanes|
+   | table   | south band 27 um: K/V lanes <- staging, AXI -> lanes  |
    +---------+-------------------------------------------------------+
    west: AHB, TAP, scan           south: AXI pins and core_clk at centre
 
@@ -773,24 +773,32 @@ Strip
   three channels of 8.1 um, within the 10 um limit. Every partition
   connects to the bands on its north and south edges, so no signal needs a
   channel.
-* Height: south band 18.09 + partition 156.06 + north band 24.3 = 198.45 um
-  of core (735 rows), 200.61 um of die.
-* Width: a 4:1 strip of that height is 802.44 um. After the partitions and a
-  5.4 um east margin the control end is 146.34 um wide.
-* Control end: 146.34 x 198.45 um holds the partial store (33.25 x 84.0),
+* Height: south band 27.0 + partition 156.06 + north band 24.3 = 207.36 um
+  of core (768 rows), 209.52 um of die.
+* Width: a 4:1 strip of that height is 838.08 um. After the partitions and a
+  5.4 um east margin the control end is 181.98 um wide.
+* Control end: 181.98 x 207.36 um holds the partial store (33.25 x 84.0),
   the two block-table macros (8.36 x 42.0 each), 3,495 um2 of macros in all,
-  and the control logic. The store stands beside partition 0, its top edge
-  level with the partitions' north edge, so the north band runs on above it
-  into the control end. No cell is placed in that passage above the store,
-  where the query and result wires also come down from the pins above it.
-  The block-table macros stand against the south edge below it. All three
-  face west into the control logic.
+  and the control logic. The block-table macros stand against the south edge
+  beside partition 0, 10 um from it, and the store stands on them, its top
+  edge 11 um below the partitions' north edge, so the north band runs on
+  above it into the control end through a passage 35 um high. No cell is
+  placed in that passage during global placement, where the query and
+  result wires also come down from the pins above it. All three macros face
+  west into the control logic.
 * For global placement only, the merge unit and the query intake are fenced
   into the control end north of the block table, and the other control
-  units into the part south of it. The fetch unit, whose traffic to the
-  control end passes registered pipes, is fenced into the south band beside
-  the AXI pins, 160 um wide. The split chain, one register stage per
-  partition pitch, is left free.
+  units into the part south of it. The fetch unit and the read staging
+  unit, whose traffic to the control end passes registered pipes, are fenced
+  into the south band beside the AXI pins, 320 um wide. The split chain, one
+  register stage per partition pitch, is left free. The channel between
+  partitions 1 and 2, above the AXI pins, is kept free of cells during global
+  placement.
+* The partitions' scan pins are on their west edges, and only M7, which runs
+  north to south, crosses a partition. The lockup latches and gates of each
+  chain's hops between partitions are therefore fixed in the north band above
+  the channel west of the partition that they serve, one row for each chain,
+  so that every hop runs along the channels and the band.
 
 Bands
 -----
@@ -805,12 +813,15 @@ pitches are 39 nm (M2), 48 nm (M4) and 64 nm (M6), and the router keeps about
   50), about 500 wires next to the control end. A 12 um band (the plan's)
   overflowed global routing there, because the band's own registers also
   take M2.
-* South band, 18.09 um: 464 + 377 + 283 = 1,124 tracks, about 800 usable.
+* South band, 27.0 um: 692 + 562 + 421 = 1,675 tracks, about 1,200 usable.
   Between the centre and the inner partitions it carries two K/V lanes of
   140 wires each and the fetch request bus from the control end (about 60),
   about 340 wires. It also holds the staging unit at its centre (the input
-  register and two 512-bit entries per partition, about 4,600 flops) and the
-  lane registers at each boundary.
+  register and two 512-bit entries per partition, about 4,600 flops and
+  2,100 um2) and the lane registers at each boundary. At 18.09 um the band
+  could not hold the staging unit, a tenth of whose registers were placed in
+  the north band, and 512-bit read data then climbed over the centre
+  partitions.
 
 Every long bus is registered at every partition boundary: the K/V lanes, the
 query broadcast, the split ports, the partial buses, the fetch requests and

@@ -4,8 +4,8 @@ Usage: python3 flow/bumps.py > signoff/attn_slice.bumps.toml
 """
 # BUMP GRID
 # VDD and VSS alternate on a 50 um checkerboard; each bump lands on a 16 um pad on M9.
-DIE_WIDTH = 802.44
-DIE_HEIGHT = 200.61
+DIE_WIDTH = 838.08
+DIE_HEIGHT = 209.52
 PITCH = 50.0
 PAD = 16.0
 
@@ -35,6 +35,18 @@ def bump_points():
     rows = int((DIE_HEIGHT - PAD) // PITCH) + 1
     margin_x = (DIE_WIDTH - (columns - 1) * PITCH) / 2
     margin_y = (DIE_HEIGHT - (rows - 1) * PITCH) / 2
+
+    # The grid is centred on the die and then moved by the least amount that puts a
+    # VDD and a VSS strap under every pad, since the M9 straps keep their own offset.
+    reach = PAD / 2 - STRAP_WIDTH / 2
+    for step in range(0, int(STRAP_PITCH * 10)):
+        shift = (step + 1) // 2 * 0.1 * (1 if step % 2 else -1)
+        centre = margin_x + shift
+        if all(min(abs(x - centre) for x in strap_centres(net)) <= reach for net in ("VDD", "VSS")):
+            margin_x = round(centre, 3)
+            break
+    else:
+        raise SystemExit("bumps.py: no bump grid offset puts both straps under the pads")
     for column in range(columns):
         for row in range(rows):
             net = "VDD" if (column + row) % 2 == 0 else "VSS"

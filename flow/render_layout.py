@@ -1,4 +1,4 @@
-# Usage: klayout -zz -r flow/render_layout.py -rd def=FILE -rd out=FILE.png -rd lefs="A.lef B.lef ..."
+# Usage: klayout -zz -r flow/render_layout.py -rd def_file=FILE -rd out=FILE.png [-rd pixels=WIDTH] -rd lefs_extra="A.lef B.lef ..."
 import pya
 
 platform = "/opt/orfs/flow/platforms/asap7/lef"
@@ -16,5 +16,9 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
-size = int(globals().get("pixels", "1000"))
-view.save_image(out, size, size)
+
+# The picture takes the die's proportions, so that the 4:1 strip fills its width.
+box = view.cellview(0).cell.dbbox()
+width = int(globals().get("pixels", "1000"))
+height = max(100, int(width * box.height() / box.width()))
+view.save_image(out, width, height)

@@ -36,18 +36,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(PAR
 
 # FLOORPLAN
 # Four partitions of 156.06 um at a pitch of 164.16 um take 648.54 um. The south band is
-# 18.09 um and the north band 24.3 um, so the core is 198.45 um high (735 rows) and the
-# die 200.61 um. A 4:1 strip of that height is 802.44 um long, which leaves a control end
-# of 146.34 um on the west after 5.4 um on the east.
-export DIE_AREA  = 0 0 802.44 200.61
-export CORE_AREA = 1.08 1.08 801.36 199.53
+# 27.0 um and the north band 24.3 um, so the core is 207.36 um high (768 rows) and the
+# die 209.52 um. A 4:1 strip of that height is 838.08 um long, which leaves a control end
+# of 181.98 um on the west after 5.4 um on the east.
+export DIE_AREA  = 0 0 838.08 209.52
+export CORE_AREA = 1.08 1.08 837.00 208.44
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/macros.tcl
 export MERGE_UNITS         = u_merge_unit u_query_intake
 export CONTROL_END_UNITS   = u_scheduler u_block_table u_ahb_slave u_tap_ctrl u_core_regs u_bist_ctrl \
                              u_store_bist_seq u_table_bist_seq
 export FENCE_EXCLUDE       = u_scheduler.u_chain
-export FETCH_UNITS         = u_fetch_unit
-export FETCH_FENCE_WIDTH   = 160
+export FETCH_UNITS         = u_fetch_unit u_read_staging
+export FETCH_FENCE_WIDTH   = 320
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2

@@ -11,10 +11,10 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
-set control_width     146.34
-set south_band        18.09
+set control_width     181.98
+set south_band        27.0
 set partition_channel 8.1
-set macro_channel     4.0
+set macro_channel     10.0
 set bank_gap          2.0
 
 proc find_macros {master_pattern name_pattern} {
@@ -51,25 +51,15 @@ foreach partition $partitions {
   incr index
 }
 
-# PARTIAL STORE
-set store [find_macros fakeram7_256x256 *]
-if {[llength $store] != 1} {
-  utl::error FLW 931 "[llength $store] partial stores, expected 1"
-}
-# The north band runs on over the store into the control end. Against the north edge,
-# the store left the band's 700 nets to the control end only M6 over itself and the
-# 4 um channel beside it, and global routing overflowed there and over partition 0
-# (run T5).
-set store_x [expr {$partition_x0 - $macro_channel - [macro_width $store]}]
-set store_y [expr {$partition_y0 + [macro_height [lindex $partitions 0]] - [macro_height $store]}]
-place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0
-
-# The band's way into the control end, above the store, is kept free of cells, so that
-# its 500 wires find every horizontal layer there (run T6 overflowed on M2 and M4).
-set door [odb::dbBlockage_create $block \
-  [ord::microns_to_dbu [expr {$store_x - 2.0}]] [ord::microns_to_dbu [expr {$store_y + [macro_height $store]}]] \
-  [ord::microns_to_dbu $partition_x0] [ord::microns_to_dbu $core_y1]]
-$door setSoft
+# No cell stands in the channel between partitions 1 and 2, above the AXI pins. Cells
+# of the read staging unit spilled into it up to 80 um above the south band, and their
+# nets then climbed the channel (run T8b). The placer counts every blockage in full
+# against each fence's area (GPL-0301), so only this channel is held, and only during
+# global placement.
+set west [[lindex $partitions 1] getBBox]
+set east [[lindex $partitions 2] getBBox]
+set channel [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+$channel setSoft
 
 # BLOCK TABLE
 set banks [find_macros fakeram7_256x32 *]
@@ -82,6 +72,31 @@ foreach bank $banks {
   place_macro -macro_name [$bank getName] -location [list $bank_x $bank_y] -orientation R0
   set bank_y [expr {$bank_y + [macro_height $bank] + $bank_gap}]
 }
+
+# PARTIAL STORE
+set store [find_macros fakeram7_256x256 *]
+if {[llength $store] != 1} {
+  utl::error FLW 931 "[llength $store] partial stores, expected 1"
+}
+# The north band runs on over the store into the control end. Against the north edge,
+# the store left the band's 700 nets to the control end only M6 over itself and the
+# 4 um channel beside it, and global routing overflowed there and over partition 0
+# (run T5). Level with the partitions' north edge, the passage above it still
+# overflowed where the merge unit meets the band (run T8b), so the store now stands
+# on the block-table banks, 11 um lower.
+set store_x [expr {$partition_x0 - $macro_channel - [macro_width $store]}]
+set store_y $bank_y
+if {$store_y + [macro_height $store] > $partition_y0 + [macro_height [lindex $partitions 0]]} {
+  utl::error FLW 937 "partial store at $store_y rises above the partitions"
+}
+place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0
+
+# The band's way into the control end, above the store, is kept free of cells, so that
+# its 500 wires find every horizontal layer there (run T6 overflowed on M2 and M4).
+set door [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [expr {$store_x - 2.0}]] [ord::microns_to_dbu [expr {$store_y + [macro_height $store]}]] \
+  [ord::microns_to_dbu $partition_x0] [ord::microns_to_dbu $core_y1]]
+$door setSoft
 
 # Every macro must stay inside the core after snapping.
 foreach inst [$block getInsts] {
