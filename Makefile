@@ -13,7 +13,7 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
         partition-place partition partition-views slice-synth slice-place slice \
         early floorplan-check flat-timing flat-ir scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
-        gate-bist gate-bist-selftest \
+        gate-bist gate-bist-selftest slice-views handoff \
         signoff signoff-partition signoff-slice clean
 
 # CI
@@ -57,6 +57,22 @@ slice-place: partition-views
 
 slice: partition-views
 	$(call STAGES,attn_slice,)
+
+slice-views: slice
+	bash flow/views.sh attn_slice
+
+# HAND-OFF
+# GDS, abstract, Liberty by corner, netlist, SPEF and SDC of each level in one folder.
+handoff: partition-views slice-views
+	mkdir -p build/handoff
+	for level in attn_partition attn_slice; do \
+	  cp $(RESULTS)/$$level/base/6_final.gds build/handoff/$$level.gds && \
+	  cp $(RESULTS)/$$level/base/6_final.v build/handoff/$$level.v && \
+	  cp $(RESULTS)/$$level/base/6_final.spef build/handoff/$$level.spef && \
+	  cp $(RESULTS)/$$level/base/6_final.sdc build/handoff/$$level.sdc && \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/handoff/ || exit 1; \
+	done
+	ls -l build/handoff
 
 # EARLY CHECKS
 early: early-partition early-slice
