@@ -1,6 +1,6 @@
 #!/bin/sh
 # Usage: flow/orfs.sh LEVEL [make targets and variables]
-# The thread count is fixed so that every run repeats exactly.
+# The thread count is fixed (8 unless NUM_CORES is set) so that every run repeats exactly.
 set -e
 
 # ORFS leaves side files such as 2_1_floorplan.sdc without a rule of their own,
@@ -13,5 +13,5 @@ shift
 exec make --no-print-directory -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$root/flow/$level/config.mk" \
   WORK_HOME="$root/build/flow" \
-  NUM_CORES=8 \
+  NUM_CORES="${NUM_CORES:-8}" \
   "$@"

@@ -61,13 +61,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_slice/pre_grt.tcl
 # Repair on global-route parasitics is skipped. After the tree, hold repair took 40
 # minutes on 18,660 endpoints and left 227 ps on scan hops, whose cause is the spread
-# of the register tree rather than a lack of buffers (run T7). Detailed routing stops
-# after 20 iterations, so that a run that does not converge still ends.
+# of the register tree rather than a lack of buffers (run T7).
 export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, and on the congested route repair_antennas left no
 # routes for the parasitics estimate after it (EST-0005), so it is skipped.
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing stops after five iterations. On run T8's global route they left
+# 92,209, 29,067, 23,670, 17,027 and 14,761 violations in 111 minutes on 8 threads,
+# and twenty would have taken hours more, so the top reaches GDS with what five leave.
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/pins.tcl
