@@ -144,8 +144,8 @@ flat-timing:
 	for corner in slow fast; do for mode in $(FLAT_MODES); do \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_PARTITION=$(CURDIR)/$(PARTITION_SO) \
 	  FLAT_SLICE=$(CURDIR)/$(SLICE_SO) FLAT_SDC=$(CURDIR)/constraints/attn_slice.sdc \
-	  FLAT_REPORT=$(CURDIR)/build/flat/$$corner.$$mode.rpt \
-	  $(FLOW) attn_slice run RUN_SCRIPT=$(CURDIR)/flow/flat_sta.tcl > build/flat/$$corner.$$mode.log 2>&1 \
+	  FLAT_REPORT=$(CURDIR)/build/flat/$$corner.$$mode.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  sta -no_splash -exit flow/flat_sta.tcl > build/flat/$$corner.$$mode.log 2>&1 \
 	  || { tail -20 build/flat/$$corner.$$mode.log; exit 1; }; \
 	  head -8 build/flat/$$corner.$$mode.rpt; \
 	done; done

@@ -46,7 +46,17 @@ puts $report [format "setup_wns_ns %.4f" [expr {$setup * 1e9}]]
 puts $report [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 puts $report [format "hold_wns_ns %.4f" [expr {$hold * 1e9}]]
 puts $report [format "hold_tns_ns %.4f" [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
-set unconstrained [llength [sta::endpoints_without_requireds]]
+# An endpoint with no finite setup or hold slack is unconstrained.
+set unconstrained 0
+foreach pin [sta::endpoints] {
+  set late [get_property $pin slack_max]
+  set early [get_property $pin slack_min]
+  if {![string is double -strict $late] || abs($late) > 1e20} {
+    if {![string is double -strict $early] || abs($early) > 1e20} {
+      incr unconstrained
+    }
+  }
+}
 puts $report [format "unconstrained_endpoints %d" $unconstrained]
 puts $report "verdict [expr {$setup < 0 || $hold < 0 || $unconstrained > 0 ? {FAIL} : {PASS}}]"
 close $report

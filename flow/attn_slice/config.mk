@@ -27,6 +27,8 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) \
                          $(wildcard $(PARTITION_VIEWS)/attn_partition.lef)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY = fake.*
+# The partitions' layout comes from the partition's own GDS.
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/flow/results/asap7/attn_partition/base/6_final.gds
 
 # The views are taken only once they exist, so the top can be synthesized first.
 # The partition's Liberty goes to each corner alone. In ADDITIONAL_LIBS it would also
@@ -66,9 +68,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, and on the congested route repair_antennas left no
 # routes for the parasitics estimate after it (EST-0005), so it is skipped.
 export SKIP_ANTENNA_REPAIR = 1
-# Detailed routing stops after five iterations. On run T8's global route they left
-# 92,209, 29,067, 23,670, 17,027 and 14,761 violations in 111 minutes on 8 threads,
-# and twenty would have taken hours more, so the top reaches GDS with what five leave.
+# Detailed routing ends with its iteration 5, the sixth pass. On run T8's global route
+# the first five left 92,209, 29,067, 23,670, 17,027 and 14,761 violations in 111
+# minutes on 8 threads, and twenty passes would have taken hours more, so the top
+# reaches GDS with what six leave.
 export DETAILED_ROUTE_END_ITERATION = 5
 
 # PINS

@@ -11,7 +11,7 @@ hardened once and placed four times in the top (`attn_slice`).
 
 ![routed partition, run P4](runs/attn_partition_route.png)
 
-![placed top, run T7](runs/attn_slice_place.png)
+![routed top, run T8](runs/attn_slice_route.png)
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
@@ -20,11 +20,10 @@ its full sign-off run ends SIGNOFF OPEN: 25 checks pass, timing in every
 mode and corner, IR, LVS, DRC and gate-level simulation among them, and the
 three that fail stand in `signoff/pending`: mutants (25 of 30), port skew
 (60 ps against 56) and slew on 27 pins (0.341 ns against 0.32). The top
-meets setup after placement (run T7) with the partial store moved off the
-north edge, fences by unit and the fetch unit at the AXI pins. After its
-clock tree it misses setup on 13 partition chain inputs and hold on scan
-hops, and it does not route yet: the first detailed-route pass left
-358,097 violations where global routing had overflowed (see Open).
+(run T8, an 838.08 x 209.52 um strip) is routed to GDS with its abstract and
+timing views, but dirty: detailed routing was stopped after six passes with
+14,270 violations, setup misses by 249 ps and hold by up to 1.04 ns, and its
+first full sign-off run fails (see Open).
 
 ## Targets and measured results
 
@@ -40,18 +39,19 @@ rest on the SRAMs' typical-only views are estimates.
 | top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 65,446 synthesized | T3: **missed** |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 |
 | partition setup and hold, every mode, SS, TT and FF | no violation | setup +12.3 ps, hold +7.9 ps worst (72 of 72 items) | P6 |
-| top setup, placed | WNS no worse than -0.055 ns | no failing endpoint (func and flow modes) | T7 |
-| top setup and hold after the clock tree | no violation | setup -109 ps on 13 partition chain inputs, hold -227 ps on scan hops after 12,552 hold buffers (flow mode) | T7: **missed** |
+| top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow) | T8 |
+| top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode) | T8: **missed** |
+| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -249 ps (func, SS, 559 endpoints), hold -207 ps (func) and -1.04 ns (shift, `ahb_hwdata`) | T8 sign-off: **missed** |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 |
 | partition utilization | 54% | 55.7% routed (53.0% placed) | P6 |
-| channels between partitions | at most 10 um | 8.1 um | T7 |
+| channels between partitions | at most 10 um | 8.1 um | T8 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P5 |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P6 |
-| static IR drop, top and flat | 1.4% top, 2.4% flat | not run (top not routed) | |
-| top routing | M7 and below, no violation | global route 88,365 overflow, 358,097 violations after the first detailed pass; stopped | T7: **missed** |
+| static IR drop, top and flat | 1.4% top, 2.4% flat | see the T8 record | T8 |
+| top routing | M7 and below, no violation | routed on M2 to M7; global route 14,764 overflow, 14,270 violations after six detailed-route passes | T8: **missed** |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30: **missed** | M2 |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI |
-| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's global-route database | P5, T7 |
+| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's global-route database | P5, T8 |
 
 ## Use
 
@@ -68,6 +68,7 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make scan-sim-partition`, `make scan-sim-slice` | scan shift simulation of each level's final netlist (`PARTITION_ODB` and the other inputs can be set); `make scan-sim-selftest` shows it failing on a cut and on a swapped chain |
 | `make gate-bist` | the `+test=mbist` bench run on the flat gate-level design, the top's netlist with the partition's under all four instances (`GATE_SLICE`, `GATE_PARTITION`); `make gate-bist-selftest` shows it failing on a stuck macro read bit |
 | `make flat-timing` | flat timing of the slice in `sta` from both levels' sign-off output, one corner and mode a session |
+| `make slice-views`, `make handoff` | the top's abstract and Liberty views; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make flat-ir` | flat static IR drop from both levels' sign-off IR runs (`flow/flat_ir.py`), against 2.4% at the power virus |
 
 `.ci/run` installs what is missing and calls `make test`. The flow reruns a
@@ -98,16 +99,20 @@ after placement without an RTL change (run T7).
 
 ## Open
 
-- The top (run T7) meets setup after placement, but after its clock tree it
-  misses setup by 109 ps on 13 chain inputs of partitions 1 and 3, whose
-  lockup latches leave half a period, and hold by 227 ps on scan hops after
-  12,552 hold buffers, because its register tree spreads from 800 to 1,170 ps
-  at SS. Global routing ends with 88,365 overflow over partition 0 beside
-  the store and over the centre partitions, where the staging unit spills
-  into the north band, and the first detailed-route pass left 358,097
-  violations, so the run was stopped. The top has no routed database, GDS,
-  abstract, timing views or full `signoff` run yet, and flat timing (`make flat-timing`) and flat IR (`make flat-ir`)
-  have not run, since they need the top's sign-off output.
+- The top (run T8) is routed to GDS, but detailed routing was stopped after
+  six passes with 14,270 violations (M6, V6 and M7 over the north band above
+  partition 0 and in the control end), from a global route with 14,764
+  overflow. The next floorplan step is to keep the repair buffers of nets
+  between the north band and the control end out of the channels, and to
+  open the corner of the north band where it meets the control end.
+- Its register tree spreads from 1.0 to 1.4 ns at SS (review S17), so hold
+  on scan hops misses by about 200 ps after 10,010 hold buffers. In its
+  first full sign-off run setup misses by 249 ps in func at SS, hold by
+  1.04 ns in shift and capture from `ahb_hwdata`, `test_mode` reaches the
+  partitions with a 1.4 ns slew, and structure, crossings and equivalence
+  fail on items that the configuration does not list yet. Every miss has a
+  row in `signoff/pending`. Flat timing (`make flat-timing`) fails on the
+  same paths.
 - The partition fails mutants (25 of 30), port skew and slew in its sign-off
   run (P6); the rows in `signoff/pending` give the figures and causes.
 - The top's own logic is 1.36 times its cell bar (run T3).
