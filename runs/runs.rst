@@ -159,6 +159,18 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 88,365 router total, 28,651 in the report (T5's report: 65,200)
      - 358,097 after the first pass
      - die 802.44 x 200.61 um
+   * - T8
+     - top
+     - 5fc7a09
+     - GDS (six detailed-route passes), views, full sign-off run, flat timing
+     - -0.009 placed (func); -0.167 after the tree (flow mode); -0.249
+       routed (sign-off, func, SS)
+     - -38.5 routed (sign-off, func, SS)
+     - -0.199 after 10,010 hold buffers (flow mode); -0.207 func, -1.04
+       shift (sign-off)
+     - 14,764 router total (replay of the placement: 14,647)
+     - 14,270 after six passes
+     - die 838.08 x 209.52 um, 167,181 um2 of instances with fill
    * - B1
      - top bench
      - 7cf430b, then d897b9a

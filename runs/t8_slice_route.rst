@@ -158,3 +158,119 @@ vias, and the design holds 340,637 instances with fill.
 The flow settings that changed after the clock tree (the iteration limit,
 ``ADDITIONAL_GDS`` and a comment) act on routing and the GDS only, so the
 results of stages 1 to 5.1 were kept and the stamps recorded again by hand.
+
+Sign-off
+--------
+
+``signoff run signoff/attn_slice.toml -j 11 --out build/so/attn_slice`` on
+the routed database and GDS, the first full run at the top. Figures at the
+time of writing (the run was still in its DRC, IR and routing checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, gatesim, placement, grid,
+       power, parasitics, corners, macros, sdc, constrained, exceptions
+     - pass
+   * - size
+     - open: 61,508 cells against 48,000 (pending since run T3)
+   * - slack
+     - open: setup -249 ps in func at SS (559 endpoints), hold -207 ps in
+       func, -1.04 ns in shift and capture from ``ahb_hwdata``
+   * - structure
+     - fail: 28 constant AXI outputs and 8 unread AHB inputs not listed
+   * - crossings
+     - fail: 1,043 crossings in func with no entry
+   * - equiv
+     - fail: 32 partition ``scan_in`` pins differ (the AND with ``scan_en``)
+   * - rtl
+     - fail: 10,321 registers and 141 macro inputs differ from the RTL, 211
+       RTL registers without a partner; not yet analysed
+   * - electrical
+     - fail: ``test_mode`` net at 1.42 ns slew, 8 hold buffers over their
+       capacitance limit
+   * - clocks
+     - fail: port skew up to 177 ps (func), clock slew 102 ps at TT
+   * - lvs
+     - fail: 71 shorts, from the detailed-route violations
+
+Every miss has a row in ``signoff/pending``. The structure and crossings
+items need entries in the configuration that were never written, since the
+top had not reached a full run before.
+
+Flat timing
+-----------
+
+``flow/flat_sta.tcl`` had never run on real data. In OpenROAD it stopped on
+``link_design`` without a technology (ORD-2010), and its count of
+unconstrained endpoints called a command that ``sta`` 3.1 does not have.
+It now runs in ``sta`` and counts every endpoint without a finite setup or
+hold slack. The eight sessions (both netlists, the sign-off SPEF of each,
+one corner and mode each) all give FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and mode
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - hold TNS (ns)
+     - endpoints without slack
+   * - slow func
+     - -0.249
+     - -38.5
+     - -0.207
+     - -15.9
+     - 3,259
+   * - slow shift
+     - +0.090
+     - 0
+     - -1.010
+     - -23.6
+     - 58,719
+   * - slow capture
+     - +0.090
+     - 0
+     - -1.073
+     - -174.4
+     - 3,339
+   * - slow bist
+     - -0.210
+     - -16.1
+     - -0.207
+     - -15.9
+     - 3,639
+   * - fast func
+     - -0.038
+     - -0.04
+     - -0.212
+     - -58.6
+     - 3,259
+   * - fast shift
+     - +0.304
+     - 0
+     - -0.586
+     - -16.0
+     - 58,719
+   * - fast capture
+     - +0.304
+     - 0
+     - -0.648
+     - -150.8
+     - 3,339
+   * - fast bist
+     - -0.038
+     - -0.04
+     - -0.212
+     - -58.5
+     - 3,639
+
+The setup and hold figures of the slow func session equal sign-off's own at
+SS. The count of endpoints without a finite slack also takes endpoints that
+case analysis cuts off (in shift, every functional D input), so it
+overstates the unconstrained endpoints; sign-off's own ``constrained``
+check passed. That count needs to leave out endpoints disabled by case
+analysis before it can judge anything.
