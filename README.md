@@ -27,31 +27,31 @@ first full sign-off run fails (see Open).
 
 ## Targets and measured results
 
-Each figure names the run that made it; `runs/runs.rst` has the table of runs
+Each figure names the run that made it and the RTL commit of that run (for T8 also the flow's); `runs/runs.rst` has the table of runs
 and `runs/signoff.csv` the figures of the last full sign-off run. Figures that
 rest on the SRAMs' typical-only views are estimates.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 |
-| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; the partition's 28 macros also pass on its final netlist (sign-off gate-level runs); all 31 pass in 5,363 cycles on the flat netlist of the final partition and the placed top | P6; G2 |
-| partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 |
-| top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 65,446 synthesized | T3: **missed** |
-| partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 |
-| partition setup and hold, every mode, SS, TT and FF | no violation | setup +12.3 ps, hold +7.9 ps worst (72 of 72 items) | P6 |
-| top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow) | T8 |
-| top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode) | T8: **missed** |
-| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -249 ps (func, SS, 559 endpoints), hold -207 ps (func) and -1.04 ns (shift, `ahb_hwdata`) | T8 sign-off: **missed** |
-| SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 |
-| partition utilization | 54% | 55.7% routed (53.0% placed) | P6 |
-| channels between partitions | at most 10 um | 8.1 um | T8 |
-| routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P5 |
-| static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P6 |
-| static IR drop, top and flat | 1.4% top, 2.4% flat | see the T8 record | T8 |
-| top routing | M7 and below, no violation | routed on M2 to M7; global route 14,764 overflow, 14,270 violations after six detailed-route passes | T8: **missed** |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30: **missed** | M2 |
-| coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI |
-| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's global-route database | P5, T8 |
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 | d77e3c6 |
+| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; the partition's 28 macros also pass on its final netlist (sign-off gate-level runs); all 31 pass in 5,363 cycles on the flat netlist of the final partition and the placed top | P6; G2 | 5fc7a09 |
+| partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 | 5fc7a09 |
+| top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 65,446 synthesized | T3: **missed** | 71ce587 |
+| partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 | 4ac5965 |
+| partition setup and hold, every mode, SS, TT and FF | no violation | setup +12.3 ps, hold +7.9 ps worst (72 of 72 items) | P6 | 5fc7a09 |
+| top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow) | T8 | 5fc7a09, flow 3ec00e1 |
+| top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode) | T8: **missed** | 5fc7a09, flow 3ec00e1 |
+| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -249 ps (func, SS, 559 endpoints), hold -207 ps (func) and -1.04 ns (shift, `ahb_hwdata`) | T8 sign-off: **missed** | 5fc7a09, flow 3ec00e1 |
+| SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 | 4ac5965 |
+| partition utilization | 54% | 55.7% routed (53.0% placed) | P6 | 5fc7a09 |
+| channels between partitions | at most 10 um | 8.1 um | T8 | 5fc7a09, flow 3ec00e1 |
+| routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P5 | d77e3c6 |
+| static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P6 | 5fc7a09 |
+| static IR drop, top and flat | 1.4% top, 2.4% flat | see the T8 record | T8 | 5fc7a09, flow 3ec00e1 |
+| top routing | M7 and below, no violation | routed on M2 to M7; global route 14,764 overflow, 14,270 violations after six detailed-route passes | T8: **missed** | 5fc7a09, flow 3ec00e1 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30: **missed** | M2 | 6efd1f0 |
+| coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
+| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's global-route database | P5, T8 | d77e3c6; 5fc7a09, flow 3ec00e1 |
 
 ## Use
 
