@@ -10,6 +10,9 @@ PITCH = 50.0
 PAD = 16.0
 
 # M9 STRAPS (flow/attn_slice/pdn.tcl)
+# pdngen puts the first strap's centre at the offset from the core's edge, and the
+# routed top has VSS first and VDD 2.4 um east of it (run T8's DEF).
+CORE_X0 = 1.08
 STRAP_OFFSET = 5.0
 STRAP_WIDTH = 1.6
 STRAP_SPACING = 0.8
@@ -20,8 +23,8 @@ POINT_STEP = 4.0
 
 
 def strap_centres(net):
-    first = STRAP_OFFSET + STRAP_WIDTH / 2
-    if net == "VSS":
+    first = CORE_X0 + STRAP_OFFSET
+    if net == "VDD":
         first += STRAP_WIDTH + STRAP_SPACING
     x = first
     while x < DIE_WIDTH:
