@@ -163,8 +163,9 @@ Sign-off
 --------
 
 ``signoff run signoff/attn_slice.toml -j 11 --out build/so/attn_slice`` on
-the routed database and GDS, the first full run at the top. Figures at the
-time of writing (the run was still in its DRC, IR and routing checks):
+the routed database and GDS, the first full run at the top (62 minutes)::
+
+    SIGNOFF FAIL attn_slice (not signed off): 16 passed; failed: equiv, rtl, structure, crossings, ir, drc, lvs, clocks, electrical, levels, record; open: size, routing, slack
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +196,25 @@ time of writing (the run was still in its DRC, IR and routing checks):
      - fail: port skew up to 177 ps (func), clock slew 102 ps at TT
    * - lvs
      - fail: 71 shorts, from the detailed-route violations
+   * - drc
+     - fail: 18 of 21 rule items (M4 bends and spacing, M5 and M6
+       spacing), around the north band above partition 0
+   * - routing
+     - open: 35 of 39 items fail, the detailed-route violations
+   * - ir
+     - error: no bump feed point lay on a strap of its net (see below)
+   * - levels
+     - fail: the partition's own run is OPEN, not PASS
+   * - record
+     - error: ``runs/signoff.csv`` has no row for the top
+   * - goals
+     - pass: 16.42 cycles a token, 5,363 BIST cycles
+
+The IR check stopped because ``flow/bumps.py`` put the feed points on the
+wrong straps: the routed top's DEF has the first M9 strap at 6.08 um (the
+offset from the core edge, not the die edge) and on VSS, with VDD 2.4 um
+east of it. The script now follows the DEF, and the IR check was run again
+alone (``--only ir --out build/so/attn_slice_ir``).
 
 Every miss has a row in ``signoff/pending``. The structure and crossings
 items need entries in the configuration that were never written, since the
@@ -274,3 +294,50 @@ case analysis cuts off (in shift, every functional D input), so it
 overstates the unconstrained endpoints; sign-off's own ``constrained``
 check passed. That count needs to leave out endpoints disabled by case
 analysis before it can judge anything.
+
+IR drop
+-------
+
+``signoff run signoff/attn_slice.toml --only ir`` with the corrected feed
+points (12.8 minutes)::
+
+    FAIL  ir           0 of 2 items passed, 766 s
+            fail drop/VSS: 1.7007 % (at most 1.4), 11.9 mV at u_block_table.g_bank[1].u_sram.macro (168.88, 65.904)
+            fail drop/VDD: 1.8811 % (at most 1.4), 13.2 mV at u_block_table.g_bank[0].u_sram.macro (168.88, 22.272)
+
+The maps (``runs/attn_slice_ir_vdd.png``, ``runs/attn_slice_ir_vss.png``,
+made by ``flow/ir_map.py``) show the peaks at the block-table macros and
+along the store, where only the macro grid's M5 straps reach the macros'
+M4 supply; over the bands and the partitions the top's drop stays near
+1 mV. The macro grids need more M5 and M6 straps over and beside the
+macros.
+
+``make flat-ir SLICE_SO=build/so/attn_slice_ir`` (its first run on real
+data)::
+
+    VDD: flat 13.17 mV (1.88%, limit 2.4%) PASS; worst in g_partition\[1\].u_partition: top 1.27 mV over it, partition 5.49 mV at 498.0 168.9 um; top alone 13.17 mV
+    VSS: flat 11.91 mV (1.70%, limit 2.4%) PASS; worst in g_partition\[1\].u_partition: top 0.98 mV over it, partition 5.52 mV at 498.0 168.9 um; top alone 11.91 mV
+    FLAT IR PASS
+
+With ``FLAT_IR_LIMIT=1.0`` the same data gives ``FLAT IR FAIL`` and make
+stops, so the script was seen to fail. Over the partitions the flat drop is
+6.8 mV (0.97%); the worst flat node is the top's own peak.
+
+Checks on the final database
+----------------------------
+
+* ``make scan-sim-slice`` on ``6_final.odb``: 16 of 16 chains shift and load
+  in order, SCAN PASS (396 s).
+* ``make gate-bist GATE_DIR=build/gates_t8`` on the final top and the final
+  partition (304,160 flat cells): GATE BIST PASS, all 31 macros in 5,363
+  cycles (595 s).
+
+Not done
+--------
+
+* Detailed routing did not converge; the next floorplan step is the north
+  band's corner above partition 0 and the repair buffers that stand in the
+  channels at mid-height.
+* The register tree (review S17) was not rebuilt.
+* The configuration entries for structure and crossings were not written,
+  and the RTL check's mismatch was not analysed.

@@ -34,7 +34,7 @@ rest on the SRAMs' typical-only views are estimates.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 | d77e3c6 |
-| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; the partition's 28 macros also pass on its final netlist (sign-off gate-level runs); all 31 pass in 5,363 cycles on the flat netlist of the final partition and the placed top | P6; G2 | 5fc7a09 |
+| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of the final partition and the final (routed) top | P6; T8 | 5fc7a09, flow 3ec00e1 |
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 | 5fc7a09 |
 | top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 65,446 synthesized | T3: **missed** | 71ce587 |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 | 4ac5965 |
@@ -47,11 +47,11 @@ rest on the SRAMs' typical-only views are estimates.
 | channels between partitions | at most 10 um | 8.1 um | T8 | 5fc7a09, flow 3ec00e1 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P5 | d77e3c6 |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P6 | 5fc7a09 |
-| static IR drop, top and flat | 1.4% top, 2.4% flat | see the T8 record | T8 | 5fc7a09, flow 3ec00e1 |
+| static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.88% VDD, 1.70% VSS at the block-table macros: **missed**; flat 1.88% (`make flat-ir`, the top's own peak is the worst) | T8 | 5fc7a09, flow 9b9ff45 |
 | top routing | M7 and below, no violation | routed on M2 to M7; global route 14,764 overflow, 14,270 violations after six detailed-route passes | T8: **missed** | 5fc7a09, flow 3ec00e1 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30: **missed** | M2 | 6efd1f0 |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
-| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's global-route database | P5, T8 | d77e3c6; 5fc7a09, flow 3ec00e1 |
+| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's final netlist | P5, T8 | d77e3c6; 5fc7a09, flow 3ec00e1 |
 
 ## Use
 
@@ -112,7 +112,8 @@ after placement without an RTL change (run T7).
   partitions with a 1.4 ns slew, and structure, crossings and equivalence
   fail on items that the configuration does not list yet. Every miss has a
   row in `signoff/pending`. Flat timing (`make flat-timing`) fails on the
-  same paths.
+  same paths. Static IR drop at the top is 1.88% against its 1.4%, at the
+  block-table macros; flat IR (`make flat-ir`) passes at 1.88% against 2.4%.
 - The partition fails mutants (25 of 30), port skew and slew in its sign-off
   run (P6); the rows in `signoff/pending` give the figures and causes.
 - The top's own logic is 1.36 times its cell bar (run T3).
