@@ -278,8 +278,10 @@ that covers the fix.
        only M7 crosses.
      - serious
      - The store's top edge is level with the partitions', and a soft
-       placement blockage keeps the passage above it free of cells.
-     - runs T6, T7
+       placement blockage keeps the passage above it free of cells. From
+       run T8 the store stands on the block-table banks, 11 um lower, which
+       makes the passage 35 um high.
+     - runs T6, T7, T8
    * - S16
      - A lockup latch on a chain hop into partition 1 or 3 opens on the
        falling edge, so in func mode the hop has half a period to reach the
