@@ -4,7 +4,8 @@
 # sign-off run extracted. One corner a session, so that each copy keeps the clock
 # latencies of that corner. Environment: FLAT_CORNER (slow or fast), FLAT_MODE (func,
 # shift, capture or bist), FLAT_PARTITION and FLAT_SLICE (the levels' sign-off output
-# folders), FLAT_SDC and FLAT_REPORT.
+# folders), FLAT_SDC, FLAT_REPORT and PLATFORM_DIR. It runs in sta, since OpenROAD's
+# link_design needs the LEFs (ORD-2010).
 set corner $::env(FLAT_CORNER)
 set platform $::env(PLATFORM_DIR)/lib/NLDM
 set partition_out $::env(FLAT_PARTITION)
@@ -46,7 +47,8 @@ puts $report [format "setup_wns_ns %.4f" [expr {$setup * 1e9}]]
 puts $report [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 puts $report [format "hold_wns_ns %.4f" [expr {$hold * 1e9}]]
 puts $report [format "hold_tns_ns %.4f" [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
-# An endpoint with no finite setup or hold slack is unconstrained.
+# An endpoint with no finite setup or hold slack is counted as unconstrained. The count
+# also takes endpoints that case analysis cuts off, so it overstates.
 set unconstrained 0
 foreach pin [sta::endpoints] {
   set late [get_property $pin slack_max]
