@@ -18,7 +18,7 @@ uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "core_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.030]
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeregfile_64x64 = 2.5
 macro_mw.fakeram7_128x64 = 2.0
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"           # 156.06 um square at 54% utilization
+max = 24400

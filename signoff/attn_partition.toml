@@ -24,15 +24,6 @@ sdc = ["constraints/attn_partition.sdc"]
 name = "bist"
 sdc = ["constraints/attn_partition.sdc"]
 
-# SCAN CAPTURE
-# Capture runs every domain on core_clk at the scan clock, so it takes the
-# shift-mode clock and port figures.
-[[timing.clock]]
-name = "core_clk"
-modes = ["capture"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.030]
-
 # PORT BUDGETS
 # Every partition port is registered at both ends, so each side takes half the period.
 [[timing.port]]

@@ -24,50 +24,6 @@ sdc = ["constraints/attn_slice.sdc"]
 name = "bist"
 sdc = ["constraints/attn_slice.sdc"]
 
-# SCAN CAPTURE
-# Capture runs every domain on core_clk at the scan clock, so it takes the
-# shift-mode clock and port figures.
-[[timing.clock]]
-name = "core_clk"
-modes = ["capture"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.030]
-
-[[timing.clock]]
-name = ["fabric_clk", "tck"]
-modes = ["capture"]
-uncertainty_ns = [0.008, 0.030]
-
-[[timing.port]]
-name = ["query_*", "result_*"]
-modes = ["capture"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
-
-[[timing.port]]
-name = ["axi_*"]
-modes = ["capture"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = ["ahb_*"]
-modes = ["capture"]
-input_ns = [0.0, 1.110]
-output_ns = [0.0, 1.110]
-
-[[timing.port]]
-name = ["tms", "tdi", "tdo", "scan_in*", "scan_out*"]
-modes = ["capture"]
-input_pct = [0, 50]
-output_pct = [0, 50]
-
-[[timing.port]]
-name = "*"
-modes = ["capture"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
 # MACROS
 [[macro]]
 name = "attn_partition"
