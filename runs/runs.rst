@@ -214,9 +214,21 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 
      - mbist_cycles 5,363, every BIST check passes; the run fails the
        bench's ``scan_out`` check
+   * - L1
+     - top sign-off
+     - 5fc7a09, flow 3ec00e1
+     - structure, crossings, equiv and rtl on T8; five synthesis trials
+     - 
+     - 
+     - 
+     - 
+     - 
+     - structure and crossings pass; equiv 32 of 1,385 macro inputs; rtl
+       10,321 of 16,092 registers, and passes on a synthesis that keeps
+       every register
 
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``g1_gate_bist.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

@@ -108,10 +108,15 @@ after placement without an RTL change (run T7).
 - Its register tree spreads from 1.0 to 1.4 ns at SS (review S17), so hold
   on scan hops misses by about 200 ps after 10,010 hold buffers. In its
   first full sign-off run setup misses by 249 ps in func at SS, hold by
-  1.04 ns in shift and capture from `ahb_hwdata`, `test_mode` reaches the
-  partitions with a 1.4 ns slew, and structure, crossings and equivalence
-  fail on items that the configuration does not list yet. Every miss has a
-  row in `signoff/pending`. Flat timing (`make flat-timing`) fails on the
+  1.04 ns in shift and capture from `ahb_hwdata`, and `test_mode` reaches
+  the partitions with a 1.4 ns slew. Every miss has a row in
+  `signoff/pending`.
+- Structure and crossings pass on run T8 (run L1). Equivalence fails on the
+  32 partition chain inputs that the scan script gates with `scan_en`, which
+  can be proved only once the RTL has those gates. The RTL comparison fails
+  because synthesis renames, recodes and merges registers. A synthesis that
+  keeps every register passed it on its own netlist, so the top needs that
+  synthesis, the RTL gates and a rebuild. Flat timing (`make flat-timing`) fails on the
   same paths. Static IR drop at the top is 1.88% against its 1.4%, at the
   block-table macros; flat IR (`make flat-ir`) passes at 1.88% against 2.4%.
 - The partition fails mutants (25 of 30), port skew and slew in its sign-off
