@@ -604,6 +604,8 @@ Clocking plan
 * Every register group with an enable sits behind a ``clock_gate`` (an
   ICGx1 cell) whose test enable is ``scan_en``: query and partial buses,
   staging entries, score, softmax, PV, merge, BIST and the AHB registers.
+  A gate is open only while its unit has work in flight, so outside shift
+  no gated clock of an idle partition toggles.
 
 Resets
 ======
@@ -1000,6 +1002,13 @@ Other checks
   ``ahb_hreadyout``, ``ahb_hresp``, ``tdo``) is unknown once the resets have
   acted.
 * Mutants and line and branch coverage are judged on the bench runs above.
+* The partition unit benches (``tests/partition``) drive the partition's
+  ports and also read its internal state, so they stay outside sign-off.
+  Besides every partial bit for bit and every score, they check that no
+  gated clock of the partition toggles in 16 idle cycles after a case, that
+  the two accumulator macros together see exactly 64 reads and 64 writes per
+  valid token, and that no BIST sequencer reports done after a core reset
+  before it has walked an element.
 * Timing is signed off in all four modes at the SS and FF corners, with port
   budgets from the interface note. The ``capture`` mode covers the hold paths
   between domains that share ``core_clk`` in test.
@@ -1115,8 +1124,11 @@ eDRAM-based TCM with boundary-scan chains", Section II.
 The bit written or expected at word address a, bit j, is
 pol ^ (checker & (a[0] ^ j[0])). A read compares the whole word. For the 1R1W
 macros the write goes to the write port and the read to the read port at the
-same address in separate cycles. The controller waits for every shape's done
-before it broadcasts the next element. The 256-word shapes set the time:
+same address in separate cycles. A shape's sequencer raises its done once
+the last compare of its element is in and holds it until the next start. A
+core reset clears it, and it stays low until the sequencer has walked an
+element. The controller waits for every shape's done before it broadcasts
+the next element. The 256-word shapes set the time:
 12 elements take 2 x (256 + 4 x 512 + 256) = 5,120 cycles plus about 20 a
 element for the broadcast and the done, about 5,400 cycles.
 

@@ -187,6 +187,35 @@ module tb_partition;
     end
   end
 
+  // ACCUMULATOR ACCESSES
+  // Each valid token writes the 64 words of its row and each later token reads them, as does
+  // the emitter once a split, so both macros together see 64 reads and 64 writes a token.
+  longint acc_reads = 0;
+  longint acc_writes = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !mid_reset) begin
+      acc_reads  += longint'(dut.u_pv.accumulators[0].u_acc.macro.ren_in) + longint'(dut.u_pv.accumulators[1].u_acc.macro.ren_in);
+      acc_writes += longint'(dut.u_pv.accumulators[0].u_acc.macro.wen_in) + longint'(dut.u_pv.accumulators[1].u_acc.macro.wen_in);
+    end
+  end
+
+  // GATED CLOCKS
+  // The edges are counted after the cells, so a gate cell held open behind a low enable shows too.
+  bit     idle_window = 1'b0;
+  longint idle_edges [6];
+
+  initial
+    for (int i = 0; i < 6; i++)
+      idle_edges[i] = 0;
+
+  always @(posedge dut.u_score.u_gate.gated_clk)      if (idle_window) idle_edges[0]++;
+  always @(posedge dut.u_softmax.u_gate.gated_clk)    if (idle_window) idle_edges[1]++;
+  always @(posedge dut.u_pv.u_gate.gated_clk)         if (idle_window) idle_edges[2]++;
+  always @(posedge dut.u_emitter.u_gate.gated_clk)    if (idle_window) idle_edges[3]++;
+  always @(posedge dut.u_query.u_beat_gate.gated_clk) if (idle_window) idle_edges[4]++;
+  always @(posedge dut.u_buffers.u_lane_gate.gated_clk) if (idle_window) idle_edges[5]++;
+
   // DRIVERS
   // Inputs change just after the edge, as they would from the top's flops.
   task automatic step();
@@ -330,6 +359,25 @@ module tb_partition;
         || dut.u_emitter.u_gate.enable || dut.u_query.u_beat_gate.enable || dut.u_buffers.u_lane_gate.enable) begin
       $display("ERROR a clock gate is open while the partition is idle");
       errors++;
+    end
+    idle_window = 1'b1;
+    repeat (16) step();
+    idle_window = 1'b0;
+    foreach (idle_edges[i]) begin
+      if (idle_edges[i] != 0) begin
+        $display("ERROR gated clock %0d (score, softmax, pv, emitter, query, lanes) has %0d edges in 16 idle cycles", i, idle_edges[i]);
+        errors++;
+      end
+    end
+    begin
+      longint tokens;
+      tokens = 0;
+      for (int i = 0; i < splits; i++)
+        tokens += 16 * (longint'(split_lines[i][11:2]) - 1) + longint'(split_lines[i][16:12]);
+      if (acc_reads != 64 * tokens || acc_writes != 64 * tokens) begin
+        $display("ERROR accumulator macros: %0d reads and %0d writes for %0d tokens, expected %0d each", acc_reads, acc_writes, tokens, 64 * tokens);
+        errors++;
+      end
     end
     begin
       int at_64;

@@ -95,10 +95,22 @@ module tb_partition_bist;
     $display("element down=%0d count=%0d ops=%b checker=%0d: %0d cycles, fail=%b", down, count, ops, board, cycle - start, bist_fail);
   endtask
 
+  // Every shape's sequencer must hold its done low from a reset until it has walked an element.
+  task automatic quiet_after_reset();
+    repeat (16) begin
+      step();
+      if (dut.u_bist.shape_done !== 3'b000) begin
+        $display("ERROR sequencer done %b at cycle %0d with no element since the reset", dut.u_bist.shape_done, cycle);
+        errors++;
+      end
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     repeat (5) step();
-    rst_n       <= 1'b1;
+    rst_n <= 1'b1;
+    quiet_after_reset();
     bist_active <= 1'b1;
     bist_clear  <= 1'b1;
     step();
@@ -131,6 +143,16 @@ module tb_partition_bist;
     repeat (3) step();
     if (bist_fail !== '0) begin
       $display("ERROR bist_clear leaves fail %b", bist_fail);
+      errors++;
+    end
+
+    // Core reset after a finished element, with done high
+    rst_n <= 1'b0;
+    repeat (4) step();
+    rst_n <= 1'b1;
+    quiet_after_reset();
+    if (bist_done !== 1'b0) begin
+      $display("ERROR bist_done %b after a core reset", bist_done);
       errors++;
     end
     if (errors == 0)
