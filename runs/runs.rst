@@ -203,6 +203,17 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 
      - 22 of 30 caught, control 19 of 20; 25 of 30 after the rounding
        cases and the BIST time floor
+   * - M3
+     - partition, through the top bench
+     - 95a3812
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25 of 30 caught, control 19 of 20, unchanged: the five survivors
+       change no port; the unit benches catch hand copies of three
    * - G1
      - flat netlist
      - 8ce4b44
@@ -218,5 +229,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``g1_gate_bist.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``g1_gate_bist.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.
