@@ -49,8 +49,10 @@ ports as in M2:
   which stay low after a reset until their own element ends, and every
   start clears all three.
 
-None of the five can change a partition output, so no bench that keeps to
-the ports can catch them. The check stays open with 25 of 30.
+By this argument, which is not a proof, none of the five can change a
+partition output, so no bench that keeps to the ports can catch them. The
+check stays open with 25 of 30. Mutant 96 of the control draw survives as
+in M2, and that draw passes.
 
 Unit bench checks
 -----------------
