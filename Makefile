@@ -13,7 +13,7 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
         partition-place partition partition-views slice-synth slice-place slice \
         early floorplan-check flat-timing flat-ir scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
-        gate-bist gate-bist-selftest slice-views handoff \
+        gate-bist gate-bist-selftest slice-views handoff track-budget \
         signoff signoff-partition signoff-slice clean
 
 # CI
@@ -127,6 +127,22 @@ gate-bist:
 
 gate-bist-selftest:
 	bash tests/gates/selftest.sh $(GATE_DIR)/selftest $(GATE_SLICE) $(GATE_PARTITION)
+
+# TRACK BUDGET
+# Nets that cross each cut of the bands and the control end's passage, against the
+# horizontal tracks left there after the power grid. BUDGET_SOURCE is guides, wires or
+# pins; by default the detailed route if the database has one, else the guides, else
+# the pins.
+BUDGET_ODB    ?= $(SLICE)/5_1_grt.odb
+BUDGET_REPORT ?= build/budget/track_budget.rpt
+BUDGET_SOURCE ?= auto
+
+track-budget:
+	mkdir -p $(dir $(BUDGET_REPORT)) && rm -f $(BUDGET_REPORT)
+	BUDGET_ODB=$(BUDGET_ODB) BUDGET_REPORT=$(BUDGET_REPORT) BUDGET_SOURCE=$(BUDGET_SOURCE) \
+	  openroad -no_splash -threads 1 -exit flow/track_budget.tcl > $(BUDGET_REPORT).log 2>&1 \
+	  || { tail -5 $(BUDGET_REPORT).log; exit 1; }
+	sed -n '/^NORTH BAND/,/^CELLS IN/p' $(BUDGET_REPORT) | head -60
 
 # SIGN-OFF
 # The sign-off command at both levels, then the project's own checks that it does not make.

@@ -828,6 +828,258 @@ query broadcast, the split ports, the partial buses, the fetch requests and
 the BIST bus. No lane is longer than two partition pitches from the staging
 unit.
 
+Track budget
+------------
+
+The top has no horizontal layer over the partitions, so every horizontal top net
+crosses each vertical cut of the strip in a band or, at the control end, in the
+passage above the partial store. We count at each cut the nets whose route crosses
+it on M2, M4 or M6, against the tracks of those layers that the band offers there
+less the tracks under the M2 rails and the M6 straps. ``make track-budget`` makes
+the count from the guides of a global-routed database, the wires of a routed one or
+the pin boxes of a placed one. The figures below are those of run T8 (global route
+and the detailed route stopped after its fifth iteration). The cuts lie on the
+partitions' edges and centres, and the cut on partition 0's west edge is also the
+control end's east edge.
+
+The north band offers 631, 507 and 380 tracks on M2, M4 and M6. The rails take 83 M2
+tracks and the straps 60 M6 tracks, which leaves 1,372. The south band leaves 1,530
+of 1,685.
+
+North band, 24.3 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets (global route)
+     - tracks after power (M2 / M4 / M6)
+     - ratio
+     - nets (detailed route)
+     - ratio
+   * - p0 west (control end east)
+     - 1,239
+     - 547 / 506 / 319
+     - 0.90
+     - 1,323
+     - 0.96
+   * - p0 centre
+     - 456
+     - 547 / 506 / 319
+     - 0.33
+     - 456
+     - 0.33
+   * - p0 east
+     - 358
+     - 548 / 507 / 320
+     - 0.26
+     - 351
+     - 0.26
+   * - p1 west
+     - 384
+     - 547 / 506 / 319
+     - 0.28
+     - 385
+     - 0.28
+   * - p1 centre
+     - 377
+     - 547 / 506 / 319
+     - 0.27
+     - 377
+     - 0.27
+   * - p1 east
+     - 291
+     - 548 / 507 / 320
+     - 0.21
+     - 284
+     - 0.21
+   * - p2 west
+     - 297
+     - 547 / 506 / 319
+     - 0.22
+     - 296
+     - 0.22
+   * - p2 centre
+     - 300
+     - 547 / 506 / 319
+     - 0.22
+     - 300
+     - 0.22
+   * - p2 east
+     - 206
+     - 548 / 507 / 320
+     - 0.15
+     - 198
+     - 0.14
+   * - p3 west
+     - 192
+     - 547 / 506 / 319
+     - 0.14
+     - 192
+     - 0.14
+   * - p3 centre
+     - 88
+     - 547 / 506 / 319
+     - 0.06
+     - 88
+     - 0.06
+   * - p3 east
+     - 0
+     - 548 / 507 / 320
+     - 0
+     - 0
+     - 0
+
+South band, 27.0 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets (global route)
+     - tracks after power (M2 / M4 / M6)
+     - ratio
+     - nets (detailed route)
+     - ratio
+   * - p0 west (control end east)
+     - 160
+     - 607 / 562 / 361
+     - 0.10
+     - 155
+     - 0.10
+   * - p0 centre
+     - 195
+     - 607 / 562 / 361
+     - 0.13
+     - 195
+     - 0.13
+   * - p0 east
+     - 415
+     - 608 / 562 / 362
+     - 0.27
+     - 403
+     - 0.26
+   * - p1 west
+     - 679
+     - 607 / 562 / 361
+     - 0.44
+     - 662
+     - 0.43
+   * - p1 centre
+     - 578
+     - 607 / 562 / 361
+     - 0.38
+     - 578
+     - 0.38
+   * - p1 east
+     - 542
+     - 608 / 562 / 362
+     - 0.35
+     - 526
+     - 0.34
+   * - p2 west
+     - 580
+     - 607 / 562 / 361
+     - 0.38
+     - 557
+     - 0.36
+   * - p2 centre
+     - 791
+     - 607 / 562 / 361
+     - 0.52
+     - 791
+     - 0.52
+   * - p2 east
+     - 507
+     - 608 / 562 / 362
+     - 0.33
+     - 491
+     - 0.32
+   * - p3 west
+     - 335
+     - 607 / 562 / 361
+     - 0.22
+     - 338
+     - 0.22
+   * - p3 centre
+     - 190
+     - 607 / 562 / 361
+     - 0.12
+     - 190
+     - 0.12
+   * - p3 east
+     - 19
+     - 608 / 562 / 362
+     - 0.01
+     - 19
+     - 0.01
+
+The passage is cut at x = 168.9 um, through the block-table banks and the store.
+Over the macros only M6 is open, apart from the 2 um gaps between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region at the cut
+     - nets (global route)
+     - tracks after power (M2 / M4 / M6)
+     - ratio
+     - nets (detailed route)
+     - ratio
+   * - passage, 173.1 to 208.4 um
+     - 1,233
+     - 793 / 736 / 468
+     - 0.62
+     - 1,239
+     - 0.62
+   * - over the macros, 1.1 to 173.1 um
+     - 901
+     - 101 / 81 / 2,304
+     - 0.36
+     - 893
+     - 0.36
+
+The global router keeps 75% of every layer's tracks (layer adjustment 0.25), and
+the nets that end near a cut take tracks there without crossing it, so a cut
+above about 0.75 is overfull. Only one cut is: the north band at partition 0's west
+edge, at 0.90 in the global route and 0.96 in the detailed route (M4 at 1.04, M6 at
+0.98). The pin boxes of the placed database give 1,413 nets there (1.03). Every
+other cut of both bands stands at 0.52 or less, and the passage at 0.62. Our plan's estimate of about 500 wires next to the control end (see Bands) is
+low by a factor of 2.5.
+
+* The demand at that cut falls from 1,239 to 456 nets within half a partition,
+  so most of it is short wiring into the band above partition 0 and back. That
+  part of the band holds 3,830 cells in run T8: 1,634 unnamed gates, 769 hold
+  buffers, 652 placement buffers and the query broadcast's 351 registers. Of the
+  unnamed gates that touch a named cell, most belong to the query broadcast and
+  the merge unit.
+* The merge unit drives 607 of the 1,239 nets, and 362 of them end on its own
+  cells again. The query intake's nets to the broadcast are 137, and the partial
+  pipes of the four partitions drive 224, about 56 each, nearly all into the merge
+  unit.
+* At the router's 75% the cut needs about 280 more tracks, or 5 um more band at
+  56 free tracks a micron. With the merge unit's gates and buffers kept west of
+  the cut, its 362 nets that return to it would no longer cross, which is more
+  than that shortfall. The merge fence cannot do that as it stands, because it
+  holds only gates whose whole fan-out is fenced and is released after global
+  placement.
+
+Some nets cross a partition at mid-height, where no horizontal layer is open. In
+the detailed route, 19 nets cross partition 0's centre this way (17 on M6), which
+shorts them against the partition's obstruction. Most of them are the partial data
+of partition 2 to the merge unit and its BIST results to the BIST controller, whose
+placement buffers stand at mid-height in the 10 um strip between the control end's
+macros and partition 0 and in the channel east of partition 0.
+Between 40 and 170 um of height, the global-routed database holds 569 repair and
+placement buffers in that strip, 320 in the channel between partitions 0 and 1, 59
+in the centre channel and 6 in the east channel. Of these 954 buffers, 184 have nets
+with pins on both sides of a partition's centre. Most of them carry the partial data
+of partitions 1 to 3 and partition 2's BIST results, and K/V lane 1's data into
+partition 1. The centre channel and the passage carry soft blockages, which only
+global placement keeps, and the 59 buffers in that channel and 90 hold buffers in
+the passage came in after it. A blockage that holds through repair is needed to
+keep these buffers out of the channels at mid-height.
+
 Pins
 ----
 
