@@ -12,7 +12,7 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
         partition-place partition partition-views slice-synth slice-place slice \
-        early floorplan-check flat-timing flat-ir scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
+        early floorplan-check flat-timing flat-verdicts flat-timing-selftest flat-ir scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
         gate-bist gate-bist-selftest slice-views handoff \
         signoff signoff-partition signoff-slice clean
 
@@ -135,21 +135,57 @@ signoff: signoff-partition signoff-slice
 
 # FLAT TIMING
 # The top with the partition's netlist in each instance, from both levels' sign-off output,
-# one corner and mode a session.
+# one corner and mode a session. Sessions run in parallel under make -j. Only a report
+# with the line "verdict PASS" passes, so a missing report or one without a verdict fails.
+FLAT_CORNERS   ?= slow fast
 FLAT_MODES     ?= func shift capture bist
+FLAT_DIR       ?= build/flat
+FLAT_SDC       ?= constraints/attn_slice.sdc
 PARTITION_SO   ?= build/so/attn_partition
 SLICE_SO       ?= build/so/attn_slice
+FLAT_SESSIONS   = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner).$(mode)))
+
 flat-timing:
-	mkdir -p build/flat && rm -f build/flat/*.rpt
-	for corner in slow fast; do for mode in $(FLAT_MODES); do \
-	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_PARTITION=$(CURDIR)/$(PARTITION_SO) \
-	  FLAT_SLICE=$(CURDIR)/$(SLICE_SO) FLAT_SDC=$(CURDIR)/constraints/attn_slice.sdc \
-	  FLAT_REPORT=$(CURDIR)/build/flat/$$corner.$$mode.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  sta -no_splash -exit flow/flat_sta.tcl > build/flat/$$corner.$$mode.log 2>&1 \
-	  || { tail -20 build/flat/$$corner.$$mode.log; exit 1; }; \
-	  head -8 build/flat/$$corner.$$mode.rpt; \
-	done; done
-	! grep -l "verdict FAIL" build/flat/*.rpt
+	mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.txt
+	$(MAKE) $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.rpt)
+	$(MAKE) flat-verdicts
+
+$(FLAT_DIR)/%.rpt:
+	mkdir -p $(@D)
+	FLAT_CORNER=$(basename $*) FLAT_MODE=$(subst .,,$(suffix $*)) FLAT_PARTITION=$(CURDIR)/$(PARTITION_SO) \
+	  FLAT_SLICE=$(CURDIR)/$(SLICE_SO) FLAT_SDC=$(CURDIR)/$(FLAT_SDC) FLAT_REPORT=$(CURDIR)/$@ \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  sta -no_splash -exit flow/flat_sta.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FLAT_DIR)/$*.log; exit 1; }
+	sed -n '1,/^verdict/p' $@
+
+flat-verdicts:
+	@status=0; for session in $(FLAT_SESSIONS); do \
+	  verdict=$$(grep '^verdict ' $(FLAT_DIR)/$$session.rpt 2>/dev/null); \
+	  echo "$$session $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "verdict PASS" ] || status=1; \
+	done; exit $$status
+
+# The selftest must see flat timing fail on a missing SPEF, on an SDC that leaves the port
+# result_valid unconstrained, and on a report that is missing or has no verdict line.
+FLAT_SELFTEST  ?= build/flat-selftest
+flat-timing-selftest:
+	rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)/slice/layout $(FLAT_SELFTEST)/missing
+	ln -s $(CURDIR)/$(SLICE_SO)/layout/final.v $(FLAT_SELFTEST)/slice/layout/final.v
+	! $(MAKE) $(FLAT_SELFTEST)/missing/slow.func.rpt FLAT_DIR=$(FLAT_SELFTEST)/missing SLICE_SO=$(FLAT_SELFTEST)/slice
+	test ! -e $(FLAT_SELFTEST)/missing/slow.func.rpt
+	grep -q "^Error" $(FLAT_SELFTEST)/missing/slow.func.log
+	printf 'source $(CURDIR)/$(FLAT_SDC)\nset_false_path -to [get_ports result_valid]\n' > $(FLAT_SELFTEST)/open_port.sdc
+	$(MAKE) $(FLAT_SELFTEST)/open/slow.func.rpt FLAT_DIR=$(FLAT_SELFTEST)/open FLAT_SDC=$(FLAT_SELFTEST)/open_port.sdc
+	grep -qx "result_valid" $(FLAT_SELFTEST)/open/slow.func.unconstrained.txt
+	grep -q "^verdict FAIL.*unconstrained" $(FLAT_SELFTEST)/open/slow.func.rpt
+	mkdir -p $(FLAT_SELFTEST)/gate
+	printf 'verdict PASS\n' > $(FLAT_SELFTEST)/gate/slow.func.rpt
+	$(MAKE) flat-verdicts FLAT_DIR=$(FLAT_SELFTEST)/gate FLAT_CORNERS=slow FLAT_MODES=func
+	: > $(FLAT_SELFTEST)/gate/slow.shift.rpt
+	! $(MAKE) flat-verdicts FLAT_DIR=$(FLAT_SELFTEST)/gate FLAT_CORNERS=slow FLAT_MODES="func shift"
+	! $(MAKE) flat-verdicts FLAT_DIR=$(FLAT_SELFTEST)/gate FLAT_CORNERS=slow FLAT_MODES="func bist"
+	@echo "flat-timing-selftest PASS"
 
 # FLAT IR
 # The top's drop over each partition plus the partition's own, from both levels' sign-off

@@ -34,35 +34,145 @@ foreach partition $partitions {
 }
 
 # CONSTRAINTS
+# Each set_case_analysis of the SDC is recorded, so that the endpoint count below can
+# time the design once more without it.
+set case_settings {}
+proc record_case {command operation} {
+  lappend ::case_settings [lrange $command 1 end]
+}
+trace add execution set_case_analysis enter record_case
 set ::SIGNOFF_MODE $::env(FLAT_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+trace remove execution set_case_analysis enter record_case
+if {[llength $case_settings] == 0} {
+  error "flat_sta: the SDC set no case analysis in mode $::env(FLAT_MODE)"
+}
 
-# REPORTS
-set report [open $::env(FLAT_REPORT) w]
+# SLACK
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-puts $report "corner $corner mode $::env(FLAT_MODE)"
-puts $report [format "setup_wns_ns %.4f" [expr {$setup * 1e9}]]
-puts $report [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
-puts $report [format "hold_wns_ns %.4f" [expr {$hold * 1e9}]]
-puts $report [format "hold_tns_ns %.4f" [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
-# An endpoint with no finite setup or hold slack is counted as unconstrained. The count
-# also takes endpoints that case analysis cuts off, so it overstates.
-set unconstrained 0
-foreach pin [sta::endpoints] {
-  set late [get_property $pin slack_max]
-  set early [get_property $pin slack_min]
-  if {![string is double -strict $late] || abs($late) > 1e20} {
-    if {![string is double -strict $early] || abs($early) > 1e20} {
-      incr unconstrained
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap input_pins} -digits 3
+report_checks -path_delay min -fields {slew cap input_pins} -digits 3
+set paths [sta::redirect_string_end]
+
+# ENDPOINTS
+proc finite_slack {pin} {
+  foreach property {slack_max slack_min} {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      return 1
     }
   }
+  return 0
 }
-puts $report [format "unconstrained_endpoints %d" $unconstrained]
-puts $report "verdict [expr {$setup < 0 || $hold < 0 || $unconstrained > 0 ? {FAIL} : {PASS}}]"
+set endpoints [sta::endpoints]
+set timed 0
+set open_endpoints {}
+foreach pin $endpoints {
+  if {[finite_slack $pin]} {
+    incr timed
+  } else {
+    lappend open_endpoints $pin
+  }
+}
+
+# An endpoint without a finite slack is disabled by case analysis when its pin is held
+# constant, or when it has a finite slack once every set_case_analysis of the mode is
+# removed. The rest are unconstrained. A check whose clock pin lacks a rising or a falling
+# arrival under case analysis is counted as clock cut. With SE held at 1, sta passes only
+# the falling arc of the kit's ICG, so every register behind one loses its clock in shift.
+proc clock_cut {pin} {
+  foreach vertex [$pin vertices] {
+    if {$vertex eq "NULL"} continue
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ni {setup hold recovery removal}} continue
+      set clock_vertex [lindex [[$edge from_pin] vertices] 0]
+      foreach transition {rise fall} {
+        set arrivals [$clock_vertex path_iterator $transition max]
+        set clocked [$arrivals has_next]
+        $arrivals finish
+        if {!$clocked} {
+          $edges finish
+          return 1
+        }
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+set constant {}
+set variable {}
+foreach pin $open_endpoints {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    lappend constant $pin
+  } else {
+    lappend variable $pin
+  }
+}
+set cut 0
+foreach pin $variable {
+  incr cut [clock_cut $pin]
+}
+foreach setting $case_settings {
+  unset_case_analysis [lindex $setting end]
+}
+set case_disabled $constant
+set unconstrained {}
+foreach pin $variable {
+  if {[finite_slack $pin]} {
+    lappend case_disabled $pin
+  } else {
+    lappend unconstrained $pin
+  }
+}
+
+# REPORTS
+set base [file rootname $::env(FLAT_REPORT)]
+foreach {suffix pins} [list case_disabled $case_disabled unconstrained $unconstrained] {
+  set list [open $base.$suffix.txt w]
+  foreach pin $pins {
+    puts $list [get_full_name $pin]
+  }
+  close $list
+}
+set verdict PASS
+set reasons {}
+if {$setup < 0} { lappend reasons setup }
+if {$hold < 0} { lappend reasons hold }
+if {[llength $unconstrained] > 0} { lappend reasons unconstrained }
+if {$timed == 0} { lappend reasons no_timed_endpoint }
+if {[llength $reasons] > 0} { set verdict "FAIL [join $reasons ,]" }
+set report [open $::env(FLAT_REPORT) w]
+puts $report "corner $corner mode $::env(FLAT_MODE)"
+puts $report [format "setup_wns_ns %.4f" [expr {$setup * 1e9}]]
+puts $report [format "setup_tns_ns %.4f" [expr {$setup_tns * 1e9}]]
+puts $report [format "hold_wns_ns %.4f" [expr {$hold * 1e9}]]
+puts $report [format "hold_tns_ns %.4f" [expr {$hold_tns * 1e9}]]
+puts $report "endpoints [llength $endpoints]"
+puts $report "timed_endpoints $timed"
+puts $report "no_slack_endpoints [llength $open_endpoints]"
+puts $report "case_disabled_endpoints [llength $case_disabled]"
+puts $report "constant_endpoints [llength $constant]"
+puts $report "clock_cut_endpoints $cut"
+puts $report "unconstrained_endpoints [llength $unconstrained]"
+puts $report "verdict $verdict"
+puts $report ""
+puts $report "no_slack_endpoints have neither a finite setup nor a finite hold slack under the"
+puts $report "mode's case analysis. case_disabled_endpoints are those of them whose pin is constant"
+puts $report "(constant_endpoints) or that have a finite slack once the mode's [llength $case_settings] set_case_analysis"
+puts $report "settings are removed. clock_cut_endpoints are the non-constant no_slack endpoints with a setup"
+puts $report "or hold check whose clock pin misses a rising or a falling arrival under case analysis."
+puts $report "unconstrained_endpoints have no finite slack either way, and only they are judged."
+puts $report "Lists: [file tail $base].case_disabled.txt, [file tail $base].unconstrained.txt"
+puts $report ""
+puts -nonewline $report $paths
 close $report
-report_checks -path_delay max -group_path_count 5 -format end >> $::env(FLAT_REPORT)
-report_checks -path_delay min -group_path_count 5 -format end >> $::env(FLAT_REPORT)
-report_checks -path_delay max -fields {slew cap input_pins} -digits 3 >> $::env(FLAT_REPORT)
-report_checks -path_delay min -fields {slew cap input_pins} -digits 3 >> $::env(FLAT_REPORT)
