@@ -71,11 +71,32 @@ proc finite_slack {pin} {
   }
   return 0
 }
+
+# An output pin whose net has no load ends no path, although sta lists it as an endpoint
+# (the clock trees' dummy load cells, whose outputs have no net), so it is counted apart
+# and not judged. Loads are counted across the hierarchy.
+proc unloaded_output {pin} {
+  if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+    return 0
+  }
+  set loads 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      incr loads
+    }
+  }
+  $pins finish
+  expr {$loads == 0}
+}
 set endpoints [sta::endpoints]
+set unloaded {}
 set timed 0
 set open_endpoints {}
 foreach pin $endpoints {
-  if {[finite_slack $pin]} {
+  if {[unloaded_output $pin]} {
+    lappend unloaded $pin
+  } elseif {[finite_slack $pin]} {
     incr timed
   } else {
     lappend open_endpoints $pin
@@ -122,13 +143,50 @@ set cut 0
 foreach pin $variable {
   incr cut [clock_cut $pin]
 }
+
+# A clock pin whose only arcs are timing checks has no path of its own, so sta lists it as
+# an endpoint (the write clock of the PV accumulator macros, whose outputs follow the read
+# clock). Its checks end at the data pins, which are judged, so it is counted apart once
+# a clock reaches it.
+proc check_clock {pin} {
+  if {[get_property $pin direction] ne "input"} {
+    return 0
+  }
+  set checks 0
+  foreach vertex [$pin vertices] {
+    if {$vertex eq "NULL"} continue
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] ni {setup hold recovery removal}} {
+        $edges finish
+        return 0
+      }
+      incr checks
+    }
+    $edges finish
+  }
+  expr {$checks > 0}
+}
+proc clocked {pin} {
+  expr {[llength [get_property $pin clocks]] > 0}
+}
+set check_clocks {}
+set rest {}
+foreach pin $variable {
+  if {[check_clock $pin] && [clocked $pin]} {
+    lappend check_clocks $pin
+  } else {
+    lappend rest $pin
+  }
+}
+
 foreach setting $case_settings {
   unset_case_analysis [lindex $setting end]
 }
 set case_disabled $constant
 set unconstrained {}
-foreach pin $variable {
-  if {[finite_slack $pin]} {
+foreach pin $rest {
+  if {[finite_slack $pin] || ([check_clock $pin] && [clocked $pin])} {
     lappend case_disabled $pin
   } else {
     lappend unconstrained $pin
@@ -137,7 +195,8 @@ foreach pin $variable {
 
 # REPORTS
 set base [file rootname $::env(FLAT_REPORT)]
-foreach {suffix pins} [list case_disabled $case_disabled unconstrained $unconstrained] {
+foreach {suffix pins} [list unloaded $unloaded check_clocks $check_clocks case_disabled $case_disabled \
+                          unconstrained $unconstrained] {
   set list [open $base.$suffix.txt w]
   foreach pin $pins {
     puts $list [get_full_name $pin]
@@ -158,21 +217,27 @@ puts $report [format "setup_tns_ns %.4f" [expr {$setup_tns * 1e9}]]
 puts $report [format "hold_wns_ns %.4f" [expr {$hold * 1e9}]]
 puts $report [format "hold_tns_ns %.4f" [expr {$hold_tns * 1e9}]]
 puts $report "endpoints [llength $endpoints]"
+puts $report "unloaded_outputs [llength $unloaded]"
 puts $report "timed_endpoints $timed"
 puts $report "no_slack_endpoints [llength $open_endpoints]"
 puts $report "case_disabled_endpoints [llength $case_disabled]"
 puts $report "constant_endpoints [llength $constant]"
 puts $report "clock_cut_endpoints $cut"
+puts $report "check_clock_pins [llength $check_clocks]"
 puts $report "unconstrained_endpoints [llength $unconstrained]"
 puts $report "verdict $verdict"
 puts $report ""
-puts $report "no_slack_endpoints have neither a finite setup nor a finite hold slack under the"
-puts $report "mode's case analysis. case_disabled_endpoints are those of them whose pin is constant"
-puts $report "(constant_endpoints) or that have a finite slack once the mode's [llength $case_settings] set_case_analysis"
-puts $report "settings are removed. clock_cut_endpoints are the non-constant no_slack endpoints with a setup"
-puts $report "or hold check whose clock pin misses a rising or a falling arrival under case analysis."
-puts $report "unconstrained_endpoints have no finite slack either way, and only they are judged."
-puts $report "Lists: [file tail $base].case_disabled.txt, [file tail $base].unconstrained.txt"
+puts $report "endpoints are those sta lists. unloaded_outputs are output pins among them whose net has"
+puts $report "no load, and they are left out of every count below. no_slack_endpoints have neither a"
+puts $report "finite setup nor a finite hold slack under the mode's case analysis. check_clock_pins are"
+puts $report "clock pins among them whose only arcs are timing checks and that a clock reaches, so their"
+puts $report "checks are judged at the data pins. case_disabled_endpoints are those whose pin is constant"
+puts $report "(constant_endpoints) or that have a finite slack, or are reached by a clock as check clock"
+puts $report "pins, once the mode's [llength $case_settings] set_case_analysis settings are removed. clock_cut_endpoints are"
+puts $report "the non-constant no_slack endpoints with a setup or hold check whose clock pin misses a"
+puts $report "rising or a falling arrival under case analysis. unconstrained_endpoints are the rest, and"
+puts $report "only they are judged."
+puts $report "Lists: [join [lmap suffix {unloaded check_clocks case_disabled unconstrained} {string cat [file tail $base].$suffix.txt}] {, }]"
 puts $report ""
 puts -nonewline $report $paths
 close $report
