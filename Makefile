@@ -167,8 +167,9 @@ flat-verdicts:
 	done; exit $$status
 
 # The selftest must see flat timing fail on a missing SPEF, on an SDC that leaves the port
-# result_valid unconstrained, on one that cuts the port's arc so that its driver, still
-# loaded by the port, ends no timed path, and on a report that is missing or has no verdict line.
+# result_valid unconstrained, on one that ends a path at the port's driver and then cuts
+# it, so that a pin with a load is left unconstrained, and on a report that is missing or
+# has no verdict line.
 FLAT_SELFTEST  ?= build/flat-selftest
 flat-timing-selftest:
 	rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)/slice/layout $(FLAT_SELFTEST)/missing
@@ -180,8 +181,9 @@ flat-timing-selftest:
 	$(MAKE) $(FLAT_SELFTEST)/open/slow.func.rpt FLAT_DIR=$(FLAT_SELFTEST)/open FLAT_SDC=$(FLAT_SELFTEST)/open_port.sdc
 	grep -qx "result_valid" $(FLAT_SELFTEST)/open/slow.func.unconstrained.txt
 	grep -q "^verdict FAIL.*unconstrained" $(FLAT_SELFTEST)/open/slow.func.rpt
-	printf '%s\n' 'source $(CURDIR)/$(FLAT_SDC)' 'set_disable_timing [get_ports result_valid]' \
+	printf '%s\n' 'source $(CURDIR)/$(FLAT_SDC)' \
 	  'set driver [get_pins -of_objects [get_nets result_valid] -filter "direction == output"]' \
+	  'set_max_delay 1 -to $$driver' 'set_false_path -to $$driver' \
 	  'set file [open $(CURDIR)/$(FLAT_SELFTEST)/cut_driver.txt w]' 'puts $$file [get_full_name $$driver]' 'close $$file' \
 	  > $(FLAT_SELFTEST)/cut_port.sdc
 	$(MAKE) $(FLAT_SELFTEST)/cut/slow.func.rpt FLAT_DIR=$(FLAT_SELFTEST)/cut FLAT_SDC=$(FLAT_SELFTEST)/cut_port.sdc
