@@ -582,28 +582,80 @@ one core period (1.111 ns) and time no crossing as a synchronous path.
 Clocking plan
 -------------
 
-* ``core_clk`` enters at the centre of the south edge beside the AXI pins.
-  The tree builder makes the top's register tree from it: the band
-  registers, the staging unit, the control end, the clock gates and the
-  scan lockup latches. The partitions' clock pins are held out of that tree.
-* A trunk of its own feeds the four partition clock pins: a BUFx12 at the
-  port, one between each pair of partitions and one beside each pin, all in
-  the south band. Each partition has its own tree from its clock pin, and
-  its registers see the edge between 316 and 441 ps after the pin at SS
-  (the shortest and longest clock paths of its slow timing model).
-* Once the register tree is built, the flow compares the mean arrival at
-  the top's registers with the partition pins' arrival plus 379 ps (the
-  middle of that range), and a chain of buffers (about 24 ps each at SS) at
-  the root of whichever side is early brings them within 12 ps. Port
-  budgets are counted from that mean arrival.
-* ``fabric_clk`` and ``tck`` enter on the west edge with their interfaces and
-  drive small trees in the control end only.
-* In ``test_mode`` the fabric and TCK domains take ``core_clk`` through
-  ``clock_mux`` cells at their roots, so one clock drives every flop during
-  shift and capture.
+The top's ``core_clk`` registers hang on a trunk of fixed buffers. The tree
+builder builds only below the trunk's taps, because over a 4:1 strip its
+H-tree turns north and south at every level and it balances gated against
+free branches with delay chains at the root (review S17). In run T8 that tree
+put the top's registers between 1.0 and 1.4 ns at SS and needed 10,010 hold
+buffers.
+
+* ``core_clk`` enters at the centre of the south edge (x = 507 um), beside
+  the AXI pins. A BUFx12 at the port drives the band root and a feeder to
+  the control end.
+* The band root drives a spine along the south band with a trunk buffer
+  every 100 um, a riser in the centre channel and a spine along the north
+  band, also at 100 um. Each spine buffer drives a tap buffer beside it.
+* The feeder runs west along the south band, 6 um above the spine, to a
+  driver at the centre of the control end, which feeds six taps in two
+  columns and three rows over the control end.
+* Every register, clock gate and test clock mux input goes to its nearest
+  tap: a sink in the control end to a control end tap, any other to a band
+  tap. The tree builder then builds a tree below each tap and below each
+  clock gate (``-clk_nets``).
+* Trunk nets are routed at twice the width and spacing (non-default rule
+  ``clock_trunk``).
+* After the trees are built, the bands are delayed at the band root to the
+  control end's mean arrival, and then each tap to the latest tap's mean,
+  by chains of BUFx4 cells at the tap buffer's input. One buffer is
+  measured first and the count follows from it.
+* In ``test_mode`` the fabric and TCK registers take ``core_clk`` through
+  the test clock muxes. Each mux's core input is moved to the control end
+  trunk net from which the mux and the domain's tree bring the domain's
+  registers closest below the core registers' mean, and buffers make up the
+  rest. Shift and capture then see one clock with one mean arrival.
+* The four partition clock pins hang on a short trunk of their own from the
+  port (a BUFx12 between each pair of partitions and one beside each pin,
+  in the south band). Each partition's registers see the edge between 316
+  and 441 ps after its pin at SS (the shortest and longest clock paths of
+  its slow timing model), so the pins are balanced to 379 ps before the
+  top registers' mean by a chain of buffers at the root of whichever side
+  is early.
+* SRAM clock pins are held out of the tree builder and hang, each behind a
+  buffer of its own, on the net that feeds the nearest leaf of the register
+  tree.
+* ``fabric_clk`` and ``tck`` enter on the west edge with their interfaces
+  and drive small trees in the control end.
 * Every register group with an enable sits behind a ``clock_gate`` (an
-  ICGx1 cell) whose test enable is ``scan_en``: query and partial buses,
-  staging entries, score, softmax, PV, merge, BIST and the AHB registers.
+  ICGx1 cell) whose test enable is ``scan_en``.
+
+The targets of the register tree at SS are reported by the flow at the
+clock tree stage (FLW-0975 and FLW-0978 in the stage's log).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Figure
+     - Target
+     - Run T8 (tree builder)
+   * - Spread of the top registers' arrivals, 1% to 99%
+     - at most 150 ps
+     - 450 to 1,102 ps at placement estimate
+   * - Tap means
+     - within one buffer (27 ps)
+     - no taps
+   * - Partition registers against top registers
+     - within 12 ps of the mean
+     - within 12 ps
+   * - Port registers against the mean, func
+     - 55.6 ps (the clocks check's bar)
+     - 177 ps
+   * - Fabric and TCK registers in test_mode against the mean
+     - within 100 ps
+     - about 700 ps (FF)
+   * - Hold buffers after the tree
+     - under 3,000
+     - 10,010
 
 Resets
 ======

@@ -56,10 +56,10 @@ export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_DIR)/attn_slice/pdn.tcl
 
 # ROUTING
-# Global routing keeps what overflow five rounds leave, so that a congested run still
-# reaches detailed routing and shows where it is short.
+# Global routing stops the flow while overflow remains, since a detailed route on an
+# overflowing global route does not converge (run T8: 14,270 violations after six passes).
 export MAX_ROUTING_LAYER = M7
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_slice/pre_grt.tcl
 # Repair on global-route parasitics is skipped. After the tree, hold repair took 40
 # minutes on 18,660 endpoints and left 227 ps on scan hops, whose cause is the spread
@@ -68,11 +68,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, and on the congested route repair_antennas left no
 # routes for the parasitics estimate after it (EST-0005), so it is skipped.
 export SKIP_ANTENNA_REPAIR = 1
-# Detailed routing ends with its iteration 5, the sixth pass. On run T8's global route
-# the first five left 92,209, 29,067, 23,670, 17,027 and 14,761 violations in 111
-# minutes on 8 threads, and twenty passes would have taken hours more, so the top
-# reaches GDS with what six leave.
-export DETAILED_ROUTE_END_ITERATION = 5
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/pins.tcl
@@ -98,7 +93,7 @@ export RESET_CLONE_TILE      = 40
 # The control units are fenced into the control end, where they fill about half of the
 # free rows, so the target density must sit above that.
 export PLACE_DENSITY   = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_slice/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/attn_slice/post_place.tcl
 
 # CLOCK TREE

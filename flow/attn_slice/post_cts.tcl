@@ -1,3 +1,213 @@
+# TAP BALANCE
+# The bands are delayed at the band root to the mean arrival of the control end, then
+# every tap to the latest tap, by chains of buffers at the tap buffer's input. A first
+# buffer measures the delay of one.
+set ::tap_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::tap_delay_count 0
+
+proc tap_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match clktap_* [$inst getName]]} { return [$inst getName] }
+    set master [[$inst getMaster] getName]
+    set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc tap_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set tap [tap_of [sta::sta_to_db_pin $pin]]
+    if {$tap ne ""} { dict lappend arrivals $tap $arrival }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc insert_delay {iterm count} {
+  set block [ord::get_db_block]
+  lassign [[$iterm getInst] getLocation] x y
+  set net [$iterm getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set name clkdelay_$::tap_delay_count
+    incr ::tap_delay_count
+    set buffer [odb::dbInst_create $block $::tap_delay_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc group_means {arrivals} {
+  set control {}
+  set band {}
+  dict for {tap values} $arrivals {
+    if {[string match clktap_control_* $tap]} { lappend control {*}$values } else { lappend band {*}$values }
+  }
+  return [list [mean $control] [mean $band]]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set band_input [[$block findInst clktrunk_band] findITerm A]
+lassign [group_means [tap_arrivals]] control_mean band_mean
+utl::info FLW 973 "clock trunk: control end at [format %.1f $control_mean] ps, bands at [format %.1f $band_mean] ps"
+insert_delay $band_input 1
+estimate_parasitics -placement
+lassign [group_means [tap_arrivals]] control_mean band_after
+set step [expr {max(5.0, $band_after - $band_mean)}]
+set count [expr {int(round(($control_mean - $band_after) / $step))}]
+if {$count > 0} {
+  insert_delay $band_input $count
+  estimate_parasitics -placement
+}
+
+set arrivals [tap_arrivals]
+set target 0.0
+dict for {tap values} $arrivals {
+  set target [expr {max($target, [mean $values])}]
+}
+dict for {tap values} $arrivals {
+  set count [expr {int(round(($target - [mean $values]) / $step))}]
+  if {$count > 0} {
+    insert_delay [[$block findInst $tap] findITerm A] $count
+  }
+}
+estimate_parasitics -placement
+set all {}
+dict for {tap values} [tap_arrivals] {
+  utl::info FLW 974 [format "clock trunk: %-28s %5d registers, mean %.1f ps, %.1f to %.1f ps" $tap [llength $values] [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  lappend all {*}$values
+}
+set all [lsort -real $all]
+set total [llength $all]
+utl::info FLW 975 [format "clock trunk: %d delay buffers of %.1f ps; top registers from %.1f to %.1f ps, 1%% %.1f, median %.1f, 99%% %.1f" \
+  $::tap_delay_count $step [lindex $all 0] [lindex $all end] [lindex $all [expr {$total / 100}]] [lindex $all [expr {$total / 2}]] [lindex $all [expr {99 * $total / 100}]]]
+
+# TEST CLOCK BALANCE
+# In test_mode the fabric and TCK registers take core_clk through the test clock muxes.
+# Each mux's core input moves to the nearby trunk net from which the mux and its tree
+# bring those registers closest below the core registers' mean, and buffers make up the
+# rest, so that shift and capture see one clock.
+proc pin_arrival {name} {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} { return "" }
+  return $arrival
+}
+
+proc pins_mean {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} { lappend values $arrival }
+  }
+  return [mean $values]
+}
+
+proc registers_below {iterm} {
+  set found {}
+  set queue [list [$iterm getInst]]
+  set seen {}
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach sink [[$output getNet] getITerms] {
+        if {![$sink isInputSignal] && ![$sink isClocked]} continue
+        set next [$sink getInst]
+        if {[dict exists $seen [$next getName]]} continue
+        dict set seen [$next getName] 1
+        if {[[$next getMaster] isSequential] && ![string match ICG* [[$next getMaster] getName]]} {
+          lappend found [$next getName]
+        } else {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set core_mean [pins_mean [all_registers -clock core_clk -clock_pins -edge_triggered]]
+foreach clock {fabric_clk tck} {
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    dict set domain_of [get_full_name [get_cells -of_objects $pin]] $clock
+  }
+}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+foreach input $::test_clock_inputs {
+  set input_name [[$input getInst] getName]/[[$input getMTerm] getName]
+  set below [registers_below $input]
+  set domain ""
+  foreach name $below {
+    if {[dict exists $domain_of $name]} { set domain [dict get $domain_of $name]; break }
+  }
+  if {$domain eq ""} {
+    utl::warn FLW 976 "test clock: $input_name reaches no fabric or TCK register, left in place"
+    continue
+  }
+  set pins [all_registers -clock core_clk -clock_pins -edge_triggered]
+  set domain_pins {}
+  foreach pin $pins {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $domain_of $cell] && [dict get $domain_of $cell] eq $domain} { lappend domain_pins $pin }
+  }
+  set test_mean [pins_mean $domain_pins]
+  set below_delay [expr {$test_mean - [pin_arrival $input_name]}]
+  set want [expr {$core_mean - $below_delay}]
+  lassign [$input getAvgXY] found input_x input_y
+  set best ""
+  foreach net [concat $::clock_trunk_nets $::clock_tap_nets] {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    if {abs($x - $input_x) + abs($y - $input_y) > [ord::microns_to_dbu 120.0]} continue
+    set arrival [pin_arrival [$driver getName]/Y]
+    if {$arrival eq "" || $arrival > $want} continue
+    if {$best eq "" || $arrival > $best_arrival} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 977 "test clock: no trunk net near $input_name arrives before [format %.1f $want] ps"
+    continue
+  }
+  $input disconnect
+  $input connect $best
+  set count [expr {int(round(($want - $best_arrival - 15.0) / $step))}]
+  if {$count > 0} {
+    insert_delay $input $count
+  }
+  estimate_parasitics -placement
+  utl::info FLW 978 [format "test clock: %s (%s) on %s with %d buffers; its registers at %.1f ps in test_mode, core registers at %.1f ps" \
+    $input_name $domain [$best getName] [expr {max($count, 0)}] [pins_mean $domain_pins] $core_mean]
+}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+
 # PARTITION CLOCK TRUNK
 # A buffer at the core_clk port drives one buffer between each pair of partitions, and
 # each of those a buffer beside the clock pins of its two partitions. The trunk runs in

@@ -17,3 +17,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 961 "clock tree: [llength $::partition_clock_pins] partition clock pins held out of the tree"
+source $::env(FLOW_DIR)/attn_slice/clock_trunk.tcl
