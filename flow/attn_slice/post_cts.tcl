@@ -103,6 +103,45 @@ set total [llength $all]
 utl::info FLW 975 [format "clock trunk: %d delay buffers of %.1f ps; top registers from %.1f to %.1f ps, 1%% %.1f, median %.1f, 99%% %.1f" \
   $::tap_delay_count $step [lindex $all 0] [lindex $all end] [lindex $all [expr {$total / 100}]] [lindex $all [expr {$total / 2}]] [lindex $all [expr {99 * $total / 100}]]]
 
+# LEAF BALANCE
+# Gated and free registers of one tap differ by the clock gate and the depth of its tree.
+# Every leaf buffer whose registers' mean is early by more than half a step gets a chain
+# at its input, so that each leaf's registers meet the mean of the top's registers.
+set leaves {}
+set all {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} continue
+  lappend all $arrival
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  dict lappend leaves [$inst getName] $arrival
+}
+set top_mean [mean $all]
+set padded 0
+set before $::tap_delay_count
+dict for {name values} $leaves {
+  set count [expr {int(round(($top_mean - [mean $values]) / $step))}]
+  if {$count > 0} {
+    insert_delay [[$block findInst $name] findITerm A] $count
+    incr padded
+  }
+}
+estimate_parasitics -placement
+set all {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF"} { lappend all $arrival }
+}
+set all [lsort -real $all]
+set total [llength $all]
+utl::info FLW 979 [format "clock trunk: %d of %d leaves delayed by %d buffers to the mean of %.1f ps; top registers from %.1f to %.1f ps, 1%% %.1f, median %.1f, 99%% %.1f" \
+  $padded [dict size $leaves] [expr {$::tap_delay_count - $before}] $top_mean [lindex $all 0] [lindex $all end] [lindex $all [expr {$total / 100}]] [lindex $all [expr {$total / 2}]] [lindex $all [expr {99 * $total / 100}]]]
+
 # TEST CLOCK BALANCE
 # In test_mode the fabric and TCK registers take core_clk through the test clock muxes.
 # Each mux's core input moves to the nearby trunk net from which the mux and its tree
