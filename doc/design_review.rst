@@ -328,3 +328,74 @@ that covers the fix.
        above the channel west of the partition that they serve, so that
        every hop runs along the channels and the band.
      - run T8 (global route), scan shift simulation
+   * - S20
+     - Clock gates hang one level down in the tap trees, so the registers
+       behind a gate and its own tree arrive up to 200 ps after the free
+       registers of the same tap, which breaks the port registers' 55.6 ps
+       bar and brings hold buffers back (review of the trunk plan).
+     - serious
+     - After the taps are balanced, every leaf buffer whose registers are
+       early on the top registers' mean by more than half a buffer step gets
+       a chain at its input. Gates are not cloned per tap.
+     - clock tree stage log (FLW-0979), clocks check
+   * - S21
+     - An SRAM hung on the net that feeds its nearest leaf can end behind an
+       unrelated clock gate and lose its clock when that group is idle or in
+       BIST.
+     - serious
+     - No change. The flow walks back from each leaf through buffers only
+       and takes a leaf only if that walk ends on the ``core_clk`` port net,
+       so a leaf behind a gate is never chosen. The plan's text now says so.
+     - gate-level BIST (all 31 macros), clock tree stage log (FLW-0952)
+   * - S22
+     - The feeder to the control end reads as one unbuffered wire, and the
+       balancing chains are sized on the placement estimate at SS, so the
+       control end can land 25 to 100 ps off the bands at FF and after
+       routing.
+     - serious
+     - The feeder has a trunk buffer every 100 um, as the spines do (text
+       fixed). Re-balancing on extracted parasitics after routing and a
+       skew check at FF are open.
+     - clocks check at every corner
+   * - S23
+     - A lopsided partition trunk would clock the east partitions 32 to
+       125 ps after the west ones, which one chain at the root cannot fix.
+     - moderate
+     - No change. The port stands in the channel between partitions 1 and
+       2, and the pair buffers at the middle of each pair, 164 um on either
+       side, so both branches are equal by construction, behind a buffer at
+       the port.
+     - clocks check (partition pins)
+   * - S24
+     - The partitions are balanced on the middle of their 316 to 441 ps
+       clock paths, and their trunk shares no buffer with the top's, so a
+       partition-to-merge path can lose about 245 ps to skew and derate
+       where the plan counts 12 ps.
+     - moderate
+     - Open. Balancing on the partition's port registers and branching the
+       partition trunk from the top trunk are the fixes in view.
+     - flat timing
+   * - S25
+     - Padding the near taps to the farthest one leaves about 0.8 ns of
+       latency that no two regions share, about 70 ps of derate on paths
+       between regions.
+     - moderate
+     - Open. The control end at the centre of the strip (the fallback plan)
+       or more risers would shorten the trunk.
+     - slack check
+   * - S26
+     - If a fabric or TCK register clocks before the core register that
+       follows it in a chain, the shift hop fails hold.
+     - moderate
+     - No change. Every chain step between clock domains has a lockup latch
+       (the scan stitching script), and the test clock muxes put the
+       fabric and TCK registers within 10 ps of the core mean at SS.
+     - hold check in shift and capture, scan shift simulation
+   * - S27
+     - In test_mode the TAP runs on ``core_clk`` while its ports keep half
+       the TCK period.
+     - minor
+     - No change. Test ports take half the period of the clock that times
+       them, 5 ns in shift and capture, and ``test_mode`` is a port, not a
+       TAP register.
+     - slack check in shift and capture

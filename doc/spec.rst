@@ -595,9 +595,9 @@ buffers.
 * The band root drives a spine along the south band with a trunk buffer
   every 100 um, a riser in the centre channel and a spine along the north
   band, also at 100 um. Each spine buffer drives a tap buffer beside it.
-* The feeder runs west along the south band, 6 um above the spine, to a
-  driver at the centre of the control end, which feeds six taps in two
-  columns and three rows over the control end.
+* The feeder runs west along the south band, 6 um above the spine, with a
+  trunk buffer every 100 um, to a driver at the centre of the control end,
+  which feeds six taps in two columns and three rows over the control end.
 * Every register, clock gate and test clock mux input goes to its nearest
   tap: a sink in the control end to a control end tap, any other to a band
   tap. The tree builder then builds a tree below each tap and below each
@@ -607,7 +607,10 @@ buffers.
 * After the trees are built, the bands are delayed at the band root to the
   control end's mean arrival, and then each tap to the latest tap's mean,
   by chains of BUFx4 cells at the tap buffer's input. One buffer is
-  measured first and the count follows from it.
+  measured first and the count follows from it. Last, every leaf buffer
+  whose registers are early on the top registers' mean by more than half a
+  step gets a chain at its input, which brings gated and free registers
+  together.
 * In ``test_mode`` the fabric and TCK registers take ``core_clk`` through
   the test clock muxes. Each mux's core input is moved to the control end
   trunk net from which the mux and the domain's tree bring the domain's
@@ -621,8 +624,8 @@ buffers.
   top registers' mean by a chain of buffers at the root of whichever side
   is early.
 * SRAM clock pins are held out of the tree builder and hang, each behind a
-  buffer of its own, on the net that feeds the nearest leaf of the register
-  tree.
+  buffer of its own, on the net that feeds the nearest ungated leaf of the
+  register tree (one reached from the port through buffers only).
 * ``fabric_clk`` and ``tck`` enter on the west edge with their interfaces
   and drive small trees in the control end.
 * Every register group with an enable sits behind a ``clock_gate`` (an
