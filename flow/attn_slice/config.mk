@@ -49,6 +49,10 @@ export CONTROL_END_UNITS   = u_scheduler u_block_table u_ahb_slave u_tap_ctrl u_
                              u_store_bist_seq u_table_bist_seq
 export FENCE_EXCLUDE       = u_scheduler.u_chain
 export FETCH_UNITS         = u_fetch_unit u_read_staging
+export NORTH_BAND_PIPES    = g_partition*.u_part_valid_pipe g_partition*.u_part_data_pipe \
+                             g_partition*.u_bist_result_pipe
+export SOUTH_BAND_PIPES    = u_block_pipe u_block_valid_pipe u_lookup_valid_pipe u_lookup_index_pipe \
+                             u_lookup_done_pipe u_lookup_page_pipe u_kv_base_pipe
 export FETCH_FENCE_WIDTH   = 320
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2

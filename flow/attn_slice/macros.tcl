@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
 # placer takes a fence as its bounding box, so each fence is one rectangle. Register
 # chains that carry a bus along the bands, one stage per partition pitch, stay out of
 # the fences (FENCE_EXCLUDE).
-proc fence_units {name x0 y0 x1 y1 units} {
+proc fence_units {name x0 y0 x1 y1 units {gates only}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
@@ -200,7 +200,7 @@ proc fence_units {name x0 y0 x1 y1 units} {
     }
   }
   dict for {id value} $flags {
-    if {$value == 1} { dict set fenced $id 1 }
+    if {$value == 1 || ($gates eq "any" && ($value & 1))} { dict set fenced $id 1 }
   }
 
   foreach inst [$block getInsts] {
@@ -229,7 +229,21 @@ foreach inst [$block getInsts] {
     set split_y [expr {max($split_y, [ord::dbu_to_microns [[$inst getBBox] yMax]] + $halo)}]
   }
 }
-fence_units merge $core_x0 $split_y $fence_x1 $core_y1 $::env(MERGE_UNITS)
+# BAND PIPES
+# The register pipes between the partitions or the fetch unit and the control end run
+# along the bands. Left free, the placer put their stages on the straight line, which
+# crosses the partitions, and the legalizer moved them into the channel west of
+# partition 1 at mid-height, from where their nets crossed partition 0 (run T10: 64
+# stages of partition 3's partial pipe there).
+set north_y0 [expr {$partition_y0 + [macro_height [lindex $partitions 0]]}]
+fence_units north_pipes $core_x0 $north_y0 $core_x1 $core_y1 $::env(NORTH_BAND_PIPES)
+fence_units south_pipes $core_x0 $core_y0 $core_x1 $partition_y0 $::env(SOUTH_BAND_PIPES)
+
+# The merge unit's fence also takes every gate that reaches one of its registers. With
+# only the gates whose whole fan-out ended there, 1,634 gates of the merge paths stood
+# in the north band above partition 0, and 362 of its nets crossed the band's entry twice
+# (run T8, track budget).
+fence_units merge $core_x0 $split_y $fence_x1 $core_y1 $::env(MERGE_UNITS) any
 fence_units control_end $core_x0 $core_y0 $fence_x1 $split_y $::env(CONTROL_END_UNITS)
 
 # FETCH UNIT
