@@ -229,15 +229,20 @@ foreach inst [$block getInsts] {
     set split_y [expr {max($split_y, [ord::dbu_to_microns [[$inst getBBox] yMax]] + $halo)}]
   }
 }
+
 # BAND PIPES
 # The register pipes between the partitions or the fetch unit and the control end run
 # along the bands. Left free, the placer put their stages on the straight line, which
 # crosses the partitions, and the legalizer moved them into the channel west of
 # partition 1 at mid-height, from where their nets crossed partition 0 (run T10: 64
-# stages of partition 3's partial pipe there).
+# stages of partition 3's partial pipe there). Fences must not overlap, so the north
+# pipes take the band east of the control end's fences and the south pipes the band
+# between them and the fetch unit's fence.
+set centre [expr {($partition_x0 + 2 * $partition_pitch) - $partition_channel / 2}]
+set fetch_half_width [expr {$::env(FETCH_FENCE_WIDTH) / 2.0}]
 set north_y0 [expr {$partition_y0 + [macro_height [lindex $partitions 0]]}]
-fence_units north_pipes $core_x0 $north_y0 $core_x1 $core_y1 $::env(NORTH_BAND_PIPES)
-fence_units south_pipes $core_x0 $core_y0 $core_x1 $partition_y0 $::env(SOUTH_BAND_PIPES)
+fence_units north_pipes $fence_x1 $north_y0 $core_x1 $core_y1 $::env(NORTH_BAND_PIPES)
+fence_units south_pipes $fence_x1 $core_y0 [expr {$centre - $fetch_half_width}] $partition_y0 $::env(SOUTH_BAND_PIPES)
 
 # The merge unit's fence also takes every gate that reaches one of its registers. With
 # only the gates whose whole fan-out ended there, 1,634 gates of the merge paths stood
@@ -250,7 +255,5 @@ fence_units control_end $core_x0 $core_y0 $fence_x1 $split_y $::env(CONTROL_END_
 # The fetch unit meets the AXI pins and the read staging at the centre of the south band.
 # Its traffic to the control end passes registered pipes, so it is held at the centre.
 # In the control end, axi_arready crossed 300 um to its address registers (run T5).
-set centre [expr {($partition_x0 + 2 * $partition_pitch) - $partition_channel / 2}]
-set fetch_half_width [expr {$::env(FETCH_FENCE_WIDTH) / 2.0}]
 fence_units fetch [expr {$centre - $fetch_half_width}] $core_y0 [expr {$centre + $fetch_half_width}] \
   $partition_y0 $::env(FETCH_UNITS)
