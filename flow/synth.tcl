@@ -5,7 +5,32 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # COARSE AND FINE SYNTHESIS
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+if {[env_var_equals SYNTH_KEEP_REGISTERS 1]} {
+  # The coarse steps of synth are written out so that every RTL register keeps one
+  # register of its own, which the RTL comparison of sign-off pairs by name. The FSM
+  # pass, memory widening and read-port flop merging are left out, and every flip-flop
+  # is kept so that opt merges none.
+  synth -flatten -run :coarse {*}$synth_args
+  yosys proc
+  check
+  flatten
+  opt_expr
+  opt_clean
+  check
+  setattr -set keep 1 t:\$dff t:\$adff t:\$dffe t:\$sdff t:\$sdffe t:\$sdffce t:\$aldff
+  opt -nodffe -nosdff
+  opt
+  wreduce
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt
+  memory -nomap -nowiden -nordff
+  opt_clean
+} else {
+  synth -flatten -run :fine {*}$synth_args
+}
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \

@@ -14,6 +14,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # The exp and log-add tables are ROMs that map to logic, and the largest holds 12,544 bits.
 export SYNTH_MEMORY_MAX_BITS  = 16384
 
+# Synthesis keeps every register apart, so that the RTL comparison of sign-off can pair
+# each with its RTL register. With the stock steps the pipe stages were packed into wide
+# words, the BIST controller's state was recoded and equal registers were merged, and
+# 10,321 of 16,092 registers stayed unpaired (run L1).
+export SYNTH_KEEP_REGISTERS   = 1
+
 # PARTITIONS
 # The four partitions are one hardened block, synthesized here as a black box and
 # placed from its abstract and timing views.
