@@ -548,13 +548,15 @@ module attn_slice
 
   // PARTITIONS
   for (genvar p = 0; p < 4; p++) begin : g_partition
-    logic [7:0] chain_in;
+    (* keep *) logic [7:0] chain_in;   // kept for the scan script, which places its gates
 
     // Chain k runs from the top's segment through partitions 0 and 1, chain 8 + k through 2 and 3.
+    // Every chain input is held low outside shift, so that case analysis removes the paths
+    // into the partition's first scan flops from func and bist.
     if (p == 0 || p == 2) begin : g_chain_head
-      assign chain_in = scan_in[4*p +: 8];
+      assign chain_in = scan_in[4*p +: 8] & {8{scan_en}};
     end else begin : g_chain_tail
-      assign chain_in = part_scan_out[p-1];
+      assign chain_in = part_scan_out[p-1] & {8{scan_en}};
     end
 
     attn_partition u_partition (
