@@ -96,7 +96,7 @@ in run T8, because this configuration has no entries for them yet.
      - -3.72 ps, TNS -17.76 ps
    * - scan shift, placed top
      - 16 of 16 (final top)
-     - SCANSIM
+     - 16 of 16 (31,908 flops, longest chain 1,995)
 
 The placed setup is not a measure of this change alone. The top's flow of
 8e93415 also differs from T8's in its clock trunk, the ``test_mode`` repair and

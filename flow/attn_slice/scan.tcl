@@ -27,8 +27,48 @@ proc iterm_net {iterm} {
   return $net
 }
 
+# The RTL gates every partition's chain input with scan_en. The gate is the AND that
+# drives the partition's scan_in pin, with one input on scan_en, through the buffers
+# that synthesis put on its fanout, and the other on the chain data.
+set ::scan_enable [port_net scan_en]
+proc unbuffered {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+  }
+  return $net
+}
+
+proc chain_gate {partition lane} {
+  set pin [$partition findITerm scan_in\[$lane\]]
+  set net [$pin getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match AND2x*_ASAP7_75t_* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 947 "scan: [$partition getName] scan_in\[$lane\] is not driven by an AND gate"
+  }
+  set gate [$driver getInst]
+  set data {}
+  set enabled 0
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[$iterm getNet] ne "NULL" && [unbuffered [$iterm getNet]] eq $::scan_enable} {
+      incr enabled
+    } else {
+      lappend data $iterm
+    }
+  }
+  if {$enabled != 1 || [llength $data] != 1} {
+    utl::error FLW 948 "scan: gate [$gate getName] of [$partition getName] scan_in\[$lane\] has no single scan_en input"
+  }
+  return [list $gate [lindex $data 0]]
+}
+
 # Each partition has a clock tree of its own, so every hop out of a partition passes a
 # lockup latch on that partition's clock net.
+set head_gates {}
+set head_inputs {}
+set link_gates {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set lane [expr {$chain % 8}]
   set head [partition_of [expr {$chain < 8 ? 0 : 2}]]
@@ -42,51 +82,39 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {[llength $segment_in] != 1} {
     utl::error FLW 942 "scan: scan_in\[$chain\] feeds [llength $segment_in] segment heads"
   }
-  if {[[$head findITerm scan_in\[$lane\]] getNet] ne $port_net} {
+  lassign [chain_gate $head $lane] head_gate head_data
+  if {[$head_data getNet] ne $port_net} {
     utl::error FLW 943 "scan: scan_in\[$chain\] does not reach [$head getName]"
   }
+  dict set head_gates $chain $head_gate
+  dict set head_inputs $chain $head_data
 
   # The hop into the tail partition passes a lockup latch that opens on the falling
   # edge, and the partition's timing model keeps the arc to its first scan flop whatever
   # scan_en is, so the hop had half a functional period (-109 ps after the tree in run
-  # T7). The latch output passes an AND with scan_en, so that case analysis removes
-  # the hop from func and bist as at the chain heads.
-  set tail_in [$tail findITerm scan_in\[$lane\]]
-  set link [$tail_in getNet]
-  $tail_in disconnect
-  set latched [insert_lockup $link [[$head findITerm core_clk] getNet] \
-    [$head findITerm scan_out\[$lane\]] scan_lockup_head_$chain]
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_link_gate_$chain]
-  [$gate findITerm A] connect $latched
-  [$gate findITerm B] connect [port_net scan_en]
-  set gated [odb::dbNet_create $block scan_link_gated_$chain]
-  [$gate findITerm Y] connect $gated
-  $tail_in connect $gated
-  lassign [$tail_in getAvgXY] found x y
-  if {!$found} {
-    lassign [$tail getLocation] x y
+  # T7). The latch stands in front of the RTL's gate, so that case analysis still
+  # removes the hop from func and bist as at the chain heads.
+  lassign [chain_gate $tail $lane] link_gate link_data
+  set link [$link_data getNet]
+  if {[[$head findITerm scan_out\[$lane\]] getNet] ne $link} {
+    utl::error FLW 949 "scan: [$tail getName] scan_in\[$lane\] is not gated from [$head getName] scan_out\[$lane\]"
   }
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  $link_data disconnect
+  $link_data connect [insert_lockup $link [[$head findITerm core_clk] getNet] \
+    [$head findITerm scan_out\[$lane\]] scan_lockup_head_$chain]
+  dict set link_gates $chain $link_gate
 
-  # The head partition takes its chain input through an AND with scan_en. Outside shift
-  # the input is then held at 0, so case analysis removes the path from the west-edge
-  # port to the partition's first scan flop, which took half a functional period at the
-  # port and crossed up to 480 um (-208 ps after placement in run T5).
+  # The head partition's gate holds its chain input at 0 outside shift, so case analysis
+  # removes the path from the west-edge port to the partition's first scan flop, which
+  # took half a functional period at the port and crossed up to 480 um (-208 ps after
+  # placement in run T5). The gate starts at the partition's pin.
   set head_in [$head findITerm scan_in\[$lane\]]
-  $head_in disconnect
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_in_gate_$chain]
-  [$gate findITerm A] connect $port_net
-  [$gate findITerm B] connect [port_net scan_en]
-  set gated [odb::dbNet_create $block scan_in_gated_$chain]
-  [$gate findITerm Y] connect $gated
-  $head_in connect $gated
   lassign [$head_in getAvgXY] found x y
   if {!$found} {
     lassign [$head getLocation] x y
   }
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  $head_gate setLocation $x $y
+  $head_gate setPlacementStatus PLACED
 
   set segment_in [lindex $segment_in 0]
   $segment_in disconnect
@@ -179,20 +207,21 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set tail [partition_of [expr {$chain < 8 ? 1 : 3}]]
   set y [expr {$band_y + $chain * $row_pitch}]
   fix_in_row [$block findInst scan_lockup_head_$chain] [partition_west_channel $head] $y
-  fix_in_row [$block findInst scan_link_gate_$chain] [partition_west_channel $tail] $y
+  fix_in_row [dict get $link_gates $chain] [partition_west_channel $tail] $y
   fix_in_row [$block findInst scan_lockup_tail_$chain] [expr {[partition_west_channel $tail] + $role_step}] $y
   if {$chain < 8} continue
 
   # The chain input for partition 2 passes a buffer above the control end's channel.
-  set gate [$block findInst scan_in_gate_$chain]
+  set gate [dict get $head_gates $chain]
   fix_in_row $gate [expr {[partition_west_channel $head] + $role_step}] $y
-  set port_net [[$gate findITerm A] getNet]
+  set data [dict get $head_inputs $chain]
+  set port_net [$data getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_in_route_$chain]
   set routed [odb::dbNet_create $block scan_in_routed_$chain]
-  [$gate findITerm A] disconnect
+  $data disconnect
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $routed
-  [$gate findITerm A] connect $routed
+  $data connect $routed
   fix_in_row $buffer $control_channel $y
 }
 utl::info FLW 945 "scan: hop cells of 16 chains fixed in the north band from [ord::dbu_to_microns $band_y] um"
