@@ -3,9 +3,10 @@ I1: SRAM macro grids of the top against static IR drop
 
 Run T8's IR check (``--only ir``) measured 1.88% on VDD and 1.70% on VSS
 against the top's 1.4%, both at the block-table macros. We tried three
-changes to the SRAM macro grids of the top's power grid. None of them met
-the limit, two of them broke the grid, and the power grid is left as it was
-in T8.
+changes to the SRAM macro grids. None of them met the limit, and two broke
+the grid. A fourth change, a second set of M8 and M9 straps in the core
+grid, brings VSS within the limit and VDD to 1.50%. That change is committed
+and still misses on VDD.
 
 Method
 ------
@@ -92,6 +93,9 @@ Variants
    * - V3: SRAM grid with M6 at 2.7 um, tied to the core's M7
      - 2.394%, 16.76 mV, bank 0 (worse)
      - not run
+   * - V4: core grid with a second set of M8 and M9 straps (committed)
+     - 1.4973%, 10.48 mV, bank 0
+     - 1.3483%, 9.44 mV, bank 1
 
 A layer that the SRAM grid draws replaces the core grid's straps of that
 layer inside the macro and its halo. In V3 this cut the core's M6 straps
@@ -101,10 +105,16 @@ store, together with one bump's feed points. In V1 the SRAM grid's straps
 from M6 up did not join the core grid, which left the store's supply pins
 floating.
 
+In V4 the new straps sit at an offset of 17.5 um, halfway between the
+existing ones, whose offset of 5.0 um the bump table follows. Every feed
+point stays on its strap.
+
 Track cost
 ----------
 
-No change is committed, so no track is taken. On the rebuilt database V3
+The committed change (V4) adds straps on M8 and M9 only, which carry no
+signal, so it takes no routing track over or beside the macros, and no M6
+track in the passage north of the store. On the rebuilt database V3
 put 31 M6 straps per net over the store (against 15). North of the store
 (y above 173.09 um, x 139.81 to 173.06 um) it left 6 straps per net against
 7, because the halo removed one core strap, so it took no M6 track from the
@@ -113,21 +123,18 @@ passage. The M6 straps were counted as shapes, not as routing tracks.
 Next step
 ---------
 
-A fix needs more metal from the bumps to this corner, not only at the
-macros. We would add M8 and M9 straps to the core grid over the control end
-between x 140 and 183 um, where no signal is routed, at the core's own pitch
-and offset so that the bump feed points stay on straps. After that, a second
-M7 strap per net over the block table, tied to the core's M6, should be
-tried. Each step is to be measured with the same script before a sign-off
-run.
+VDD still misses by 0.7 mV at bank 0. The next step to try is a second M7
+strap per net over the block table, tied to the core's M6 without
+replacing it, or narrower spacing of M8 and M9 over the control end only.
+Each step should be measured with the same script before a sign-off run.
 
 Not checked
 -----------
 
-* No variant reached the limit, and no sign-off run was made on a changed
-  grid.
-* VSS was measured for the committed grid and for V1 only.
-* DRC of the rebuilt grids, and how the variants would route, were not
-  checked.
+* No variant reached the limit on both nets, and no sign-off run was made
+  on a changed grid. The flow was not rerun with the committed grid.
+* VSS was not measured for V2 and V3.
+* DRC of the rebuilt grids, the legality of the new M7 to M9 vias, and how
+  the variants would route, were not checked.
 * The measuring script lives in the build folder and is not part of the
   repository.
