@@ -57,8 +57,6 @@ export FENCE_EXCLUDE       = u_scheduler.u_chain
 export FETCH_UNITS         = u_fetch_unit u_read_staging
 export NORTH_BAND_PIPES    = g_partition*.u_part_valid_pipe g_partition*.u_part_data_pipe \
                              g_partition*.u_bist_result_pipe
-export SOUTH_BAND_PIPES    = u_block_pipe u_block_valid_pipe u_lookup_valid_pipe u_lookup_index_pipe \
-                             u_lookup_done_pipe u_lookup_page_pipe u_kv_base_pipe
 export FETCH_FENCE_WIDTH   = 320
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
@@ -103,7 +101,7 @@ export RESET_CLONE_TILE      = 40
 # The control units are fenced into the control end, where they fill about half of the
 # free rows, so the target density must sit above that.
 export PLACE_DENSITY   = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_slice/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/attn_slice/post_place.tcl
 
 # CLOCK TREE

@@ -98,6 +98,58 @@ set door [odb::dbBlockage_create $block \
   [ord::microns_to_dbu $partition_x0] [ord::microns_to_dbu $core_y1]]
 $door setSoft
 
+# CHANNELS AT MID-HEIGHT
+# The channels between partitions have no rows more than 20 um from a band, so no cell
+# stands there. Over a partition the top has only M7, which runs north to south, and
+# the nets of the repair buffers and pipe stages that stood there crossed partition 0
+# against that direction on their way to the control end (run T8: rows of detailed-route
+# violations across partitions 0 and 1). A placement blockage there stopped the
+# legalizer on cells already placed in the channel (run T11). The centre channel keeps
+# rows for 10 um at mid-height, where the clock trunk's riser stands.
+set mouth 20.0
+set channels {}
+for {set index 0} {$index < [llength $partitions] - 1} {incr index} {
+  set x0 [ord::dbu_to_microns [[[lindex $partitions $index] getBBox] xMax]]
+  set x1 [ord::dbu_to_microns [[[lindex $partitions [expr {$index + 1}]] getBBox] xMin]]
+  lappend channels [list $x0 $x1]
+}
+set cut_y0 [expr {$partition_y0 + $mouth}]
+set cut_y1 [expr {$partition_y0 + [macro_height [lindex $partitions 0]] - $mouth}]
+set riser_y [expr {$partition_y0 + [macro_height [lindex $partitions 0]] / 2.0}]
+set riser_x [expr {$partition_x0 + 2 * $partition_pitch - $partition_channel / 2}]
+set cut 0
+foreach row [$block getRows] {
+  set row_y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
+  if {$row_y < $cut_y0 || $row_y > $cut_y1} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set row_box [$row getBBox]
+  set pieces {}
+  set from [$row_box xMin]
+  foreach channel $channels {
+    lassign $channel x0 x1
+    if {abs($row_y - $riser_y) < 5.0 && $riser_x > $x0 && $riser_x < $x1} continue
+    set left [expr {[ord::microns_to_dbu $x0] - ([ord::microns_to_dbu $x0] - [$row_box xMin]) % $site_width}]
+    set right [expr {[ord::microns_to_dbu $x1] + ($site_width - ([ord::microns_to_dbu $x1] - [$row_box xMin]) % $site_width) % $site_width}]
+    if {$left > $from} { lappend pieces [list $from $left] }
+    set from $right
+  }
+  if {$from < [$row_box xMax]} { lappend pieces [list $from [$row_box xMax]] }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set origin_y [lindex [$row getOrigin] 1]
+  odb::dbRow_destroy $row
+  set piece_index 0
+  foreach piece $pieces {
+    lassign $piece left right
+    odb::dbRow_create $block ${name}_$piece_index $site $left $origin_y $orient HORIZONTAL \
+      [expr {($right - $left) / $site_width}] $site_width
+    incr piece_index
+  }
+  incr cut
+}
+utl::info FLW 938 "channels: $cut rows cut at [llength $channels] channels between [format %.2f $cut_y0] and [format %.2f $cut_y1] um"
+
 # Every macro must stay inside the core after snapping.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -116,7 +168,7 @@ foreach inst [$block getInsts] {
 # placer takes a fence as its bounding box, so each fence is one rectangle. Register
 # chains that carry a bus along the bands, one stage per partition pitch, stay out of
 # the fences (FENCE_EXCLUDE).
-proc fence_units {name x0 y0 x1 y1 units {gates only}} {
+proc fence_units {name x0 y0 x1 y1 units} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
@@ -200,7 +252,7 @@ proc fence_units {name x0 y0 x1 y1 units {gates only}} {
     }
   }
   dict for {id value} $flags {
-    if {$value == 1 || ($gates eq "any" && ($value & 1))} { dict set fenced $id 1 }
+    if {$value == 1} { dict set fenced $id 1 }
   }
 
   foreach inst [$block getInsts] {
@@ -230,30 +282,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# BAND PIPES
-# The register pipes between the partitions or the fetch unit and the control end run
-# along the bands. Left free, the placer put their stages on the straight line, which
-# crosses the partitions, and the legalizer moved them into the channel west of
-# partition 1 at mid-height, from where their nets crossed partition 0 (run T10: 64
-# stages of partition 3's partial pipe there). Fences must not overlap, so the north
-# pipes take the band east of the control end's fences and the south pipes the band
-# between them and the fetch unit's fence.
-set centre [expr {($partition_x0 + 2 * $partition_pitch) - $partition_channel / 2}]
-set fetch_half_width [expr {$::env(FETCH_FENCE_WIDTH) / 2.0}]
+# NORTH BAND PIPES
+# The register pipes that return the partitions' partials, done flags and BIST results
+# to the control end run along the north band. Left free, the placer put their stages
+# on the straight line, which crosses the partitions, and the legalizer moved them into
+# the channel west of partition 1 at mid-height, from where their nets crossed
+# partition 0 (run T10: 64 stages of partition 3's partial pipe there). Fences must not
+# overlap, so this one starts east of the control end's fences.
 set north_y0 [expr {$partition_y0 + [macro_height [lindex $partitions 0]]}]
 fence_units north_pipes $fence_x1 $north_y0 $core_x1 $core_y1 $::env(NORTH_BAND_PIPES)
-fence_units south_pipes $fence_x1 $core_y0 [expr {$centre - $fetch_half_width}] $partition_y0 $::env(SOUTH_BAND_PIPES)
 
-# The merge unit's fence also takes every gate that reaches one of its registers. With
-# only the gates whose whole fan-out ended there, 1,634 gates of the merge paths stood
-# in the north band above partition 0, and 362 of its nets crossed the band's entry twice
-# (run T8, track budget).
-fence_units merge $core_x0 $split_y $fence_x1 $core_y1 $::env(MERGE_UNITS) any
+fence_units merge $core_x0 $split_y $fence_x1 $core_y1 $::env(MERGE_UNITS)
 fence_units control_end $core_x0 $core_y0 $fence_x1 $split_y $::env(CONTROL_END_UNITS)
 
 # FETCH UNIT
 # The fetch unit meets the AXI pins and the read staging at the centre of the south band.
 # Its traffic to the control end passes registered pipes, so it is held at the centre.
 # In the control end, axi_arready crossed 300 um to its address registers (run T5).
+set centre [expr {($partition_x0 + 2 * $partition_pitch) - $partition_channel / 2}]
+set fetch_half_width [expr {$::env(FETCH_FENCE_WIDTH) / 2.0}]
 fence_units fetch [expr {$centre - $fetch_half_width}] $core_y0 [expr {$centre + $fetch_half_width}] \
   $partition_y0 $::env(FETCH_UNITS)
