@@ -14,6 +14,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # The exp and log-add tables are ROMs that map to logic, and the largest holds 12,544 bits.
 export SYNTH_MEMORY_MAX_BITS  = 16384
 
+# Synthesis keeps every register apart, so that the RTL comparison of sign-off can pair
+# each with its RTL register. With the stock steps the pipe stages were packed into wide
+# words, the BIST controller's state was recoded and equal registers were merged, and
+# 10,321 of 16,092 registers stayed unpaired (run L1).
+export SYNTH_KEEP_REGISTERS   = 1
+
 # PARTITIONS
 # The four partitions are one hardened block, synthesized here as a black box and
 # placed from its abstract and timing views.
@@ -49,6 +55,8 @@ export CONTROL_END_UNITS   = u_scheduler u_block_table u_ahb_slave u_tap_ctrl u_
                              u_store_bist_seq u_table_bist_seq
 export FENCE_EXCLUDE       = u_scheduler.u_chain
 export FETCH_UNITS         = u_fetch_unit u_read_staging
+export NORTH_BAND_PIPES    = g_partition*.u_part_valid_pipe g_partition*.u_part_data_pipe \
+                             g_partition*.u_bist_result_pipe
 export FETCH_FENCE_WIDTH   = 320
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
@@ -56,10 +64,10 @@ export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_DIR)/attn_slice/pdn.tcl
 
 # ROUTING
-# Global routing keeps what overflow five rounds leave, so that a congested run still
-# reaches detailed routing and shows where it is short.
+# Global routing stops the flow while overflow remains, since a detailed route on an
+# overflowing global route does not converge (run T8: 14,270 violations after six passes).
 export MAX_ROUTING_LAYER = M7
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_slice/pre_grt.tcl
 # Repair on global-route parasitics is skipped. After the tree, hold repair took 40
 # minutes on 18,660 endpoints and left 227 ps on scan hops, whose cause is the spread
@@ -68,11 +76,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, and on the congested route repair_antennas left no
 # routes for the parasitics estimate after it (EST-0005), so it is skipped.
 export SKIP_ANTENNA_REPAIR = 1
-# Detailed routing ends with its iteration 5, the sixth pass. On run T8's global route
-# the first five left 92,209, 29,067, 23,670, 17,027 and 14,761 violations in 111
-# minutes on 8 threads, and twenty passes would have taken hours more, so the top
-# reaches GDS with what six leave.
-export DETAILED_ROUTE_END_ITERATION = 5
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/pins.tcl
