@@ -886,6 +886,19 @@ query broadcast, the split ports, the partial buses, the fetch requests and
 the BIST bus. No lane is longer than two partition pitches from the staging
 unit.
 
+Over a partition the top has only M7, which runs north to south, so a cell in
+a channel at mid-height whose nets lead to the control end forces them across
+partition 0 against that direction. In run T8 the legalizer put 64 stages of
+partition 3's partial pipe and about 320 repair buffers in the channel west of
+partition 1, and detailed routing left rows of violations across partitions 0
+and 1 there. Two rules keep the channels for north to south wiring.
+
+* The channels have no rows more than 20 um from a band, so no cell can be
+  placed there. The centre channel keeps 10 um of rows at mid-height for the
+  clock trunk's riser.
+* The pipes that return the partials, done flags and BIST results to the
+  control end are fenced into the north band during global placement.
+
 Track budget
 ------------
 
