@@ -228,3 +228,6 @@ utl::info FLW 945 "scan: hop cells of 16 chains fixed in the north band from [or
 
 # RESET REGISTER CLONES
 source $::env(FLOW_DIR)/clone_resets.tcl
+
+# NORTH BAND PIPES
+source $::env(FLOW_DIR)/attn_slice/band_pipes.tcl
