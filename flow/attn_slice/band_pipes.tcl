@@ -25,7 +25,22 @@ if {[dict size $stages] != 10} {
   utl::error FLW 947 "band pipes: [dict size $stages] stage columns, expected 10"
 }
 
-set north_y0 [expr {[[[lindex $partitions 0 1] getBBox] yMax] + [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]}]
+set partition_top [[[lindex $partitions 0 1] getBBox] yMax]
+
+# The first row above the partitions at x, past the rows that the macro halo removed.
+proc first_row_above {x y} {
+  set found ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y || $x < [$box xMin] || $x >= [$box xMax]} continue
+    if {$found eq "" || [$box yMin] < $found} { set found [$box yMin] }
+  }
+  if {$found eq ""} {
+    utl::error FLW 949 "band pipes: no row above [ord::dbu_to_microns $y] um at [ord::dbu_to_microns $x] um"
+  }
+  return $found
+}
+
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set column_offset [ord::microns_to_dbu 6.0]
 set column_pitch [ord::microns_to_dbu 2.5]
@@ -34,11 +49,12 @@ set placed 0
 dict for {key registers} $stages {
   lassign $key partition stage
   set x [expr {[lindex $partitions [expr {$partition - $stage}] 0] + $column_offset + 2 * $partition * $column_pitch}]
+  set north_y0 [first_row_above $x $partition_top]
   set index 0
   foreach register [lsort -index 0 [lsort -integer -index 1 $registers]] {
     set column [expr {$index / $column_rows}]
     set row [expr {$index % $column_rows + 1}]
-    fix_in_row [lindex $register 2] [expr {$x + $column * $column_pitch}] [expr {$north_y0 + $row * $row_height + $row_height / 2}]
+    fix_in_row [lindex $register 2] [expr {$x + $column * $column_pitch}] [expr {$north_y0 + ($row - 1) * $row_height + $row_height / 2}]
     incr index
     incr placed
   }

@@ -1,0 +1,90 @@
+T10 to T12: top clock trunk and channel rules
+=============================================
+
+Runs T10 to T12 took the top from synthesis to global routing with the
+register tree of the revised clocking plan (review S17). Each ran in a build
+of its own from the committed scripts of its branch, T10 at 8 threads, T11
+at 4 and T12 at 8. None reached detailed routing: global routing now stops
+the flow while overflow remains.
+
+Clock tree
+----------
+
+The tree builder's tree of run T8 put the top's registers between 450 and
+1,102 ps (1% to 99%) at the placement estimate and needed 10,010 hold
+buffers. With the trunk, taps balanced by measured arrival (FLW-0974) came
+within 735 to 764 ps of each other in T10::
+
+    [INFO FLW-0975] clock trunk: 109 delay buffers of 26.6 ps; top registers from 501.8 to 862.2 ps,
+                    1% 505.3, median 764.7, 99% 827.8
+
+Inside a tap, registers behind a clock gate and its own tree still came up
+to 300 ps after the free ones, and hold repair inserted 16,267 buffers for
+21,627 endpoints (T8: 10,010), most on scan hops between gated and free
+registers. The leaf balance (review S20) was added after T10. In T12 it
+closed the low end of the spread::
+
+    [INFO FLW-0975] clock trunk: 130 delay buffers of 26.6 ps; top registers from 526.6 to 972.5 ps,
+                    1% 612.2, median 797.0, 99% 939.6
+    [INFO FLW-0979] clock trunk: 471 of 2021 leaves delayed by 1772 buffers to the mean of 787.1 ps;
+                    top registers from 710.9 to 972.5 ps, 1% 766.9, median 797.1, 99% 939.4
+
+The test clock balance moved the core input of the test clock muxes onto
+the control end's trunk in T10 (fabric and TCK registers at 730 ps in
+``test_mode`` against 748 ps for the core registers). In T12 it found no
+trunk net early enough (FLW-0977, wanted arrival -13 ps), so the muxes kept
+their tap. That case is not understood yet.
+
+Global routing of T10
+---------------------
+
+T10 changed the clock alone. After 30 rounds its global route still
+overflowed, more than T8's, on M2 and M3, where the extra hold buffers
+stand::
+
+    M2   2003272   762231   38.05%   8 / 1 / 6945
+    M3   2478134   742286   29.95%   1 / 6 / 9330
+    Total                             22 / 13 / 19425     (T8: 14,764)
+
+Channels
+--------
+
+The track budget of run T8 showed the channels' part: about 320 repair
+buffers and 64 stages of partition 3's partial pipe stood in the channel west
+of partition 1 at mid-height, and their nets crossed partition 0 to the
+control end. Three ways to keep the channels clear were tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rule
+     - result
+   * - T11
+     - placement blockage over each channel more than 20 um from a band,
+       after global placement
+     - detailed placement stopped on 27 K/V lane registers that global
+       placement had put there (DPL-0036)
+   * - T11b
+     - blockage only over the free spans, the band pipes fenced, the merge
+       fence widened to every gate that reaches its registers
+     - global placement diverged twice (GPL-0305), with the fences
+       overlapping and without
+   * - T12
+     - channel rows cut more than 20 um from a band, the north band pipes
+       fenced east of the control end
+     - placed, but setup -817 ps after placement (T10: -7 ps): inside the
+       fence the pipe stages of partitions 2 and 3 gathered near their
+       sources and the last stage reached 600 um to the merge unit
+
+The rows stay cut. The pipe stages are now fixed in the north band by the
+scan hook, one stage at the west edge of each partition
+(``flow/attn_slice/band_pipes.tcl``), and the next run takes that.
+
+Not checked
+-----------
+
+* T11 and T12 were stopped before global routing, T12 during its repair
+  after the tree, so their congestion is unknown.
+* The clock figures are at the placement estimate at SS, not extracted, and
+  at no other corner.
