@@ -891,13 +891,13 @@ a channel at mid-height whose nets lead to the control end forces them across
 partition 0 against that direction. In run T8 the legalizer put 64 stages of
 partition 3's partial pipe and about 320 repair buffers in the channel west of
 partition 1, and detailed routing left rows of violations across partitions 0
-and 1 there. Two rules keep the channels for north to south wiring.
-
-* The channels have no rows more than 20 um from a band, so no cell can be
-  placed there. The centre channel keeps 10 um of rows at mid-height for the
-  clock trunk's riser.
-* The pipes that return the partials, done flags and BIST results to the
-  control end are fenced into the north band during global placement.
+and 1 there. The pipes that return the partials, done flags and BIST
+results to the control end therefore have every stage fixed in the north
+band, at the west edge of the partition where it ends, and the control end's
+nets stay out of the channels. Repair buffers can still be placed in a
+channel. Cutting the channels' rows at mid-height kept them out, but global
+placement then spread the merge unit over the strip (run T13, a setup miss of
+several nanoseconds after placement), so the rows stay whole.
 
 Track budget
 ------------

@@ -67,7 +67,7 @@ export PDN_TCL             = $(FLOW_DIR)/attn_slice/pdn.tcl
 # Global routing stops the flow while overflow remains, since a detailed route on an
 # overflowing global route does not converge (run T8: 14,270 violations after six passes).
 export MAX_ROUTING_LAYER = M7
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_slice/pre_grt.tcl
 # Repair on global-route parasitics is skipped. After the tree, hold repair took 40
 # minutes on 18,660 endpoints and left 227 ps on scan hops, whose cause is the spread

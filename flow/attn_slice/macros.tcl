@@ -98,58 +98,6 @@ set door [odb::dbBlockage_create $block \
   [ord::microns_to_dbu $partition_x0] [ord::microns_to_dbu $core_y1]]
 $door setSoft
 
-# CHANNELS AT MID-HEIGHT
-# The channels between partitions have no rows more than 20 um from a band, so no cell
-# stands there. Over a partition the top has only M7, which runs north to south, and
-# the nets of the repair buffers and pipe stages that stood there crossed partition 0
-# against that direction on their way to the control end (run T8: rows of detailed-route
-# violations across partitions 0 and 1). A placement blockage there stopped the
-# legalizer on cells already placed in the channel (run T11). The centre channel keeps
-# rows for 10 um at mid-height, where the clock trunk's riser stands.
-set mouth 20.0
-set channels {}
-for {set index 0} {$index < [llength $partitions] - 1} {incr index} {
-  set x0 [ord::dbu_to_microns [[[lindex $partitions $index] getBBox] xMax]]
-  set x1 [ord::dbu_to_microns [[[lindex $partitions [expr {$index + 1}]] getBBox] xMin]]
-  lappend channels [list $x0 $x1]
-}
-set cut_y0 [expr {$partition_y0 + $mouth}]
-set cut_y1 [expr {$partition_y0 + [macro_height [lindex $partitions 0]] - $mouth}]
-set riser_y [expr {$partition_y0 + [macro_height [lindex $partitions 0]] / 2.0}]
-set riser_x [expr {$partition_x0 + 2 * $partition_pitch - $partition_channel / 2}]
-set cut 0
-foreach row [$block getRows] {
-  set row_y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
-  if {$row_y < $cut_y0 || $row_y > $cut_y1} continue
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set row_box [$row getBBox]
-  set pieces {}
-  set from [$row_box xMin]
-  foreach channel $channels {
-    lassign $channel x0 x1
-    if {abs($row_y - $riser_y) < 5.0 && $riser_x > $x0 && $riser_x < $x1} continue
-    set left [expr {[ord::microns_to_dbu $x0] - ([ord::microns_to_dbu $x0] - [$row_box xMin]) % $site_width}]
-    set right [expr {[ord::microns_to_dbu $x1] + ($site_width - ([ord::microns_to_dbu $x1] - [$row_box xMin]) % $site_width) % $site_width}]
-    if {$left > $from} { lappend pieces [list $from $left] }
-    set from $right
-  }
-  if {$from < [$row_box xMax]} { lappend pieces [list $from [$row_box xMax]] }
-  set name [$row getName]
-  set orient [$row getOrient]
-  set origin_y [lindex [$row getOrigin] 1]
-  odb::dbRow_destroy $row
-  set piece_index 0
-  foreach piece $pieces {
-    lassign $piece left right
-    odb::dbRow_create $block ${name}_$piece_index $site $left $origin_y $orient HORIZONTAL \
-      [expr {($right - $left) / $site_width}] $site_width
-    incr piece_index
-  }
-  incr cut
-}
-utl::info FLW 938 "channels: $cut rows cut at [llength $channels] channels between [format %.2f $cut_y0] and [format %.2f $cut_y1] um"
-
 # Every macro must stay inside the core after snapping.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
