@@ -1,11 +1,12 @@
-T10 to T12: top clock trunk and channel rules
+T10 to T14: top clock trunk and channel rules
 =============================================
 
-Runs T10 to T12 took the top from synthesis to global routing with the
+Runs T10 to T14 took the top from synthesis towards global routing with the
 register tree of the revised clocking plan (review S17). Each ran in a build
-of its own from the committed scripts of its branch, T10 at 8 threads, T11
-at 4 and T12 at 8. None reached detailed routing: global routing now stops
-the flow while overflow remains.
+of its own from the committed scripts of its branch, T11 at 4 threads and
+the others at 8. From T12 on the top is synthesized with every register kept
+and the RTL gates on the partitions' chain inputs (run L2). None reached
+detailed routing: global routing now stops the flow while overflow remains.
 
 Clock tree
 ----------
@@ -77,14 +78,22 @@ control end. Three ways to keep the channels clear were tried.
        fence the pipe stages of partitions 2 and 3 gathered near their
        sources and the last stage reached 600 um to the merge unit
 
-The rows stay cut. The pipe stages are now fixed in the north band by the
-scan hook, one stage at the west edge of each partition
-(``flow/attn_slice/band_pipes.tcl``), and the next run takes that.
+In T13 the pipe stages were fixed in the north band by the scan hook, one
+stage at the west edge of each partition (``flow/attn_slice/band_pipes.tcl``),
+with the channel rows still cut. Global placement then spread the merge
+unit's gates over the strip: at the placement estimate nets of 150 fF drove
+its paths to the partial store, which missed by 36 ns, and the placer's
+repair added 109,431 buffers (T10: about 3,000). T12, also with cut rows,
+had added 13,627. The rows are whole again in T14, which kept the fixed pipe
+stages and placed with setup at -18 ps (T10: -7 ps).
 
 Not checked
 -----------
 
-* T11 and T12 were stopped before global routing, T12 during its repair
-  after the tree, so their congestion is unknown.
+* T11, T12 and T13 were stopped before global routing, T12 during its
+  repair after the tree and T13 after placement, so their congestion is
+  unknown.
+* That the cut rows caused T13's spread is inferred from T12 and T14, not
+  shown by a run that changed the rows alone.
 * The clock figures are at the placement estimate at SS, not extracted, and
   at no other corner.
