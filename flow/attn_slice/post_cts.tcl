@@ -103,13 +103,33 @@ set total [llength $all]
 utl::info FLW 975 [format "clock trunk: %d delay buffers of %.1f ps; top registers from %.1f to %.1f ps, 1%% %.1f, median %.1f, 99%% %.1f" \
   $::tap_delay_count $step [lindex $all 0] [lindex $all end] [lindex $all [expr {$total / 100}]] [lindex $all [expr {$total / 2}]] [lindex $all [expr {99 * $total / 100}]]]
 
+# OTHER DOMAINS
+# all_registers -clock core_clk also returns the fabric and TCK registers behind the test
+# clock muxes, timed there on their own clocks. They are left out of every mean below; in
+# run T14 the leaf balance delayed the AHB registers' leaves by 230 ps as early core
+# registers, which put them 700 ps late in test_mode.
+set ::other_domain {}
+foreach clock {fabric_clk tck} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set ::other_domain [get_full_name $pin] 1
+  }
+}
+
+proc core_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    if {![dict exists $::other_domain [get_full_name $pin]]} { lappend pins $pin }
+  }
+  return $pins
+}
+
 # LEAF BALANCE
 # Gated and free registers of one tap differ by the clock gate and the depth of its tree.
 # Every leaf buffer whose registers' mean is early by more than half a step gets a chain
 # at its input, so that each leaf's registers meet the mean of the top's registers.
 set leaves {}
 set all {}
-foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+foreach pin [core_register_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF"} continue
   set iterm [sta::sta_to_db_pin $pin]
@@ -133,7 +153,7 @@ dict for {name values} $leaves {
 }
 estimate_parasitics -placement
 set all {}
-foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+foreach pin [core_register_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival ne "" && $arrival ne "INF"} { lappend all $arrival }
 }
@@ -187,7 +207,7 @@ proc registers_below {iterm} {
   return $found
 }
 
-set core_mean [pins_mean [all_registers -clock core_clk -clock_pins -edge_triggered]]
+set core_mean [pins_mean [core_register_pins]]
 foreach clock {fabric_clk tck} {
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     dict set domain_of [get_full_name [get_cells -of_objects $pin]] $clock
@@ -324,7 +344,7 @@ proc clock_arrivals {} {
   set top_count 0
   set partition 0.0
   set partition_count 0
-  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  foreach pin [core_register_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} continue
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "attn_partition"} {
