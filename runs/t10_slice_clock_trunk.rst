@@ -1,7 +1,7 @@
-T10 to T14: top clock trunk and channel rules
-=============================================
+T10 to T15: top clock trunk, band pipes and channels
+====================================================
 
-Runs T10 to T14 took the top from synthesis towards global routing with the
+Runs T10 to T15 took the top from synthesis towards global routing with the
 register tree of the revised clocking plan (review S17). Each ran in a build
 of its own from the committed scripts of its branch, T11 at 4 threads and
 the others at 8. From T12 on the top is synthesized with every register kept
@@ -87,6 +87,63 @@ repair added 109,431 buffers (T10: about 3,000). T12, also with cut rows,
 had added 13,627. The rows are whole again in T14, which kept the fixed pipe
 stages and placed with setup at -18 ps (T10: -7 ps).
 
+Global routing of T14
+---------------------
+
+T14 (clock trunk with leaf balance, north band pipe stages fixed, channel
+rows whole) placed with setup at -18 ps, left -175 ps on 13 scan inputs of
+the merge unit's adder after the tree and hold at -63 ps after 15,949 hold
+buffers (flow mode, placement estimate). Its global route nearly
+converged, with 25 overflowing edges left after 15 rounds, all at the south
+band's edge by the channel mouths between partitions 2 and 3 (x 670 to 676
+um, y 28 um), where the K/V lanes turn north::
+
+    M2   2002966   578883   28.90%   0 / 0 / 0
+    M4   1951821   586067   30.03%   1 / 0 / 15
+    M6   1279885   383833   29.99%   1 / 0 / 4
+    Total                             3 / 3 / 25        (T8: 14,764; T10: 19,425)
+
+The flow stops there, since no detailed route starts on a global route with
+overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placed setup (ps)
+     - hold buffers
+     - global-route overflow
+   * - T8
+     - -8.8
+     - 10,010
+     - 14,764 (5 rounds)
+   * - T10
+     - -7
+     - 16,267
+     - 19,425 (30 rounds)
+   * - T14
+     - -18
+     - 15,949
+     - 25 (15 rounds)
+
+The hold buffers did not fall with the tighter tree. Nearly every scan input
+needs one: a hop from Q to the next register's SI has 20 to 30 ps of delay at
+FF against the flow's 25 ps hold margin, the 8 ps uncertainty and the
+derates, so the count follows the 16,000 scan flops rather than the skew.
+
+T14 also showed a fault of the leaf balance: ``all_registers -clock
+core_clk`` returns the fabric and TCK registers behind the test clock muxes,
+timed there at their own clocks' arrival (about 300 ps), so the balance
+delayed their leaves by 17 buffers (230 ps) and in ``test_mode`` they sat
+700 ps after the core registers (FLW-0977: no trunk net early enough).
+Those registers are now left out of the means. T15 reran the tree from T14's
+placement with that fix::
+
+    [INFO FLW-0979] clock trunk: 592 of 1972 leaves delayed by 1665 buffers to the mean of 777.5 ps;
+                    top registers from 753.2 to 940.8 ps, 1% 759.5, median 792.2, 99% 857.5
+    [INFO FLW-0978] test clock: _106254_/B (tck) on clktrunk_control_3_1_net with 5 buffers;
+                    its registers at 791.7 ps in test_mode, core registers at 797.4 ps
+
 Not checked
 -----------
 
@@ -97,3 +154,5 @@ Not checked
   shown by a run that changed the rows alone.
 * The clock figures are at the placement estimate at SS, not extracted, and
   at no other corner.
+* T15 ran from T14's placement with ORFS's step targets (``do-4_1_cts``)
+  in a build of its own, not from a make rebuild.
