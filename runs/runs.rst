@@ -171,6 +171,36 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 14,764 router total (replay of the placement: 14,647)
      - 14,270 after six passes
      - die 838.08 x 209.52 um, 167,181 um2 of instances with fill
+   * - T10
+     - top
+     - 5fc7a09
+     - global route (stopped on overflow), clock trunk without leaf balance
+     - -0.007 placed (func)
+     - not read
+     - 16,267 hold buffers (flow mode)
+     - 19,425 (30 rounds)
+     - not run
+     - as T8
+   * - T11 to T13
+     - top
+     - RTL of run L2 from T12
+     - stopped in placement: channel blockage (DPL-0036), fences (GPL-0305), cut channel rows
+     - -0.817 placed (T12)
+     - not read
+     - not run
+     - not run
+     - not run
+     - as T8
+   * - T14
+     - top
+     - RTL of run L2
+     - global route (stopped on overflow), north band pipe stages fixed
+     - -0.018 placed (func); -0.175 after the tree on 13 scan inputs (flow mode)
+     - not read
+     - -0.063 after 15,949 hold buffers (flow mode)
+     - 25 (15 rounds)
+     - not run
+     - as T8
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -241,5 +271,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.
