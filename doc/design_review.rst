@@ -297,15 +297,17 @@ that covers the fix.
        scan hops between its branches fail hold by up to 227 ps after
        12,552 hold buffers.
      - serious
-     - Open. The tree builder balances the gated branches against the free
-       register tree with chains of about 12 delay buffers at both roots, and
-       its H-tree over the 4:1 strip turns north and south at each level, so
-       every register sees about 1.0 to 1.4 ns. Sinks at the strip's ends get
-       two more wire buffers (lane 3: 1,408 ps against 1,129 ps for staging
-       registers near the centre). A trunk of the project's own, as for the
-       partitions, with the tree builder used only below its taps, or a scan
-       order that follows the clock leaves, are the fixes in view.
-     - runs T7, T8
+     - The tree builder balanced gated branches against the free register
+       tree with chains of about 12 delay buffers at both roots, and its
+       H-tree over the 4:1 strip turned north and south at each level. The
+       register tree is now a trunk of fixed buffers with taps, the tree
+       builder builds only below the taps, and taps, leaves and the test
+       clock muxes are balanced by measured arrival: 1% to 99% of the top's
+       registers within 759 to 858 ps at the placement estimate (run T15,
+       T8: 450 to 1,102 ps). The hold buffer count did not fall (15,949 in
+       T14), because nearly every scan hop needs one against the flow's hold
+       margin. Extracted skew and hold at every corner are not measured yet.
+     - runs T10 to T15 (clock tree stage log)
    * - S18
      - The read staging unit (about 4,600 flops, 2,100 um2) and the fetch
        unit do not fit the plan's 18 um south band beside the lanes: a tenth

@@ -644,24 +644,35 @@ clock tree stage (FLW-0975 and FLW-0978 in the stage's log).
    * - Figure
      - Target
      - Run T8 (tree builder)
+     - Run T15 (trunk)
    * - Spread of the top registers' arrivals, 1% to 99%
      - at most 150 ps
-     - 450 to 1,102 ps at placement estimate
+     - 450 to 1,102 ps
+     - 759 to 858 ps
    * - Tap means
      - within one buffer (27 ps)
      - no taps
+     - within 27 ps
    * - Partition registers against top registers
      - within 12 ps of the mean
      - within 12 ps
+     - within 12 ps (T14)
    * - Port registers against the mean, func
      - 55.6 ps (the clocks check's bar)
      - 177 ps
+     - not measured
    * - Fabric and TCK registers in test_mode against the mean
      - within 100 ps
      - about 700 ps (FF)
+     - 6 ps
    * - Hold buffers after the tree
      - under 3,000
      - 10,010
+     - 15,949 (T14)
+
+All figures are at SS at the placement estimate, from the clock tree stage.
+The hold buffer target is not met: nearly every scan input needs one buffer
+against the flow's 25 ps hold margin, whatever the skew.
 
 Resets
 ======
