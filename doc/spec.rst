@@ -639,7 +639,7 @@ clock tree stage (FLW-0975 and FLW-0978 in the stage's log).
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 24 30
+   :widths: 34 20 23 23
 
    * - Figure
      - Target
