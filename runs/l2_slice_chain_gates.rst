@@ -1,5 +1,5 @@
 L2: partition chain inputs gated in the RTL, registers kept apart in synthesis
-============================================================================
+==============================================================================
 
 RTL of 5fc7a09 with the change below, the top's flow of 8e93415 with the
 synthesis and scan changes below, partition views and GDS of run P6, 4
