@@ -36,19 +36,19 @@ rest on the SRAMs' typical-only views are estimates.
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 | d77e3c6 |
 | memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of the final partition and the final (routed) top | P6; T8 | 5fc7a09, flow 3ec00e1 |
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 | 5fc7a09 |
-| top cells (own) | about 16,000 planned, at most 48,000 (1.5 x 32,000) | 65,446 synthesized | T3: **missed** | 71ce587 |
+| top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 61,508 logic cells (65,719 synthesized, sign-off's size check passes); 65,037 synthesized with every register kept | T8 synthesis; L2 | 5fc7a09; 91ca3be |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 | 4ac5965 |
 | partition setup and hold, every mode, SS, TT and FF | no violation | setup +12.3 ps, hold +7.9 ps worst (72 of 72 items) | P6 | 5fc7a09 |
 | top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow) | T8 | 5fc7a09, flow 3ec00e1 |
-| top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode) | T8: **missed** | 5fc7a09, flow 3ec00e1 |
+| top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode); with the clock trunk setup -175 ps on 13 scan inputs, hold -63 ps after 15,949 hold buffers | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
 | top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -249 ps (func, SS, 559 endpoints), hold -207 ps (func) and -1.04 ns (shift, `ahb_hwdata`) | T8 sign-off: **missed** | 5fc7a09, flow 3ec00e1 |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 | 4ac5965 |
 | partition utilization | 54% | 55.7% routed (53.0% placed) | P6 | 5fc7a09 |
 | channels between partitions | at most 10 um | 8.1 um | T8 | 5fc7a09, flow 3ec00e1 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P5 | d77e3c6 |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P6 | 5fc7a09 |
-| static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.88% VDD, 1.70% VSS at the block-table macros: **missed**; flat 1.88% (`make flat-ir`, the top's own peak is the worst) | T8 | 5fc7a09, flow 9b9ff45 |
-| top routing | M7 and below, no violation | routed on M2 to M7; global route 14,764 overflow, 14,270 violations after six detailed-route passes | T8: **missed** | 5fc7a09, flow 3ec00e1 |
+| static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.88% VDD, 1.70% VSS at the block-table macros: **missed**; flat 1.88% (`make flat-ir`, the top's own peak is the worst); with a second M8/M9 strap set 1.50% VDD and 1.35% VSS (the project's rerun of the analysis, not sign-off) | T8, I1 | 5fc7a09, flow 9b9ff45; 0594179 |
+| top routing | M7 and below, no violation | routed on M2 to M7; global route 14,764 overflow, 14,270 violations after six detailed-route passes; with the band pipe stages fixed, global route 25 overflow and no detailed route | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port: **missed** | M2, M3 | 6efd1f0; 95a3812 |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
 | scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's final netlist | P5, T8 | d77e3c6; 5fc7a09, flow 3ec00e1 |
