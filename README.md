@@ -11,19 +11,20 @@ hardened once and placed four times in the top (`attn_slice`).
 
 ![routed partition, run P4](runs/attn_partition_route.png)
 
-![routed top, run T8](runs/attn_slice_route.png)
+![routed top, run T8 (the last routed top)](runs/attn_slice_route.png)
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
-GDS, rebuilt from the committed files (run P6, views equal to run P5's), and
-its full sign-off run ends SIGNOFF OPEN: 25 checks pass, timing in every
-mode and corner, IR, LVS, DRC and gate-level simulation among them, and the
-three that fail stand in `signoff/pending`: mutants (25 of 30), port skew
-(60 ps against 56) and slew on 27 pins (0.341 ns against 0.32). The top
-(run T8, an 838.08 x 209.52 um strip) is routed to GDS with its abstract and
-timing views, but dirty: detailed routing was stopped after six passes with
-14,270 violations, setup misses by 249 ps and hold by up to 1.04 ns, and its
-first full sign-off run fails (see Open).
+GDS, and its last full sign-off run (P6) ends SIGNOFF OPEN with mutants (25
+of 30), port skew and slew in `signoff/pending`. The top's last routed
+database and full sign-off run are those of run T8 (an 838.08 x 209.52 um
+strip, routed with 14,270 detailed-route violations, SIGNOFF FAIL). Since
+then the top has a clock trunk of its own in place of the tree builder's
+tree (review S17), pipe stages fixed in the north band, RTL gates on the
+partitions' chain inputs and a synthesis that keeps every register (run L2),
+and a denser M8/M9 grid (run I1). With these its global route came to 25
+overflowing edges (run T14, T8: 14,764), and the flow stops there, so no
+routed top and no sign-off run come from the current scripts yet.
 
 ## Targets and measured results
 
@@ -100,29 +101,23 @@ after placement without an RTL change (run T7).
 
 ## Open
 
-- The top (run T8) is routed to GDS, but detailed routing was stopped after
-  six passes with 14,270 violations (M6, V6 and M7 over the north band above
-  partition 0 and in the control end), from a global route with 14,764
-  overflow. The next floorplan step is to keep the repair buffers of nets
-  between the north band and the control end out of the channels, and to
-  open the corner of the north band where it meets the control end.
-- Its register tree spreads from 1.0 to 1.4 ns at SS (review S17), so hold
-  on scan hops misses by about 200 ps after 10,010 hold buffers. In its
-  first full sign-off run setup misses by 249 ps in func at SS, hold by
-  1.04 ns in shift and capture from `ahb_hwdata`, and `test_mode` reaches
-  the partitions with a 1.4 ns slew. Every miss has a row in
-  `signoff/pending`.
-- Structure and crossings pass on run T8 (run L1). Equivalence fails on the
-  32 partition chain inputs that the scan script gates with `scan_en`, which
-  can be proved only once the RTL has those gates. The RTL comparison fails
-  because synthesis renames, recodes and merges registers. A synthesis that
-  keeps every register passed it on its own netlist, so the top needs that
-  synthesis, the RTL gates and a rebuild. Flat timing (`make flat-timing`) fails on the
-  same paths. Static IR drop at the top is 1.88% against its 1.4%, at the
-  block-table macros; flat IR (`make flat-ir`) passes at 1.88% against 2.4%.
-- The partition fails mutants (25 of 30), port skew and slew in its sign-off
-  run (P6); the rows in `signoff/pending` give the figures and causes.
-- The top's own logic is 1.36 times its cell bar (run T3).
-- Scan capture is timed as a mode of its own (`capture`), which the locked
-  limits do not name. The sign-off configurations give it the shift mode's
-  clock, uncertainty and port figures.
+- Top routing. Run T14's global route leaves 25 overflowing edges at the
+  south band's edge by the channel mouths between partitions 2 and 3, and
+  the flow stops on overflow by design, so the top has no routed database
+  from the current scripts. Run T8's routed top (14,270 violations) and its
+  sign-off run remain the last ones, and every sign-off row of the top in
+  `signoff/pending` still gives T8's figure.
+- Top clock. The trunk brings 98% of the top's registers within 100 ps at
+  the placement estimate (run T15), but the hold buffer count stays near
+  16,000, one for nearly every scan hop against the flow's hold margin, and
+  setup after the tree misses by 175 ps on 13 scan inputs of the merge
+  unit's adder. Skew at the FF corner and after extraction, and the port
+  registers against the clocks check's bar, are not measured yet. Review
+  rows S20 to S27 list what a review of the trunk plan found.
+- Equivalence and the RTL comparison pass on the placed top (run L2) and
+  wait for a routed rebuild. Structure and crossings pass on run T8 (run
+  L1). Flat timing (`make flat-timing`) fails on T8's slack alone.
+- Static IR at the top is 1.50% on VDD with the second M8/M9 strap set, in
+  the project's rerun of the analysis (run I1), against its 1.4%.
+- The partition's port skew, clock slew and mutants (see its rows in
+  `signoff/pending`).
