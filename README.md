@@ -97,7 +97,9 @@ four-state Icarus run, the flat gate-level BIST run, flat timing and flat IR
 
 The RTL is frozen at 5fc7a09. From here on an RTL change needs a reason from a
 report, a review or a failing test, recorded in `runs/`. The top met setup
-after placement without an RTL change (run T7).
+after placement without an RTL change (run T7). The one change since the freeze gates the
+partitions' chain inputs with `scan_en` in `attn_slice` (run L2, 91ca3be), for
+the top's equivalence check.
 
 ## Open
 
