@@ -201,6 +201,16 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 25 (15 rounds)
      - not run
      - as T8
+   * - T15
+     - top
+     - RTL of run L2
+     - clock tree and global route from T14's placement (stopped on overflow), test clock balance fixed
+     - as T14
+     - not read
+     - 15,949 hold buffers (flow mode)
+     - 44 (15 rounds)
+     - not run
+     - as T8
    * - B1
      - top bench
      - 7cf430b, then d897b9a

@@ -144,6 +144,12 @@ placement with that fix::
     [INFO FLW-0978] test clock: _106254_/B (tck) on clktrunk_control_3_1_net with 5 buffers;
                     its registers at 791.7 ps in test_mode, core registers at 797.4 ps
 
+T15's global route ended at 44 overflowing edges (M4 26, M6 12, M3 4, M5 2)
+in eight gcells: four at the same channel mouth between partitions 2 and 3,
+and four in the 4 um channel between the partial store and partition 0 (x
+170 um, y 112 to 117 um). The router suggests a smaller layer adjustment
+(GRT-0704, 25% to 18%); that was not tried.
+
 Not checked
 -----------
 
