@@ -150,6 +150,13 @@ and four in the 4 um channel between the partial store and partition 0 (x
 170 um, y 112 to 117 um). The router suggests a smaller layer adjustment
 (GRT-0704, 25% to 18%); that was not tried.
 
+.. image:: attn_slice_t15_grt.png
+
+The picture is T15's database as global routing left it, drawn by
+``flow/render_layout.py`` from its DEF: cells and the power grid, no global
+routes. The pipe stages stand as dark columns in the north band at the west
+edge of each partition.
+
 Not checked
 -----------
 
