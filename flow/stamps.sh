@@ -34,6 +34,7 @@ stage_inputs() {
          flow/post_place.tcl
        if [ "$level" = attn_slice ]; then echo flow/attn_slice/post_place.tcl flow/attn_slice/buffer_chains.tcl; fi ;;
     4) echo flow/pre_cts.tcl flow/post_cts.tcl
+       if [ "$level" = attn_partition ]; then echo flow/attn_partition/post_cts.tcl; fi
        if [ "$level" = attn_slice ]; then
          echo build/attn_partition/views/attn_partition_slow.lib build/attn_partition/views/attn_partition_fast.lib
          echo flow/attn_slice/pre_cts.tcl flow/attn_slice/post_cts.tcl

@@ -51,4 +51,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL     = $(FLOW_DIR)/pre_cts.tcl
-export POST_CTS_TCL    = $(FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL    = $(FLOW_DIR)/attn_partition/post_cts.tcl
+
+# REPAIR
+# In run P6 the K/V write-data select net read 298 ps at global route and 332 ps once
+# routed, against the 320 ps of sign-off. Slew repair aims 15% under the 300 ps target.
+export SLEW_MARGIN     = 15
