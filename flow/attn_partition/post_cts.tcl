@@ -2,7 +2,7 @@
 # The tree builder balances a clock gate's clock pin against the registers beside it, so
 # the registers behind the gate arrive later by the gate's delay and its own branch.
 # Port registers must stay within 5% of the period of the mean arrival. A gate whose port
-# registers are late by more than a buffer stage is moved up its trunk to the net that
+# registers are late by more than half of that is moved up its trunk to the net that
 # brings them closest to the mean, and buffers left without a load are removed.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -37,8 +37,10 @@ foreach pin [all_registers -clock_pins] {
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
-# Scan ports are left out: sign-off holds scan_en and test_mode in the modes that time the
-# ports at the core period.
+
+# Port registers
+# Scan ports are left out, since sign-off holds scan_en and test_mode in the modes that
+# time the ports at the core period.
 set data_inputs {}
 foreach port [all_inputs] {
   set name [get_name $port]
