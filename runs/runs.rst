@@ -129,6 +129,16 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 0
      - 0
      - as P5; views equal to P5's byte for byte
+   * - P7
+     - partition
+     - 5fc7a09, flow 69c27b6
+     - rebuilt from the floorplan, GDS and sign-off checks
+     - +0.0185 (sign-off, every mode)
+     - 0
+     - +0.0074 (sign-off, every mode)
+     - 0
+     - 0
+     - as P6; LEF equal to P6's byte for byte
    * - T5
      - top
      - d77e3c6
