@@ -139,6 +139,16 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 0
      - 0
      - as P6; LEF equal to P6's byte for byte
+   * - P8
+     - partition
+     - 5fc7a09, flow baf1b54
+     - rebuilt from the clock tree, GDS and sign-off checks
+     - +0.0208 (sign-off, every mode)
+     - 0
+     - +0.0101 (sign-off, every mode)
+     - 0
+     - 0
+     - as P7
    * - T5
      - top
      - d77e3c6

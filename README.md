@@ -115,10 +115,10 @@ after placement without an RTL change (run T7).
   same paths. Static IR drop at the top is 1.88% against its 1.4%, at the
   block-table macros; flat IR (`make flat-ir`) passes at 1.88% against 2.4%.
 - The partition fails mutants (25 of 30), port skew and slew in its full
-  sign-off run (P6). Run P7 clears slew and the BIST element registers, but
-  port skew still misses on one output register (63 ps against 56) and one
-  clock pin reaches 80 ps against 60. The rows in `signoff/pending` give the
-  figures and causes.
+  sign-off run (P6). Runs P7 and P8 clear slew, port skew (48 ps against 56)
+  and clock pin slew (29 ps against 60) in partial sign-off runs, so only the
+  mutants row stays in `signoff/pending`. No full partition run has been made
+  since P6.
 - The top's own logic is 1.36 times its cell bar (run T3).
 - Scan capture is timed as a mode of its own (`capture`), which the locked
   limits do not name. The sign-off configurations give it the shift mode's
