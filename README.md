@@ -121,5 +121,8 @@ the top's equivalence check.
   L1). Flat timing (`make flat-timing`) fails on T8's slack alone.
 - Static IR at the top is 1.50% on VDD with the second M8/M9 strap set, in
   the project's rerun of the analysis (run I1), against its 1.4%.
-- The partition's port skew, clock slew and mutants (see its rows in
-  `signoff/pending`).
+- The partition fails mutants (25 of 30) in its last full sign-off run
+  (P6). Runs P7 and P8 clear slew, port skew (48 ps against 56) and clock
+  pin slew (29 ps against 60) in partial sign-off runs, so only the mutants
+  row stays in `signoff/pending`. No full partition run has been recorded
+  since P6.
