@@ -15,8 +15,10 @@ hardened once and placed four times in the top (`attn_slice`).
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
-GDS, and its last full sign-off run (P6) ends SIGNOFF OPEN with mutants (25
-of 30), port skew and slew in `signoff/pending`. The top's last routed
+GDS. Its last full sign-off run (P6) ended SIGNOFF OPEN on mutants (25 of
+30), port skew and slew. The partition rebuilt with its own clock hook
+(runs P7 and P8) passes slew, port skew and clock slew in partial sign-off
+runs, so only the mutants row stays in `signoff/pending`. The top's last routed
 database and full sign-off run are those of run T8 (an 838.08 x 209.52 um
 strip, routed with 14,270 detailed-route violations, SIGNOFF FAIL). Since
 then the top has a clock trunk of its own in place of the tree builder's
@@ -39,7 +41,7 @@ rest on the SRAMs' typical-only views are estimates.
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 | 5fc7a09 |
 | top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 61,508 logic cells (65,719 synthesized, sign-off's size check passes); 65,037 synthesized with every register kept | T8 synthesis; L2 | 5fc7a09; 91ca3be |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 | 4ac5965 |
-| partition setup and hold, every mode, SS, TT and FF | no violation | setup +12.3 ps, hold +7.9 ps worst (72 of 72 items) | P6 | 5fc7a09 |
+| partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst (partial sign-off run with slack, clocks and electrical) | P8 | 5fc7a09, flow baf1b54 |
 | top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow) | T8 | 5fc7a09, flow 3ec00e1 |
 | top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode); with the clock trunk setup -175 ps on 13 scan inputs, hold -63 ps after 15,949 hold buffers | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
 | top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -249 ps (func, SS, 559 endpoints), hold -207 ps (func) and -1.04 ns (shift, `ahb_hwdata`) | T8 sign-off: **missed** | 5fc7a09, flow 3ec00e1 |
