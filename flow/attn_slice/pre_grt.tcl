@@ -1,12 +1,13 @@
 # CLOCK NET RULES
 # With overflow left after four rounds, the global router drops the tree's
 # double-spacing rule from one or two clock nets and starts again: run T7 took 32
-# such restarts in 25 minutes. The rule is taken off every net before routing, and
-# the clock nets keep the router's normal spacing.
+# such restarts in 25 minutes. The rule is taken off every net but the clock trunk's
+# before routing, and the tree builder's nets keep the router's normal spacing.
 set block [ord::get_db_block]
 set cleared 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
     $net setNonDefaultRule NULL
     incr cleared
   }
@@ -29,3 +30,9 @@ if {$::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0 && [info comma
     global_route_stock {*}$args
   }
 }
+
+# LAYER ADJUSTMENT
+# With the platform's 25% of every layer held back, run T15's global route left 44
+# overflowing edges in eight gcells, at a channel mouth and beside the partial store,
+# and the router itself proposed 18% (GRT-0704). At 18% run T16 routed with none.
+set_global_routing_layer_adjustment M2-M7 0.18
