@@ -149,16 +149,24 @@ arrives 3.6 ps and ``lane_err`` 13.4 ps after the mean.
      - pass, 0 violations
      - pass, 0 violations
 
+Full sign-off run
+-----------------
+
+``signoff run signoff/attn_partition.toml -j 8`` on the P8 build (24
+minutes) ends with mutants as the only open item, every other check passed
+or not applicable::
+
+    SIGNOFF OPEN attn_partition (not signed off): 27 passed; open: mutants; not applicable: lock,
+    frozen, antenna, rebuilt, levels, faults
+    figures: ... power_mw=63.498 period_ns=1.111 setup_slack_ns=0.020795 hold_slack_ns=0.010129
+
+Its ``record`` check held its figures within 2% of ``runs/signoff.csv``
+(16 of 16), so the file is unchanged. Lock is not applicable only because
+the run was made from a worktree outside the project's usual folder.
+
 What failed or went unchecked
 -----------------------------
 
-* The full sign-off run (mutants, power, frozen, record and the rest) was
-  not made, because the rebuild and the partial run used up the time for
-  this run. The partition's verdict is therefore not known. The mutants row
-  stays, and ``runs/signoff.csv`` is unchanged.
-* The clocks check was not rerun after the two rows were removed.
-* The LEF was not compared with P7's byte for byte, because the rebuild
-  overwrote P7's copy and none was kept. It holds only the outline, the 347
-  pins and whole-die obstructions, and the stages that place the pins
-  (floorplan and placement) were not rerun. The Liberty views changed.
+* The LEF is byte for byte equal to run P6's (compared with the copy that
+  the top's runs use). The Liberty views changed.
 * The top was not rebuilt with the new views.

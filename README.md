@@ -15,18 +15,19 @@ hardened once and placed four times in the top (`attn_slice`).
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
-GDS. Its last full sign-off run (P6) ended SIGNOFF OPEN on mutants (25 of
-30), port skew and slew. The partition rebuilt with its own clock hook
-(runs P7 and P8) passes slew, port skew and clock slew in partial sign-off
-runs, so only the mutants row stays in `signoff/pending`. The top's last routed
+GDS and rebuilt with its own clock hook (runs P7 and P8). Its full sign-off
+run (P8) ends SIGNOFF OPEN with 27 checks passed and mutants (25 of 30) the
+only open item, in `signoff/pending`. The top's last routed
 database and full sign-off run are those of run T8 (an 838.08 x 209.52 um
 strip, routed with 14,270 detailed-route violations, SIGNOFF FAIL). Since
 then the top has a clock trunk of its own in place of the tree builder's
 tree (review S17), pipe stages fixed in the north band, RTL gates on the
 partitions' chain inputs and a synthesis that keeps every register (run L2),
 and a denser M8/M9 grid (run I1). With these its global route came to 25
-overflowing edges (run T14, T8: 14,764), and the flow stops there, so no
-routed top and no sign-off run come from the current scripts yet.
+overflowing edges (run T14, T8: 14,764), and with the trunk's own wiring
+rule kept and 18% of each layer held back it routes globally with none (run
+T16). Detailed routing has not run on it, so no routed top and no sign-off
+run come from the current scripts yet.
 
 ## Targets and measured results
 
@@ -41,7 +42,7 @@ rest on the SRAMs' typical-only views are estimates.
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 | 5fc7a09 |
 | top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 61,508 logic cells (65,719 synthesized, sign-off's size check passes); 65,037 synthesized with every register kept | T8 synthesis; L2 | 5fc7a09; 91ca3be |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 | 4ac5965 |
-| partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst (partial sign-off run with slack, clocks and electrical) | P8 | 5fc7a09, flow baf1b54 |
+| partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst | P8 sign-off | 5fc7a09, flow baf1b54 |
 | top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow) | T8 | 5fc7a09, flow 3ec00e1 |
 | top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode); with the clock trunk setup -175 ps on 13 scan inputs, hold -63 ps after 15,949 hold buffers | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
 | top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -249 ps (func, SS, 559 endpoints), hold -207 ps (func) and -1.04 ns (shift, `ahb_hwdata`) | T8 sign-off: **missed** | 5fc7a09, flow 3ec00e1 |
@@ -51,7 +52,7 @@ rest on the SRAMs' typical-only views are estimates.
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P5 | d77e3c6 |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P6 | 5fc7a09 |
 | static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.88% VDD, 1.70% VSS at the block-table macros: **missed**; flat 1.88% (`make flat-ir`, the top's own peak is the worst); with a second M8/M9 strap set 1.50% VDD and 1.35% VSS (the project's rerun of the analysis, not sign-off) | T8, I1 | 5fc7a09, flow 9b9ff45; 0594179 |
-| top routing | M7 and below, no violation | routed on M2 to M7; global route 14,764 overflow, 14,270 violations after six detailed-route passes; with the band pipe stages fixed, global route 25 overflow and no detailed route | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
+| top routing | M7 and below, no violation | routed on M2 to M7; global route 14,764 overflow, 14,270 violations after six detailed-route passes; with the band pipe stages fixed, global route 25 overflow (T14) and none (T16), no detailed route | T8, T14, T16: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 and the global-route commit after it |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port: **missed** | M2, M3 | 6efd1f0; 95a3812 |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
 | scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's final netlist | P5, T8 | d77e3c6; 5fc7a09, flow 3ec00e1 |
@@ -105,9 +106,8 @@ the top's equivalence check.
 
 ## Open
 
-- Top routing. Run T14's global route leaves 25 overflowing edges at the
-  south band's edge by the channel mouths between partitions 2 and 3, and
-  the flow stops on overflow by design, so the top has no routed database
+- Top routing. Run T16's global route has no overflow (T14: 25, T15: 44),
+  but detailed routing has not run on it, so the top has no routed database
   from the current scripts. Run T8's routed top (14,270 violations) and its
   sign-off run remain the last ones, and every sign-off row of the top in
   `signoff/pending` still gives T8's figure.
@@ -123,8 +123,7 @@ the top's equivalence check.
   L1). Flat timing (`make flat-timing`) fails on T8's slack alone.
 - Static IR at the top is 1.50% on VDD with the second M8/M9 strap set, in
   the project's rerun of the analysis (run I1), against its 1.4%.
-- The partition fails mutants (25 of 30) in its last full sign-off run
-  (P6). Runs P7 and P8 clear slew, port skew (48 ps against 56) and clock
-  pin slew (29 ps against 60) in partial sign-off runs, so only the mutants
-  row stays in `signoff/pending`. No full partition run has been recorded
-  since P6.
+- The partition's full sign-off run (P8) is open on mutants alone (25 of
+  30): the five survivors change no partition output (run M3). Runs P7 and
+  P8 cleared slew, port skew (48 ps against 56) and clock pin slew (29 ps
+  against 60).
