@@ -231,6 +231,16 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 44 (15 rounds)
      - not run
      - as T8
+   * - T16
+     - top
+     - RTL of run L2
+     - global route on T15's tree database, trunk rule kept, 18% of each layer held back (flow 40694ac)
+     - as T14
+     - not read
+     - as T15
+     - 0 (15 rounds)
+     - not run
+     - as T8
    * - B1
      - top bench
      - 7cf430b, then d897b9a

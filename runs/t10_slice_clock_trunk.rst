@@ -1,7 +1,7 @@
-T10 to T15: top clock trunk, band pipes and channels
+T10 to T16: top clock trunk, band pipes and channels
 ====================================================
 
-Runs T10 to T15 took the top from synthesis towards global routing with the
+Runs T10 to T16 took the top from synthesis towards global routing with the
 register tree of the revised clocking plan (review S17). Each ran in a build
 of its own from the committed scripts of its branch, T11 at 4 threads and
 the others at 8. From T12 on the top is synthesized with every register kept
@@ -148,7 +148,20 @@ T15's global route ended at 44 overflowing edges (M4 26, M6 12, M3 4, M5 2)
 in eight gcells: four at the same channel mouth between partitions 2 and 3,
 and four in the 4 um channel between the partial store and partition 0 (x
 170 um, y 112 to 117 um). The router suggests a smaller layer adjustment
-(GRT-0704, 25% to 18%); that was not tried.
+(GRT-0704, 25% to 18%).
+
+T16 reran global routing on T15's clock tree database with two changes:
+the clock trunk's nets keep their non-default rule (the script before it
+took the rule off every net, the trunk's 27 included), and the router holds
+back 18% of each layer. It routed with no overflow after 15 rounds in 11
+minutes::
+
+    M4   2033058   580700   28.56%   0 / 0 / 0
+    M6   1452583   371934   25.61%   0 / 0 / 0
+    Total                             0 / 0 / 0
+
+Detailed routing has not run on it. With less held back, the detailed
+router has fewer spare tracks, so whether it converges is open.
 
 .. image:: attn_slice_t15_grt.png
 
