@@ -26,7 +26,7 @@ rtl_files() {
 # STAGE INPUTS
 stage_inputs() {
   case $1 in
-    1) rtl_files; echo flow/synth.tcl flow/asap7.mk constraints/$level.sdc ;;
+    1) rtl_files; echo flow/synth.tcl flow/asap7.mk flow/$level/config.mk constraints/$level.sdc ;;
     2) echo flow/$level/config.mk flow/$level/macros.tcl flow/$level/pins.tcl flow/$level/pdn.tcl \
          flow/scan_swap.tcl
        if [ "$level" = attn_slice ]; then echo build/attn_partition/views/attn_partition.lef; fi ;;
