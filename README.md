@@ -123,6 +123,8 @@ the top's equivalence check.
   L1). Flat timing (`make flat-timing`) fails on T8's slack alone.
 - Static IR at the top is 1.50% on VDD with the second M8/M9 strap set, in
   the project's rerun of the analysis (run I1), against its 1.4%.
+- Runs T10 to T16 placed the partition from its P6 timing views; P8's views
+  differ (its abstract is the same) and no top run has used them yet.
 - The partition's full sign-off run (P8) is open on mutants alone (25 of
   30): the five survivors change no partition output (run M3). Runs P7 and
   P8 cleared slew, port skew (48 ps against 56) and clock pin slew (29 ps
