@@ -582,97 +582,169 @@ one core period (1.111 ns) and time no crossing as a synchronous path.
 Clocking plan
 -------------
 
-The top's ``core_clk`` registers hang on a trunk of fixed buffers. The tree
-builder builds only below the trunk's taps, because over a 4:1 strip its
-H-tree turns north and south at every level and it balances gated against
-free branches with delay chains at the root (review S17). In run T8 that tree
-put the top's registers between 1.0 and 1.4 ns at SS and needed 10,010 hold
-buffers.
+The top's ``core_clk`` registers hang on a trunk of fixed buffers, and the
+tree builder builds only below the trunk's taps (review S17). Over a 4:1
+strip the builder's own H-tree turns north and south at every level and
+balances gated against free branches with delay chains at its root. In run
+T8 that tree spread the top's registers from 450 to 1,102 ps (1% to 99%) at
+SS and needed 10,010 hold buffers.
 
-* ``core_clk`` enters at the centre of the south edge (x = 507 um), beside
-  the AXI pins. A BUFx12 at the port drives the band root and a feeder to
-  the control end.
-* The band root drives a spine along the south band with a trunk buffer
-  every 100 um, a riser in the centre channel and a spine along the north
-  band, also at 100 um. Each spine buffer drives a tap buffer beside it.
-* The feeder runs west along the south band, 6 um above the spine, with a
-  trunk buffer every 100 um, to a driver at the centre of the control end,
-  which feeds six taps in two columns and three rows over the control end.
-* Every register, clock gate and test clock mux input goes to its nearest
-  tap: a sink in the control end to a control end tap, any other to a band
-  tap. The tree builder then builds a tree below each tap and below each
-  clock gate (``-clk_nets``).
-* Trunk nets are routed at twice the width and spacing (non-default rule
-  ``clock_trunk``).
-* After the trees are built, the bands are delayed at the band root to the
-  control end's mean arrival, and then each tap to the latest tap's mean,
-  by chains of BUFx4 cells at the tap buffer's input. One buffer is
-  measured first and the count follows from it. Last, every leaf buffer
-  whose registers are early on the top registers' mean by more than half a
-  step gets a chain at its input, which brings gated and free registers
-  together.
-* In ``test_mode`` the fabric and TCK registers take ``core_clk`` through
-  the test clock muxes. Each mux's core input is moved to the control end
-  trunk net from which the mux and the domain's tree bring the domain's
-  registers closest below the core registers' mean, and buffers make up the
-  rest. Shift and capture then see one clock with one mean arrival.
-* The four partition clock pins hang on a short trunk of their own from the
-  port (a BUFx12 between each pair of partitions and one beside each pin,
-  in the south band). Each partition's registers see the edge between 316
-  and 441 ps after its pin at SS (the shortest and longest clock paths of
-  its slow timing model), so the pins are balanced to 379 ps before the
-  top registers' mean by a chain of buffers at the root of whichever side
-  is early.
-* SRAM clock pins are held out of the tree builder and hang, each behind a
-  buffer of its own, on the net that feeds the nearest ungated leaf of the
-  register tree (one reached from the port through buffers only).
-* ``fabric_clk`` and ``tck`` enter on the west edge with their interfaces
-  and drive small trees in the control end.
-* Every register group with an enable sits behind a ``clock_gate`` (an
-  ICGx1 cell) whose test enable is ``scan_en``: query and partial buses,
-  staging entries, score, softmax, PV, merge, BIST and the AHB registers.
-  A gate is open only while its unit has work in flight, so outside shift
-  no gated clock of an idle partition toggles.
+The trunk is built before the tree by ``flow/attn_slice/clock_trunk.tcl``
+from the placed partitions and the ``core_clk`` pin. Every trunk and tap
+buffer is a BUFx12.
 
-The targets of the register tree at SS are reported by the flow at the
-clock tree stage (FLW-0975 and FLW-0978 in the stage's log).
+* Root. ``core_clk`` enters in the channel between partitions 1 and 2
+  (x = 507.3 um), beside the AXI pins. The root buffer stands above the pin
+  at mid-height of the south band and drives the band root and the feeder.
+* South spine. The band root drives a chain of trunk buffers 100 um apart
+  along the middle of the south band, three to the west and three to the
+  east.
+* Riser and north spine. A riser buffer at mid-height in the centre channel
+  drives a buffer in the middle of the north band, which drives three trunk
+  buffers 100 um apart to each side.
+* Feeder. A second chain of trunk buffers at the same 100 um steps, 6 um
+  above the south spine, carries the clock west to a driver at the centre of
+  the control end (92.1, 106.1 um). That driver feeds six taps in two
+  columns (x = 46.6 and 137.6 um) and three rows (y = 54.1, 106.1 and
+  158.1 um).
+* Taps. The band root, every spine buffer and the north band buffer each
+  drive a tap buffer beside them. The root, the riser, the feeder and the
+  control end driver have no tap.
+* Sinks. Every register, clock gate and test clock mux input leaves the
+  port net and joins its nearest tap. A sink in the control end joins a
+  control end tap and any other sink a band tap. The tree builder then
+  builds below each tap and each clock gate, and the trees of ``fabric_clk``
+  and ``tck``, from the list of nets given to it (``-clk_nets``).
+* Wires. Trunk nets are routed at twice the width and spacing (non-default
+  rule ``clock_trunk``). Before global routing the rule is taken off every
+  other clock net and kept on the trunk (run T16).
+
+After the tree is built, ``flow/attn_slice/post_cts.tcl`` balances it in the
+order below. Each step inserts a chain of BUFx4 cells at the input it
+delays. The first buffer is measured (26.6 ps at SS in runs T10 and T12), and
+the chain length follows from that step.
+
+#. The band root is delayed until the bands' mean arrival meets the control
+   end's.
+#. Each tap is delayed to the mean of the latest tap.
+#. Each leaf buffer whose registers are early on the mean of the top's
+   registers by more than half a step gets a chain at its input. This brings
+   the registers behind a clock gate and the free registers of one tap
+   together (review S20). Fabric and TCK registers, which ``all_registers
+   -clock core_clk`` also returns behind the test clock muxes, are left out
+   of every mean (run T14).
+#. With ``test_mode`` at 1, the core input of each test clock mux is moved
+   to the trunk or tap net within 120 um from which its domain's registers
+   arrive closest below the core registers' mean. A chain makes up the rest
+   less 15 ps. Shift and capture then see one clock with one mean arrival.
+#. The four partition clock pins, which leave the clock net before the tree
+   is built, get a short trunk of their own in the south band: a BUFx12
+   beside the port drives one BUFx12 midway between each pair of partitions,
+   and each of those a BUFx12 beside each clock pin. The two pairs stand
+   equally far from the port (review S23).
+#. The partitions' registers see the edge 316 to 441 ps after their clock
+   pin at SS (the shortest and longest clock tree paths of the partition's
+   slow view, run P6), so each pin must lead the top's registers by the
+   midpoint, 378.8 ps. Whichever side is early gets a chain of BUFx8 beside
+   the port, in up to three passes, until the top's mean and the
+   partitions' mean are within 12 ps. In run T8 the register tree was the
+   later side by 227 ps, and 9 buffers went into the partition trunk.
+#. The SRAM clock pins are held out of the tree builder. Each SRAM then gets
+   a BUFx12 beside its clock pins, fed from the input of the nearest leaf
+   buffer that drives flops and reaches the SRAM's own clock root through
+   buffers alone. A leaf behind a clock gate is never chosen (review S21).
+
+Hold repair follows with the flow's 25 ps margin, with the HB hold buffers
+allowed. ``fabric_clk`` and ``tck`` enter on the west edge with their
+interfaces and drive small trees in the control end.
+
+Every register group with an enable sits behind a ``clock_gate`` (an ICGx1
+cell) whose test enable is ``scan_en``: query and partial buses, staging
+entries, score, softmax, PV, merge, BIST and the AHB registers. A gate is
+open only while its unit has work in flight, so outside shift no gated clock
+of an idle partition toggles.
+
+Inside the partition the tree builder builds the whole tree. The partition's
+own hook (``flow/attn_partition/post_cts.tcl``) then moves a clock gate
+whose port registers arrive late by more than half the 55.6 ps bar up its
+trunk. A port register still more than 27.8 ps from the mean, or one with
+more than 45 ps of clock-pin slew, gets a buffer of its own beside it (run
+P8).
+
+Clock targets
+-------------
+
+The flow reports the top's figures at the clock tree stage (FLW-0967,
+FLW-0975, FLW-0978 and FLW-0979 in the stage's log). All figures in the
+table are at SS at the placement estimate, except the port registers' figure
+of run T8, which is sign-off's on the routed top. Run T16 routed T15's tree
+database, so its clock figures are those of T15. No figure has been taken
+after extraction or at FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 20 23 23
+   :widths: 24 20 14 14 14 14
 
    * - Figure
      - Target
-     - Run T8 (tree builder)
-     - Run T15 (trunk)
-   * - Spread of the top registers' arrivals, 1% to 99%
-     - at most 150 ps
+     - T8 (tree builder)
+     - T10 (trunk, taps only)
+     - T14
+     - T15
+   * - Insertion delay, top registers
+     - no limit of its own
+     - 867.7 ps (mean)
+     - 764.7 ps (median)
+     - not recorded
+     - 792.2 ps (median)
+   * - Top registers, 1% to 99%
+     - within 150 ps
      - 450 to 1,102 ps
-     - 759 to 858 ps
+     - 505 to 828 ps
+     - not recorded
+     - 760 to 858 ps
    * - Tap means
-     - within one buffer (27 ps)
+     - within one step (26.6 ps)
      - no taps
-     - within 27 ps
+     - 735 to 764 ps
+     - not recorded
+     - not recorded
    * - Partition registers against top registers
-     - within 12 ps of the mean
      - within 12 ps
-     - within 12 ps (T14)
-   * - Port registers against the mean, func
-     - 55.6 ps (the clocks check's bar)
+     - 9.6 ps
+     - not recorded
+     - not recorded
+     - not recorded
+   * - Port registers against their mean (func)
+     - 55.6 ps
      - 177 ps
      - not measured
-   * - Fabric and TCK registers in test_mode against the mean
+     - not measured
+     - not measured
+   * - Fabric and TCK registers in ``test_mode`` against the core mean
      - within 100 ps
-     - about 700 ps (FF)
-     - 6 ps
+     - not recorded
+     - 18 ps early
+     - 700 ps late
+     - 5.7 ps early
    * - Hold buffers after the tree
      - under 3,000
      - 10,010
-     - 15,949 (T14)
+     - 16,267
+     - 15,949
+     - 15,949
 
-All figures are at SS at the placement estimate, from the clock tree stage.
-The hold buffer target is not met: nearly every scan input needs one buffer
-against the flow's 25 ps hold margin, whatever the skew.
+* The insertion delay has no limit of its own. It must stay above the
+  partitions' 378.8 ps and their pin trunk, so that the root chain can go
+  into the partition trunk, and every 100 ps that two regions do not share
+  costs a path between them about 10 ps through the 5% derates (review
+  S25).
+* The 55.6 ps bar is 5% of the period, the port-register bar of sign-off's
+  clocks check.
+* The spread target is met in T15. The hold buffer target is missed in every
+  run: a hop from Q to the next SI has 20 to 30 ps of delay at FF against
+  the 25 ps margin, so nearly every one of the 16,000 scan flops needs a
+  buffer, whatever the skew (run T14).
 
 Resets
 ======
@@ -817,98 +889,119 @@ store, and the north query and result pins.
    +---------+-------------------------------------------------------+
    west: AHB, TAP, scan           south: AXI pins and core_clk at centre
 
+Rows are 0.27 um high, and both levels keep a core margin of four rows
+(1.08 um) on every side.
+
 Partition
 ---------
 
 The partition's macros take 4 x 16.72 x 84.0 (K and V) + 2 x 8.36 x 28.0
 (accumulators) + 16.72 x 21.6 (query buffer) = 6,447 um2. The plan sized the
 partition at 135 um for 26,000 cells, but the first synthesis gave 47,360
-cells and 5,590 um2 of standard cells (5,880 um2 with scan flops). At 54%
-with the macros counted as cells that needs 22,900 um2, so the partition is
-156.06 um square, with a core of 153.9 um (570 rows) inside a margin of four
-rows, and places at 53%.
+cells and 5,880 um2 of standard cells with scan flops (run P2). At 54% with
+the macros counted as cells, (6,447 + 5,880) / 0.54 = 22,800 um2 of core is
+needed, about 151 um square. The core is 570 rows, 153.9 um square, so the
+die is 153.9 + 2 x 1.08 = 156.06 um. It places at 53.0% (run P2) and reaches
+55.7% routed (run P6).
 
-The four KV macros sit on the south edge as two facing pairs: K0 (mirrored,
-pins east) and K1 (pins west) around the K channel, then V0 and V1 around
-the V channel. The score unit sits north of the K channel, the PV lanes
-north of the V channel and the softmax between them. The query buffer and
-the accumulators sit along the north edge near the ``qry_`` and ``part_``
-pins. The ``kv_`` pins and the clock pin are on the south edge.
+The four K/V macros stand on the south edge in two facing pairs with a
+20 um channel in each: K0 (mirrored, pins east) at the west corner and K1
+(pins west), then V0 (mirrored) and V1 (pins west) at the east corner. The
+query buffer (mirrored) takes the north-west corner, and the two
+accumulators face each other across a 10 um channel at the north-east
+corner. The score unit sits north of the K channel, the PV lanes north of
+the V channel and the softmax between them. Every macro keeps a 2 um halo.
 
 Strip
 -----
 
-* Partitions: 4 x 156.06 um at a pitch of 164.16 um, 648.54 um in all with
-  three channels of 8.1 um, within the 10 um limit. Every partition
-  connects to the bands on its north and south edges, so no signal needs a
-  channel.
-* Height: south band 27.0 + partition 156.06 + north band 24.3 = 207.36 um
-  of core (768 rows), 209.52 um of die.
-* Width: a 4:1 strip of that height is 838.08 um. After the partitions and a
-  5.4 um east margin the control end is 181.98 um wide.
-* Control end: 181.98 x 207.36 um holds the partial store (33.25 x 84.0),
-  the two block-table macros (8.36 x 42.0 each), 3,495 um2 of macros in all,
-  and the control logic. The block-table macros stand against the south edge
-  beside partition 0, 10 um from it, and the store stands on them, its top
-  edge 11 um below the partitions' north edge, so the north band runs on
-  above it into the control end through a passage 35 um high. No cell is
-  placed in that passage during global placement, where the query and
-  result wires also come down from the pins above it. All three macros face
-  west into the control logic.
-* For global placement only, the merge unit and the query intake are fenced
-  into the control end north of the block table, and the other control
-  units into the part south of it. The fetch unit and the read staging
-  unit, whose traffic to the control end passes registered pipes, are fenced
-  into the south band beside the AXI pins, 320 um wide. The split chain, one
-  register stage per partition pitch, is left free. The channel between
-  partitions 1 and 2, above the AXI pins, is kept free of cells during global
-  placement.
-* The partitions' scan pins are on their west edges, and only M7, which runs
-  north to south, crosses a partition. The lockup latches and gates of each
-  chain's hops between partitions are therefore fixed in the north band above
-  the channel west of the partition that they serve, one row for each chain,
-  so that every hop runs along the channels and the band.
+The height is set by the partition and the two bands, and the width by the
+4:1 ratio:
+
+* Height: 27.0 (south band) + 156.06 (partition) + 24.3 (north band) =
+  207.36 um of core (768 rows), 207.36 + 2 x 1.08 = 209.52 um of die.
+* Width: 4 x 209.52 = 838.08 um.
+* Partitions: 4 x 156.06 + 3 x 8.1 = 648.54 um at a pitch of 164.16 um. The
+  channels of 8.1 um are within the 10 um limit. Every partition connects to
+  the bands on its north and south edges, so no signal needs a channel.
+* Control end: 838.08 - 2 x 1.08 - 648.54 - 5.4 (east margin) = 181.98 um
+  wide. Partition 0 starts at x = 183.06 um.
+
+The control end (181.98 x 207.36 um) holds the partial store (33.25 x
+84.0 um) and the two block-table banks (8.36 x 42.0 um each), 3,495 um2 of
+macros, and the control logic. The banks stand against the south edge,
+10 um west of partition 0, and the store stands on them with its top edge
+11 um below the partitions' north edge. The north band therefore runs on
+above the store into the control end through a passage 35 um high, which a
+soft blockage keeps free of cells during global placement. All three macros
+face west into the control logic.
+
+Cells are guided by fences during global placement only, and every fence is
+released afterwards:
+
+* the merge unit and the query intake, in the control end north of the
+  block table,
+* the other control units, in the control end south of it,
+* the fetch unit and the read staging unit, in 320 um of the south band
+  centred on the AXI pins (their traffic to the control end passes
+  registered pipes),
+* the pipes that return partials, done flags and BIST results, in the
+  north band east of the control end's fences.
+
+The split chain, one register stage per partition pitch, is left free. The
+channel between partitions 1 and 2, above the AXI pins, carries a soft
+blockage during global placement.
+
+Two groups of cells are fixed by the scan hook after the first global
+placement:
+
+* Every stage of the north band pipes. Partition p returns its data over
+  p + 1 stages, and stage k stands in the north band at the west edge of
+  partition p - k, two columns of one register a row from the first row
+  above the partitions (``flow/attn_slice/band_pipes.tcl``).
+* The lockup latches and gates of each scan hop between partitions, one row
+  for each chain, above the channel west of the partition that they serve
+  (see Scan).
+
+Only M7, which runs north to south, crosses a partition at the top, so a
+cell in a channel at mid-height whose nets lead to the control end forces
+them across a partition against that direction. In run T8 the legalizer put
+64 stages of partition 3's partial pipe and about 320 repair buffers in the
+channel west of partition 1, and detailed routing left rows of violations
+across partitions 0 and 1. The fixed pipe stages remove the first cause
+(run T14). Repair buffers can still be placed in a channel. Cutting the
+channels' rows at mid-height kept them out, but global placement then
+spread the merge unit over the strip (run T13, a setup miss of several
+nanoseconds after placement), so the rows stay whole.
 
 Bands
 -----
 
-Band registers are grouped at the partition boundaries. The horizontal track
-pitches are 39 nm (M2), 48 nm (M4) and 64 nm (M6), and the router keeps about
-72% of the tracks after the rails, straps and its own derating.
-
-* North band, 24.3 um: 623 + 506 + 380 = 1,509 tracks, about 1,090 usable.
-  It carries the query broadcast (72 wires), four split ports of 23 wires,
-  four partial buses of 71 wires and the BIST bus with its results (about
-  50), about 500 wires next to the control end. A 12 um band (the plan's)
-  overflowed global routing there, because the band's own registers also
-  take M2.
-* South band, 27.0 um: 692 + 562 + 421 = 1,675 tracks, about 1,200 usable.
-  Between the centre and the inner partitions it carries two K/V lanes of
-  140 wires each and the fetch request bus from the control end (about 60),
-  about 340 wires. It also holds the staging unit at its centre (the input
-  register and two 512-bit entries per partition, about 4,600 flops and
-  2,100 um2) and the lane registers at each boundary. At 18.09 um the band
-  could not hold the staging unit, a tenth of whose registers were placed in
-  the north band, and 512-bit read data then climbed over the centre
-  partitions.
-
-Every long bus is registered at every partition boundary: the K/V lanes, the
-query broadcast, the split ports, the partial buses, the fetch requests and
-the BIST bus. No lane is longer than two partition pitches from the staging
+Band registers are grouped at the partition boundaries, and every long bus
+is registered at every partition boundary: the K/V lanes, the query
+broadcast, the split ports, the partial buses, the fetch requests and the
+BIST bus. No lane is longer than two partition pitches from the staging
 unit.
 
-Over a partition the top has only M7, which runs north to south, so a cell in
-a channel at mid-height whose nets lead to the control end forces them across
-partition 0 against that direction. In run T8 the legalizer put 64 stages of
-partition 3's partial pipe and about 320 repair buffers in the channel west of
-partition 1, and detailed routing left rows of violations across partitions 0
-and 1 there. The pipes that return the partials, done flags and BIST
-results to the control end therefore have every stage fixed in the north
-band, at the west edge of the partition where it ends, and the control end's
-nets stay out of the channels. Repair buffers can still be placed in a
-channel. Cutting the channels' rows at mid-height kept them out, but global
-placement then spread the merge unit over the strip (run T13, a setup miss of
-several nanoseconds after placement), so the rows stay whole.
+The horizontal layers are M2, M4 and M6. The track counts below are those
+of ``flow/track_budget.tcl`` on run T8 (see Track budget).
+
+* North band, 24.3 um (90 rows): 631 + 507 + 380 = 1,518 tracks, of which
+  the M2 rails take 83 and the M6 straps 60, leaving 1,372. By the RTL's
+  widths the band carries about 500 wires at the control end: the query
+  broadcast (72), four split ports of 23, four partial buses of 71 and the
+  BIST bus with its results (about 50). At the router's 75% of T8 that is
+  about half of the free tracks, but the band's own registers and the merge
+  unit's wiring take more (see Track budget). The plan's 12 um band
+  overflowed global routing there (review S11).
+* South band, 27.0 um (100 rows): 701 + 562 + 422 = 1,685 tracks, 1,530
+  after power. Its busiest cut carries 791 nets (run T8), so its width is
+  set by area. It holds the K/V lanes, the fetch requests and, in the
+  320 um fence at the centre, the read staging unit (5,783 cells, 2,107 um2)
+  and the fetch unit. The fence is 320 x 27.0 = 8,640 um2. At 18.09 um
+  about 40% of the staging unit's area was placed outside the band, and its
+  512-bit read data climbed over the centre partitions (run T7, review
+  S18).
 
 Track budget
 ------------
@@ -922,7 +1015,8 @@ the count from the guides of a global-routed database, the wires of a routed one
 the pin boxes of a placed one. The figures below are those of run T8 (global route
 and the detailed route stopped after its fifth iteration). The cuts lie on the
 partitions' edges and centres, and the cut on partition 0's west edge is also the
-control end's east edge.
+control end's east edge. No later run has been counted, so the figures describe
+T8's placement, before the pipe stages were fixed in the north band.
 
 The north band offers 631, 507 and 380 tracks on M2, M4 and M6. The rails take 83 M2
 tracks and the straps 60 M6 tracks, which leaves 1,372. The south band leaves 1,530
@@ -1121,13 +1215,15 @@ Over the macros only M6 is open, apart from the 2 um gaps between them.
      - 893
      - 0.36
 
-The global router keeps 75% of every layer's tracks (layer adjustment 0.25), and
-the nets that end near a cut take tracks there without crossing it, so a cut
-above about 0.75 is overfull. Only one cut is: the north band at partition 0's west
-edge, at 0.90 in the global route and 0.96 in the detailed route (M4 at 1.04, M6 at
-0.98). The pin boxes of the placed database give 1,413 nets there (1.03). Every
-other cut of both bands stands at 0.52 or less, and the passage at 0.62. Our plan's estimate of about 500 wires next to the control end (see Bands) is
-low by a factor of 2.5.
+In T8 the global router kept 75% of every layer's tracks (layer adjustment 0.25),
+and the nets that end near a cut take tracks there without crossing it, so a cut
+above about 0.75 was overfull. Only one cut was: the north band at partition 0's
+west edge, at 0.90 in the global route and 0.96 in the detailed route (M4 at 1.04,
+M6 at 0.98). The pin boxes of the placed database give 1,413 nets there (1.03).
+Every other cut of both bands stands at 0.52 or less, and the passage at 0.62. The
+estimate of about 500 wires at the control end (see Bands) is low by a factor of
+2.5. Since run T16 the router keeps 82% (``flow/attn_slice/pre_grt.tcl``), and
+T16's global route, with the pipe stages fixed, ends with no overflow.
 
 * The demand at that cut falls from 1,239 to 456 nets within half a partition,
   so most of it is short wiring into the band above partition 0 and back. That
@@ -1159,59 +1255,188 @@ with pins on both sides of a partition's centre. Most of them carry the partial 
 of partitions 1 to 3 and partition 2's BIST results, and K/V lane 1's data into
 partition 1. The centre channel and the passage carry soft blockages, which only
 global placement keeps, and the 59 buffers in that channel and 90 hold buffers in
-the passage came in after it. A blockage that holds through repair is needed to
-keep these buffers out of the channels at mid-height.
+the passage came in after it. The fixed pipe stages (from run T14) take the partial
+and BIST result pipes out of the channels. Repair buffers can still be placed
+there, and how many cross a partition has not been counted since T8.
 
 Pins
 ----
 
-* North edge, control end: ``query_*`` and ``result_*``, 516 pins.
-* South edge, centre: ``axi_*`` (about 590 pins), ``core_clk`` and
-  ``core_rst_n``.
-* West edge: ``ahb_*``, ``fabric_clk``, the TAP pins and the scan ports.
+Pins are placed by ``flow/attn_slice/pins.tcl`` and
+``flow/attn_partition/pins.tcl`` in regions derived from the placed macros.
+Pins on the north and south edges are on M5 and pins on the west edge on M4.
 
-Partition pins follow the bands: ``qry_``, ``split_``, ``part_`` and
-``bist_`` on the north edge, ``kv_`` and ``core_clk`` on the south edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 10 42
+
+   * - Edge
+     - Ports
+     - Pins
+     - Region
+   * - north
+     - ``query_*``, ``result_*``
+     - 516
+     - over the control end, from 3 um inside the core's west edge to 3 um
+       short of partition 0
+   * - south
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - within 1 um of the centre of the channel between partitions 1 and 2
+       (x = 507.3 um)
+   * - south
+     - ``axi_*``
+     - 591
+     - within 45 um of the same centre
+   * - west
+     - ``ahb_*``, ``fabric_clk``, ``tck``, ``tms``, ``tdi``, ``tdo``,
+       ``trst_n``, ``scan_*``, ``test_mode``
+     - 154
+     - anywhere on the edge
+
+The partition's pins follow the bands. On the south edge ``kv_*`` take the
+widest span free of macros, between the K and V pairs, with ``core_clk`` and
+``core_rst_n`` within 1 um of its middle. On the north edge the widest free
+span is cut into eighths, which take from west to east ``qry_*`` (three),
+``split_*`` (one), ``bist_*`` (one) and ``part_*`` (three). The scan ports
+and ``test_mode`` are on the west edge. Every span keeps 3 um from the
+macros.
 
 Power grid and IR drop
 ======================
 
 Bumps sit on a 50 um grid over the slice, VDD and VSS alternating as a
-checkerboard, each landing as a 16 um square pad on M9. M8 and M9 carry power
-only.
+checkerboard, each landing as a 16 um square pad on M9. The slice holds 17
+columns and 4 rows of them, 34 of each net, centred at x = 13.24 + 50i and
+y = 29.76 + 50j um, with VDD where i + j is even. ``flow/bumps.py`` moves the
+grid from the die's centre by the least amount that puts a strap of each net
+under every pad and writes the feed points for the IR check. M8 and M9 carry
+power only.
 
-* Top: dense M9 (vertical) and M8 (horizontal) straps under the bumps, M7
-  straps down onto the partitions' M6 straps, and its own M1 and M2 rails
-  with M5 and M6 straps in the bands and the control end.
-* Partition: M1 and M2 rails, M5 and M6 straps, with M5 straps over every
-  macro to reach its M4 power straps. The partition's power pins are its M6
-  straps.
+Grid
+----
 
-The limit is a static drop of 3% of the supply per rail at 1.25 times the
-power-virus power. Static drop scales with current, so at the power virus
-itself the limit is 3 / 1.25 = 2.4%. The levels' drops add, and we share the
-limit as follows.
+The straps of each net run in pairs, VSS first. Offsets are from the core
+edge. Every layer runs in its preferred direction.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 14 10 12 12 14 14 24
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Offset (um)
+     - VDD to VSS (um)
+     - Use
+   * - both
+     - M1, M2
+     - 0.018
+     - 0.54
+     - rows
+     -
+     - rails under the rows
+   * - both
+     - M5
+     - 0.12
+     - 2.7
+     - 0.3
+     - 0.072
+     - vertical straps, also over every SRAM
+   * - both
+     - M6
+     - 0.288
+     - 5.4
+     - 0.513
+     - 0.096
+     - horizontal straps, the partition's supply pins
+   * - top
+     - M7
+     - 0.544
+     - 10.8
+     - 2.0
+     - 0.352
+     - vertical straps over the partitions onto their M6 pins
+   * - top
+     - M8
+     - 1.6
+     - 25.0
+     - 5.0 and 17.5
+     - 0.8
+     - horizontal mesh, two sets
+   * - top
+     - M9
+     - 1.6
+     - 25.0
+     - 5.0 and 17.5
+     - 0.8
+     - vertical mesh under the bumps, two sets, the top's supply pins
+
+* The second set of M8 and M9 straps (offset 17.5 um) halves the mesh pitch
+  to 12.5 um, because most of the drop at the top's SRAMs lay in the mesh
+  (run I1). The first set keeps its offset, which the bump table follows,
+  so every feed point stays on its strap. The first VSS strap on M9 is at
+  x = 6.08 um and VDD 2.4 um east of it.
+* Vias: M1 to M2, M2 to M5, M5 to M6 and M7 to M8 are stock. M6 to M7 uses a
+  cut pitch of 0.34 x 0.08 um, because stock cuts stand 34 nm apart, and M8
+  to M9 a cut pitch of 0.114 um, because stock cuts break the stream-out
+  rules.
+* Partition grid at the top: the top's M7 straps drop onto the partitions'
+  M6 pins.
+* SRAM grids: every SRAM carries its supply on M4 straps under an M1 to M4
+  blockage. M5 straps at the core's width and pitch are drawn over each SRAM
+  within a 2 um halo and dropped to M4 and up to the core's M6. This holds for
+  the store and both block-table banks at the top and for the seven macros
+  of each partition.
+
+The partition has no layer above M6, and its supply pins are its M6 straps.
+
+IR budget
+---------
+
+The limit is a static drop of 3% of the supply per rail at 1.25 times the
+power-virus power. Static drop scales with current, so at the power virus
+itself the limit is 3 / 1.25 = 2.4%. A partition's cell sees the top's drop
+from the bumps to the partition's M6 pins plus the partition's own drop from
+those pins, so the two shares must add to 2.4%. The partition's pins cover
+it at a 5.4 um pitch, and the top carries the current of all four
+partitions and its own logic from the bumps, so we give the partition 1.0%
+and the top 1.4%. Flat IR (``make flat-ir``) checks that the sum stays
+within 2.4%. The analysis runs at 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
 
    * - Level
      - At the power virus
      - At 0.70 V
      - At 1.25 times
+     - Measured
    * - partition (to its M6 pins)
      - 1.0%
      - 7.0 mV
      - 1.25%
+     - 0.788%, 5.5 mV (P6)
    * - top (bumps to partition pins)
      - 1.4%
      - 9.8 mV
      - 1.75%
+     - VDD 1.88%, VSS 1.70% (T8); 1.50% and 1.35% with the second M8 and M9
+       set (I1)
    * - flat
      - 2.4%
      - 16.8 mV
      - 3.0%
+     - VDD 1.88%, VSS 1.70% (T8)
+
+The top's peaks sit at the block-table banks beside partition 0, where only
+the SRAM grid's M5 straps reach the macros' M4 supply. Over the partitions
+the flat drop of T8 is 6.8 mV (0.97%), and the flat worst node is the top's
+own peak. The I1 figures come from the project's rerun of sign-off's
+analysis on T8's database with the committed grid, not from a sign-off run,
+and the top misses its share on VDD there by 0.7 mV.
 
 The power virus is the bench run ``+test=workload``: all four partitions
 stream at full rate on random BF16 data, the AXI model returns at full rate
@@ -1220,12 +1445,10 @@ is accessed one cycle in four, so the virus cannot access every macro each
 cycle. The IR analysis therefore adds the per-macro power to every macro
 instance whatever the logic's duty: 5 mW for each 256x128, 8 mW for the
 256x256, 2.5 mW for each 64x64 1R1W, 2 mW for each 128x64 and 1.5 mW for each
-256x32. That is 27 mW a partition and 119 mW for the slice.
-
-With about 190 mW for the slice at 0.70 V (macros and logic), the slice draws
-about 270 mA, or about 340 mA at 1.25 times. The strip covers about 39 bump
-sites, about 20 of them VDD, so a bump carries about 17 mA. These figures are
-estimates until the power run of the routed design.
+256x32. That is 27 mW a partition and 119 mW for the slice. These powers are
+estimates, so every IR figure is an estimate too. The partition's sign-off
+run reports 63.5 mW (run P8). No sign-off run of the top has recorded
+its total yet.
 
 Test
 ====
@@ -1348,27 +1571,71 @@ Other checks
 Scan
 ----
 
-The slice has 16 chains. Chain k (0 to 7) runs from ``scan_in[k]`` through
-partition 0 chain k, then partition 1 chain k, then the top's segment k to
-``scan_out[k]``. Chain 8 + k runs through partitions 2 and 3 and then the
-top's segment 8 + k. The top's segment comes last because a partition's
-``scan_out`` would otherwise have to cross the strip to the west edge within
-the port budget of half a functional period. The top's flops are spread over
-all 16 segments so the chains are balanced, and each clock domain (core,
-fabric and TCK, all on ``core_clk`` in shift) is kept together in the
-serpentine order. Reset synchronizers, the first stage of every
-synchronizer, and the TAP controller and instruction register are left out
-of the chains.
+Flops are swapped for ``SDFHx*`` after the floorplan and stitched by
+location after the first global placement (``flow/scan_swap.tcl``,
+``flow/scan_stitch.tcl``). Each level orders its scan flops along a
+serpentine of 10 um bands, keeps every clock domain together and cuts the
+order into chains of equal length. Reset synchronizers, the first stage of
+every synchronizer, and the TAP controller and instruction register are left
+out of the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Chain
+     - Count
+     - Length (scan flops)
+     - Source
+   * - partition
+     - 8
+     - 492 or 493 (3,943 flops)
+     - ``SCAN_CHAINS`` of the partition's flow, runs P2 and P4
+   * - top segment
+     - 16
+     - about 1,009 (16,136 flops)
+     - ``SCAN_CHAINS`` of the top's flow, derived from the two rows below
+   * - slice chain
+     - 16
+     - 1,994 or 1,995 (31,908 flops)
+     - ``flow/attn_slice/scan.tcl``, runs T8 and L2 (scan shift
+       simulation)
+
+Chain k (0 to 7) runs from ``scan_in[k]`` through chain k of partition 0,
+then chain k of partition 1, then the top's segment k to ``scan_out[k]``.
+Chain 8 + k runs through partitions 2 and 3 and then the top's segment
+8 + k. The top's segment comes last because a partition's ``scan_out``
+would otherwise have to cross the strip to the west edge within half a
+functional period. Each top segment ends on one of the core flops nearest
+the west edge, where the scan outputs leave.
+
+``attn_slice`` gates the chain input of every partition with ``scan_en``
+(``chain_in``), so every partition ``scan_in`` pin is 0 outside shift and
+case analysis removes the paths into the partitions' first scan flops from
+``func`` and ``bist`` (run L2). The scan hook finds each gate as the AND
+that drives the partition pin and places it. It makes no gates of its own.
 
 A lockup latch (``DLLx1``, open while its clock is low) is added wherever a
-chain changes clock tree: on each partition's ``scan_out`` at the top, clocked
-by that partition's clock pin net, and inside a top segment where the chain
-passes from one domain to the next, clocked by the launching flop's clock.
-The next stage then sees the shifted bit half a cycle late, which covers the
-skew between the trees.
+chain changes clock tree, so that the next stage sees the shifted bit half a
+cycle late:
 
-Each ``scan_out`` is the chain's last stage ANDed with ``scan_en``, so the port
-stays low outside shift, as the RTL's tie does.
+* on each head partition's ``scan_out``, clocked by that partition's clock
+  pin net, in front of the tail partition's gate,
+* on each tail partition's ``scan_out``, clocked by its clock pin net, in
+  front of the top's segment,
+* inside a top segment where the chain passes from one domain to the next,
+  clocked by the launching flop's clock.
+
+The gates of partition 0 stand at its ``scan_in`` pins. The other hop cells
+are fixed in the north band, one row a chain, so that every hop runs along
+the channels and the band: the head latch above the channel west of the
+head partition, the tail gate and tail latch above the channel west of the
+tail partition, and for chains 8 to 15 the gate of partition 2 above its
+west channel and a BUFx4 on the chain input above the channel west of
+partition 0.
+
+Each ``scan_out`` is the chain's last stage ANDed with ``scan_en``, so the
+port stays low outside shift, as the RTL's tie does.
 
 Scan shift simulation
 ---------------------
