@@ -2,54 +2,170 @@
 Integration notes
 =================
 
-The slice is an 838.08 x 209.52 um strip placed 16 times on the chip, between the
-tensor engine to the north and the memory fabric router to the south. Each
-copy is a hard block with its own clocks, resets, TAP and scan chains. The
-function, rates and floorplan are in the design spec (Markdorf-ATTN design
-spec), and the ports, beats, registers and port budgets in the interface note
-(Markdorf-ATTN interface).
+The slice is an 838.08 x 209.52 um hard block, placed 16 times on the chip
+between the tensor engine to the north and the memory fabric router to the
+south. Each copy has its own clocks, resets, TAP and scan chains, and the
+four partitions inside it are placed by the slice and need nothing from the
+chip. The function, rates, floorplan and clocking are in the design spec
+(Markdorf-ATTN design spec), and the beats, registers and port budgets in
+the interface note (Markdorf-ATTN interface).
 
-Placement and pins
-==================
+The slice is not signed off. The last routed top and its full sign-off run
+are those of run T8. The current scripts have taken the top through global
+routing (run T16) but not through detailed routing, so the figures below
+that depend on a routed top are T8's or are marked as not yet measured.
 
-* North edge, west end (over the control end): ``query_*`` and ``result_*``.
-  The tensor engine's ports should sit directly north of them.
-* South edge, centre: the AXI read manager (``axi_*``), ``core_clk`` and
-  ``core_rst_n``. The router's port should sit directly south, because the
-  512-bit read data fans out from there to the staging unit.
-* West edge: ``ahb_*``, ``fabric_clk``, the TAP pins and the scan ports.
-* The slice routes signals on M1 to M7. M8 and M9 over the slice carry its
-  power only, and chip routing must not cross the slice on M1 to M7.
+Pins
+====
+
+Pins on the north and south edges are on M5, and pins on the west edge on
+M4. The spans are those of the placement script of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 36 10 36
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Where
+   * - north
+     - M5
+     - ``query_*``, ``result_*``
+     - 516
+     - over the control end, x = 4.1 to 180.1 um
+   * - south
+     - M5
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - x = 506.3 to 508.3 um, in the channel between partitions 1 and 2
+   * - south
+     - M5
+     - ``axi_*``
+     - 591
+     - x = 462.3 to 552.3 um
+   * - west
+     - M4
+     - ``ahb_*``, ``fabric_clk``, ``tck``, ``tms``, ``tdi``, ``tdo``,
+       ``trst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - 154
+     - anywhere on the edge
+
+The tensor engine's ports should sit directly north of the query and result
+pins and the router's port directly south of the AXI pins, because the
+512-bit read data fans out from there to the staging unit. Every input is
+timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 5 fF load.
+
+Keep-outs
+=========
+
+* No chip cell is placed inside the die, and chip signal routing must not
+  cross the slice on M1 to M7, which the slice uses for its own signals.
+* M8 and M9 over the slice are the slice's supply mesh and carry power only.
+  The chip connects to them through the bumps alone.
+* The core lies 1.08 um inside the die edge. The slice draws no ring of its
+  own at the edge.
 
 Clocks
 ======
 
-* ``core_clk`` (900 MHz) drives the core domain, which includes the north
-  and south ports. The budgets of those ports are counted from the mean
-  clock arrival at the slice's port registers, so the chip's clock tree takes
-  the slice's ``core_clk`` insertion delay from its Liberty model and balances
-  the tensor engine's and the router's port registers against it.
-* ``fabric_clk`` (450 MHz) is the AHB-Lite bus clock, asynchronous to
-  ``core_clk``. The chip delivers the AHB bus's own clock, in the bus's phase,
-  to this pin, because the AHB ports are timed against it.
-* ``tck`` (25 MHz) is the TAP clock.
-* ``fabric_clk`` and ``tck`` are not used in ``test_mode``. The slice then
-  clocks those domains from ``core_clk`` through its own test muxes.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 36 38
+
+   * - Pin
+     - Frequency
+     - Insertion delay at SS
+     - Expected of the chip
+   * - ``core_clk``
+     - 900 MHz, 100 MHz in shift
+     - top registers at a median of 792 ps after the pin at the placement
+       estimate (run T15). The partitions' registers are balanced to the
+       same mean: each partition clock pin leads it by 378.8 ps, the
+       partition's own insertion delay (run P6's views)
+     - the tensor engine's and the router's port registers at the slice's
+       mean arrival
+   * - ``fabric_clk``
+     - 450 MHz
+     - not measured yet
+     - the AHB bus's own clock, in the bus's phase
+   * - ``tck``
+     - 25 MHz
+     - not measured yet
+     - the chip's TAP clock
+
+The north and south budgets (445 and 500 ps) count from the mean clock
+arrival at the slice's port registers, so the chip's clock tree takes the
+slice's ``core_clk`` insertion delay from its Liberty model and balances the
+neighbours' port registers against it. Any skew that the chip leaves between
+them comes out of the 30 ps setup and 8 ps hold uncertainty that both sides
+already carry. Inside the slice the port registers must stay within 55.6 ps
+(5% of the period) of the mean. The final insertion delays will come from
+the Liberty model of a routed top, which the current scripts have not made
+yet. The AHB and TAP budgets count from the mean arrival of their own
+registers in the same way.
+
+``fabric_clk`` and ``tck`` are asynchronous to ``core_clk`` and are not
+used in ``test_mode``, where the slice clocks their domains from
+``core_clk`` through its own test clock muxes.
+
+Power
+=====
+
+* Bumps sit at a 50 um pitch in a VDD and VSS checkerboard, 17 columns and 4
+  rows per slice (34 of each net), centred at x = 13.24 + 50i and
+  y = 29.76 + 50j um with VDD where i + j is even. Each lands as a 16 um
+  square pad on M9. The chip places a bump on every site.
+* The slice's supply pins are its M9 straps: 1.6 um wide, VSS first and VDD
+  2.4 um east of it, a pair every 25 um from x = 6.08 um (VSS) and a second
+  set 12.5 um east of the first. The M8 straps below run the same way
+  horizontally from y = 6.08 um. Every bump lies over a strap of its own net in the first
+  set.
+* The partitions' supply pins are their M6 straps (0.288 um at a 5.4 um
+  pitch), which the slice's own M7 straps reach. The chip connects nothing
+  to them.
+* There is one supply net of each kind and no power domain.
+* The IR budget inside the slice is 2.4% of the supply at the power virus
+  (3% at 1.25 times), shared 1.0% to the partition and 1.4% to the top
+  (design spec, Power grid and IR drop). The chip's bump and package drop
+  comes on top and is not part of that budget.
 
 Resets
 ======
 
-* ``core_rst_n`` may be asserted at any time, asynchronously. The same reset
-  must reset the tensor engine's query and result ports and the router's AXI
-  read port, because the slice drops partial transfers and both ends must
-  start again at a descriptor, at result beat 0 and with no read
-  outstanding.
-* ``ahb_hresetn`` is the AHB bus reset, released synchronously to
-  ``fabric_clk``.
-* ``trst_n`` is the TAP reset. It may be tied to the chip's TAP reset or
-  pulsed at power-up.
-* The resets need no order. Their minimum low times are in the design spec,
-  section Resets. After power-up all three are asserted once.
+The resets need no order. After power-up all three are asserted once, with
+the clocks running, for at least their minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Reset
+     - Assertion and release
+     - Minimum low
+     - Notes
+   * - ``core_rst_n``
+     - asserted at any time, asynchronously, released through the slice's
+       own synchronizer
+     - 160 ns (144 core cycles)
+     - ``query_ready``, ``result_valid``, ``axi_arvalid`` and
+       ``axi_rready`` fall at once and rise at most 16 core cycles after
+       release. The same reset must reset the tensor engine's query and
+       result ports and the router's AXI read port, because the slice drops
+       partial transfers and both ends must start again at a descriptor, at
+       result beat 0 and with no read outstanding.
+   * - ``ahb_hresetn``
+     - the AHB bus reset, released synchronously to ``fabric_clk``
+     - 4 ``fabric_clk`` cycles (8.9 ns)
+     - a transfer in the first cycle after release is served
+   * - ``trst_n``
+     - TAP reset, asynchronous
+     - 2 ``tck`` cycles (80 ns)
+     - may be tied to the chip's TAP reset or pulsed at power-up
+
+The derivation of each length is in the design spec, section Resets.
 
 Software
 ========
@@ -63,26 +179,62 @@ so the table is loaded again after BIST.
 Test access
 ===========
 
-* Scan: 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at
-  100 MHz on ``core_clk`` with ``test_mode`` and ``scan_en`` high. In
-  ``test_mode`` the core reset follows ``core_rst_n`` directly.
-* TAP: IEEE 1149.1, 4-bit instruction register, IDCODE 32'h0A770001. The
-  16 slices' TAPs can be chained or selected one at a time by the chip. Each
-  ``tdo`` changes on the falling edge of ``tck`` and is 0 outside the shift
-  states.
-* Memory BIST starts from AHB-Lite or the TAP and reports a 31-bit pass map
-  in both places.
+Scan:
 
-Power
-=====
+* 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, 1,994 or 1,995
+  flops each (runs T8 and L2). Chain k runs through chain k mod 8 of two
+  partitions (0 and 1 for k below 8, 2 and 3 above) and then the top's
+  segment k, with lockup latches where it changes clock tree.
+* Shift runs at 100 MHz on ``core_clk`` with ``test_mode`` and ``scan_en``
+  at 1, and capture with ``test_mode`` at 1 and ``scan_en`` at 0. The scan
+  ports are timed at half the 10 ns period.
+* In ``test_mode`` the core reset follows ``core_rst_n`` directly, and the
+  tester holds ``core_rst_n`` and ``trst_n`` steady through each capture
+  pulse. ``fabric_clk`` and ``tck`` are not used.
+* Every ``scan_out`` is low while ``scan_en`` is low.
 
-* VDD and VSS land on 16 um square pads on M9 at a 50 um bump pitch, in a
-  checkerboard. About 39 bump sites fall on each slice, half of them VDD. The
-  chip places a bump on every pad.
-* The IR budget inside the slice is its share of the 3% limit (design spec,
-  section Power grid and IR drop). The chip's bump and package drop comes on
-  top and is not part of that budget.
-* There is one supply net of each kind and no power domain.
+TAP (IEEE 1149.1, 4-bit instruction register, IDCODE 32'h0A770001). Each
+``tdo`` changes on the falling edge of ``tck`` and is 0 outside the shift
+states. The 16 slices' TAPs can be chained or selected one at a time by the
+chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 56
+
+   * - Instruction
+     - Code
+     - DR bits
+     - Use
+   * - IDCODE
+     - 4'b0001
+     - 32
+     - selected after reset
+   * - BIST_MAP
+     - 4'b1000
+     - 33
+     - pass map [30:0], DONE [31], ERR [32]
+   * - BIST_START
+     - 4'b1001
+     - 1
+     - Update-DR with 1 starts memory BIST
+   * - BYPASS
+     - 4'b1111 and every other code
+     - 1
+     -
+
+Memory BIST:
+
+* From AHB-Lite, writing 1 to BIST_CTRL.START (0x010) starts the test.
+  BIST_STATUS (0x014) shows DONE, and BIST_MAP (0x018) reads 0x7FFF_FFFF
+  when all 31 macros pass. The map reads 0 until DONE.
+* From the TAP, BIST_START starts it and BIST_MAP returns the map with DONE
+  and ERR. A Capture-DR at least 3 ``tck`` cycles after the Update-IR or
+  Update-DR sees the latest map.
+* A start is refused while a query is in flight or BIST runs, and no query
+  is taken until DONE. The test takes 5,363 core cycles against a limit of
+  50,000, on the RTL (run L2's bench) and on the flat gate-level netlist of
+  the routed top of run T8.
 
 Views
 =====
@@ -94,3 +246,85 @@ per corner, the netlist, SPEF per corner and the SDC of each mode (``func``,
 SDC whose clock port has no driving cell, so they carry no extra clock-pin
 delay. The SRAM models are typical only, so timing figures that rest on them
 are estimates.
+
+Known misses
+============
+
+Every miss below stands in the project's pending list and is still run by
+sign-off. Each gives its best figure and the run that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Check
+     - Miss
+     - Run
+   * - partition mutants
+     - 25 of 30 mutants caught against 26 needed (19 of 20 in control
+       logic). By analysis the five survivors change no partition output,
+       and the bench sees ports only.
+     - M2, M3
+   * - top slack
+     - Routed setup -249 ps in ``func`` at SS on 559 endpoints (merge
+       intake to partial store). Hold -207 ps in ``func`` on scan hops and
+       -1.04 ns in ``shift`` and ``capture`` from ``ahb_hwdata`` into the
+       AHB crossing registers. The causes were the tree builder's register
+       tree and a route that did not converge.
+     - T8
+   * - top routing
+     - 14,270 detailed-route violations after six passes, from a global
+       route with 14,764 overflow. The current scripts' global route has no
+       overflow, but no detailed route has run on it.
+     - T8, T16
+   * - flat timing
+     - Fails in all eight corner and mode sessions on slack alone: setup
+       -249 ps and hold -207 ps in ``func`` at SS, hold -1.07 ns in
+       ``capture``. No endpoint is left unconstrained.
+     - T8
+   * - top equivalence
+     - 32 partition ``scan_in`` pins differed from the synthesized netlist
+       because the flow gated them after synthesis. The RTL now gates them
+       and equivalence passes on the placed top, but the routed top has not
+       been rebuilt.
+     - T8, L2
+   * - top electrical
+     - Slew up to 1.42 ns at SS on 439 pins, worst on the ``test_mode`` net
+       along the strip, and 8 hold buffers over their capacitance limit
+       (32.8 fF against 23.0). The flow now repairs the ``test_mode`` net,
+       not yet measured by sign-off.
+     - T8
+   * - top clocks
+     - Port registers up to 177 ps from the mean in ``func`` (772 of 1,303
+       over 55.6 ps) and the TAP output register 1.1 ns in ``shift``. Clock
+       slew 102 ps on 38 staging register pins at TT (limit 60 ps). The
+       trunk puts 98% of the top's registers within 760 to 858 ps at the
+       placement estimate, not yet measured by sign-off.
+     - T8, T15
+   * - top LVS
+     - 71 shorts, left by the unconverged detailed route.
+     - T8
+   * - top RTL comparison
+     - 10,321 of 16,092 registers differed from the RTL after synthesis
+       packed, recoded and merged registers. The top is now synthesized with
+       every register kept and the comparison passes on the placed top, but
+       the routed top has not been rebuilt.
+     - T8, L2
+   * - top DRC
+     - 18 of 21 rule items fail, around the north band above partition 0
+       where detailed routing left its violations.
+     - T8
+   * - top levels
+     - The partition's last full run ends SIGNOFF OPEN on mutants, not PASS,
+       so the top cannot take it as judged.
+     - P8
+   * - top record
+     - The sign-off figures of the runs have no row for the top, because no
+       top run passes to be recorded.
+     - T8
+   * - top IR drop
+     - 1.88% on VDD and 1.70% on VSS at the power virus against the top's
+       1.4%, both at the block-table macros beside partition 0. With the
+       second M8 and M9 set, 1.50% and 1.35% in the project's rerun of the
+       analysis, not in a sign-off run.
+     - T8, I1
