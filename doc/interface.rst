@@ -244,7 +244,8 @@ with its data unchanged, until the transfer.
      - in
      - 16
      - core
-     - scan chain inputs
+     - scan chain inputs, passed to the partitions only while ``scan_en``
+       is high
    * - ``scan_out``
      - out
      - 16
@@ -582,50 +583,67 @@ Port budgets
 ============
 
 Budgets are input and output delays counted from the mean clock arrival at
-the port registers. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
-output drives 5 fF.
+the registers that the ports meet. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The north, south and AHB
+budgets are the same in every mode, and the test ports take half the period
+of the clock that times them.
+
+In ``shift`` and ``capture`` the AHB and TAP registers run on ``core_clk``
+through the test clock muxes, and they arrive later than the core registers.
+Their ports are therefore timed against ``core_clk`` but counted from the
+mean arrival of the AHB registers and of the TAP registers respectively, as
+the constraints measure it through the muxes. The reference is the register
+of that domain whose arrival lies nearest its domain's mean at every corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 20 28
+   :widths: 28 14 18 18 22
 
    * - Ports
-     - Clock
-     - Input and output delay
-     - Note
+     - Clock in func and bist
+     - Delay in func and bist
+     - Delay in shift and capture
+     - Counted from
    * - ``query_*``, ``result_*`` (north)
      - ``core_clk``
      - 445 ps
-     -
+     - 445 ps
+     - core registers
    * - ``axi_*`` (south)
      - ``core_clk``
      - 500 ps
-     -
+     - 500 ps
+     - core registers
    * - ``ahb_*``, including ``ahb_hresetn`` (west)
      - ``fabric_clk``
-     - 1,110 ps
-     - of the 2,222 ps period
-   * - ``tms``, ``tdi``, ``trst_n`` (west)
+     - 1,110 ps of 2,222
+     - 1,110 ps on ``core_clk``
+     - AHB registers
+   * - ``tms``, ``tdi`` (west)
      - ``tck``
      - 20 ns
-     - half the period, against the rising edge
+     - 5 ns on ``core_clk``
+     - TAP registers, rising edge
    * - ``tdo`` (west)
      - ``tck``
      - 20 ns
-     - against the falling edge that launches it
-   * - ``scan_in``, ``scan_out``, ``scan_en`` (west)
+     - 5 ns on ``core_clk``
+     - TAP registers, the falling edge that launches it
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (west)
      - ``core_clk``
+     - 556 ps
      - 5 ns
-     - half the 10 ns period, in shift and capture
-   * - ``test_mode``
-     - none
-     -
-     - constant in every mode
-   * - ``core_rst_n``
-     - none
-     -
-     - asynchronous assertion. Release goes through ``reset_sync``, whose
-       first stage is the only endpoint
+     - core registers
+
+* ``test_mode`` is held constant by case analysis in every mode, and
+  ``scan_en`` in every mode but the flow's own. Outside shift the partitions'
+  chain inputs are 0 through the RTL's AND with ``scan_en``, so ``scan_in``
+  reaches no register in ``func``, ``bist`` or ``capture``.
+* ``core_rst_n`` and ``trst_n`` have no input delay. Their paths are bounded
+  to one core period (1.111 ns) and have no hold check, because no clock edge
+  launches them. The release of ``core_rst_n`` goes through ``reset_sync``,
+  whose first stage is its only endpoint. ``trst_n`` must rise at least half
+  a ``tck`` period before a rising edge of ``tck``.
 
 Partition ports
 ===============
@@ -634,14 +652,19 @@ Every partition port is registered at both ends: an input is captured in a
 flop first inside the partition, and an output is driven from a flop. The
 exceptions are ``core_clk``, ``scan_en``, ``test_mode``, ``scan_in`` and
 ``scan_out``, and ``core_rst_n``, which comes straight from the top's last
-reset-tree stage. Because both ends are registers, each partition input and
-output gets a budget of half the period less margin, **0.50 ns** input and
-output delay against ``core_clk`` at the partition pin, ``core_rst_n``
-included. The top's register and wire must fit in 0.50 ns, and the
-partition's pin-to-register path in 1.111 - 0.50 - 0.03 = 0.58 ns less
-setup. The 56 ps between 0.50 ns and half the period is the margin for skew
-between the top's clock tree and the partition's. The scan ports are timed
-at 5 ns in shift and capture as at the top.
+reset-tree stage. Because both ends are registers, each side gets half the
+period. Every partition input and output, ``core_rst_n`` included, has an
+input and output delay of 556 ps against ``core_clk`` in ``func`` and
+``bist`` and 5 ns in ``shift`` and ``capture``, counted from the mean
+arrival of the partition's registers. The partition's pin-to-register path
+then has 1.111 - 0.556 - 0.030 = 0.525 ns less setup, and the top's register
+and wire to the pin must fit in the other half.
+
+Skew between the levels is not part of this budget. The top puts the
+partitions' registers within 12 ps of its own mean (design spec, Clocking
+plan), each level holds its port registers within 55.6 ps of its own mean
+(5% of the period, sign-off's clocks check), and flat timing checks the two
+levels together. The partition meets the 55.6 ps in run P8 with 48.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -666,7 +689,9 @@ at 5 ns in shift and capture as at the top.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
-     - ``scan_out`` tied 0 in RTL
+     - ``scan_in`` is driven by an AND with ``scan_en`` in ``attn_slice``,
+       so it is 0 outside shift. ``scan_out`` is tied 0 in RTL and stitched
+       in the flow
    * - ``qry_valid``
      - in
      - 1
