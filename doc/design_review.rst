@@ -4,9 +4,11 @@ Design review
 
 The plan was checked by working concrete cases through it. Every fault below
 was shown with a failing case, and the plan was fixed at the cause with no
-requirement eased. Rows R and m are from the first round, rows S from the
-second. The last column names the bench run (``+test=...``) or sign-off item
-that covers the fix.
+requirement eased. Rows R and m are from the first round, rows S1 to S19
+from the second and rows S20 to S27 from the review of the clock trunk plan.
+The last column names the bench run (``+test=...``) or sign-off item that
+covers the fix. A status closes the fix column where the scripts or later
+runs have settled the row or left it open.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +134,9 @@ that covers the fix.
      - minor
      - Bands of 18 um (south) and 12 um (north), with the band registers
        grouped at the partition boundaries.
+
+       Status: superseded by S11 and S18 (north band 24.3 um, south band 27.0
+       um).
      - global and detailed routing of the top
    * - m7
      - Scan chains 0 to 7 carried all of the top's flops.
@@ -246,6 +251,8 @@ that covers the fix.
      - serious
      - The north band is 24.3 um, the strip 802.44 x 200.61 um, and the
        control units are fenced into the control end.
+
+       Status: the strip has been 838.08 x 209.52 um since S18.
      - run T3 (global route)
    * - S12
      - The merge unit is one register stage wide across the control end: the
@@ -291,6 +298,9 @@ that covers the fix.
      - The hop into each tail partition passes an AND with ``scan_en`` after
        the lockup latch, as the chain heads do, so case analysis removes the
        arc from func and bist.
+
+       Status: the AND is in the RTL since run L2 (``chain_in``), and the scan
+       script finds and places it.
      - run T8
    * - S17
      - The top's register tree spreads from about 800 to 1,170 ps at SS, so
@@ -307,6 +317,9 @@ that covers the fix.
        T8: 450 to 1,102 ps). The hold buffer count did not fall (15,949 in
        T14), because nearly every scan hop needs one against the flow's hold
        margin. Extracted skew and hold at every corner are not measured yet.
+
+       Status: built as the design spec's Clocking plan describes. Open until
+       a top routed with the trunk is measured.
      - runs T10 to T15 (clock tree stage log)
    * - S18
      - The read staging unit (about 4,600 flops, 2,100 um2) and the fetch
@@ -339,6 +352,12 @@ that covers the fix.
      - After the taps are balanced, every leaf buffer whose registers are
        early on the top registers' mean by more than half a buffer step gets
        a chain at its input. Gates are not cloned per tap.
+
+       Status: in the scripts (FLW-0979). In run T12 it raised the 1% point of
+       the top's registers from 612 to 767 ps. In run T14 it also delayed the
+       fabric and TCK registers as early core registers, so those are now left
+       out of every mean (T15: 5.7 ps from the core mean in ``test_mode``).
+       The port registers against 55.6 ps are not measured yet.
      - clock tree stage log (FLW-0979), clocks check
    * - S21
      - An SRAM hung on the net that feeds its nearest leaf can end behind an
@@ -348,6 +367,11 @@ that covers the fix.
      - No change. The flow walks back from each leaf through buffers only
        and takes a leaf only if that walk ends on the ``core_clk`` port net,
        so a leaf behind a gate is never chosen. The plan's text now says so.
+
+       Status: settled by the SRAM step of the post-CTS script, which takes
+       only a leaf that reaches the SRAM's own clock root through buffers. No
+       record quotes the trunk runs' FLW-0952 lines, and gate-level BIST has
+       not run on a trunk database.
      - gate-level BIST (all 31 macros), clock tree stage log (FLW-0952)
    * - S22
      - The feeder to the control end reads as one unbuffered wire, and the
@@ -358,6 +382,10 @@ that covers the fix.
      - The feeder has a trunk buffer every 100 um, as the spines do (text
        fixed). Re-balancing on extracted parasitics after routing and a
        skew check at FF are open.
+
+       Status: the feeder's buffers are in the trunk script. Re-balancing
+       after routing and the skew at FF are still open, since no trunk top has
+       been routed.
      - clocks check at every corner
    * - S23
      - A lopsided partition trunk would clock the east partitions 32 to
@@ -367,6 +395,10 @@ that covers the fix.
        2, and the pair buffers at the middle of each pair, 164 um on either
        side, so both branches are equal by construction, behind a buffer at
        the port.
+
+       Status: settled by the partition trunk step, which puts each pair
+       buffer midway between its two partitions. The partitions against the
+       top's registers are recorded only for T8 (9.6 ps).
      - clocks check (partition pins)
    * - S24
      - The partitions are balanced on the middle of their 316 to 441 ps
@@ -376,6 +408,8 @@ that covers the fix.
      - moderate
      - Open. Balancing on the partition's port registers and branching the
        partition trunk from the top trunk are the fixes in view.
+
+       Status: open, no change in the scripts. Flat timing has run only on T8.
      - flat timing
    * - S25
      - Padding the near taps to the farthest one leaves about 0.8 ns of
@@ -384,6 +418,9 @@ that covers the fix.
      - moderate
      - Open. The control end at the centre of the strip (the fallback plan)
        or more risers would shorten the trunk.
+
+       Status: open. T15 puts the top's registers at a median of 792 ps at the
+       placement estimate.
      - slack check
    * - S26
      - If a fabric or TCK register clocks before the core register that
@@ -392,6 +429,12 @@ that covers the fix.
      - No change. Every chain step between clock domains has a lockup latch
        (the scan stitching script), and the test clock muxes put the
        fabric and TCK registers within 10 ps of the core mean at SS.
+
+       Status: the lockup latches are in the stitching script, and the test
+       clock balance brings the fabric and TCK registers to 5.7 ps before the
+       core mean in T15. Hold in ``shift`` and ``capture`` has not been timed
+       on a trunk top (T8, with the tree builder: -1.04 ns from
+       ``ahb_hwdata``).
      - hold check in shift and capture, scan shift simulation
    * - S27
      - In test_mode the TAP runs on ``core_clk`` while its ports keep half
@@ -400,4 +443,9 @@ that covers the fix.
      - No change. Test ports take half the period of the clock that times
        them, 5 ns in shift and capture, and ``test_mode`` is a port, not a
        TAP register.
+
+       Status: settled by the constraints. In ``shift`` and ``capture`` the
+       TAP ports take half of the 10 ns period, counted from the TAP
+       registers' own mean through the test clock muxes (interface note, Port
+       budgets). Not yet timed by sign-off on a trunk top.
      - slack check in shift and capture
