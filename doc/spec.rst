@@ -433,7 +433,8 @@ A block with t valid tokens computes in only 64t cycles. The reads of the
 block after it start when the short block starts, on the credit of the block
 before, so the partition then idles for about T_fill - 64t cycles. A run
 whose queries end in partial blocks therefore measures more than 16 cycles a
-token. The workload case measures 16.42 (bench run ``+test=workload``).
+token. The workload case measures 16.42 (bench run ``+test=workload`` in run
+L2).
 
 Two split slots let the next split's descriptor be sent while the current
 one computes. A split slot is held until the partial's last beat has left, so
@@ -1423,8 +1424,8 @@ within 2.4%. The analysis runs at 0.70 V.
      - 1.4%
      - 9.8 mV
      - 1.75%
-     - VDD 1.88%, VSS 1.70% (T8); 1.50% and 1.35% with the second M8 and M9
-       set (I1)
+     - VDD 1.88%, VSS 1.70% (T8). With the second M8 and M9 set 1.50% and
+       1.35% (I1)
    * - flat
      - 2.4%
      - 16.8 mV
