@@ -13,7 +13,8 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
         partition-place partition partition-views slice-synth slice-place slice \
         early floorplan-check flat-timing flat-verdicts flat-timing-selftest flat-ir scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
-        gate-bist gate-bist-selftest slice-views handoff track-budget \
+        gate-bist gate-bist-selftest slice-views handoff partition-handoff slice-handoff handoff-selftest \
+        track-budget \
         signoff signoff-partition signoff-slice clean
 
 # CI
@@ -62,17 +63,26 @@ slice-views: slice
 	bash flow/views.sh attn_slice
 
 # HAND-OFF
-# GDS, abstract, Liberty by corner, netlist, SPEF and SDC of each level in one folder.
-handoff: partition-views slice-views
-	mkdir -p build/handoff
-	for level in attn_partition attn_slice; do \
-	  cp $(RESULTS)/$$level/base/6_final.gds build/handoff/$$level.gds && \
-	  cp $(RESULTS)/$$level/base/6_final.v build/handoff/$$level.v && \
-	  cp $(RESULTS)/$$level/base/6_final.spef build/handoff/$$level.spef && \
-	  cp $(RESULTS)/$$level/base/6_final.sdc build/handoff/$$level.sdc && \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/handoff/ || exit 1; \
-	done
-	ls -l build/handoff
+# Each level's views in build/handoff/LEVEL, then signoff's lef check and our own checks.
+# signoff cannot judge an abstract on this kit (signoff/pending), so our own abstract
+# check stands in for it.
+handoff: partition-handoff slice-handoff
+
+partition-handoff: partition-views
+	NUM_CORES=$(NUM_CORES) bash flow/handoff.sh attn_partition
+	signoff run signoff/attn_partition_abstract.toml --only lef -j $(SIGNOFF_J) --out build/so/abstract_partition
+	bash flow/check_handoff.sh attn_partition build/handoff/attn_partition $(PART)/6_final.gds
+
+slice-handoff: slice-views
+	NUM_CORES=$(NUM_CORES) bash flow/handoff.sh attn_slice
+	signoff run signoff/attn_slice_abstract.toml --only lef -j $(SIGNOFF_J) --out build/so/abstract_slice
+	bash flow/check_handoff.sh attn_slice build/handoff/attn_slice $(PART)/6_final.gds
+
+# The selftest must see the hand-off checks fail on a missing SPEF, two equal mode SDC,
+# a netlist without scan, an abstract that is too small, has two pins swapped or leaves
+# M2 bare, and a top GDS whose partition is empty or changed.
+handoff-selftest:
+	bash tests/handoff/selftest.sh build/handoff-selftest
 
 # EARLY CHECKS
 early: early-partition early-slice

@@ -87,10 +87,163 @@ Power
 Views
 =====
 
-Each level, the partition and the slice, is handed over with GDS, a LEF
-abstract (pins, obstructions on M1 to M7, power pins), a Liberty timing model
-per corner, the netlist, SPEF per corner and the SDC of each mode (``func``,
-``shift``, ``capture``, ``bist``). The Liberty models are written from an
-SDC whose clock port has no driving cell, so they carry no extra clock-pin
-delay. The SRAM models are typical only, so timing figures that rest on them
-are estimates.
+Each level, the partition and the slice, is handed over in a folder of its
+own (``build/handoff/attn_partition`` and ``build/handoff/attn_slice``),
+which ``make handoff`` fills from the level's final database. In the table
+LEVEL stands for ``attn_partition`` or ``attn_slice``. The corners are the
+kit's SS (slow), TT (typical) and FF (fast) libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - View
+     - Corner
+     - Mode
+     - File
+   * - layout
+     - all
+     - all
+     - ``LEVEL.gds``
+   * - abstract (pins, obstructions, power pins)
+     - all
+     - all
+     - ``LEVEL.lef``
+   * - timing model
+     - slow
+     - flow
+     - ``LEVEL_slow.lib``
+   * - timing model
+     - typical
+     - flow
+     - ``LEVEL_typical.lib``
+   * - timing model
+     - fast
+     - flow
+     - ``LEVEL_fast.lib``
+   * - netlist with scan
+     - all
+     - all
+     - ``LEVEL.v``
+   * - parasitics
+     - slow
+     - all
+     - ``LEVEL_slow.spef``
+   * - parasitics
+     - typical
+     - all
+     - ``LEVEL_typical.spef``
+   * - parasitics
+     - fast
+     - all
+     - ``LEVEL_fast.spef``
+   * - constraints
+     - all
+     - func
+     - ``LEVEL_func.sdc``
+   * - constraints
+     - all
+     - shift
+     - ``LEVEL_shift.sdc``
+   * - constraints
+     - all
+     - capture
+     - ``LEVEL_capture.sdc``
+   * - constraints
+     - all
+     - bist
+     - ``LEVEL_bist.sdc``
+
+The slice's GDS holds the partition's own layout in place of its abstract,
+because the flow merges the partition's GDS into the top's. The hand-off
+checks that the partition cell in the slice's GDS has the same shapes,
+labels and instances as the partition's GDS. The slice's netlist
+instantiates ``attn_partition``, whose netlist is the partition's.
+
+Timing models
+-------------
+
+The Liberty models are written from the extracted final database with
+propagated clocks, so every arc counts the clock insertion delay inside the
+level. Their clock source latency is 0, because the chip adds its own. Each
+corner is written in a session of its own, since with several corners loaded
+the fast model gets the slow clock-to-output. The SDC they are written from
+is the flow's mode, which is ``func`` with ``scan_en`` left free, so the
+scan paths are in the model too. Its clock port has no driving cell, so the
+models carry no extra clock-pin delay. The SRAM models are typical only, so
+timing figures that rest on them are estimates.
+
+Parasitics
+----------
+
+The kit's extraction rules hold a single model, the nominal RC, with no
+minimum or maximum set. OpenRCX extracts one process corner for each model
+in the rules, and refuses a second corner on the same model, so the kit
+gives no RC spread between corners. ORFS's ``6_final.spef`` is this nominal
+extraction, made once in the final report and read at every corner. We
+extract the final database again with the same rules and write the result
+once for each corner, so that flat timing can read each corner's file with
+``read_spef -corner``. The three files are equal apart from their date, and
+the corners differ in their Liberty alone. The sign-off command uses the
+same single set on this kit.
+
+Constraints
+-----------
+
+Each mode's SDC is the level's own constraints as sign-off reads them, after
+the tree and with the mode's case values. The port delays count from the
+clock pin of a register at the mean clock arrival (``-reference_pin``),
+which is chosen on the extracted database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - BIST select (``u_bist.mem_active``)
+   * - ``func``
+     - 0
+     - 0
+     - 0
+   * - ``shift``
+     - 1
+     - 1
+     - free
+   * - ``capture``
+     - 1
+     - 0
+     - free
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+
+Checks
+------
+
+``make handoff`` fails when an input is missing or a session fails, and then
+checks the views:
+
+* every view in the table exists, each SPEF is of its level and has nets,
+  and no two mode SDC are equal;
+* the netlist has the level's module and scan flops;
+* the slice's partition cell equals the partition's GDS;
+* the abstract is true of the GDS. Its size holds the layout, every port
+  shape touches drawn metal of the net that carries its own label, and every
+  drawn shape on M1 to M9 lies under a PIN or an OBS.
+
+Sign-off's ``lef`` check is run on each abstract with a configuration of its
+own, but it cannot judge a layout on this kit and stops with an error, which
+is listed as open. Our own abstract check stands in for it.
+
+The partition's abstract does not pass our own check yet. The 19 ports on
+its west edge have their GDS label where no drawn metal lies, and
+``split_last_tokens[4]``, which the partition does not read, has no drawn
+metal at all. Both are listed as open.
+
+Note that each signal port shape of the partition reaches past the drawn metal
+under it (42 nm on M5 and 60 nm on M4), because the GDS carries a DEF pin on
+the pin purpose alone. The chip's router must therefore end its wire inside
+the port far enough to overlap the drawn metal.

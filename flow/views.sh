@@ -18,6 +18,16 @@ fi
 sdc=$results/$source_stage.sdc
 [ -f "$sdc" ] || sdc=$results/3_place.sdc
 
+# A routed database is modelled with its extraction, an earlier one with placement estimates.
+spef=""
+if [[ $source_stage == 6_* ]]; then
+  spef=$results/$source_stage.spef
+  if [ ! -s "$spef" ]; then
+    echo "views.sh: no $spef" >&2
+    exit 1
+  fi
+fi
+
 # VIEW SDC
 # write_timing_model counts an input's driving cell into every arc, clock included,
 # which hides hold at the top, so the views are written without the drivers.
@@ -30,7 +40,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_ODB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $::env(VIEW_SPEF)]} {
+if {$::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
@@ -52,7 +62,7 @@ TCL
 run_corner() {
   local corner=$1 lef=$2
   shift 2
-  VIEW_ODB=$results/$source_stage.odb VIEW_SPEF=$results/$source_stage.spef VIEW_SDC=$views/$level.views.sdc \
+  VIEW_ODB=$results/$source_stage.odb VIEW_SPEF=$spef VIEW_SDC=$views/$level.views.sdc \
   VIEW_LIB=$views/${level}_$corner.lib VIEW_LIBRARY=${level}_$corner VIEW_LEF=$lef \
     "$root/flow/orfs.sh" "$level" run FLOW_VARIANT="$variant" \
       RUN_SCRIPT="$views/write_views.tcl" RUN_LOG_NAME_STEM=views_$corner "$@" \
