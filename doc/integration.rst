@@ -193,7 +193,9 @@ Constraints
 Each mode's SDC is the level's own constraints as sign-off reads them, after
 the tree and with the mode's case values. The port delays count from the
 clock pin of a register at the mean clock arrival (``-reference_pin``),
-which is chosen on the extracted database.
+which is chosen on the extracted database. The BIST select is the register
+behind ``bist_active`` (``u_bist.mem_active`` in the partition,
+``u_bist_ctrl.bist_active`` in the slice).
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +204,7 @@ which is chosen on the extracted database.
    * - Mode
      - ``test_mode``
      - ``scan_en``
-     - BIST select (``u_bist.mem_active``)
+     - BIST select
    * - ``func``
      - 0
      - 0
@@ -226,11 +228,11 @@ Checks
 ``make handoff`` fails when an input is missing or a session fails, and then
 checks the views:
 
-* every view in the table exists, each SPEF is of its level and has nets,
-  and no two mode SDC are equal;
-* the netlist has the level's module and scan flops;
-* the slice's partition cell equals the partition's GDS;
-* the abstract is true of the GDS. Its size holds the layout, every port
+* Every view in the table exists, each SPEF is of its level and has nets,
+  and no two mode SDC are equal.
+* The netlist has the level's module and scan flops.
+* The slice's partition cell equals the partition's GDS.
+* The abstract is true of the GDS. Its size holds the layout, every port
   shape touches drawn metal of the net that carries its own label, and every
   drawn shape on M1 to M9 lies under a PIN or an OBS.
 
@@ -243,7 +245,7 @@ its west edge have their GDS label where no drawn metal lies, and
 ``split_last_tokens[4]``, which the partition does not read, has no drawn
 metal at all. Both are listed as open.
 
-Note that each signal port shape of the partition reaches past the drawn metal
-under it (42 nm on M5 and 60 nm on M4), because the GDS carries a DEF pin on
-the pin purpose alone. The chip's router must therefore end its wire inside
-the port far enough to overlap the drawn metal.
+Note that each signal port shape of the partition reaches past the drawn
+metal under it (42 nm on M5 and 60 nm on M4), because the GDS carries a DEF
+pin on the pin purpose alone. A wire from the level above must therefore
+reach far enough into the port to overlap the drawn metal.

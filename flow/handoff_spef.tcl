@@ -4,6 +4,12 @@ read_db $::env(HANDOFF_ODB)
 # for each timing corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# write_spef only reports when there is nothing to write (RCX-0134), so the file is checked.
 foreach corner $::env(HANDOFF_CORNERS) {
-  write_spef $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.spef
+  set spef $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.spef
+  write_spef $spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "no parasitics written to $spef"
+  }
 }

@@ -73,14 +73,15 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make gate-bist` | the `+test=mbist` bench run on the flat gate-level design, the top's netlist with the partition's under all four instances (`GATE_SLICE`, `GATE_PARTITION`); `make gate-bist-selftest` shows it failing on a stuck macro read bit |
 | `make flat-timing` | flat timing of the slice in `sta` from both levels' sign-off output, one corner and mode a session (`make -j3` runs three at once); endpoints that case analysis disables, outputs without a load and clock pins that only clock timing checks are counted apart from the unconstrained ones, and only `verdict PASS` in every report passes |
 | `make flat-timing-selftest` | shows flat timing failing on a missing SPEF, on an SDC that leaves `result_valid` unconstrained, on one that ends a path at that port's driver and then cuts it, so that a pin with a load is left unconstrained, and on a report that is missing or has no verdict |
-| `make slice-views`, `make handoff` | the top's abstract and Liberty views; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make slice-views`, `make handoff` | the top's abstract and Liberty views; each level's GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast and SDC of each mode in `build/handoff/LEVEL`, then `signoff`'s lef check and the project's own hand-off checks (`make partition-handoff` and `make slice-handoff` for one level); `make handoff-selftest` shows those checks failing on bad views |
 | `make flat-ir` | flat static IR drop from both levels' sign-off IR runs (`flow/flat_ir.py`), against 2.4% at the power virus |
 
 `.ci/run` installs what is missing and calls `make test`. The flow reruns a
 stage when the content of its inputs changes (`flow/stamps.sh`). The
 project's own checks beside `signoff` are the scan shift simulation, the
-four-state Icarus run, the flat gate-level BIST run, flat timing and flat IR
-(`flow/flat_ir.py`).
+four-state Icarus run, the flat gate-level BIST run, flat timing, flat IR
+(`flow/flat_ir.py`) and the hand-off checks, whose abstract check stands in
+for `signoff`'s lef check, which does not run on this kit.
 
 ## Layout of the repository
 
