@@ -7,6 +7,11 @@ STAGES      = flow/stamps.sh $(1) && NUM_CORES=$(NUM_CORES) flow/orfs.sh $(1) $(
 RESULTS     := build/flow/results/asap7
 PART        := $(RESULTS)/attn_partition/base
 SLICE       := $(RESULTS)/attn_slice/base
+# ORFS merges the GDS again on every call (its klayout check is a phony prerequisite),
+# and a merged GDS carries the time it was written, so sign-off would see a new GDS
+# after each make. The flow stops at the final report, and the GDS is merged only when
+# the final DEF is newer.
+FINISH      = $(CURDIR)/build/flow/logs/asap7/$(1)/base/6_report.log $(CURDIR)/$(RESULTS)/$(1)/base/6_final.v $(CURDIR)/$(RESULTS)/$(1)/base/6_final.sdc
 RTL         := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 
@@ -44,7 +49,8 @@ partition-place:
 	$(call STAGES,attn_partition,$(CURDIR)/$(PART)/3_place.odb)
 
 partition:
-	$(call STAGES,attn_partition,)
+	$(call STAGES,attn_partition,$(call FINISH,attn_partition))
+	$(MAKE) --no-print-directory $(PART)/6_final.gds
 
 partition-views: partition
 	bash flow/views.sh attn_partition
@@ -57,7 +63,11 @@ slice-place: partition-views
 	$(call STAGES,attn_slice,$(CURDIR)/$(SLICE)/3_place.odb)
 
 slice: partition-views
-	$(call STAGES,attn_slice,)
+	$(call STAGES,attn_slice,$(call FINISH,attn_slice))
+	$(MAKE) --no-print-directory $(SLICE)/6_final.gds
+
+$(RESULTS)/%/base/6_final.gds: $(RESULTS)/%/base/6_final.def
+	NUM_CORES=$(NUM_CORES) flow/orfs.sh $* do-gds
 
 slice-views: slice
 	bash flow/views.sh attn_slice
