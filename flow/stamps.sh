@@ -32,7 +32,7 @@ stage_inputs() {
        if [ "$level" = attn_slice ]; then echo build/attn_partition/views/attn_partition.lef; fi ;;
     3) echo flow/scan_stitch.tcl flow/$level/scan.tcl flow/clone_resets.tcl flow/release_fences.tcl \
          flow/post_place.tcl
-       if [ "$level" = attn_slice ]; then echo flow/attn_slice/pre_global_place.tcl flow/attn_slice/post_place.tcl flow/attn_slice/band_pipes.tcl flow/attn_slice/buffer_chains.tcl; fi ;;
+       if [ "$level" = attn_slice ]; then echo flow/attn_slice/post_place.tcl flow/attn_slice/band_pipes.tcl flow/attn_slice/buffer_chains.tcl; fi ;;
     4) echo flow/pre_cts.tcl flow/post_cts.tcl
        if [ "$level" = attn_partition ]; then echo flow/attn_partition/post_cts.tcl; fi
        if [ "$level" = attn_slice ]; then

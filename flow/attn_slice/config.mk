@@ -101,7 +101,6 @@ export RESET_CLONE_TILE      = 40
 # The control units are fenced into the control end, where they fill about half of the
 # free rows, so the target density must sit above that.
 export PLACE_DENSITY   = 0.60
-export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/attn_slice/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/attn_slice/post_place.tcl
 
