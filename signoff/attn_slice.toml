@@ -2,10 +2,14 @@ include = ["signoff/attn_slice.limits.toml", "signoff/attn_slice.bumps.toml"]
 design = "design.json"
 patience = 6
 
+# A run of the flow other than the rebuild: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/attn_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/attn_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/attn_slice/base/6_final.gds"
+synth = "build/flow/results/asap7/attn_slice/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/attn_slice/$variant/6_final.odb"
+gds = "build/flow/results/asap7/attn_slice/$variant/6_final.gds"
 
 # MODES
 [[mode]]
