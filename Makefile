@@ -12,7 +12,8 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
         partition-place partition partition-views slice-synth slice-place slice \
-        early floorplan-check flat-timing flat-verdicts flat-timing-selftest flat-ir scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
+        early floorplan-check flat-timing flat-verdicts flat-timing-selftest flat-ir ir-maps scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
+        xcheck-partition xcheck-slice xcheck-selftest \
         gate-bist gate-bist-selftest slice-views handoff track-budget \
         signoff signoff-partition signoff-slice clean
 
@@ -37,6 +38,30 @@ xcheck:
 	iverilog -g2012 -gno-assertions -s xcheck_tb -o build/xcheck/xcheck.vvp $(RTL) $(MODELS) tb/xcheck_tb.sv
 	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/xcheck.log
 	grep -q "BENCH PASS" build/xcheck/xcheck.log
+	iverilog -g2012 -gno-assertions -s xcheck_partition_tb -o build/xcheck/xcheck_partition.vvp $(RTL) $(MODELS) \
+	  tb/xcheck_partition_tb.sv
+	vvp -n build/xcheck/xcheck_partition.vvp | tee build/xcheck/xcheck_partition.log
+	grep -q "BENCH PASS" build/xcheck/xcheck_partition.log
+
+# FOUR-STATE RUN ON THE NETLISTS
+# The same check on a level's final netlist, with the kit's Liberty functions for the cells
+# and models/ for the macros. A database (.odb) or a netlist can be given for each level.
+XCHECK_DIR       ?= build/xcheck
+XCHECK_PARTITION ?= $(PART)/6_final.odb
+XCHECK_SLICE     ?= $(SLICE)/6_final.odb
+
+xcheck-partition:
+	bash tests/xcheck/run.sh --out $(XCHECK_DIR)/partition --top attn_partition --netlist $(XCHECK_PARTITION)
+
+xcheck-slice:
+	bash tests/xcheck/run.sh --out $(XCHECK_DIR)/slice --top attn_slice --netlist $(XCHECK_SLICE) \
+	  --partition $(XCHECK_PARTITION)
+
+# The selftest must see the check fail on a partition whose partial emitter has lost a
+# reset, on a top whose query slot flags have lost theirs, on a missing netlist and on a
+# macro without a model.
+xcheck-selftest:
+	bash tests/xcheck/selftest.sh $(XCHECK_DIR)/selftest $(XCHECK_PARTITION) $(XCHECK_SLICE)
 
 # PARTITION
 partition-place:
@@ -147,7 +172,7 @@ track-budget:
 # SIGN-OFF
 # The sign-off command at both levels, then the project's own checks that it does not make.
 signoff: signoff-partition signoff-slice
-	$(MAKE) flat-timing flat-ir scan-sim-partition scan-sim-slice gate-bist
+	$(MAKE) flat-timing flat-ir ir-maps scan-sim-partition scan-sim-slice gate-bist xcheck-partition xcheck-slice
 
 # FLAT TIMING
 # The top with the partition's netlist in each instance, from both levels' sign-off output,
@@ -220,6 +245,16 @@ flat-timing-selftest:
 FLAT_IR_LIMIT ?= 2.4
 flat-ir:
 	python3 flow/flat_ir.py $(PARTITION_SO) $(SLICE_SO) $(SLICE)/6_final.def 0.7 $(FLAT_IR_LIMIT)
+
+# IR MAPS
+# A map of each rail for the partition, the top and the flat slice from both levels' sign-off
+# IR runs, and the peaks against 3% at 1.25 times the power virus in ir_peaks.txt.
+# IR_LEVELS can name fewer levels. Every input of a named level must be there, and the top
+# and flat levels also read the partition's run.
+IR_DIR    ?= build/ir
+IR_LEVELS ?= partition slice flat
+ir-maps:
+	python3 flow/ir_maps.py --partition $(PARTITION_SO) --slice $(SLICE_SO) --levels "$(IR_LEVELS)" --out $(IR_DIR)
 
 signoff-partition: partition
 	signoff run signoff/attn_partition.toml -j $(SIGNOFF_J) --out build/so/attn_partition

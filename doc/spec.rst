@@ -1513,3 +1513,53 @@ partition netlist. The QBUF bit of every partition (map bits 6, 13, 20 and
 ``7fffffff``. The same build is then run with a 1 s time-out, and the last
 two cases give a missing netlist and a netlist with a macro that has no
 model.
+
+Four-state run on the netlists
+------------------------------
+
+The four-state check also runs on each level's final netlist in Icarus. The
+partition is simulated alone, and the top with the partition's netlist under
+all four instances. OpenROAD writes each netlist from its database, and the
+cells, clock gates and macros are modelled as for the gate-level BIST run.
+The top runs the RTL bench unchanged. The partition has a bench of its own,
+which also runs on the RTL under ``make xcheck``. It holds every valid input
+low and applies the core reset for 160 ns. It then checks ``split_done``,
+``kv_credit``, ``part_valid`` and ``bist_done`` at every falling clock edge
+for 300 cycles, and again through one BIST write element over every macro.
+``part_tag``, ``part_err`` and ``part_last`` are checked while ``part_valid``
+is high.
+
+Two outputs of the partition are not reset. ``bist_fail`` is sticky and only
+``bist_clear`` clears it, so it is checked from the first clear on. In a
+netlist ``scan_out`` is the last flop of each chain, so it is checked on the
+RTL alone. The top's own ``scan_out`` is checked in the top's run.
+
+A run prints ``XCHECK PASS`` only when the log holds ``BENCH PASS`` and no
+``XCHECK ERROR``. It fails on a missing file, a cell with no model, a tool
+error and a time-out (``XCHECK_TIMEOUT``, 3,600 s of simulation).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Inputs (make variables)
+   * - ``xcheck-partition``
+     - ``XCHECK_PARTITION``
+   * - ``xcheck-slice``
+     - ``XCHECK_SLICE``, ``XCHECK_PARTITION``
+   * - ``xcheck-selftest``
+     - ``XCHECK_PARTITION``, ``XCHECK_SLICE``
+
+Each input is a database (``.odb``) or a netlist and defaults to the
+level's ``6_final.odb``. Work files go to ``XCHECK_DIR`` (``build/xcheck``).
+
+The self-test must end with ``SELFTEST PASS``. It first runs the partition
+netlist as given, which must pass. It then removes the reset of the partial
+emitter's ``issuing`` flag in a copy of the partition netlist. The input of
+the flag's logic that comes from the reset register is tied to its value
+out of reset. ``part_valid`` and ``split_done`` must then be unknown after
+reset. In the top it does the same to the four query slot flags
+(``u_query_intake.slot_busy``), and ``query_ready`` must then be unknown.
+The last two cases give a missing netlist and a netlist with a macro that
+has no model.

@@ -57,4 +57,4 @@ The run's verdict, and again with the three rows in the pending list::
 
 IR maps: ``attn_partition_ir_vdd.png`` and ``attn_partition_ir_vss.png``
 (worst drop per 1 um bin, blue to red; white where no node lies, mostly the
-SRAMs).
+SRAMs). Run I2 replaced them with the maps of run P8.

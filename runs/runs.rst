@@ -307,9 +307,32 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - structure and crossings pass; equiv 32 of 1,385 macro inputs; rtl
        10,321 of 16,092 registers, and passes on a synthesis that keeps
        every register
+   * - X1
+     - both netlists
+     - 5fc7a09 (P8, T8); top of the current scripts
+     - four-state reset check in Icarus on P8, on T8's routed top and on the
+       current top before detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - XCHECK PASS on every pair; flops without reset fail the check at both
+       levels
+   * - I2
+     - both levels, flat
+     - 5fc7a09 (P8, T8)
+     - IR maps and peaks from P8's and T8's sign-off IR output
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition peaks 5.49 mV VDD and 5.52 mV VSS, 32.7% and 32.8% of 3% at
+       1.25 times; T8 top and flat 13.17 and 11.91 mV
 
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

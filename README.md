@@ -65,7 +65,7 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: lock, design, bench, mutants and coverage through `signoff`, the FP and partition unit benches, the four-state Icarus run, the partition through placement, `signoff --early` on both levels, the floorplan check and the scan shift simulation of the placed partition |
+| `make test` | the CI set: lock, design, bench, mutants and coverage through `signoff`, the FP and partition unit benches, the four-state Icarus runs of the top and the partition on the RTL, the partition through placement, `signoff --early` on both levels, the floorplan check and the scan shift simulation of the placed partition |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make partition`, `make slice` | the ORFS flow of each level |
 | `make signoff` | both levels to GDS and the full `signoff` run of each |
@@ -75,12 +75,15 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make flat-timing-selftest` | shows flat timing failing on a missing SPEF, on an SDC that leaves `result_valid` unconstrained, on one that ends a path at that port's driver and then cuts it, so that a pin with a load is left unconstrained, and on a report that is missing or has no verdict |
 | `make slice-views`, `make handoff` | the top's abstract and Liberty views; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make flat-ir` | flat static IR drop from both levels' sign-off IR runs (`flow/flat_ir.py`), against 2.4% at the power virus |
+| `make ir-maps` | a drop map of each rail for the partition, the top and the flat slice from both levels' sign-off IR runs (`PARTITION_SO`, `SLICE_SO`, `IR_LEVELS`), and in `build/ir/ir_peaks.txt` the peak of each with its place, nearest macro and share of the 3% limit at 1.25 times the power virus |
+| `make xcheck-partition`, `make xcheck-slice` | the four-state reset check on each level's final netlist in Icarus, the top with the partition's netlist under all four instances (`XCHECK_PARTITION`, `XCHECK_SLICE`); `make xcheck-selftest` shows it failing on flops whose reset was removed, on a missing netlist and on a macro without a model |
 
 `.ci/run` installs what is missing and calls `make test`. The flow reruns a
 stage when the content of its inputs changes (`flow/stamps.sh`). The
 project's own checks beside `signoff` are the scan shift simulation, the
-four-state Icarus run, the flat gate-level BIST run, flat timing and flat IR
-(`flow/flat_ir.py`).
+four-state Icarus run on the RTL and on both levels' netlists, the flat
+gate-level BIST run, flat timing and flat IR (`flow/flat_ir.py`, with maps
+from `flow/ir_maps.py`).
 
 ## Layout of the repository
 
