@@ -63,14 +63,16 @@ Results
 
 The partition's BIST write element ends after 261 cycles on the RTL and on
 P8's netlist alike. The current top was taken from the flow as it was running, after placement
-and resizing and before detailed placement and its setup repair, because no
-``3_place.odb`` existed yet. Its netlist has the stitched chains.
+and resizing and before detailed placement and its setup repair. The top's
+flow started again from the floorplan twice while these runs were made, and
+no ``3_place.odb`` of it existed in that time. Its netlist has the stitched chains.
 
 Failing inputs
 --------------
 
-``make xcheck-selftest`` passed on P8's ``6_final.odb`` with T8's netlist as
-the top. The tool ``tests/xcheck/xcheck.py unreset`` removes the reset of a
+``make xcheck-selftest`` passed on P8's ``6_final.odb``, once with T8's
+netlist as the top and once with the current top's ``3_4_place_resized.odb``
+(90 s). The tool ``tests/xcheck/xcheck.py unreset`` removes the reset of a
 flop in a copy of a netlist. It follows the flop's ``D`` pin back to the
 first gate past buffers and inverters and ties that gate's input from the
 reset register to its value out of reset.
@@ -90,8 +92,6 @@ reset register to its value out of reset.
 
 * A missing netlist and a query buffer macro renamed to a master without a
   model both fail before the simulation.
-
-The same tie of the four slot flags also works on the current top's netlist.
 
 Four other faults left every top output known, and each of these runs ended
 in XCHECK PASS. The unknown values stayed inside:
