@@ -14,7 +14,7 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
         partition-place partition partition-views slice-synth slice-place slice \
         early floorplan-check flat-timing flat-verdicts flat-timing-selftest flat-ir scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
         gate-bist gate-bist-selftest slice-views handoff track-budget \
-        signoff signoff-partition signoff-slice clean
+        signoff signoff-partition signoff-slice mutant-proofs clean
 
 # CI
 test: bench units xcheck partition-place early floorplan-check scan-sim-placed
@@ -37,6 +37,13 @@ xcheck:
 	iverilog -g2012 -gno-assertions -s xcheck_tb -o build/xcheck/xcheck.vvp $(RTL) $(MODELS) tb/xcheck_tb.sv
 	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/xcheck.log
 	grep -q "BENCH PASS" build/xcheck/xcheck.log
+
+# MUTANT PROOFS
+# Each surviving partition mutant against the RTL, in its smallest enclosing module, and
+# for each module a mutant that the bench catches, which must give a trace.
+MUTANT_JOBS ?= 1
+mutant-proofs:
+	bash tests/mutants/run.sh $(MUTANT_JOBS)
 
 # PARTITION
 partition-place:

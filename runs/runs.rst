@@ -284,6 +284,17 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 
      - 25 of 30 caught, control 19 of 20, unchanged: the five survivors
        change no port; the unit benches catch hand copies of three
+   * - M4
+     - partition, through the top bench
+     - 5dd7697
+     - mutants, own equivalence proofs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25 of 30 caught, control 19 of 20, unchanged; survivors 25 and 32
+       proved equivalent, 24, 18 and 11 undecided at 900 s
    * - G1
      - flat netlist
      - 8ce4b44
@@ -311,5 +322,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

@@ -53,7 +53,7 @@ rest on the SRAMs' typical-only views are estimates.
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P6 | 5fc7a09 |
 | static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.88% VDD, 1.70% VSS at the block-table macros: **missed**; flat 1.88% (`make flat-ir`, the top's own peak is the worst); with a second M8/M9 strap set 1.50% VDD and 1.35% VSS (the project's rerun of the analysis, not sign-off) | T8, I1 | 5fc7a09, flow 9b9ff45; 0594179 |
 | top routing | M7 and below, no violation | routed on M2 to M7; global route 14,764 overflow, 14,270 violations after six detailed-route passes; with the band pipe stages fixed, global route 25 overflow (T14) and none (T16), no detailed route | T8, T14, T16: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849; flow 40694ac |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port: **missed** | M2, M3 | 6efd1f0; 95a3812 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
 | scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's final netlist | P5, T8 | d77e3c6; 5fc7a09, flow 3ec00e1 |
 
