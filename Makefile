@@ -21,7 +21,7 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
         xcheck-partition xcheck-slice xcheck-selftest \
         gate-bist gate-bist-selftest slice-views handoff partition-handoff slice-handoff handoff-selftest \
         track-budget \
-        signoff signoff-partition signoff-slice clean
+        signoff signoff-partition signoff-slice mutant-proofs clean
 
 # CI
 test: bench units xcheck partition-place early floorplan-check scan-sim-placed
@@ -68,6 +68,13 @@ xcheck-slice:
 # macro without a model.
 xcheck-selftest:
 	bash tests/xcheck/selftest.sh $(XCHECK_DIR)/selftest $(XCHECK_PARTITION) $(XCHECK_SLICE)
+
+# MUTANT PROOFS
+# Each surviving partition mutant against the RTL, in its smallest enclosing module, and
+# for each module a mutant that the bench catches, which must give a trace.
+MUTANT_JOBS ?= 1
+mutant-proofs:
+	bash tests/mutants/run.sh $(MUTANT_JOBS)
 
 # PARTITION
 partition-place:
