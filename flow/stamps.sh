@@ -39,7 +39,7 @@ stage_inputs() {
          echo build/attn_partition/views/attn_partition_slow.lib build/attn_partition/views/attn_partition_fast.lib
          echo flow/attn_slice/pre_cts.tcl flow/attn_slice/clock_trunk.tcl flow/attn_slice/post_cts.tcl
        fi ;;
-    5) if [ "$level" = attn_slice ]; then echo flow/attn_slice/pre_grt.tcl; fi ;;
+    5) if [ "$level" = attn_slice ]; then echo flow/attn_slice/pre_grt.tcl flow/attn_slice/pre_drt.tcl; fi ;;
     6) echo flow/pre_final_report.tcl ;;
   esac
 }

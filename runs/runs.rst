@@ -241,6 +241,56 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 0 (15 rounds)
      - not run
      - as T8
+   * - P9
+     - partition
+     - 5fc7a09
+     - P8's routed database in main's build, synthesis repeated (byte-equal), views rewritten; full sign-off (``make signoff-partition``)
+     - +0.0208
+     - 0
+     - +0.0101 (FF, func)
+     - 0
+     - 0
+     - as P8; SIGNOFF OPEN, 28 passed, mutants open
+   * - T17
+     - top
+     - RTL of run L2
+     - ``make slice`` with P8's views, stopped in placement repair
+     - -0.317 (3_5)
+     - -28.7 (repair still running)
+     - not run
+     - not run
+     - not run
+     - merge unit's table cone spread over the merge fence
+   * - T18, T19
+     - top
+     - as T17
+     - global placement with more timing reweights, stopped
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - T18 RSZ-2008 at the first reweight; T19 diverged (HPWL 12.5e9)
+   * - T20
+     - top
+     - as T17
+     - T17's scripts again, stopped after placement repair began
+     - not read
+     - 
+     - 
+     - 
+     - 
+     - global placement diverged (HPWL 1.24e7 um at iteration 5,770), 132,134 buffers in 3_4
+   * - T16-DRT
+     - top
+     - as T16
+     - detailed route of T16's global route at 6 threads, killed by the kernel's memory limit in iteration 12
+     - not read
+     - 
+     - 
+     - 0
+     - 81 route violations after iteration 11 (45,634 after iteration 0)
+     - peak 38.3 GB
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -345,5 +395,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

@@ -69,6 +69,7 @@ export PDN_TCL             = $(FLOW_DIR)/attn_slice/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_slice/pre_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/attn_slice/pre_drt.tcl
 # Repair on global-route parasitics is skipped. After the tree, hold repair took 40
 # minutes on 18,660 endpoints and left 227 ps on scan hops, whose cause is the spread
 # of the register tree rather than a lack of buffers (run T7).
