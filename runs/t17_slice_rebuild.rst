@@ -101,5 +101,24 @@ stalled::
     violations  45,634 9,217  7,058  484  154  120  100  87, 84, 84, 81, 81
 
 (T8 after six passes: 14,270.) In iteration 12 the kernel stopped the router
-at 38.3 GB, while a sign-off run was using the rest of the memory. The run
-was repeated at 12 threads with nothing else on the machine.
+at 38.3 GB, while a sign-off run was using the rest of the memory.
+
+The report of iteration 10 (``5_route_drc.rpt-10.rpt``) held 81 violations:
+75 Rect Only and 6 Metal Spacing. All 75 Rect Only and 4 of the spacing
+violations were on 14 of the clock trunk's nets, at the joints of their
+double-width wires with vias and cell pins on M4 and M5::
+
+    violation type: Rect Only
+        srcs: net:clktrunk_control_3_1_net
+        bbox = (123.8400, 79.7330) - (123.8640, 79.7600) on Layer M5
+
+A repeat at 12 threads without changes gave the same counts as the 6-thread
+run at 20%, 30% and 40% of iteration 0 (9,714, 11,159 and 16,992), so the
+router repeats itself across thread counts, and we stopped it there. A hook
+ahead of detailed routing now gives the 27 trunk nets a rule of double
+spacing at the normal width (``FLW-0982``), while global routing keeps the
+double width so that the guides leave room. With it, at 12 threads, T16's
+route converged in 57 minutes (peak 36.5 GB)::
+
+    iteration   0      1      2      3    4   5   6   7  8
+    violations  44,136 8,725  6,765  332  13  11  11  1  0
