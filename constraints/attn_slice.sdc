@@ -38,11 +38,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# The registers of the fabric and TAP domains, found while both clocks still reach them
-# through the test clock muxes.
-set fabric_registers [all_registers -clock fabric_clk -cells]
-set tck_registers [all_registers -clock tck -cells]
-
 # TEST CONTROLS
 # Each mode holds test_mode and scan_en at its values. With test_mode at 1 the test clock
 # muxes hand the fabric and TAP domains to core_clk, so capture times every domain on it.
@@ -99,49 +94,14 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers. In shift and capture the
-# AHB and TAP registers run on core_clk through the test clock muxes, later than the
-# core registers, so their ports count from the mean arrival of their own registers.
-proc at_mean_arrival_of {clock cells} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {![dict size $means]} {
-    return [list -clock $name]
-  }
-  set capturing {}
-  foreach cell $cells {
-    dict set capturing [get_full_name $cell] 1
-  }
-  set chosen {}
-  set sums {}
-  dict for {pin corners} $pins {
-    if {![dict exists $capturing [sta::get_full_name [$pin instance]]]} continue
-    dict set chosen $pin $corners
-    dict for {corner time} $corners {
-      dict lappend sums $corner $time
-    }
-  }
-  if {![dict size $chosen]} {
-    error "attn_slice.sdc: none of [llength $cells] registers is clocked by $clock"
-  }
-  set local [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-  set best ""
-  dict for {pin corners} $chosen {
-    set off 0.0
-    dict for {corner time} $corners {
-      set off [expr {max($off, abs($time - [dict get $local $corner]))}]
-    }
-    if {$best eq "" || $off < $best_off} {
-      set best $pin
-      set best_off $off
-    }
-  }
-  return [list -clock $name -reference_pin $best]
-}
-
+# AHB and TAP registers run on core_clk through the test clock muxes, which the clock
+# trunk feeds at the core registers' mean, so their ports count from core_clk's mean
+# as well.
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival core_clk]
 if {$test_clocks} {
-  set ahb_side [at_mean_arrival_of core_clk $fabric_registers]
-  set tap_side [at_mean_arrival_of core_clk $tck_registers]
+  set ahb_side $core_side
+  set tap_side $core_side
   set tap_period $core_period
 } else {
   set ahb_side [at_mean_arrival fabric_clk]
