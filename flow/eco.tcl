@@ -38,8 +38,19 @@ report_worst_slack -max
 report_worst_slack -min
 
 # PLACEMENT OF NEW AND RESIZED CELLS
-# Every other cell is locked, so legalization moves only what repair touched.
+# Every other cell is locked, so legalization moves only what repair touched. The
+# legalizer moves no cell placed FIRM or FIXED (the top's band pipe stages and the
+# chain input gates beside the partitions), so one that repair sized up would overlap
+# its neighbour (DPL-0033, run T16 ECO): such a cell becomes PLACED.
 set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM FIXED} || [[$inst getMaster] isBlock]} continue
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
