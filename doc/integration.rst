@@ -406,7 +406,8 @@ Known misses
 ============
 
 Every miss below stands in the project's pending list and is still run by
-sign-off. Each gives its best figure and the run that made it.
+sign-off. Each gives its best figure and the run that made it. The top's
+figures come from run T16, the routed top with no route violations.
 
 .. list-table::
    :header-rows: 1
@@ -417,69 +418,46 @@ sign-off. Each gives its best figure and the run that made it.
      - Run
    * - partition mutants
      - 25 of 30 mutants caught against 26 needed (19 of 20 in control
-       logic). By analysis the five survivors change no partition output,
-       and the bench sees ports only.
-     - M2, M3
+       logic). No partition port sees the five survivors. The project's
+       own proofs show 25 and 32 equivalent, and 11, 18 and 24 stay
+       undecided.
+     - M2 to M4
    * - top slack
-     - Routed setup -249 ps in ``func`` at SS on 559 endpoints (merge
-       intake to partial store). Hold -207 ps in ``func`` on scan hops and
-       -1.04 ns in ``shift`` and ``capture`` from ``ahb_hwdata`` into the
-       AHB crossing registers. The causes were the tree builder's register
-       tree and a route that did not converge.
-     - T8
-   * - top routing
-     - 14,270 detailed-route violations after six passes, from a global
-       route with 14,764 overflow. The current scripts' global route has no
-       overflow, but no detailed route has run on it.
-     - T8, T16
-   * - flat timing
-     - Fails in all eight corner and mode sessions on slack alone: setup
-       -249 ps and hold -207 ps in ``func`` at SS, hold -1.07 ns in
-       ``capture``. No endpoint is left unconstrained.
-     - T8
-   * - top equivalence
-     - 32 partition ``scan_in`` pins differed from the synthesized netlist
-       because the flow gated them after synthesis. The RTL now gates them
-       and equivalence passes on the placed top, but the routed top has not
-       been rebuilt.
-     - T8, L2
+     - Setup -362 ps at SS on 16 scan inputs behind the chains' tail
+       lockup latches. Hold -171 ps at FF in every mode on 1,163 paths from
+       the partition data pipes into the merge intake.
+     - T16
    * - top electrical
-     - Slew up to 1.42 ns at SS on 439 pins, worst on the ``test_mode`` net
-       along the strip, and 8 hold buffers over their capacitance limit
-       (32.8 fF against 23.0). The flow now repairs the ``test_mode`` net,
-       not yet measured by sign-off.
-     - T8
+     - Slew up to 1.43 ns at SS on 610 pins, worst on the query broadcast
+       chain, and one repair buffer at 103.6 fF against 92.2 fF.
+     - T16
    * - top clocks
-     - Port registers up to 177 ps from the mean in ``func`` (772 of 1,303
-       over 55.6 ps) and the TAP output register 1.1 ns in ``shift``. Clock
-       slew 102 ps on 38 staging register pins at TT (limit 60 ps). The
-       trunk puts 98% of the top's registers within 760 to 858 ps at the
-       placement estimate, not yet measured by sign-off.
-     - T8, T15
-   * - top LVS
-     - 71 shorts, left by the unconverged detailed route.
-     - T8
-   * - top RTL comparison
-     - 10,321 of 16,092 registers differed from the RTL after synthesis
-       packed, recoded and merged registers. The top is now synthesized with
-       every register kept and the comparison passes on the placed top, but
-       the routed top has not been rebuilt.
-     - T8, L2
-   * - top DRC
-     - 18 of 21 rule items fail, around the north band above partition 0
-       where detailed routing left its violations.
-     - T8
+     - core_clk port registers up to 63 ps from the mean at SS (66 ps at
+       FF) against 55.6 ps, and clock slew of 125 ps at TT on 10 read
+       staging pins against 60 ps.
+     - T16
+   * - top IR drop
+     - 1.51% on VDD at the block-table macros against the top's 1.4%. VSS
+       passes at 1.36%.
+     - T16
+   * - top SDC
+     - In shift and capture the AHB and TAP port budgets were counted 13 ps
+       (SS) and 8.7 ps (FF) away from core_clk's mean arrival. The SDC now
+       counts them from that mean, not yet judged.
+     - T16
    * - top levels
-     - The partition's last full run ends SIGNOFF OPEN on mutants, not PASS,
-       so the top cannot take it as judged.
-     - P8
+     - No partition run that passes has judged the GDS that the top
+       merges. The partition's run is open on mutants.
+     - P9, T16
    * - top record
      - The sign-off figures of the runs have no row for the top, because no
        top run passes to be recorded.
+     - T16
+   * - flat timing
+     - Not yet run on T16. On T8 it failed in every session on slack alone.
      - T8
-   * - top IR drop
-     - 1.88% on VDD and 1.70% on VSS at the power virus against the top's
-       1.4%, both at the block-table macros beside partition 0. With the
-       second M8 and M9 set, 1.50% and 1.35% in the project's rerun of the
-       analysis, not in a sign-off run.
-     - T8, I1
+   * - abstract check
+     - Sign-off's lef check cannot run on this kit. The project's own
+       abstract check fails on 20 partition ports (labels off the drawn
+       metal on the west edge, one unread port without metal).
+     - P9

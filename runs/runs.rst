@@ -291,6 +291,36 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 0
      - 81 route violations after iteration 11 (45,634 after iteration 0)
      - peak 38.3 GB
+   * - T16-DRT2
+     - top
+     - as T16
+     - detailed route with the trunk at normal width and double spacing, 12 threads, then fill, final report and GDS (variant t16)
+     - see T16-S
+     - 
+     - 
+     - 0
+     - 0 route violations after 8 passes
+     - 57 min, peak 36.5 GB
+   * - T16-S
+     - top sign-off
+     - as T16, flow 27408db
+     - full sign-off of variant t16 with P8 (51 min at 10 cores): SIGNOFF FAIL
+     - -0.362 (func, SS, 16 scan inputs)
+     - -1.73 (func, SS)
+     - -0.171 (FF, 1,163 endpoints)
+     - 0
+     - drc and lvs pass
+     - IR 1.51% VDD, 1.36% VSS; port skew 63 ps; 45.6 mW
+   * - P9-R
+     - partition sign-off
+     - 5fc7a09
+     - ``signoff run --release`` on P9's database: SIGNOFF FAIL on mutants, 28 passed
+     - as P9
+     - 
+     - 
+     - 
+     - 
+     - 
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -395,5 +425,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

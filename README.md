@@ -9,25 +9,27 @@ one BF16 result row. It is built in ASAP7 for 900 MHz at the SS corner
 power grid, scan and clock scripts. The partition (`attn_partition`) is
 hardened once and placed four times in the top (`attn_slice`).
 
-![routed partition, run P4](runs/attn_partition_route.png)
+![routed partition, run P8](runs/attn_partition_route.png)
 
-![routed top, run T8 (the last routed top)](runs/attn_slice_route.png)
+![routed top, run T16](runs/attn_slice_route.png)
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
-GDS and rebuilt with its own clock hook (runs P7 and P8). Its full sign-off
-run (P8) ends SIGNOFF OPEN with 27 checks passed and mutants (25 of 30) the
-only open item, in `signoff/pending`. The top's last routed
-database and full sign-off run are those of run T8 (an 838.08 x 209.52 um
-strip, routed with 14,270 detailed-route violations, SIGNOFF FAIL). Since
-then the top has a clock trunk of its own in place of the tree builder's
-tree (review S17), pipe stages fixed in the north band, RTL gates on the
-partitions' chain inputs and a synthesis that keeps every register (run L2),
-and a denser M8/M9 grid (run I1). With these its global route came to 25
-overflowing edges (run T14, T8: 14,764), and with the trunk's own wiring
-rule kept and 18% of each layer held back it routes globally with none (run
-T16). Detailed routing has not run on it, so no routed top and no sign-off
-run come from the current scripts yet.
+GDS, and its full sign-off run (P9, the P8 database in the make build) ends
+SIGNOFF OPEN with 28 checks passed and mutants (25 of 30) the only open
+item; at the release bars it fails on that item. The top is routed with no
+violations (run T16: the register clock trunk of review S17, the north band
+pipe stages fixed, the trunk at double spacing in detailed routing). Its
+sign-off run ends SIGNOFF FAIL: equivalence, the RTL comparison, routing,
+DRC and LVS now pass, and setup (-362 ps on 16 scan inputs), hold (-171 ps
+at FF from the partition data pipes into the merge intake), port skew
+(63 ps against 55.6), clock and data slew, VDD drop (1.51% against 1.4%)
+and the test-mode port budgets (the sdc check) remain, each in
+`signoff/pending`. T16's database was finished from step targets in a
+variant of its own; the make rebuild of the same scripts (runs T17 and T20)
+did not give a usable placement, because global placement does not repeat
+itself once other jobs share the machine (record T17 to T20). Figures come
+from commit 27408db and the runs named below.
 
 ## Targets and measured results
 
@@ -38,24 +40,26 @@ rest on the SRAMs' typical-only views are estimates.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 | d77e3c6 |
-| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of the final partition and the final (routed) top | P6; T8 | 5fc7a09, flow 3ec00e1 |
+| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of the routed top with the routed partition in all four instances | P6; T16 with P8 (`make gate-bist`) | 5fc7a09; 27408db |
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 | 5fc7a09 |
 | top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 61,508 logic cells (65,719 synthesized, sign-off's size check passes); 65,037 synthesized with every register kept | T8 synthesis; L2 | 5fc7a09; 91ca3be |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 | 4ac5965 |
-| partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst | P8 sign-off | 5fc7a09, flow baf1b54 |
+| partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst | P8, P9 sign-off | 5fc7a09, flow baf1b54; 5dd7697 |
 | top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow) | T8 | 5fc7a09, flow 3ec00e1 |
 | top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode); with the clock trunk setup -175 ps on 13 scan inputs, hold -63 ps after 15,949 hold buffers | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
-| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -249 ps (func, SS, 559 endpoints), hold -207 ps (func) and -1.04 ns (shift, `ahb_hwdata`) | T8 sign-off: **missed** | 5fc7a09, flow 3ec00e1 |
+| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -362 ps (func, SS, 16 scan inputs behind the tail lockup latches), hold -171 ps (FF, every mode, 1,163 endpoints from the partition data pipes to the merge intake); capture setup +17 ps | T16 sign-off: **missed** | 27408db |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 | 4ac5965 |
 | partition utilization | 54% | 55.7% routed (53.0% placed) | P6 | 5fc7a09 |
 | channels between partitions | at most 10 um | 8.1 um | T8 | 5fc7a09, flow 3ec00e1 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P5 | d77e3c6 |
-| static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P6 | 5fc7a09 |
-| static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.88% VDD, 1.70% VSS at the block-table macros: **missed**; flat 1.88% (`make flat-ir`, the top's own peak is the worst); with a second M8/M9 strap set 1.50% VDD and 1.35% VSS (the project's rerun of the analysis, not sign-off) | T8, I1 | 5fc7a09, flow 9b9ff45; 0594179 |
-| top routing | M7 and below, no violation | routed on M2 to M7; global route 14,764 overflow, 14,270 violations after six detailed-route passes; with the band pipe stages fixed, global route 25 overflow (T14) and none (T16), no detailed route | T8, T14, T16: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849; flow 40694ac |
+| static IR drop, partition | 1.0% of the supply at the power virus | 0.785% VDD, 0.788% VSS (5.5 mV of 0.7 V) at the PV accumulator macro | P8, P9; I2 | 5fc7a09; 5dd7697 |
+| static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS | T16 sign-off | 27408db |
+| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow | T16 | flow b07f507 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
+| top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins: **missed** | T16 sign-off | 27408db |
+| four-state run, no unknown control output after reset | pass | pass on the RTL, the partition's final netlist and the routed top with the partition | CI; P9; T16 (`make xcheck-partition`, `xcheck-slice`) | 5dd7697; 27408db |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
-| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 on the top's final netlist | P5, T8 | d77e3c6; 5fc7a09, flow 3ec00e1 |
+| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 (31,908 flops, longest 1,995) on the routed top | P9, T16 | 5dd7697; 27408db |
 
 ## Use
 
@@ -110,26 +114,35 @@ the top's equivalence check.
 
 ## Open
 
-- Top routing. Run T16's global route has no overflow (T14: 25, T15: 44),
-  but detailed routing has not run on it, so the top has no routed database
-  from the current scripts. Run T8's routed top (14,270 violations) and its
-  sign-off run remain the last ones, and every sign-off row of the top in
-  `signoff/pending` still gives T8's figure.
-- Top clock. The trunk brings 98% of the top's registers within 100 ps at
-  the placement estimate (run T15), but the hold buffer count stays near
-  16,000, one for nearly every scan hop against the flow's hold margin, and
-  setup after the tree misses by 175 ps on 13 scan inputs of the merge
-  unit's adder. Skew at the FF corner and after extraction, and the port
-  registers against the clocks check's bar, are not measured yet. Review
-  rows S20 to S27 list what a review of the trunk plan found.
-- Equivalence and the RTL comparison pass on the placed top (run L2) and
-  wait for a routed rebuild. Structure and crossings pass on run T8 (run
-  L1). Flat timing (`make flat-timing`) fails on T8's slack alone.
-- Static IR at the top is 1.50% on VDD with the second M8/M9 strap set, in
-  the project's rerun of the analysis (run I1), against its 1.4%.
-- Runs T10 to T16 placed the partition from its P6 timing views; P8's views
-  differ (its abstract is the same) and no top run has used them yet.
-- The partition's full sign-off run (P8) is open on mutants alone (25 of
-  30): the five survivors change no partition output (run M3). Runs P7 and
-  P8 cleared slew, port skew (48 ps against 56) and clock pin slew (29 ps
-  against 60).
+- Top timing (run T16 sign-off). Hold misses by 171 ps at FF on 1,163
+  paths from the partition data pipes into the merge intake, whose gated
+  clock branch the leaf balance set at the placement estimate; setup misses
+  by 362 ps on 16 scan inputs behind the chains' tail lockup latches. The
+  ECO stage (`flow/eco.tcl`, sign-off parasitics) repairs hold to +10 ps
+  and setup to -147 ps before its reroute; its rerouted result has not been
+  judged by sign-off.
+- Top clocks and slew. core_clk's port registers sit up to 63 ps from the
+  mean (55.6 ps allowed), clock slew reaches 125 ps at TT on 10 read
+  staging pins, and one query broadcast net reaches 1.43 ns of slew.
+- Test-mode port budgets (sdc check). The SDC counted the AHB and TAP ports
+  from their own registers' mean in shift and capture, 13 ps from core_clk's
+  mean, which sign-off rejects. It now counts them from core_clk's mean,
+  not yet judged.
+- Static IR at the top is 1.51% on VDD at the block-table macros against
+  1.4%.
+- The make rebuild. Global placement of the top does not repeat itself
+  when other jobs share the machine, and two of the rebuilds since T14
+  spread the merge unit's table cone or diverged (runs T17 and T20), so
+  `make signoff` from a clean checkout does not yet give T16's database.
+  T16 was finished from step targets in a variant of its own.
+- The partition is open on mutants alone (25 of 30): no port sees the five
+  survivors, 25 and 32 are proved equivalent by the project's own proofs
+  and 11, 18 and 24 stay undecided (run M4). At the release bars its run
+  fails on that item.
+- The top's levels check needs a partition run that passes on the GDS it
+  merges; flat timing on T16 is in `runs/` once run.
+- Release 1.0 has not been made: no `make signoff` from a clean checkout has
+  run, so the release section is not written.
+- signoff's lef check stops on this kit (a `tool:` row); the project's own
+  abstract check stands in and fails on 20 partition ports (label placement
+  and one unread port).
