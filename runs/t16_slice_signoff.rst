@@ -125,6 +125,40 @@ repair had sized up (``DPL-0033``, ``_106082_`` AND2x2 to AND2x4, placed
 FIXED beside partition 1). Cells placed FIRM or FIXED that repair resizes
 are now set PLACED ahead of legalization.
 
+Static IR drop
+--------------
+
+``make ir-maps`` and ``make flat-ir`` on the sign-off IR runs of T16 and P9
+(0.70 V at the power virus; share is the drop times 1.25 over the 3%
+limit)::
+
+    level      rail  drop_mV  supply%  share%     x_um     y_um  nearest macro
+    partition  VDD      5.49   0.785    32.7   150.80   140.83  u_pv.accumulators[1].u_acc.macro
+    slice      VDD     10.58   1.512    63.0   168.88    22.27  u_block_table.g_bank[0].u_sram.macro
+    flat       VDD     10.58   1.512    63.0   168.88    22.27  u_block_table.g_bank[0].u_sram.macro
+    partition  VSS      5.52   0.788    32.8   150.80   140.83  u_pv.accumulators[1].u_acc.macro
+    slice      VSS      9.50   1.357    56.5   168.88    65.90  u_block_table.g_bank[1].u_sram.macro
+    flat       VSS      9.50   1.357    56.5   168.88    65.90  u_block_table.g_bank[1].u_sram.macro
+
+Over the partitions the top adds at most 1.03 mV (VDD) to a partition's own
+5.49 mV, so flat stays at the top's own peak beside the block table (flat
+passes its 2.4%, the top misses its 1.4% on VDD). The maps are
+``attn_slice_ir_vdd.png``, ``attn_slice_ir_vss.png``, ``flat_ir_vdd.png``
+and ``flat_ir_vss.png`` (``flow/ir_maps.py``).
+
+.. image:: flat_ir_vdd.png
+
+Flat timing
+-----------
+
+``make flat-timing`` (both netlists, sign-off's SPEF of each level) fails
+in all eight sessions on slack alone, with no unconstrained endpoint.
+Setup and hold equal sign-off's in func, bist and capture. In shift the
+worst hold is -33 ps at SS at the core synchronizers' first stages
+(``u_core_regs.tap_req_sync.meta``), which the test clock muxes put on
+core_clk. This run already used the SDC that counts the test-mode ports from
+core_clk's mean.
+
 Other own checks on T16 with P8
 -------------------------------
 

@@ -53,10 +53,11 @@ rest on the SRAMs' typical-only views are estimates.
 | channels between partitions | at most 10 um | 8.1 um | T8 | 5fc7a09, flow 3ec00e1 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6 | P5 | d77e3c6 |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.785% VDD, 0.788% VSS (5.5 mV of 0.7 V) at the PV accumulator macro | P8, P9; I2 | 5fc7a09; 5dd7697 |
-| static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS | T16 sign-off | 27408db |
+| static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS; flat 1.51% VDD and 1.36% VSS, pass (`make flat-ir`, maps from `make ir-maps`) | T16 sign-off with P9 | 27408db |
 | top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow | T16 | flow b07f507 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
 | top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins: **missed** | T16 sign-off | 27408db |
+| flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained: **missed** | T16 with P9 (`make flat-timing`) | 6025a85 |
 | four-state run, no unknown control output after reset | pass | pass on the RTL, the partition's final netlist and the routed top with the partition | CI; P9; T16 (`make xcheck-partition`, `xcheck-slice`) | 5dd7697; 27408db |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
 | scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 (31,908 flops, longest 1,995) on the routed top | P9, T16 | 5dd7697; 27408db |
@@ -140,7 +141,8 @@ the top's equivalence check.
   and 11, 18 and 24 stay undecided (run M4). At the release bars its run
   fails on that item.
 - The top's levels check needs a partition run that passes on the GDS it
-  merges; flat timing on T16 is in `runs/` once run.
+  merges. Flat timing on T16 fails in every session on slack alone, equal
+  to sign-off's, and in shift on 33 ps of hold at the core synchronizers.
 - Release 1.0 has not been made: no `make signoff` from a clean checkout has
   run, so the release section is not written.
 - signoff's lef check stops on this kit (a `tool:` row); the project's own
