@@ -122,8 +122,20 @@ parasitics reported before its reroute::
 
 Its first try stopped in legalization on a fixed chain input gate that
 repair had sized up (``DPL-0033``, ``_106082_`` AND2x2 to AND2x4, placed
-FIXED beside partition 1). Cells placed FIRM or FIXED that repair resizes
-are now set PLACED ahead of legalization.
+FIXED beside partition 1). A second try with those cells dont_touch stopped
+in repair_design, which cannot buffer a net with a dont_touch load
+(``RSZ-3006``). Cells placed FIRM or FIXED that repair resizes are now set
+PLACED ahead of legalization, and the third try legalized 2,753 cells
+(largest move 72 um) and sent 32,453 nets back to routing, the changed
+cells' own and their row neighbours'::
+
+    [INFO FLW-0970] eco: 2764 cells changed, 32453 nets to route again
+
+Its incremental global route was still working after 45 minutes (it had
+dropped the trunk rule of one net for congestion, GRT-0273), and we stopped
+it to land. No ECO database exists, and sign-off has judged none. The
+neighbour rule (every net within 1 um of a changed cell) sends a tenth of
+the design back to the router and needs narrowing before the next try.
 
 Static IR drop
 --------------

@@ -119,9 +119,9 @@ the top's equivalence check.
   paths from the partition data pipes into the merge intake, whose gated
   clock branch the leaf balance set at the placement estimate; setup misses
   by 362 ps on 16 scan inputs behind the chains' tail lockup latches. The
-  ECO stage (`flow/eco.tcl`, sign-off parasitics) repairs hold to +10 ps
-  and setup to -147 ps before its reroute; its rerouted result has not been
-  judged by sign-off.
+  ECO stage (`flow/eco.tcl`, sign-off parasitics) repaired hold to +10 ps
+  and setup to -147 ps before its reroute, which was stopped unfinished, so
+  no ECO database exists.
 - Top clocks and slew. core_clk's port registers sit up to 63 ps from the
   mean (55.6 ps allowed), clock slew reaches 125 ps at TT on 10 read
   staging pins, and one query broadcast net reaches 1.43 ns of slew.
