@@ -311,6 +311,16 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 0
      - drc and lvs pass
      - IR 1.51% VDD, 1.36% VSS; port skew 63 ps; 45.6 mW
+   * - T16-ECO
+     - top
+     - as T16, flow 822982a
+     - ``flow/eco.tcl`` with sign-off's parasitics; repair and legalization done, reroute of 32,453 nets stopped unfinished
+     - -0.147 (repair's own, before the reroute)
+     - 
+     - +0.010 (repair's own), 2,326 buffers
+     - not reached
+     - not reached
+     - no database written
    * - P9-R
      - partition sign-off
      - 5fc7a09
