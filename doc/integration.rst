@@ -10,10 +10,10 @@ chip. The function, rates, floorplan and clocking are in the design spec
 (Markdorf-ATTN design spec), and the beats, registers and port budgets in
 the interface note (Markdorf-ATTN interface).
 
-The slice is not signed off. The last routed top and its full sign-off run
-are those of run T8. The current scripts have taken the top through global
-routing (run T16) but not through detailed routing, so the figures below
-that depend on a routed top are T8's or are marked as not yet measured.
+The slice is not signed off. The routed top is run T16's, with no route
+violations, and its full sign-off run fails on timing, clocks, slew, VDD
+drop and the test-mode port budgets (see Known misses). Figures below that
+depend on a routed top are T16's unless another run is named.
 
 Pins
 ====

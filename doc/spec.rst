@@ -679,8 +679,12 @@ The flow reports the top's figures at the clock tree stage (FLW-0967,
 FLW-0975, FLW-0978 and FLW-0979 in the stage's log). All figures in the
 table are at SS at the placement estimate, except the port registers' figure
 of run T8, which is sign-off's on the routed top. Run T16 routed T15's tree
-database, so its clock figures are those of T15. No figure has been taken
-after extraction or at FF.
+database, so its clock figures are those of T15. Run T16's sign-off on the
+routed and extracted top gives core_clk's mean arrival at 779 ps (SS) and
+476 ps (FF), a clock skew of 282 ps over the top's own registers (sign-off's
+figure), port registers up to 63 ps from the mean (66 ps at FF), and one
+gated branch, the merge intake's, 265 ps after the partition data pipes
+that feed it at FF.
 
 .. list-table::
    :header-rows: 1
@@ -1419,18 +1423,18 @@ within 2.4%. The analysis runs at 0.70 V.
      - 1.0%
      - 7.0 mV
      - 1.25%
-     - 0.788%, 5.5 mV (P6)
+     - 0.785% VDD, 0.788% VSS, 5.5 mV (P9)
    * - top (bumps to partition pins)
      - 1.4%
      - 9.8 mV
      - 1.75%
-     - VDD 1.88%, VSS 1.70% (T8). With the second M8 and M9 set 1.50% and
-       1.35% (I1)
+     - VDD 1.51%, VSS 1.36% (T16 sign-off, with the second M8 and M9
+       set); T8 1.88% and 1.70%
    * - flat
      - 2.4%
      - 16.8 mV
      - 3.0%
-     - VDD 1.88%, VSS 1.70% (T8)
+     - VDD 1.51%, VSS 1.36% (T16 with P9, ``make flat-ir``)
 
 The top's peaks sit at the block-table banks beside partition 0, where only
 the SRAM grid's M5 straps reach the macros' M4 supply. Over the partitions
