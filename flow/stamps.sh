@@ -32,7 +32,11 @@ stage_inputs() {
        if [ "$level" = attn_slice ]; then echo build/attn_partition/views/attn_partition.lef; fi ;;
     3) echo flow/scan_stitch.tcl flow/$level/scan.tcl flow/clone_resets.tcl flow/release_fences.tcl \
          flow/post_place.tcl
-       if [ "$level" = attn_slice ]; then echo flow/attn_slice/post_place.tcl flow/attn_slice/band_pipes.tcl flow/attn_slice/buffer_chains.tcl; fi ;;
+       # The top's timing-driven placement reads the partition's timing views (run T17).
+       if [ "$level" = attn_slice ]; then
+         echo flow/gpl_threads.tcl flow/attn_slice/post_place.tcl flow/attn_slice/post_gpl.tcl flow/attn_slice/band_pipes.tcl flow/attn_slice/buffer_chains.tcl
+         echo build/attn_partition/views/attn_partition_slow.lib build/attn_partition/views/attn_partition_fast.lib
+       fi ;;
     4) echo flow/pre_cts.tcl flow/post_cts.tcl
        if [ "$level" = attn_partition ]; then echo flow/attn_partition/post_cts.tcl; fi
        if [ "$level" = attn_slice ]; then

@@ -70,10 +70,13 @@ export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attn_slice/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/attn_slice/pre_drt.tcl
-# Repair on global-route parasitics is skipped. After the tree, hold repair took 40
-# minutes on 18,660 endpoints and left 227 ps on scan hops, whose cause is the spread
-# of the register tree rather than a lack of buffers (run T7).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global-route parasitics. The placement estimate knows no detour round the
+# macros and partitions: run T16, repaired on it alone, came to sign-off with 1.43 ns of
+# slew on query broadcast nets that round partition 0, and a gated clock branch 265 ps
+# late at FF (hold -171 ps). The clock leaves are balanced again on the global route
+# first (flow/attn_slice/pre_grt.tcl). Run T7 had skipped this repair, when hold repair
+# on the spread of the old register tree took 40 minutes on 18,660 endpoints.
+export SKIP_INCREMENTAL_REPAIR = 0
 # The kit has no antenna rules, and on the congested route repair_antennas left no
 # routes for the parasitics estimate after it (EST-0005), so it is skipped.
 export SKIP_ANTENNA_REPAIR = 1
@@ -102,7 +105,24 @@ export RESET_CLONE_TILE      = 40
 # The control units are fenced into the control end, where they fill about half of the
 # free rows, so the target density must sit above that.
 export PLACE_DENSITY   = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
+# GLOBAL PLACEMENT (run T21)
+# The top's global placement diverged in most runs: HPWL rose from about 9e5 um to 6e6
+# to 1.2e7 um within a few hundred iterations, and T14 and T17 were good only because
+# the placer's divergence check took it back to an earlier snapshot. Three causes were
+# seen in the logs. (1) With the resizer's buffers kept from the first timing reweight
+# on, the same inputs gave different placements run to run, even at one thread. (2) The
+# routability mode, which never reached its target here, ended by restoring the
+# inflation of its least congested round, and HPWL rose 2.5 times in the next 50
+# iterations. (3) With neither, the density penalty still grew too fast for the
+# partitions' narrow channels at the stock step bound of 1.05. With the reweights kept
+# virtual, the routability mode off and a step bound of 1.02, the placement converged
+# to an overflow of 0.10 at an HPWL of 1.08e6 um. Routability is judged at global route.
+export GPL_KEEP_OVERFLOW      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export MAX_PLACE_STEP_COEF    = 1.02
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/gpl_threads.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_threads.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_slice/post_gpl.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/attn_slice/post_place.tcl
 
 # CLOCK TREE

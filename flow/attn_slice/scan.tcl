@@ -116,10 +116,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $head_gate setLocation $x $y
   $head_gate setPlacementStatus PLACED
 
+  # The hop out of the tail partition into the top's segment passes a lockup latch that
+  # opens on the falling edge, so the latch's output has half a period to reach the
+  # segment's first flop, and its input a whole one. The latch stands beside that flop,
+  # so that the long wire from the partition lies before it: fixed in the north band, the
+  # latch reached the merge unit's flops over 500 um within the half period (-362 ps at
+  # SS in run T16's sign-off).
   set segment_in [lindex $segment_in 0]
   $segment_in disconnect
   $segment_in connect [insert_lockup [iterm_net [$tail findITerm scan_out\[$lane\]]] \
-    [[$tail findITerm core_clk] getNet] [$tail findITerm scan_out\[$lane\]] scan_lockup_tail_$chain]
+    [[$tail findITerm core_clk] getNet] $segment_in scan_lockup_tail_$chain]
 }
 utl::info FLW 941 "scan: 16 chains run through the partitions and then the top's segments"
 
@@ -130,6 +136,7 @@ utl::info FLW 941 "scan: 16 chains run through the partitions and then the top's
 # across partitions 0 to 2 as overflow (run T8b). The cells of each hop stand fixed in
 # the north band, above the channel west of the partition that they serve, so that every
 # wire of a hop runs along a channel or along the band. Each chain takes a row of its own.
+# The tail latches are the exception: they stand beside the top's segment heads.
 proc partition_west_channel {partition} {
   set west_x [[$partition getBBox] xMin]
   set channel_x [expr {$west_x - [ord::microns_to_dbu 5.0]}]
@@ -208,7 +215,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set y [expr {$band_y + $chain * $row_pitch}]
   fix_in_row [$block findInst scan_lockup_head_$chain] [partition_west_channel $head] $y
   fix_in_row [dict get $link_gates $chain] [partition_west_channel $tail] $y
-  fix_in_row [$block findInst scan_lockup_tail_$chain] [expr {[partition_west_channel $tail] + $role_step}] $y
   if {$chain < 8} continue
 
   # The chain input for partition 2 passes a buffer above the control end's channel.
