@@ -159,9 +159,15 @@ set_output_delay {*}$core_side -min 0 [get_ports {scan_out[*]}]
 # partitions' chain inputs, through an AND with scan_en that holds them at 0 in every
 # other mode. Into the fabric and TAP registers the crossing bound below would
 # otherwise take precedence, though in shift those registers run on core_clk.
+# scan_out is each chain's end AND scan_en (flow/scan_stitch.tcl), so it is constant
+# in func, capture and bist and moves only in shift, where the shift constraints time
+# it at 10 ns; in flow mode it gets the same nine extra cycles. Without them run T21's
+# placement repair drove a 3 pF port wire at the full clock (-570 ps, the worst path).
 if {$sdc_mode eq "flow"} {
   set_multicycle_path -setup 9 -from [get_ports {scan_en scan_in[*]}]
   set_multicycle_path -hold 8 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -setup 9 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 8 -to [get_ports {scan_out[*]}]
 }
 
 # SLEW IN THE FLOW

@@ -156,7 +156,11 @@ proc ::clock_balance_on_route {} {
 if {[info commands ::repair_design_helper_stock] eq ""} {
   rename ::repair_design_helper ::repair_design_helper_stock
   proc ::repair_design_helper {} {
-    ::clock_balance_on_route
+    # The balance has not yet run through a whole top build: an error in it is logged
+    # as FLW-0985 and the stock repair goes on without it.
+    if {[catch {::clock_balance_on_route} message]} {
+      utl::warn FLW 985 "clock balance stopped: $message"
+    }
     ::repair_design_helper_stock
   }
 }
