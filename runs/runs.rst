@@ -331,6 +331,46 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 
      - 
      - 
+   * - P10
+     - partition sign-off
+     - 5fc7a09, P8's database
+     - full sign-off of the partition GDS that the top merges (``make signoff-partition``): SIGNOFF OPEN, 28 passed, mutants open
+     - +0.0208 (SS)
+     - 0
+     - +0.0101 (FF)
+     - 0
+     - drc and lvs pass
+     - 63.5 mW
+   * - dA to dL
+     - top
+     - RTL of run L2
+     - stage 3 alone in variants, global placement settings (record T21)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - stock settings diverge at 1 and 8 threads; dK (virtual reweights, step 1.02, no routability mode) converges
+   * - g16
+     - top
+     - as T16, flow before 0956f8b
+     - global route with the clock balance on T16's clock tree database
+     - not read
+     - 
+     - 
+     - 0
+     - 
+     - repair stopped on EST-0104 after the balance's direct database edits
+   * - T21
+     - top
+     - RTL of run L2, flow 0956f8b
+     - ``make slice NUM_CORES=8`` from synthesis, cut off in the clock tree stage by the machine's replacement
+     - -0.570 (3_5, flow mode, a ``scan_out`` port)
+     - -0.593 (3_5)
+     - not run
+     - not run
+     - not run
+     - global placement converged: overflow 0.0999 at iteration 1,162, HPWL 1.086e6 um
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -435,5 +475,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.
