@@ -371,6 +371,36 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - not run
      - not run
      - global placement converged: overflow 0.0999 at iteration 1,162, HPWL 1.086e6 um
+   * - P11
+     - partition
+     - 5fc7a09, flow 16a90c6
+     - ``make slice NUM_CORES=8`` on a new machine with an empty build folder: the partition from synthesis to GDS (70 min), its views, then ``signoff run`` at -j 3 (41 min): SIGNOFF OPEN, 28 passed, mutants open (25 of 30)
+     - +0.0208 (SS)
+     - 0
+     - +0.0101 (FF)
+     - 0
+     - drc and lvs pass
+     - abstract and the three Liberty views byte-equal to P10's; IR 0.79% (5.5 mV); 63.5 mW; scan shift and four-state run pass on its final netlist
+   * - T22
+     - top
+     - RTL of run L2, flow 16a90c6
+     - ``make slice NUM_CORES=8`` after P11, stopped in global routing (overflow not clearing, record T22)
+     - -0.0068 (3_5, flow mode)
+     - -0.024 (3_5)
+     - -0.0865 left by the clock tree stage's repair
+     - 16,430 tracks over in 11,129 gcells (round 1), 17,670 in 13,190 (round 2)
+     - not run
+     - placement converged (overflow 0.0997 at iteration 1,156); 9,282 buffers from the repair after it
+   * - va, vd, vc, vt16a, vt16b
+     - top
+     - as T22
+     - placement variants judged at global routing without a clock tree (record T22)
+     - vc: -0.452 (3_5)
+     - 
+     - 
+     - vc: 61,613 tracks over; va, vd, vt16a and vt16b diverged in global placement
+     - 
+     - vt16a and vt16b identical to each other up to their divergence
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -475,5 +505,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

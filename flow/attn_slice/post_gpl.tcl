@@ -5,13 +5,29 @@ source $::env(FLOW_DIR)/release_fences.tcl
 # segment (flow/attn_slice/scan.tcl). Global placement puts the latch anywhere on the
 # line from the partition's scan_out pin to that flop, so it is moved onto the flop here,
 # and legalization puts it beside it.
+# With the resizer's buffers kept during global placement, the latch's output may reach
+# its flop through repair buffers; these go onto the flop with it.
 set block [ord::get_db_block]
+
+proc ::tail_latch_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match scan_lockup_tail_* [$inst getName]]} continue
-  set sinks {}
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  set buffers {}
+  set sinks [::tail_latch_sinks [[$inst findITerm Q] getNet]]
+  while {[llength $sinks] == 1 && [[lindex $sinks 0] getMTerm] ne "NULL"
+         && [string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]
+         && [llength $buffers] < 16} {
+    set buffer [[lindex $sinks 0] getInst]
+    lappend buffers $buffer
+    set sinks [::tail_latch_sinks [[$buffer findITerm Y] getNet]]
   }
   if {[llength $sinks] != 1 || [[lindex $sinks 0] getMTerm] eq "NULL" || [[[lindex $sinks 0] getMTerm] getName] ne "SI"} {
     utl::error FLW 953 "scan: [$inst getName] does not drive one scan input"
@@ -19,10 +35,12 @@ foreach inst [$block getInsts] {
   set flop [[lindex $sinks 0] getInst]
   lassign [$flop getLocation] x y
   lassign [$inst getLocation] old_x old_y
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x $y
-  utl::info FLW 954 [format "scan: %s moved %.1f um onto %s" [$inst getName] \
-    [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}] [$flop getName]]
+  foreach cell [concat [list $inst] $buffers] {
+    $cell setPlacementStatus PLACED
+    $cell setLocation $x $y
+  }
+  utl::info FLW 954 [format "scan: %s moved %.1f um onto %s, with %d buffers" [$inst getName] \
+    [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}] [$flop getName] [llength $buffers]]
   incr moved
 }
 if {$moved != 16} {
