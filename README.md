@@ -15,21 +15,24 @@ hardened once and placed four times in the top (`attn_slice`).
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
-GDS, and its full sign-off run (P9, the P8 database in the make build) ends
+GDS by `make` and repeats itself: rebuilt from an empty build folder on a
+new machine (run P11, flow 16a90c6) its abstract and Liberty views came
+out byte-equal to the earlier machine's, and its full sign-off run ends
 SIGNOFF OPEN with 28 checks passed and mutants (25 of 30) the only open
-item; at the release bars it fails on that item. The top is routed with no
-violations (run T16: the register clock trunk of review S17, the north band
-pipe stages fixed, the trunk at double spacing in detailed routing). Its
-sign-off run ends SIGNOFF FAIL: equivalence, the RTL comparison, routing,
-DRC and LVS now pass, and setup (-362 ps on 16 scan inputs), hold (-171 ps
-at FF from the partition data pipes into the merge intake), port skew
-(63 ps against 55.6), clock and data slew, VDD drop (1.51% against 1.4%)
-and the test-mode port budgets (the sdc check) remain, each in
-`signoff/pending`. T16's database was finished from step targets in a
-variant of its own; the make rebuild of the same scripts (runs T17 and T20)
-did not give a usable placement, because global placement does not repeat
-itself once other jobs share the machine (record T17 to T20). Figures come
-from commit 27408db and the runs named below.
+item. The top is routed with no violations only in run T16, finished in a
+variant of its own from a placement that global placement no longer gives
+(record T21). Its sign-off run ends SIGNOFF FAIL: equivalence, the RTL
+comparison, routing, DRC and LVS pass, and setup (-362 ps on 16 scan
+inputs), hold (-171 ps at FF from the partition data pipes into the merge
+intake), port skew (63 ps against 55.6), clock and data slew, VDD drop
+(1.51% against 1.4%) and the test-mode port budgets (the sdc check)
+remain, each in `signoff/pending`. The make rebuild of the top (run T22)
+places with a global placement that now converges and repeats itself, but
+stops in global routing with overflow at the south band's east end and on
+nets over the partitions; three placement variants judged at global
+routing did not remove it (record T22). So `make signoff` from a clean
+checkout does not reach a routed top, and no release has been made.
+Figures come from the runs and commits named below.
 
 ## Targets and measured results
 
@@ -44,8 +47,8 @@ rest on the SRAMs' typical-only views are estimates.
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 | 5fc7a09 |
 | top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 60,963 logic cells in the routed top (65,030 synthesized with every register kept, sign-off's size check passes) | T16 sign-off | 27408db |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 | 4ac5965 |
-| partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst | P8, P9 sign-off | 5fc7a09, flow baf1b54; 5dd7697 |
-| top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow) | T8 | 5fc7a09, flow 3ec00e1 |
+| partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst | P8, P9 sign-off; the same in P11's | 5fc7a09, flow baf1b54; 5dd7697; 16a90c6 |
+| top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow); -6.8 ps (flow) | T8; T22 | 5fc7a09, flow 3ec00e1; 16a90c6 |
 | top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode); with the clock trunk setup -175 ps on 13 scan inputs, hold -63 ps after 15,949 hold buffers | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
 | top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -362 ps (func, SS, 16 scan inputs behind the tail lockup latches), hold -171 ps (FF, every mode, 1,163 endpoints from the partition data pipes to the merge intake); capture setup +17 ps | T16 sign-off: **missed** | 27408db |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 | 4ac5965 |
@@ -54,7 +57,7 @@ rest on the SRAMs' typical-only views are estimates.
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | P5, T16 | d77e3c6; 27408db |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.785% VDD, 0.788% VSS (5.5 mV of 0.7 V) at the PV accumulator macro | P8, P9; I2 | 5fc7a09; 5dd7697 |
 | static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS; flat 1.51% VDD and 1.36% VSS, pass (`make flat-ir`, maps from `make ir-maps`) | T16 sign-off with P9 | 27408db |
-| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow | T16 | flow b07f507 |
+| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route kept 16,430 tracks of overflow after 15 rounds: **missed** | T16; T22 | flow b07f507; 16a90c6 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
 | top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins: **missed** | T16 sign-off | 27408db |
 | flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained: **missed** | T16 with P9 (`make flat-timing`) | 6025a85 |
@@ -131,11 +134,20 @@ the top's equivalence check.
   not yet judged.
 - Static IR at the top is 1.51% on VDD at the block-table macros against
   1.4%.
-- The make rebuild. Global placement of the top does not repeat itself
-  when other jobs share the machine, and two of the rebuilds since T14
-  spread the merge unit's table cone or diverged (runs T17 and T20), so
-  `make signoff` from a clean checkout does not yet give T16's database.
-  T16 was finished from step targets in a variant of its own.
+- The make rebuild of the top. Global placement now converges and
+  repeats itself at one thread with address randomization off (record
+  T21), but the rebuild stops in global routing (run T22): the fetch
+  fence's read staging and KV lanes 2 and 3 overflow the south band's
+  horizontal tracks at the mouth of the channel between partitions 2 and
+  3, and nets between repair buffers that the placement repair left in two
+  channels run over the partition between them. A wider fetch fence and
+  T16's own settings diverged in global placement, and keeping the
+  resizer's buffers in global placement quadrupled the overflow (record
+  T22). T16, finished from step targets in a variant of its own, is the
+  only routed top. The clock balance and repair at global routing
+  (`flow/attn_slice/pre_grt.tcl`) have therefore not yet run to their
+  end, and their effect on T16's hold, port skew and slew misses is not
+  known.
 - The partition is open on mutants alone (25 of 30): no port sees the five
   survivors, 25 and 32 are proved equivalent by the project's own proofs
   and 11, 18 and 24 stay undecided (run M4). At the release bars its run
@@ -143,8 +155,10 @@ the top's equivalence check.
 - The top's levels check needs a partition run that passes on the GDS it
   merges. Flat timing on T16 fails in every session on slack alone, equal
   to sign-off's, and in shift on 33 ps of hold at the core synchronizers.
-- Release 1.0 has not been made: no `make signoff` from a clean checkout has
-  run, so the release section is not written.
+- Release 1.0 has not been made. `make slice` from an empty build folder
+  (runs P11 and T22) stops in the top's global routing, so `make signoff`
+  cannot finish and `signoff run --release` has not run on either level;
+  the release section is not written.
 - signoff's lef check stops on this kit (a `tool:` row); the project's own
   abstract check stands in and fails on 20 partition ports (label placement
   and one unread port).
