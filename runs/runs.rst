@@ -391,14 +391,14 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 16,430 tracks over in 11,129 gcells (round 1), 17,670 in 13,190 (round 2)
      - not run
      - placement converged (overflow 0.0997 at iteration 1,156); 9,282 buffers from the repair after it
-   * - va, vd, vc, vt16a, vt16b
+   * - va, vd, vc, vt16a, vt16b, vl
      - top
      - as T22
      - placement variants judged at global routing without a clock tree (record T22)
      - vc: -0.452 (3_5)
      - 
      - 
-     - vc: 61,613 tracks over; va, vd, vt16a and vt16b diverged in global placement
+     - vc: 61,613 tracks over; va, vd, vt16a, vt16b and vl diverged in global placement
      - 
      - vt16a and vt16b identical to each other up to their divergence
    * - B1

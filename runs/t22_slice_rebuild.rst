@@ -130,16 +130,25 @@ and was then routed globally without a clock tree and without repair
        1.179e6 um at iteration 922 in both); after the routability mode's
        revert (``GPL-0089``) both diverged and stopped at iteration 3,890
        (``GPL-0305``, step length not a number, HPWL 1.5e7 um). No placement
+   * - vl
+     - KV lanes 0 and 1 fenced into the south band under partition 0, lanes
+       2 and 3 under partition 3 (420 cells each), from a copy of the
+       floorplan script
+     - the lanes' word pipes crowd the channel mouths at the ends of the
+       full fetch fence, while the band beside them is empty
+     - global placement without pins (3_1) diverged (``GPL-0305``); no
+       placement
 
 What stands
 -----------
 
-Three placements of the current floorplan that differ in their causes were
-judged at global routing or failed before it: T22's converged placement
+Placements that differ in their causes were judged at global routing or
+failed before it: T22's converged placement
 (overflow at the south band's east end and on nets over the partitions),
 vc with the kept buffers spread by the placer (four times the overflow),
-and T16's own settings, which now diverge for good where T14 and T16 owed
-their placements to the placer's revert. ``make slice`` therefore gives no
+T16's own settings, which now diverge for good where T14 and T16 owed
+their placements to the placer's revert, and two fence changes, under which global
+placement diverged (va) or even the placement without pins did (vl). ``make slice`` therefore gives no
 routed top at this commit, and run T16's database, finished in a variant
 of its own, is still the only routed top. The configuration keeps T22's
 placement settings, which converge and repeat; the tail latch hook keeps
@@ -149,10 +158,27 @@ The causes point at the floorplan more than at the placer's settings: the
 fetch fence holds the read staging at the band's full width, the KV lanes
 2 and 3 meet it at one channel mouth, and the repair after placement puts
 buffers of nets that cross a partition into the channels. Not yet tried:
-fencing the KV lanes' band stages on the far side of their channel mouths,
 repair of the nets over the partitions on the global route's parasitics
 instead of at 3_4, and a band budget per cut for the south band at its
 east end, taken from a global route (``make track-budget``; on T22's
 placement the pin boxes of 785 nets cross the cut at partition 2's east
 edge, 0.51 of the band's free horizontal tracks, against 507 in T8's
 guides).
+
+Weaknesses seen on the way
+--------------------------
+
+* The global router's congestion report lists at most 10,000 gcells per
+  direction; T22's horizontal count (9,823, then 10,000) and vc's reached
+  that cap, so the totals above are lower bounds.
+* Port buffers stand far from their pins: on T22's placement 650 of the
+  1,114 input and output buffers that drive or load a port lie more than
+  50 um (in x plus y) from their pin, 668 um for ``scan_out[2]``'s
+  (excluding power nets; a script read on the placed database, not kept).
+  On vc's placement ``axi_rready``'s output buffer drives a 496 fF port wire.
+  Nothing in the flow holds them at their pins.
+* A hold repair under the shift and capture constraints at global routing
+  was written for the shift hold miss of flat timing (33 ps at the core
+  synchronizers) and left out before T22: it reads the SDC of another
+  mode on top of the loaded one, and the stage then writes the merged
+  constraints into its SDC for the later stages, which no run has checked.
