@@ -182,3 +182,8 @@ Weaknesses seen on the way
   synchronizers) and left out before T22: it reads the SDC of another
   mode on top of the loaded one, and the stage then writes the merged
   constraints into its SDC for the later stages, which no run has checked.
+* The clock balance ahead of the repair at global routing
+  (``flow/attn_slice/pre_grt.tcl``) logs an error of its own as
+  ``FLW-0985`` and lets the stock repair go on, so a balance that stops
+  halfway leaves the buffers it has inserted, and only that warning in the
+  stage log shows it. No run has yet reached that stage with it.
