@@ -14,6 +14,8 @@ PAD = 16.0
 # routed top has VSS first and VDD 2.4 um east of it (run T8's DEF).
 CORE_X0 = 1.08
 STRAP_OFFSET = 5.0
+# Every set of straps; the bump grid follows the first, and a pad feeds each strap under it.
+STRAP_OFFSETS = (5.0, 10.5, 17.5, 23.0)
 STRAP_WIDTH = 1.6
 STRAP_SPACING = 0.8
 STRAP_PITCH = 25.0
@@ -22,14 +24,16 @@ STRAP_PITCH = 25.0
 POINT_STEP = 4.0
 
 
-def strap_centres(net):
-    first = CORE_X0 + STRAP_OFFSET
-    if net == "VDD":
-        first += STRAP_WIDTH + STRAP_SPACING
-    x = first
-    while x < DIE_WIDTH:
-        yield x
-        x += STRAP_PITCH
+def strap_centres(net, offsets=(STRAP_OFFSET,)):
+    centres = []
+    for offset in offsets:
+        x = CORE_X0 + offset
+        if net == "VDD":
+            x += STRAP_WIDTH + STRAP_SPACING
+        while x < DIE_WIDTH:
+            centres.append(x)
+            x += STRAP_PITCH
+    return sorted(centres)
 
 
 def bump_points():
@@ -55,7 +59,7 @@ def bump_points():
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             centre_x = margin_x + column * PITCH
             centre_y = margin_y + row * PITCH
-            for x in strap_centres(net):
+            for x in strap_centres(net, STRAP_OFFSETS):
                 if abs(x - centre_x) > PAD / 2 - STRAP_WIDTH / 2:
                     continue
                 y = centre_y - PAD / 2 + POINT_STEP / 2

@@ -59,6 +59,8 @@ export NORTH_BAND_PIPES    = g_partition*.u_part_valid_pipe g_partition*.u_part_
                              g_partition*.u_bist_result_pipe
 export FETCH_FENCE_WIDTH   = 320
 export MACRO_PLACE_HALO    = 2 2
+# The part of each channel between partitions, at either band, where cells may stand.
+export CHANNEL_MOUTH       = 18.0
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_DIR)/attn_slice/pdn.tcl
@@ -121,7 +123,10 @@ export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export MAX_PLACE_STEP_COEF    = 1.02
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/gpl_threads.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_threads.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_slice/pre_gpl.tcl
+# Port buffers join the fence at their pin, and the placement repair's buffers between the
+# bands go to the bands (run T23).
+export POST_RESIZE_TCL = $(FLOW_DIR)/attn_slice/post_resize.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/attn_slice/post_gpl.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/attn_slice/post_place.tcl
 

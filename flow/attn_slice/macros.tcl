@@ -51,15 +51,26 @@ foreach partition $partitions {
   incr index
 }
 
-# No cell stands in the channel between partitions 1 and 2, above the AXI pins. Cells
-# of the read staging unit spilled into it up to 80 um above the south band, and their
-# nets then climbed the channel (run T8b). The placer counts every blockage in full
-# against each fence's area (GPL-0301), so only this channel is held, and only during
-# global placement.
-set west [[lindex $partitions 1] getBBox]
-set east [[lindex $partitions 2] getBBox]
-set channel [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
-$channel setSoft
+# No cell stands at mid-height in a channel between partitions during global placement.
+# Cells of the read staging unit spilled into the centre channel, above the AXI pins, up
+# to 80 um above the south band, and their nets then climbed the channel (run T8b). With
+# only that channel held, global placement put about 1,000 cells (query broadcast, K/V
+# lanes 0 and 1, the base and lookup pipes and their gates) in the channel between
+# partitions 0 and 1 and about 840 (K/V lanes 2 and 3, query broadcast) in the channel
+# between partitions 2 and 3, whose horizontal nets then had to cross a partition (run
+# T22). Soft blockages bind global placement only. The placer counts every blockage in
+# full against each fence's area (GPL-0301): with all three channels held over their
+# full height it found the fetch fence 117% full (run T23), so each blockage leaves the
+# channel's last 18 um at either band open (CHANNEL_MOUTH).
+set channel_mouth $::env(CHANNEL_MOUTH)
+for {set index 0} {$index < 3} {incr index} {
+  set west [[lindex $partitions $index] getBBox]
+  set east [[lindex $partitions [expr {$index + 1}]] getBBox]
+  set mouth [ord::microns_to_dbu $channel_mouth]
+  set channel [odb::dbBlockage_create $block [$west xMax] [expr {[$west yMin] + $mouth}] \
+    [$east xMin] [expr {[$west yMax] - $mouth}]]
+  $channel setSoft
+}
 
 # BLOCK TABLE
 set banks [find_macros fakeram7_256x32 *]

@@ -16,10 +16,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
 
-# A second set of M8 and M9 straps halves the mesh pitch, since the drop at the SRAMs sits
-# mostly in the mesh (run I1). The first set keeps its offset, which the bump table follows.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 17.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 17.5
+# A second set of M8 and M9 straps halved the mesh pitch, since the drop at the SRAMs sits
+# mostly in the mesh (run I1), and took VDD from 1.88% to 1.50% at the block table, still
+# over the top's 1.4% (run T16). Two more sets halve it again. The set at 10.5 um puts a
+# second pair of M9 straps under each 16 um bump pad, so every bump feeds twice the
+# straps. The first set keeps its offset, which the bump grid follows (flow/bumps.py).
+# M8 and M9 carry no signal.
+foreach offset {10.5 17.5 23.0} {
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset $offset
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset $offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

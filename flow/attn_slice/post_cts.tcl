@@ -397,6 +397,7 @@ for {set pass 0} {$pass < 3 && abs($offset) > 12.0} {incr pass} {
   utl::info FLW 967 "clock tree: [llength $chain] root delay buffers, top registers at [format %.1f $top_after] ps, partition registers at [format %.1f [expr {$pin_after + $insertion}]] ps"
 }
 
+source $::env(FLOW_DIR)/attn_slice/band_cells.tcl
 source $::env(FLOW_DIR)/post_cts.tcl
 source $::env(FLOW_DIR)/attn_slice/buffer_chains.tcl
 
@@ -407,6 +408,7 @@ estimate_parasitics -placement
 remove_buffer_chains
 estimate_parasitics -placement
 repair_timing_helper -setup
+::cells_to_bands
 detailed_placement
 check_placement -verbose
 global_connect

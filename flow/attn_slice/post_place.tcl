@@ -7,6 +7,7 @@ estimate_parasitics -placement
 repair_design
 read_sdc $::env(LEVEL_SDC)
 
+source $::env(FLOW_DIR)/attn_slice/band_cells.tcl
 source $::env(FLOW_DIR)/post_place.tcl
 source $::env(FLOW_DIR)/attn_slice/buffer_chains.tcl
 
@@ -17,6 +18,7 @@ estimate_parasitics -placement
 remove_buffer_chains
 estimate_parasitics -placement
 repair_timing_helper -setup
+::cells_to_bands
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
