@@ -1,5 +1,17 @@
 source $::env(FLOW_DIR)/release_fences.tcl
 
+# PORT BUFFERS
+# Held at their pins through global placement (flow/attn_slice/pre_gpl.tcl), they are
+# freed here for the legalizer.
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+utl::info FLW 993 "port buffers: $freed freed for legalization"
+
 # TAIL LOCKUP LATCHES
 # Each tail lockup latch has half a period from its output to the first flop of the top's
 # segment (flow/attn_slice/scan.tcl). Global placement puts the latch anywhere on the
