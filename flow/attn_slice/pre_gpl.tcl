@@ -1,5 +1,22 @@
 source $::env(FLOW_DIR)/gpl_threads.tcl
 
+# NORTH BAND FENCE RELEASED
+# The north band fence places the band pipes in the placement without pins (3_1), after
+# which the scan hook fixes every pipe stage (flow/attn_slice/band_pipes.tcl). Here it
+# holds only the pipes' gates, 24 um2 of cells in a fence of 17,000 um2, and the placer's
+# per-fence divergence check stopped on it: its overflow rose from 0.12 to 0.33 while
+# the other fences converged, and global placement either stopped (GPL-0307) or went
+# back to a snapshot at an overflow of 0.25 (run T23). The fence is released before
+# global placement, and its gates are placed with the free cells.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  if {[$group getName] ne "north_pipes"} continue
+  set region [$group getRegion]
+  utl::info FLW 994 "fence north_pipes released before global placement with [llength [$group getInsts]] cells"
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
+
 # PORT BUFFERS AT THEIR PINS
 # The flow buffers every port just before global placement, and the new buffers join no
 # fence. The placer keeps a cell that is not in a fence's group out of the fence, so the
