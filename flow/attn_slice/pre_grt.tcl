@@ -31,6 +31,17 @@ if {$::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0 && [info comma
   }
 }
 
+# ROUNDS AGAINST OVERFLOW
+# The router's extra rounds (GLOBAL_ROUTE_ARGS, 15 in the configuration) are raised to
+# 40 here. On a placement of the commit after run T22's fixes, 15 rounds left 276 tracks
+# of overflow, all on long repair nets that cross partition 0 upright on M3, where only
+# M7 is open: three such nets after round 5, two after round 10 and one after round 15,
+# with nothing else left (run T23, probe w2c). The rounds stop once no overflow remains.
+if {![regsub -- {-congestion_iterations [0-9]+} $::env(GLOBAL_ROUTE_ARGS) {-congestion_iterations 40} ::env(GLOBAL_ROUTE_ARGS)]} {
+  utl::error FLW 995 "global route: GLOBAL_ROUTE_ARGS names no -congestion_iterations"
+}
+utl::info FLW 996 "global route: $::env(GLOBAL_ROUTE_ARGS)"
+
 # LAYER ADJUSTMENT
 # With the platform's 25% of every layer held back, run T15's global route left 44
 # overflowing edges in eight gcells, at a channel mouth and beside the partial store,
