@@ -50,10 +50,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(PAR
 export DIE_AREA  = 0 0 838.08 209.52
 export CORE_AREA = 1.08 1.08 837.00 208.44
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/attn_slice/macros.tcl
-export MERGE_UNITS         = u_merge_unit u_query_intake
+# The query broadcast's beat register and word select belong with the query intake that
+# feeds them: left free, their 470 gates and the 256 row_data nets stood in the north band
+# over partition 0's west end, where global routing kept 43 tracks of overflow after 40
+# rounds (run T23). Only its band chain stays free.
+export MERGE_UNITS         = u_merge_unit u_query_intake u_query_bcast
 export CONTROL_END_UNITS   = u_scheduler u_block_table u_ahb_slave u_tap_ctrl u_core_regs u_bist_ctrl \
                              u_store_bist_seq u_table_bist_seq
-export FENCE_EXCLUDE       = u_scheduler.u_chain
+export FENCE_EXCLUDE       = u_scheduler.u_chain u_query_bcast.u_chain
 export FETCH_UNITS         = u_fetch_unit u_read_staging
 export NORTH_BAND_PIPES    = g_partition*.u_part_valid_pipe g_partition*.u_part_data_pipe \
                              g_partition*.u_bist_result_pipe
