@@ -954,8 +954,17 @@ released afterwards:
   north band east of the control end's fences.
 
 The split chain, one register stage per partition pitch, is left free. The
-channel between partitions 1 and 2, above the AXI pins, carries a soft
-blockage during global placement.
+flow buffers every port just before global placement; each port buffer
+joins the fence whose box holds its pin, so that it stands beside the pin
+(the placer keeps a cell that is not in a fence's group out of the fence,
+and in run T22 it put 186 ``axi_rdata`` input buffers 120 to 160 um east of
+their pins, at the fetch fence's east end).
+
+Each channel between partitions carries a soft blockage during global
+placement, from 18 um above the south band to 18 um below the north band
+(the channel mouths stay open). The placer counts every blockage in full
+against each fence's area, and with all three channels blocked over their
+full height the fetch fence failed that count (run T23).
 
 Two groups of cells are fixed by the scan hook after the first global
 placement:
@@ -974,10 +983,13 @@ them across a partition against that direction. In run T8 the legalizer put
 64 stages of partition 3's partial pipe and about 320 repair buffers in the
 channel west of partition 1, and detailed routing left rows of violations
 across partitions 0 and 1. The fixed pipe stages remove the first cause
-(run T14). Repair buffers can still be placed in a channel. Cutting the
-channels' rows at mid-height kept them out, but global placement then
-spread the merge unit over the strip (run T13, a setup miss of several
-nanoseconds after placement), so the rows stay whole.
+(run T14). Cutting the channels' rows at mid-height kept repair buffers out,
+but global placement then spread the merge unit over the strip (run T13, a
+setup miss of several nanoseconds after placement), so the rows stay whole.
+Instead, after the placement repair and before the last legalization of the
+placement and clock tree steps, every movable cell east of the control end
+that stands between the channel mouths goes to the nearer band at its own x
+(``flow/attn_slice/band_cells.tcl``), where the legalizer places it.
 
 Bands
 -----
@@ -1367,22 +1379,27 @@ edge. Every layer runs in its preferred direction.
      - M8
      - 1.6
      - 25.0
-     - 5.0 and 17.5
+     - 5.0, 10.5, 17.5 and 23.0
      - 0.8
-     - horizontal mesh, two sets
+     - horizontal mesh, four sets
    * - top
      - M9
      - 1.6
      - 25.0
-     - 5.0 and 17.5
+     - 5.0, 10.5, 17.5 and 23.0
      - 0.8
-     - vertical mesh under the bumps, two sets, the top's supply pins
+     - vertical mesh under the bumps, four sets, the top's supply pins
 
-* The second set of M8 and M9 straps (offset 17.5 um) halves the mesh pitch
-  to 12.5 um, because most of the drop at the top's SRAMs lay in the mesh
-  (run I1). The first set keeps its offset, which the bump table follows,
-  so every feed point stays on its strap. The first VSS strap on M9 is at
-  x = 6.08 um and VDD 2.4 um east of it.
+* The second set of M8 and M9 straps (offset 17.5 um) halved the mesh
+  pitch, because most of the drop at the top's SRAMs lay in the mesh (run
+  I1), and took VDD from 1.88% to 1.50% (run T16), still over the top's
+  1.4%. The sets at 10.5 and 23.0 um halve it again (run T23). The first set
+  keeps its offset, which the bump grid follows. The first VSS strap on M9
+  is at x = 6.08 um and VDD 2.4 um east of it.
+* A bump pad feeds every strap of its net under it: with the set at 10.5 um
+  a VDD pad covers two VDD straps and a VSS pad three VSS straps (the set at
+  17.5 um reaches under the VSS pads too), each fed at four points 4 um
+  apart (``flow/bumps.py``).
 * Vias: M1 to M2, M2 to M5, M5 to M6 and M7 to M8 are stock. M6 to M7 uses a
   cut pitch of 0.34 x 0.08 um, because stock cuts stand 34 nm apart, and M8
   to M9 a cut pitch of 0.114 um, because stock cuts break the stream-out
