@@ -45,8 +45,12 @@ utl::info FLW 996 "global route: $::env(GLOBAL_ROUTE_ARGS)"
 # LAYER ADJUSTMENT
 # With the platform's 25% of every layer held back, run T15's global route left 44
 # overflowing edges in eight gcells, at a channel mouth and beside the partial store,
-# and the router itself proposed 18% (GRT-0704). At 18% run T16 routed with none.
-set_global_routing_layer_adjustment M2-M7 0.18
+# and the router itself proposed 18% (GRT-0704). At 18% run T16 routed with none. Run
+# T23's global route kept 43 tracks over after 40 rounds at 18%, all in the north band's
+# corner over partition 0; routed again from the same clock tree database at 15% (probe
+# w5), it had none left after round 30 (1,164, 588, 24, 20, 5 and 1 tracks after rounds
+# 5 to 30).
+set_global_routing_layer_adjustment M2-M7 0.15
 
 # CLOCK BALANCE ON THE GLOBAL ROUTE
 # The leaf balance after the tree (flow/attn_slice/post_cts.tcl) works from the placement
