@@ -159,6 +159,12 @@ proc ::clock_balance_on_route {} {
   # Buffers go in by the resizer (insert_buffer), which keeps the parasitics and the
   # global route's record of changed nets; the repair after it routes them. Nets changed
   # by odb calls inside an incremental route stopped the repair (EST-0104, run T21).
+  # insert_buffer asks the legalizer for a legal place, and the legalizer holds no rows
+  # in this step until it has run once: the first buffer stopped the tool with a
+  # floating-point exception in dpl::Opendp::pointOffMacro (signal 8, run T24). The
+  # placement is legal after the clock tree step, so this run moves nothing and only
+  # builds the legalizer's rows.
+  detailed_placement
   for {set pass 1} {$pass <= 2} {incr pass} {
     set added [::clock_balance_pass $step $target]
     lassign [::clock_balance_registers] leaves all
