@@ -109,11 +109,16 @@ proc ::clock_balance_pass {step target} {
     for {set index 0} {$index < $count} {incr index} {
       set buffer_name clkbalance_$::clock_balance_count
       incr ::clock_balance_count
-      set input [$leaf findITerm A]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$input getNet] getName]] \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
         -load_pins [get_pins [$leaf getName]/A] -location $location \
         -buffer_name $buffer_name -net_name ${buffer_name}_net
-      [[[$block findInst $buffer_name] findITerm Y] getNet] setSigType CLOCK
+      # The resizer may add a number to the names given, so the new buffer is found as
+      # the driver of the leaf's input (run T24 looked it up by name and stopped).
+      set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || [$driver getInst] eq $leaf} {
+        error "no buffer drives [$leaf getName] after insert_buffer"
+      }
+      [[$leaf findITerm A] getNet] setSigType CLOCK
     }
     incr added $count
   }
