@@ -64,7 +64,10 @@ stage_hash() {
 
 previous=""
 stale=0
-now=@$(date +%s)
+# One second ahead: touch sets whole seconds, and an input written earlier in the same
+# second (the partition's views, just rewritten by flow/views.sh) was otherwise newer
+# than the results, so ORFS rebuilt the top from its synthesis database (run T24).
+now=@$(( $(date +%s) + 1 ))
 for stage in 1 2 3 4 5 6; do
   hash=$(stage_hash $stage "$previous")
   previous=$hash
