@@ -401,6 +401,56 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - vc: 61,613 tracks over; va, vd, vt16a, vt16b and vl diverged in global placement
      - 
      - vt16a and vt16b identical to each other up to their divergence
+   * - P11 release
+     - partition
+     - 5fc7a09, flow 16a90c6
+     - ``signoff run signoff/attn_partition.toml --release -j 6`` on P11's database (about 25 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SIGNOFF FAIL: 28 passed, failed: mutants (25 of 30 at the release bars); not applicable: frozen, antenna, rebuilt, levels, faults
+   * - w1, w2, w2b, w2c, w2d, w5
+     - top
+     - RTL of run L2, flow 32fe443 to 98e3e24
+     - placement and global routing probes at 4 threads (record T23)
+     - w2c: -0.0046 (3_5, flow)
+     - w2c: -0.027
+     - 
+     - w2c: 276 tracks after 15 rounds, none after 18 rounds (w2d); w5 (T23's clock tree database at 15% held back): none after 30 rounds
+     - 
+     - w1 stopped in placement (GPL-0301); w2 and w2b went back to 0.25-overflow snapshots
+   * - T23
+     - top
+     - RTL of run L2, flow fc65801
+     - ``make slice NUM_CORES=12``, stopped in global routing (record T23)
+     - -0.0029 (3_5, flow mode)
+     - -0.0095 (3_5)
+     - -0.0672 left by the clock tree stage's repair (25 ps margin), 2,263 hold buffers
+     - 43 tracks over after 40 rounds, all in the north band over partition 0's west end
+     - not run
+     - placement converged (overflow 0.0999 at iteration 1,220, HPWL 9.36e5 um); 0 of 1,215 port buffers over 50 um from their pin
+   * - T24
+     - top
+     - RTL of run L2, flow 14dfea9 to 98e3e24
+     - ``make slice NUM_CORES=12``: global route without overflow, then the clock balance stopped the tool (signal 8); a second call stopped on the balance's lookup by name (record T23)
+     - -0.0063 (3_5, flow mode)
+     - -0.033 (3_5)
+     - -0.0395 left by the clock tree stage's repair (25 ps margin), 134 hold buffers
+     - none after 40 rounds allowed
+     - not run
+     - placement converged (overflow 0.0999 at iteration 1,201, HPWL 9.10e5 um)
+   * - T24c
+     - top
+     - RTL of run L2, flow aa20fa6
+     - ``make slice NUM_CORES=12`` from the synthesis database on (record T23): placement and clock tree equal to T24's, global route without overflow after 17 rounds, clock balance on the global route to its end (705 delay buffers), then repair on the global route
+     - -0.00625 (3_5, flow mode); -0.138 after the repair on the global route (flow mode, a scan hop timed at the functional period)
+     - -0.033 (3_5)
+     - 1,593 endpoints missing hold before the repair on the global route
+     - none after 17 rounds
+     - detailed route not finished when recorded
+     - 
    * - B1
      - top bench
      - 7cf430b, then d897b9a

@@ -160,3 +160,117 @@ their pin (T22: 650 of 1,114), the ``axi_rdata`` input buffers at x 460 to
 560 um beside their pins, and 42, 135 and 93 cells in the three channels
 more than 5 um from the bands, all within the open mouths (T22: about
 1,050, 72 and 840).
+
+::
+
+    4_1 clock tree        938 s   155 trunk delay buffers; 596 of 1,940 leaves delayed by 1,369
+                                  buffers to the mean of 815.0 ps; 2,263 hold buffers, hold left
+                                  -67.2 ps (with its 25 ps margin) at u_read_staging.kv_data[173] SI
+    5_1 global route      1,966 s stopped with overflow after 40 rounds (GRT-0116)
+
+The overflow after rounds 5, 10, 15, 20, 25 and 30 was 1,220, 619, 62, 39,
+33 and 36 tracks, and 43 at the end::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2      2141970    602526   28.13%      2 / 0 /  8
+    M4      2033058    550714   27.09%      3 / 0 / 22
+    M5      1878596    194277   10.34%      0 / 2 /  4
+    M6      1452583    280878   19.34%      1 / 0 /  8
+    M7      1463302     41004    2.80%      0 / 1 /  1
+    Total   11668484   2173818  18.63%      6 / 3 / 43
+
+Every overflowing gcell but one lay in the north band over partition 0's
+west end, x 200 to 210 um and y 180 to 200 um, the corner that the track
+budget of run T8 had found fullest. The overflow at the south band's east
+end and over the partitions, T22's two causes, was gone. On the clock tree
+database, x 180 to 212 um of the north band held about 1,160 unnamed gates,
+420 hold buffers and 300 repair buffers. Of the gates, 468 connect to the
+query broadcast's beat register (``u_query_bcast.beat_data``) and others
+to its source register, 198 to the merge unit's intake slots and about 50
+to 60 to each partition's data pipe. The query broadcast was in no fence:
+its 256-bit beat register and the 4:1 word select that follows it stood
+over partition 0, fed by the 256 ``row_data`` nets from the query intake in
+the control end, so that those nets and the select's gates crowded the cut
+at partition 0's west edge. The broadcast now joins the merge fence with
+the query intake, and only its band chain (``u_query_bcast.u_chain``), 71
+bits wide, stays free (commit 14dfea9, run T24).
+
+T24: make slice with the query broadcast fenced
+-----------------------------------------------
+
+``make slice NUM_CORES=12`` at commit 14dfea9, the top from synthesis.
+Global routing ran at commit 98e3e24, which holds back 15% of each layer
+instead of 18% (committed while the clock tree stage ran, after probe w5:
+T23's clock tree database, routed again at 15%, had no overflow left after
+round 30, where at 18% it had kept 43 tracks).
+
+::
+
+    stage                 time    result
+    3_3 global place              overflow 0.0999 at iteration 1,201, HPWL 9.10e5 um
+    3_4 resize                    8,927 buffers inserted in 2,213 nets; 221 cells moved to the bands
+    3_5 detail place              worst slack -6.3 ps, TNS -33.3 ps (flow mode, SS)
+    4_1 clock tree        842 s   141 trunk delay buffers; 501 of 1,936 leaves delayed by 1,371
+                                  buffers; 134 hold buffers (T23: 2,263), hold left -39.5 ps
+                                  (with its 25 ps margin) at the merge intake's slot registers
+    5_1 global route      327 s   no overflow (40 rounds allowed)
+
+So the make rebuild's global route converged for the first time. The
+clock balance that follows it (``flow/attn_slice/pre_grt.tcl``) then
+stopped the tool: its first ``insert_buffer`` ended in a floating-point
+exception in the legalizer (``dpl::Opendp::pointOffMacro``, signal 8),
+which holds no rows in this step until it has run once. The balance now
+runs the legalizer once first (commit 98e4d25). In the next call the
+balance stopped after one buffer on a Tcl error (``FLW-0985``): the
+resizer had renamed the buffer, and the lookup by name found nothing. The
+buffer is now found as the driver of the leaf's input.
+
+The second call resumed from stage 5: the stamps of stages 1 to 4 were
+recorded (``flow/stamps.sh attn_slice --record``) after the first call
+stopped in stage 5. Those stages had run in that make call from the
+committed files of 14dfea9, and the later commits change only
+``flow/attn_slice/pre_grt.tcl``, an input of stage 5, so the content stamps
+of stages 1 to 4 describe their results. The third call (T24c, commit
+aa20fa6) found the same stamps valid, but ORFS rebuilt the top from its
+synthesis database (``1_synth.odb``) on: the check dates the kept results
+to the second in which it runs, and the partition's views, rewritten by
+``flow/views.sh`` just before in that same second, were newer. The check
+now dates them one second ahead (commit f462241). So T24c's results are
+those of one make call from ``1_synth`` to the end, on the netlist that
+the first call synthesized from the same stage 1 inputs.
+
+T24c: the make call that routes
+-------------------------------
+
+``make slice NUM_CORES=12`` at commit aa20fa6, from the synthesis database
+on (see above). Its placement and clock tree repeat T24's to the figure:
+global placement ended at iteration 1,201 with HPWL 9.104512e5 um in both,
+the placement repair inserted 8,927 buffers in both, detailed placement
+ended at -6.25 ps (TNS -33.29 ps) in both, and the clock tree stage
+inserted 134 hold buffers in both, so the top's flow repeats itself at 12
+threads as well.
+
+::
+
+    stage                 time    result
+    3_3 global place      503 s   overflow 0.0999 at iteration 1,201, HPWL 9.10e5 um (1 thread)
+    3_4 resize            80 s    8,927 buffers in 2,213 nets; 221 cells moved to the bands
+    3_5 detail place      304 s   -6.25 ps, TNS -33.3 ps (flow mode, SS)
+    4_1 clock tree        976 s   top registers 797.8 ps, partition registers 801.9 ps after
+                                  7 root delay buffers; 134 hold buffers, hold left -39.5 ps
+                                  (25 ps margin) at the merge intake's slot registers
+    5_1 global route      366 s   no overflow after 17 rounds
+
+The clock balance on the global route ran to its end for the first time::
+
+    clock balance: top registers at the global route from 700.5 to 933.2 ps,
+                   1% 800.1, median 824.5, 99% 923.9, 1939 leaves, target 831.9 ps
+    pass 1, 664 delay buffers; 1% 815.4, median 836.2, 99% 923.9, mean 840.6 ps
+    pass 2, 41 delay buffers;  1% 817.3, median 836.6, 99% 923.9, mean 841.1 ps
+
+The earliest register (700.5 ps) is not on a leaf buffer and stays. The
+stock repair on the global route's parasitics then left setup at -138 ps
+in flow mode at ``g_partition[3].u_partition/scan_in[4]``, a scan hop that
+the flow times at the functional period (shift runs at 10 ns, and
+``scan_en`` is held low in the functional modes), and found 1,593
+endpoints with hold misses.

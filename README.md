@@ -17,22 +17,21 @@ The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
 GDS by `make` and repeats itself: rebuilt from an empty build folder on a
 new machine (run P11, flow 16a90c6) its abstract and Liberty views came
-out byte-equal to the earlier machine's, and its full sign-off run ends
+out byte-equal to the earlier machine's. Its full sign-off run ends
 SIGNOFF OPEN with 28 checks passed and mutants (25 of 30) the only open
-item. The top is routed with no violations only in run T16, finished in a
-variant of its own from a placement that global placement no longer gives
-(record T21). Its sign-off run ends SIGNOFF FAIL: equivalence, the RTL
-comparison, routing, DRC and LVS pass, and setup (-362 ps on 16 scan
-inputs), hold (-171 ps at FF from the partition data pipes into the merge
-intake), port skew (63 ps against 55.6), clock and data slew, VDD drop
-(1.51% against 1.4%) and the test-mode port budgets (the sdc check)
-remain, each in `signoff/pending`. The make rebuild of the top (run T22)
-places with a global placement that now converges and repeats itself, but
-stops in global routing with overflow at the south band's east end and on
-nets over the partitions; three placement variants judged at global
-routing did not remove it (record T22). So `make signoff` from a clean
-checkout does not reach a routed top, and no release has been made.
-Figures come from the runs and commits named below.
+item, and `signoff run --release` on it ends SIGNOFF FAIL on that item
+alone. The top's make rebuild now routes globally with no overflow (run
+T24c, flow aa20fa6; record T23): T22's overflow came from port buffers
+that the fetch fence had pushed 120 to 160 um from their pins and from
+cells that placement and repair left at mid-height in the channels, and
+T23's from the query broadcast's select logic in the north band's corner
+over partition 0. Its detailed route, and so a sign-off run on a top that
+`make` builds, were not finished when these figures were written (see
+Open). The only top with a sign-off run is still T16, routed with no
+violations in a variant of its own; it ends SIGNOFF FAIL on setup, hold,
+port skew, slew, VDD drop and the test-mode port budgets, each in
+`signoff/pending`. No release has been made. Figures come from the runs
+and commits named below.
 
 ## Targets and measured results
 
@@ -48,7 +47,7 @@ rest on the SRAMs' typical-only views are estimates.
 | top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 60,963 logic cells in the routed top (65,030 synthesized with every register kept, sign-off's size check passes) | T16 sign-off | 27408db |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 | 4ac5965 |
 | partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst | P8, P9 sign-off; the same in P11's | 5fc7a09, flow baf1b54; 5dd7697; 16a90c6 |
-| top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow); -6.8 ps (flow) | T8; T22 | 5fc7a09, flow 3ec00e1; 16a90c6 |
+| top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow); -6.8 ps (flow); -6.25 ps (flow) | T8; T22; T24c | 5fc7a09, flow 3ec00e1; 16a90c6; aa20fa6 |
 | top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode); with the clock trunk setup -175 ps on 13 scan inputs, hold -63 ps after 15,949 hold buffers | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
 | top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -362 ps (func, SS, 16 scan inputs behind the tail lockup latches), hold -171 ps (FF, every mode, 1,163 endpoints from the partition data pipes to the merge intake); capture setup +17 ps | T16 sign-off: **missed** | 27408db |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 | 4ac5965 |
@@ -57,7 +56,7 @@ rest on the SRAMs' typical-only views are estimates.
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | P5, T16 | d77e3c6; 27408db |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.785% VDD, 0.788% VSS (5.5 mV of 0.7 V) at the PV accumulator macro | P8, P9; I2 | 5fc7a09; 5dd7697 |
 | static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS; flat 1.51% VDD and 1.36% VSS, pass (`make flat-ir`, maps from `make ir-maps`) | T16 sign-off with P9 | 27408db |
-| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route kept 16,430 tracks of overflow after 15 rounds: **missed** | T16; T22 | flow b07f507; 16a90c6 |
+| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds (T24c); its detailed route not finished when written | T16; T22; T24c | flow b07f507; 16a90c6; aa20fa6 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
 | top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins: **missed** | T16 sign-off | 27408db |
 | flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained: **missed** | T16 with P9 (`make flat-timing`) | 6025a85 |
@@ -127,27 +126,27 @@ the top's equivalence check.
   no ECO database exists.
 - Top clocks and slew. core_clk's port registers sit up to 63 ps from the
   mean (55.6 ps allowed), clock slew reaches 125 ps at TT on 10 read
-  staging pins, and one query broadcast net reaches 1.43 ns of slew.
+  staging pins, and one query broadcast net reaches 1.43 ns of slew (run
+  T16). The balance of the clock leaves on the global route, meant for the
+  port skew and the intake hold, ran to its end for the first time in
+  T24c; its effect awaits a sign-off run.
 - Test-mode port budgets (sdc check). The SDC counted the AHB and TAP ports
   from their own registers' mean in shift and capture, 13 ps from core_clk's
   mean, which sign-off rejects. It now counts them from core_clk's mean,
   not yet judged.
 - Static IR at the top is 1.51% on VDD at the block-table macros against
-  1.4%.
-- The make rebuild of the top. Global placement now converges and
-  repeats itself at one thread with address randomization off (record
-  T21), but the rebuild stops in global routing (run T22): the fetch
-  fence's read staging and KV lanes 2 and 3 overflow the south band's
-  horizontal tracks at the mouth of the channel between partitions 2 and
-  3, and nets between repair buffers that the placement repair left in two
-  channels run over the partition between them. A wider fetch fence and
-  T16's own settings diverged in global placement, and keeping the
-  resizer's buffers in global placement quadrupled the overflow (record
-  T22). T16, finished from step targets in a variant of its own, is the
-  only routed top. The clock balance and repair at global routing
-  (`flow/attn_slice/pre_grt.tcl`) have therefore not yet run to their
-  end, and their effect on T16's hold, port skew and slew misses is not
-  known.
+  1.4% (run T16). The four M8/M9 strap sets and the bump pads feeding every
+  strap under them (commit 32fe443) are not yet measured: that needs a
+  routed top from `make`.
+- The make rebuild of the top. Run T24c (flow aa20fa6) places, builds the
+  clock tree, routes globally with no overflow and runs the clock balance
+  on the global route to its end (705 delay buffers); its detailed route
+  was still running when this was written, so no routed top from `make`
+  and no sign-off run on one exist yet (record T23). T24c ran from the
+  synthesis database to the end, on the netlist that make call T24
+  synthesized from the same inputs; no make from an empty build folder has
+  run at this commit. T16, finished from step targets in a
+  variant of its own, is the only routed top with a sign-off run.
 - The partition is open on mutants alone (25 of 30): no port sees the five
   survivors, 25 and 32 are proved equivalent by the project's own proofs
   and 11, 18 and 24 stay undecided (run M4). At the release bars its run
@@ -155,10 +154,10 @@ the top's equivalence check.
 - The top's levels check needs a partition run that passes on the GDS it
   merges. Flat timing on T16 fails in every session on slack alone, equal
   to sign-off's, and in shift on 33 ps of hold at the core synchronizers.
-- Release 1.0 has not been made. `make slice` from an empty build folder
-  (runs P11 and T22) stops in the top's global routing, so `make signoff`
-  cannot finish and `signoff run --release` has not run on either level;
-  the release section is not written.
-- signoff's lef check stops on this kit (a `tool:` row); the project's own
-  abstract check stands in and fails on 20 partition ports (label placement
-  and one unread port).
+- Release 1.0 has not been made. `make signoff` has not run on a top that
+  `make` routed, so the release section is not written. `signoff run
+  --release` ran on the partition alone (P11's database): SIGNOFF FAIL, 28
+  passed, mutants failed.
+- signoff's lef check stops on this kit (a `tool:` row, tried again with
+  signoff 1.6d: the same error); the project's own abstract check stands in
+  and fails on 20 partition ports (label placement and one unread port).
