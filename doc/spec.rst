@@ -1276,6 +1276,84 @@ the passage came in after it. The fixed pipe stages (from run T14) take the part
 and BIST result pipes out of the channels. Repair buffers can still be placed
 there, and how many cross a partition has not been counted since T8.
 
+Budget of run T24c
+~~~~~~~~~~~~~~~~~~
+
+``make track-budget`` on the global route of run T24c (guides, with 15% of each
+layer held back) gives the nets at each cut against the free tracks (1,372 in the
+north band, 1,530 in the south band, 1,997 in the passage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - north band nets
+     - ratio
+     - south band nets
+     - ratio
+   * - p0 west (control end east)
+     - 687
+     - 0.50
+     - 158
+     - 0.10
+   * - p0 centre
+     - 745
+     - 0.54
+     - 181
+     - 0.12
+   * - p0 east
+     - 662
+     - 0.48
+     - 396
+     - 0.26
+   * - p1 west
+     - 675
+     - 0.49
+     - 729
+     - 0.48
+   * - p1 centre
+     - 540
+     - 0.39
+     - 640
+     - 0.42
+   * - p1 east
+     - 454
+     - 0.33
+     - 573
+     - 0.37
+   * - p2 west
+     - 465
+     - 0.34
+     - 597
+     - 0.39
+   * - p2 centre
+     - 344
+     - 0.25
+     - 687
+     - 0.45
+   * - p2 east
+     - 254
+     - 0.18
+     - 438
+     - 0.29
+   * - p3 west
+     - 245
+     - 0.18
+     - 182
+     - 0.12
+   * - p3 centre
+     - 89
+     - 0.06
+     - 142
+     - 0.09
+
+The passage into the control end carries 841 nets (0.42). No cut stands above
+0.54, against 0.90 at the north band's west end in T8: the query broadcast's
+beat register and word select now stand in the control end (merge fence), so
+that its 256 ``row_data`` nets no longer cross into the band. At the three cuts
+that lie on a partition's east edge the guides of 13, 17 and 17 nets run on M2
+or M4 along the partition's edge; no cut through a partition's centre has any.
+
 Pins
 ----
 

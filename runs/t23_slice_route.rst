@@ -273,4 +273,8 @@ stock repair on the global route's parasitics then left setup at -138 ps
 in flow mode at ``g_partition[3].u_partition/scan_in[4]``, a scan hop that
 the flow times at the functional period (shift runs at 10 ns, and
 ``scan_en`` is held low in the functional modes), and found 1,593
-endpoints with hold misses.
+endpoints with hold misses, nearly all scan inputs of the merge intake
+slots and the read staging registers. The hold repair ended at +17.1 ps
+worst (RSZ-0064: not every endpoint within the flow's 25 ps margin), and
+the incremental routes after each repair left no overflow. The stage took
+65 minutes, 41 of them in that repair. Detailed routing started at 22:05.
