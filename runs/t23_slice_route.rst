@@ -277,4 +277,7 @@ endpoints with hold misses, nearly all scan inputs of the merge intake
 slots and the read staging registers. The hold repair ended at +17.1 ps
 worst (RSZ-0064: not every endpoint within the flow's 25 ps margin), and
 the incremental routes after each repair left no overflow. The stage took
-65 minutes, 41 of them in that repair. Detailed routing started at 22:05.
+65 minutes, 41 of them in that repair. Detailed routing started at 22:05
+(12 threads, 31 to 33 GB): 43,924 violations after the first pass (T16:
+44,136) and 8,675 after the second. It was still running when this record
+was written.

@@ -141,7 +141,8 @@ the top's equivalence check.
 - The make rebuild of the top. Run T24c (flow aa20fa6) places, builds the
   clock tree, routes globally with no overflow and runs the clock balance
   on the global route to its end (705 delay buffers); its detailed route
-  was still running when this was written, so no routed top from `make`
+  (43,924 violations after the first pass, 8,675 after the second) was
+  still running when this was written, so no routed top from `make`
   and no sign-off run on one exist yet (record T23). T24c ran from the
   synthesis database to the end, on the netlist that make call T24
   synthesized from the same inputs; no make from an empty build folder has
