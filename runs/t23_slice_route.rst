@@ -278,6 +278,8 @@ slots and the read staging registers. The hold repair ended at +17.1 ps
 worst (RSZ-0064: not every endpoint within the flow's 25 ps margin), and
 the incremental routes after each repair left no overflow. The stage took
 65 minutes, 41 of them in that repair. Detailed routing started at 22:05
-(12 threads, 31 to 33 GB): 43,924 violations after the first pass (T16:
-44,136) and 8,675 after the second. It was still running when this record
-was written.
+(12 threads, 36 GB at its peak) and ended with no violation after nine
+passes in 71 minutes: 43,924, 8,675, 6,740, 614, 137, 57, 28, 28 and 0
+(T16: 44,136 after the first). So the make rebuild of the top reaches a
+detailed route with no violation, from a global route with no overflow and
+without an iteration cap stopping it.

@@ -25,8 +25,8 @@ T24c, flow aa20fa6; record T23): T22's overflow came from port buffers
 that the fetch fence had pushed 120 to 160 um from their pins and from
 cells that placement and repair left at mid-height in the channels, and
 T23's from the query broadcast's select logic in the north band's corner
-over partition 0. Its detailed route, and so a sign-off run on a top that
-`make` builds, were not finished when these figures were written (see
+over partition 0. Its detailed route ends with no violation after nine
+passes; no sign-off run had judged it when these figures were written (see
 Open). The only top with a sign-off run is still T16, routed with no
 violations in a variant of its own; it ends SIGNOFF FAIL on setup, hold,
 port skew, slew, VDD drop and the test-mode port budgets, each in
@@ -56,7 +56,7 @@ rest on the SRAMs' typical-only views are estimates.
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | P5, T16 | d77e3c6; 27408db |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.785% VDD, 0.788% VSS (5.5 mV of 0.7 V) at the PV accumulator macro | P8, P9; I2 | 5fc7a09; 5dd7697 |
 | static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS; flat 1.51% VDD and 1.36% VSS, pass (`make flat-ir`, maps from `make ir-maps`) | T16 sign-off with P9 | 27408db |
-| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds (T24c); its detailed route not finished when written | T16; T22; T24c | flow b07f507; 16a90c6; aa20fa6 |
+| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds and 0 detailed-route violations after nine passes (T24c) | T16; T22; T24c | flow b07f507; 16a90c6; aa20fa6 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
 | top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins: **missed** | T16 sign-off | 27408db |
 | flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained: **missed** | T16 with P9 (`make flat-timing`) | 6025a85 |
@@ -140,10 +140,9 @@ the top's equivalence check.
   routed top from `make`.
 - The make rebuild of the top. Run T24c (flow aa20fa6) places, builds the
   clock tree, routes globally with no overflow and runs the clock balance
-  on the global route to its end (705 delay buffers); its detailed route
-  (43,924 violations after the first pass, 8,675 after the second) was
-  still running when this was written, so no routed top from `make`
-  and no sign-off run on one exist yet (record T23). T24c ran from the
+  on the global route to its end (705 delay buffers), and its detailed
+  route ends with no violation after nine passes (record T23). No sign-off
+  run had judged it when this was written. T24c ran from the
   synthesis database to the end, on the netlist that make call T24
   synthesized from the same inputs; no make from an empty build folder has
   run at this commit. T16, finished from step targets in a
