@@ -449,7 +449,7 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - -0.033 (3_5)
      - 1,593 endpoints missing hold before the repair on the global route
      - none after 17 rounds
-     - detailed route not finished when recorded
+     - detailed route: 0 violations after nine passes (43,924 after the first), 71 min at 12 threads
      - 
    * - B1
      - top bench
