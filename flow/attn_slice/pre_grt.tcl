@@ -42,6 +42,14 @@ if {![regsub -- {-congestion_iterations [0-9]+} $::env(GLOBAL_ROUTE_ARGS) {-cong
 }
 utl::info FLW 996 "global route: $::env(GLOBAL_ROUTE_ARGS)"
 
+# NO GATE CLONING IN THE REPAIR AT GLOBAL ROUTE
+# The timing repair on the global route cloned the clock gate _107573_ of the read
+# staging (CloneMove) and left the clone's CLK pin unconnected, so seven drain_beat
+# registers of partition 3's entry lost their clock: sign-off's equiv, structure,
+# crossings and gatesim checks failed on it and the final netlist computed wrong results
+# (run T24c). Gate cloning is left out of this step's repairs.
+set ::env(SKIP_GATE_CLONING) 1
+
 # LAYER ADJUSTMENT
 # With the platform's 25% of every layer held back, run T15's global route left 44
 # overflowing edges in eight gcells, at a channel mouth and beside the partial store,
