@@ -283,3 +283,54 @@ passes in 71 minutes: 43,924, 8,675, 6,740, 614, 137, 57, 28, 28 and 0
 (T16: 44,136 after the first). So the make rebuild of the top reaches a
 detailed route with no violation, from a global route with no overflow and
 without an iteration cap stopping it.
+
+T24c sign-off
+-------------
+
+``make signoff-slice SIGNOFF_J=10 NUM_CORES=12`` on T24c's database; make
+rebuilt nothing (every stamp held) and ran ``signoff run
+signoff/attn_slice.toml -j 10``. Excerpts of its log::
+
+    FAIL  structure    6 of 7 items passed
+            fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": clone_1__107573_.CLK
+    FAIL  crossings    12 of 15 items passed
+            fail clocked/func: 7 registers whose clock pin can switch and takes no clock of the SDC:
+                 u_read_staging.drain_beat[3][0] ... (also capture and bist)
+    FAIL  gatesim      10 of 18 items passed
+            fail final/test=workload: ... query 0 result dim 0: expected 3e26, got bd04 (and every other final-netlist test)
+    OPEN  ir           0 of 1 items passed
+            error run: the workload test=workload fails on the final netlist
+    FAIL  equiv        5 of 6 items passed
+            fail clocks: 7 of 16188 registers' clocks and edges differ from the synthesised netlist:
+                 u_read_staging.drain_beat[3][0] ...
+    OPEN  electrical   1 of 25 items passed
+            fail slew/func/SS: 403 pins over; worst _061072_/Y 0.457 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst _073338_/Y 23.84 fF (at most 23.04)
+            fail slew/func/TT: 9 pins over; worst u_read_staging.g_entry[3].g_half[0].u_gate.gate/SE 0.37 ns
+    OPEN  slack        75 of 84 items passed
+            fail setup/func/SS: -0.07698 ns, u_merge_unit.g_intake[1].u_intake.write_request to
+                 u_merge_unit.u_store.macro/wd_in[201]; 112 of 33809 endpoints miss, by 3.516 ns in all
+            fail hold/func/FF: -0.005958 ns, u_merge_unit.u_element.write_data[3] to
+                 u_merge_unit.u_store.macro/wd_in[3]; 2 of 33694 endpoints miss
+            fail hold/shift/SS: -0.084922 ns, u_tap_ctrl.cross_req to u_core_regs.tap_req_sync.meta/D;
+                 3 of 33861 endpoints miss (and at TT, FF and in capture)
+    PASS  lvs          7 of 7 items passed
+    PASS  grid, placement, macros, parasitics, corners, size, bench, design, coverage, mutants
+
+The four failures in structure, crossings, gatesim and equiv have one
+cause, read on the final database: the timing repair on the global route
+cloned the read staging's clock gate ``_107573_`` (``CloneMove``; the repair
+reported 13 clones) and connected the clone's ENA, SE and GCLK but not its
+CLK pin. The clone drives the seven ``drain_beat`` registers of partition
+3's entry, which then have no clock, so the final netlist computes wrong
+results, and the IR check, which takes its activity from the workload on
+that netlist, could not run. Gate cloning is now left out of the repair at
+global routing (commit ece324c); no run has yet used that change.
+
+Against T16's sign-off, timing moved a long way: setup from -362 ps on 16
+endpoints to -77 ps on 112 (the merge intake's write request into the
+partial store's write data), hold in the functional modes from -171 ps on
+1,163 endpoints to -6 ps on 2, and the shift and capture hold misses are
+the core synchronizers' first stages (-85 ps at SS on 3 endpoints) that
+flat timing had shown on T16. Slew at SS is over on 403 pins (T16: 610,
+worst 1.43 ns, now 0.457 ns).
