@@ -449,8 +449,8 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - -0.033 (3_5)
      - 1,593 endpoints missing hold before the repair on the global route
      - none after 17 rounds
-     - detailed route: 0 violations after nine passes (43,924 after the first), 71 min at 12 threads
-     - 
+     - detailed route: 0 violations after nine passes (43,924 after the first), 71 min at 12 threads; sign-off drc and lvs pass
+     - sign-off (``make signoff-slice``, 49 min at -j 10): SIGNOFF FAIL, 16 passed; setup -77 ps (func, SS), hold -6 ps (func, FF) and -85 ps (shift, SS); port skew passes; one cloned clock gate without a clock fails equiv, rtl, structure, crossings, constrained and gatesim, and so power and ir
    * - B1
      - top bench
      - 7cf430b, then d897b9a

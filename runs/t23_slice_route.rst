@@ -334,3 +334,27 @@ partial store's write data), hold in the functional modes from -171 ps on
 the core synchronizers' first stages (-85 ps at SS on 3 endpoints) that
 flat timing had shown on T16. Slew at SS is over on 403 pins (T16: 610,
 worst 1.43 ns, now 0.457 ns).
+
+The run ended after 49 minutes (drc alone 48 minutes from the start)::
+
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  clocks       28 of 32 items passed
+            fail slew/func/TT: 116.3 ps (at most 60), u_read_staging.kv_data[390]$_DFFE_PP_/CLK; 12 of 16207 pins over
+    FAIL  sdc          44 of 45 items passed
+            fail pending/*: nothing fails under the pending row attn_slice:sdc: remove the row
+    FAIL  constrained  24 of 33 items passed   (the seven unclocked registers and their 28 endpoints)
+    FAIL  rtl          4 of 6 items passed     (the same seven clocks; 10 registers undecided)
+    ERROR power        0 of 1 items passed     (the workload fails on the final netlist)
+    SIGNOFF FAIL attn_slice (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure,
+      crossings, power, sdc, constrained; open: ir, slack, clocks, electrical, levels, record;
+      not applicable: frozen, antenna, rebuilt, faults
+
+So the core_clk port registers now meet the port skew bar (T16: 63 ps
+against 55.6), which the clock balance on the global route was written
+for, and the test-mode port budgets pass: the sdc check's only failure is
+the pending row that no longer has anything to hold, which is removed.
+The rows for slack, electrical and clocks now give T24c's figures. IR and
+power could not be measured, since both take the workload's activity on
+the final netlist.
