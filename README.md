@@ -20,18 +20,22 @@ new machine (run P11, flow 16a90c6) its abstract and Liberty views came
 out byte-equal to the earlier machine's. Its full sign-off run ends
 SIGNOFF OPEN with 28 checks passed and mutants (25 of 30) the only open
 item, and `signoff run --release` on it ends SIGNOFF FAIL on that item
-alone. The top's make rebuild now routes globally with no overflow (run
-T24c, flow aa20fa6; record T23): T22's overflow came from port buffers
-that the fetch fence had pushed 120 to 160 um from their pins and from
-cells that placement and repair left at mid-height in the channels, and
-T23's from the query broadcast's select logic in the north band's corner
-over partition 0. Its detailed route ends with no violation after nine
-passes; no sign-off run had judged it when these figures were written (see
-Open). The only top with a sign-off run is still T16, routed with no
-violations in a variant of its own; it ends SIGNOFF FAIL on setup, hold,
-port skew, slew, VDD drop and the test-mode port budgets, each in
-`signoff/pending`. No release has been made. Figures come from the runs
-and commits named below.
+alone. The top's make rebuild now routes (run T24c, flow aa20fa6; record T23): the
+global route has no overflow, and the detailed route ends with no violation
+after nine passes. T22's overflow came from port buffers that the fetch
+fence had pushed 120 to 160 um from their pins and from cells that
+placement and repair left at mid-height in the channels, and T23's from the
+query broadcast's select logic in the north band's corner over partition 0.
+Its sign-off run (`make signoff-slice`) ends SIGNOFF FAIL. Routing, DRC
+and LVS pass. Port skew and the test-mode port budgets now pass. Setup is
+-77 ps and functional hold -6 ps (T16: -362 and -171 ps). The failures of
+equiv, rtl, structure, crossings, constrained and gate-level simulation
+have a single cause: the timing repair at global routing cloned one clock
+gate and left the clone's clock pin unconnected. Because the workload then
+fails on the final netlist, power and IR could not be measured. Gate
+cloning is now left out of that repair, but no run has used that change
+yet. No release has been made. Figures come from the runs and commits
+named below.
 
 ## Targets and measured results
 
@@ -49,16 +53,16 @@ rest on the SRAMs' typical-only views are estimates.
 | partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst | P8, P9 sign-off; the same in P11's | 5fc7a09, flow baf1b54; 5dd7697; 16a90c6 |
 | top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow); -6.8 ps (flow); -6.25 ps (flow) | T8; T22; T24c | 5fc7a09, flow 3ec00e1; 16a90c6; aa20fa6 |
 | top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode); with the clock trunk setup -175 ps on 13 scan inputs, hold -63 ps after 15,949 hold buffers | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
-| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -362 ps (func, SS, 16 scan inputs behind the tail lockup latches), hold -171 ps (FF, every mode, 1,163 endpoints from the partition data pipes to the merge intake); capture setup +17 ps | T16 sign-off: **missed** | 27408db |
+| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -362 ps (func, SS, 16 scan inputs behind the tail lockup latches), hold -171 ps (FF, every mode, 1,163 endpoints from the partition data pipes to the merge intake); capture setup +17 ps (T16). Setup -77 ps (func, SS, 112 endpoints into the partial store's write data), hold -6 ps (func, FF, 2 endpoints) and -85 ps (shift and capture, SS, 3 to 5 endpoints at the core synchronizers' first stages) (T24c) | T16 sign-off; T24c sign-off: **missed** | 27408db; aa20fa6 |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 | 4ac5965 |
 | partition utilization | 54% | 55.7% routed (53.0% placed) | P6 | 5fc7a09 |
 | channels between partitions | at most 10 um | 8.1 um | T8 | 5fc7a09, flow 3ec00e1 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | P5, T16 | d77e3c6; 27408db |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.785% VDD, 0.788% VSS (5.5 mV of 0.7 V) at the PV accumulator macro | P8, P9; I2 | 5fc7a09; 5dd7697 |
 | static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS; flat 1.51% VDD and 1.36% VSS, pass (`make flat-ir`, maps from `make ir-maps`) | T16 sign-off with P9 | 27408db |
-| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds and 0 detailed-route violations after nine passes (T24c) | T16; T22; T24c | flow b07f507; 16a90c6; aa20fa6 |
+| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds and 0 detailed-route violations after nine passes; sign-off routing, DRC and LVS pass (T24c) | T16; T22; T24c | flow b07f507; 16a90c6; aa20fa6 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
-| top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins: **missed** | T16 sign-off | 27408db |
+| top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins (T16). Port skew passes; clock slew 116.3 ps at TT on 12 read staging pins: **missed** (T24c) | T16 sign-off; T24c sign-off | 27408db; aa20fa6 |
 | flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained: **missed** | T16 with P9 (`make flat-timing`) | 6025a85 |
 | four-state run, no unknown control output after reset | pass | pass on the RTL, the partition's final netlist and the routed top with the partition | CI; P9; T16 (`make xcheck-partition`, `xcheck-slice`) | 5dd7697; 27408db |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
@@ -117,36 +121,30 @@ the top's equivalence check.
 
 ## Open
 
-- Top timing (run T16 sign-off). Hold misses by 171 ps at FF on 1,163
-  paths from the partition data pipes into the merge intake, whose gated
-  clock branch the leaf balance set at the placement estimate; setup misses
-  by 362 ps on 16 scan inputs behind the chains' tail lockup latches. The
-  ECO stage (`flow/eco.tcl`, sign-off parasitics) repaired hold to +10 ps
-  and setup to -147 ps before its reroute, which was stopped unfinished, so
-  no ECO database exists.
-- Top clocks and slew. core_clk's port registers sit up to 63 ps from the
-  mean (55.6 ps allowed), clock slew reaches 125 ps at TT on 10 read
-  staging pins, and one query broadcast net reaches 1.43 ns of slew (run
-  T16). The balance of the clock leaves on the global route, meant for the
-  port skew and the intake hold, ran to its end for the first time in
-  T24c; its effect awaits a sign-off run.
-- Test-mode port budgets (sdc check). The SDC counted the AHB and TAP ports
-  from their own registers' mean in shift and capture, 13 ps from core_clk's
-  mean, which sign-off rejects. It now counts them from core_clk's mean,
-  not yet judged.
+- The top's make rebuild (run T24c, flow aa20fa6) routes with no
+  violation, but its sign-off run fails on one cloned clock gate. The
+  timing repair at global routing cloned the read staging's gate
+  `_107573_` and left the clone's CLK pin unconnected, so seven
+  `drain_beat` registers have no clock. That fails equiv, rtl, structure,
+  crossings, constrained and gate-level simulation, and the workload
+  fails on the final netlist, so power and IR were not measured. Gate
+  cloning is now left out of that repair (commit ece324c), but no make run
+  has used that change yet. T24c ran from the synthesis database to the
+  end, on the netlist that make call T24 synthesized from the same inputs;
+  no make from an empty build folder has run at this commit.
+- Top timing (T24c sign-off). Setup misses by 77 ps on 112 paths from the
+  merge intake's write request into the partial store's write data, and
+  functional hold by 6 ps on 2 paths into the store. In shift and capture,
+  hold misses by 85 ps at the core synchronizers' first stages, which the
+  test clock muxes put on core_clk. T16 had setup -362 ps and hold -171 ps.
+- Top slew. 403 pins are over 0.32 ns at SS (worst 0.457 ns), and clock
+  slew is 116.3 ps at TT on 12 read staging register clock pins against
+  60 ps (T24c). Port skew passes since the clock balance on the global
+  route ran.
 - Static IR at the top is 1.51% on VDD at the block-table macros against
   1.4% (run T16). The four M8/M9 strap sets and the bump pads feeding every
-  strap under them (commit 32fe443) are not yet measured: that needs a
-  routed top from `make`.
-- The make rebuild of the top. Run T24c (flow aa20fa6) places, builds the
-  clock tree, routes globally with no overflow and runs the clock balance
-  on the global route to its end (705 delay buffers), and its detailed
-  route ends with no violation after nine passes (record T23). No sign-off
-  run had judged it when this was written. T24c ran from the
-  synthesis database to the end, on the netlist that make call T24
-  synthesized from the same inputs; no make from an empty build folder has
-  run at this commit. T16, finished from step targets in a
-  variant of its own, is the only routed top with a sign-off run.
+  strap under them (commit 32fe443) are not yet measured, because T24c's
+  IR check needs the workload to pass on the final netlist.
 - The partition is open on mutants alone (25 of 30): no port sees the five
   survivors, 25 and 32 are proved equivalent by the project's own proofs
   and 11, 18 and 24 stay undecided (run M4). At the release bars its run
@@ -154,8 +152,11 @@ the top's equivalence check.
 - The top's levels check needs a partition run that passes on the GDS it
   merges. Flat timing on T16 fails in every session on slack alone, equal
   to sign-off's, and in shift on 33 ps of hold at the core synchronizers.
-- Release 1.0 has not been made. `make signoff` has not run on a top that
-  `make` routed, so the release section is not written. `signoff run
+- Release 1.0 has not been made. `make signoff-slice` ran on T24c (SIGNOFF
+  FAIL, above). The full `make signoff` has not run on it: that adds the
+  partition's run and the flat timing, flat IR, scan shift, gate-level BIST
+  and four-state checks. `signoff run --release` has not run on the top
+  either, so the release section is not written. `signoff run
   --release` ran on the partition alone (P11's database): SIGNOFF FAIL, 28
   passed, mutants failed.
 - signoff's lef check stops on this kit (a `tool:` row, tried again with
