@@ -656,7 +656,16 @@ the chain length follows from that step.
    buffers alone. A leaf behind a clock gate is never chosen (review S21).
 
 Hold repair follows with the flow's 25 ps margin, with the HB hold buffers
-allowed. ``fabric_clk`` and ``tck`` enter on the west edge with their
+allowed.
+
+Once the global route exists, ``flow/attn_slice/pre_grt.tcl`` balances the leaves
+again on its parasitics, ahead of the repair there: every leaf buffer whose top
+registers arrive early on the mean by more than half a step of 30 ps gets BUFx4
+cells at its input, in up to two passes. In run T24c, the first to run it to its
+end, 705 buffers moved the earliest 1% of the top's registers from 800.1 to
+817.3 ps (median 836.6 ps), and the core_clk port registers then met the port
+skew bar at sign-off. Gate cloning is left out of the repair that follows it,
+since in T24c it cloned a clock gate without its clock pin (record T23). ``fabric_clk`` and ``tck`` enter on the west edge with their
 interfaces and drive small trees in the control end.
 
 Every register group with an enable sits behind a ``clock_gate`` (an ICGx1
@@ -1239,8 +1248,9 @@ west edge, at 0.90 in the global route and 0.96 in the detailed route (M4 at 1.0
 M6 at 0.98). The pin boxes of the placed database give 1,413 nets there (1.03).
 Every other cut of both bands stands at 0.52 or less, and the passage at 0.62. The
 estimate of about 500 wires at the control end (see Bands) is low by a factor of
-2.5. Since run T16 the router keeps 82% (``flow/attn_slice/pre_grt.tcl``), and
-T16's global route, with the pipe stages fixed, ends with no overflow.
+2.5. Since run T16 the router kept 82% (``flow/attn_slice/pre_grt.tcl``), and
+T16's global route, with the pipe stages fixed, ended with no overflow. Since run
+T24 it keeps 85% and has up to 40 rounds against overflow (record T23).
 
 * The demand at that cut falls from 1,239 to 456 nets within half a partition,
   so most of it is short wiring into the band above partition 0 and back. That
