@@ -358,3 +358,15 @@ the pending row that no longer has anything to hold, which is removed.
 The rows for slack, electrical and clocks now give T24c's figures. IR and
 power could not be measured, since both take the workload's activity on
 the final netlist.
+
+Not judged
+----------
+
+* The flow's own final report (``6_report``) gave a static drop of 2.86% on
+  VDD and 3.58% on VSS at 0.63 V and 117 mW. It feeds the grid by the flow's
+  own default sources, not by the bump table, and uses the flow's default
+  activity, so it is not comparable with sign-off's figure; why it is this
+  high was not looked into.
+* The congestion reports of T23's later rounds (``congestion-20.rpt`` to
+  ``congestion-40.rpt``) stayed in the reports folder beside T24c's, since the
+  stamps check removes only stage-named results and logs.
