@@ -7,6 +7,8 @@ STAGES      = flow/stamps.sh $(1) && NUM_CORES=$(NUM_CORES) flow/orfs.sh $(1) $(
 RESULTS     := build/flow/results/asap7
 PART        := $(RESULTS)/attn_partition/base
 SLICE       := $(RESULTS)/attn_slice/base
+# The top's final database is the timing ECO's (flow/eco.sh), made from the base run's.
+SLICE_FINAL := $(RESULTS)/attn_slice/eco
 # ORFS merges the GDS again on every call (its klayout check is a phony prerequisite),
 # and a merged GDS carries the time it was written, so sign-off would see a new GDS
 # after each make. The flow stops at the final report, and the GDS is merged only when
@@ -54,7 +56,7 @@ xcheck:
 # and models/ for the macros. A database (.odb) or a netlist can be given for each level.
 XCHECK_DIR       ?= build/xcheck
 XCHECK_PARTITION ?= $(PART)/6_final.odb
-XCHECK_SLICE     ?= $(SLICE)/6_final.odb
+XCHECK_SLICE     ?= $(SLICE_FINAL)/6_final.odb
 
 xcheck-partition:
 	bash tests/xcheck/run.sh --out $(XCHECK_DIR)/partition --top attn_partition --netlist $(XCHECK_PARTITION)
@@ -97,12 +99,13 @@ slice-place: partition-views
 slice: partition-views
 	$(call STAGES,attn_slice,$(call FINISH,attn_slice))
 	$(MAKE) --no-print-directory $(SLICE)/6_final.gds
+	NUM_CORES=$(NUM_CORES) flow/eco.sh attn_slice
 
 $(RESULTS)/%/base/6_final.gds: $(RESULTS)/%/base/6_final.def
 	NUM_CORES=$(NUM_CORES) flow/orfs.sh $* do-gds
 
 slice-views: slice
-	bash flow/views.sh attn_slice
+	FLOW_VARIANT=eco bash flow/views.sh attn_slice
 
 # HAND-OFF
 # Each level's views in build/handoff/LEVEL, then signoff's lef check and our own checks.
@@ -116,7 +119,7 @@ partition-handoff: partition-views
 	bash flow/check_handoff.sh attn_partition build/handoff/attn_partition $(PART)/6_final.gds
 
 slice-handoff: slice-views
-	NUM_CORES=$(NUM_CORES) bash flow/handoff.sh attn_slice
+	FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) bash flow/handoff.sh attn_slice
 	signoff run signoff/attn_slice_abstract.toml --only lef -j $(SIGNOFF_J) --out build/so/abstract_slice
 	bash flow/check_handoff.sh attn_slice build/handoff/attn_slice $(PART)/6_final.gds
 
@@ -145,8 +148,8 @@ SCAN_DIR         ?= build/scan
 SCAN_FLAGS       ?=
 PARTITION_ODB    ?= $(PART)/6_final.odb
 PARTITION_CHAINS ?= $(PART)/scan_chains.txt
-SLICE_ODB        ?= $(SLICE)/6_final.odb
-SLICE_CHAINS     ?= $(SLICE)/scan_chains.txt
+SLICE_ODB        ?= $(SLICE_FINAL)/6_final.odb
+SLICE_CHAINS     ?= $(SLICE_FINAL)/scan_chains.txt
 
 scan-sim-partition:
 	bash tests/scan/run.sh --out $(SCAN_DIR)/partition --top attn_partition \
@@ -169,7 +172,7 @@ scan-sim-selftest:
 # A database (.odb) or a netlist can be given for each level. GATE_ARGS go to the bench as
 # plusargs, for example +verilator+rand+reset+2 for a random start.
 GATE_DIR       ?= build/gates
-GATE_SLICE     ?= $(SLICE)/6_final.odb
+GATE_SLICE     ?= $(SLICE_FINAL)/6_final.odb
 GATE_PARTITION ?= $(PART)/6_final.odb
 GATE_ARGS      ?=
 
@@ -271,7 +274,7 @@ flat-timing-selftest:
 # IR runs (0.7 V at TT), against 2.4% at the power virus.
 FLAT_IR_LIMIT ?= 2.4
 flat-ir:
-	python3 flow/flat_ir.py $(PARTITION_SO) $(SLICE_SO) $(SLICE)/6_final.def 0.7 $(FLAT_IR_LIMIT)
+	python3 flow/flat_ir.py $(PARTITION_SO) $(SLICE_SO) $(SLICE_FINAL)/6_final.def 0.7 $(FLAT_IR_LIMIT)
 
 # IR MAPS
 # A map of each rail for the partition, the top and the flat slice from both levels' sign-off

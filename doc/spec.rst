@@ -668,6 +668,39 @@ skew bar at sign-off. Gate cloning is left out of the repair that follows it,
 since in T24c it cloned a clock gate without its clock pin (record T23). ``fabric_clk`` and ``tck`` enter on the west edge with their
 interfaces and drive small trees in the control end.
 
+Timing ECO on the routed top
+----------------------------
+
+The top's final database is not the flow's own 6_final but that of a
+scripted ECO stage on it (``flow/eco.sh`` with ``flow/eco.tcl``, the
+``eco`` variant of the flow), which ``make slice`` runs after the final
+report and which sign-off, the hand-off, the gate-level runs and flat
+timing read. It repairs what the flow's own repair cannot see: the test
+modes, sign-off's slew limit and the clock leaves. It reads the flow's own
+extraction of the routed top (6_final.spef) for every corner, in two
+sessions, because the AHB and TAP port delays count from a different clock
+in the test modes and OpenSTA cannot replace a delay with a reference pin:
+
+1. Shift. Hold repair under the shift constraints with a 10 ps margin. The
+   test clock muxes put the fabric and TAP registers on core_clk in shift
+   and capture, so the core synchronizers' first stages are timed for hold
+   there (run T24c: -85 ps). The buffers it adds are held untouched in the
+   second session.
+2. Functional mode. A clock leaf whose driver is more than 60 um from one of
+   its register clock pins gets a BUFx4 at the centre of its far pins (run
+   T24c: 116 ps of clock slew at TT on a register 113 um from its leaf
+   buffer, against 60 ps). Then slew and capacitance repair to 270 ps (the
+   limit is 320 ps; the nets that repair changes are seen without their
+   wires), setup repair with a 5 ps margin and hold repair with a 10 ps
+   margin, with gate cloning left out.
+
+Legalization moves only new and resized cells. The changed cells' nets and
+those of every cell that touches a changed cell lose their wires, and the
+global and detailed routers route them again. If the detailed router still
+names a pin without an access point (DRT-1231), the nets of that cell and of
+its neighbours are routed again too, up to four times. The stage reruns
+when the content of one of its inputs changes.
+
 Every register group with an enable sits behind a ``clock_gate`` (an ICGx1
 cell) whose test enable is ``scan_en``: query and partial buses, staging
 entries, score, softmax, PV, merge, BIST and the AHB registers. A gate is

@@ -78,7 +78,7 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 |---|---|
 | `make test` | the CI set: lock, design, bench, mutants and coverage through `signoff`, the FP and partition unit benches, the four-state Icarus runs of the top and the partition on the RTL, the partition through placement, `signoff --early` on both levels, the floorplan check and the scan shift simulation of the placed partition |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make partition`, `make slice` | the ORFS flow of each level |
+| `make partition`, `make slice` | the ORFS flow of each level; for the top then the timing ECO stage on the routed database (`flow/eco.sh`), whose result (the flow's `eco` variant) is the top's final database |
 | `make signoff` | both levels to GDS and the full `signoff` run of each |
 | `make scan-sim-partition`, `make scan-sim-slice` | scan shift simulation of each level's final netlist (`PARTITION_ODB` and the other inputs can be set); `make scan-sim-selftest` shows it failing on a cut and on a swapped chain |
 | `make gate-bist` | the `+test=mbist` bench run on the flat gate-level design, the top's netlist with the partition's under all four instances (`GATE_SLICE`, `GATE_PARTITION`); `make gate-bist-selftest` shows it failing on a stuck macro read bit |
