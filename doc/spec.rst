@@ -1840,8 +1840,8 @@ the partition's final netlist in each of the four instances.
    * - ``scan-sim-selftest``
      - ``PARTITION_ODB``, ``PARTITION_CHAINS``
 
-The databases default to ``6_final.odb`` of each level and the chain lists
-to the level's ``scan_chains.txt``. Work files go to ``SCAN_DIR``
+The databases default to each level's final ``6_final.odb`` (the top's of the
+ECO variant) and the chain lists to the level's ``scan_chains.txt``. Work files go to ``SCAN_DIR``
 (``build/scan``). The self-test must end with ``SELFTEST PASS``. It runs the
 good partition netlist as a cone and in full, a copy with chain 2 opened at
 the ``SI`` pin of position 200, a copy in which positions 300 and 301 of
@@ -1911,7 +1911,7 @@ simulation has no delays, so timing is left to the sign-off STA.
      - ``GATE_SLICE``, ``GATE_PARTITION``
 
 Each input is a database (``.odb``) or a netlist and defaults to the
-level's ``6_final.odb``. ``GATE_ARGS`` are passed to the bench as plusargs,
+level's final ``6_final.odb`` (the top's of the ECO variant). ``GATE_ARGS`` are passed to the bench as plusargs,
 for example ``+verilator+rand+reset+2 +verilator+seed+3`` for a random start
 state. Work files go to ``GATE_DIR`` (``build/gates``), and a build whose
 inputs have not changed is kept.
@@ -1962,7 +1962,7 @@ error and a time-out (``XCHECK_TIMEOUT``, 3,600 s of simulation).
      - ``XCHECK_PARTITION``, ``XCHECK_SLICE``
 
 Each input is a database (``.odb``) or a netlist and defaults to the
-level's ``6_final.odb``. Work files go to ``XCHECK_DIR`` (``build/xcheck``).
+level's final ``6_final.odb`` (the top's of the ECO variant). Work files go to ``XCHECK_DIR`` (``build/xcheck``).
 
 The self-test must end with ``SELFTEST PASS``. It first runs the partition
 netlist as given, which must pass. It then removes the reset of the partial
