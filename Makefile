@@ -7,8 +7,9 @@ STAGES      = flow/stamps.sh $(1) && NUM_CORES=$(NUM_CORES) flow/orfs.sh $(1) $(
 RESULTS     := build/flow/results/asap7
 PART        := $(RESULTS)/attn_partition/base
 SLICE       := $(RESULTS)/attn_slice/base
-# The top's final database is the timing ECO's (flow/eco.sh), made from the base run's.
-SLICE_FINAL := $(RESULTS)/attn_slice/eco
+# The top's final database. The timing ECO (make slice-eco, the flow's eco variant) is
+# not part of the rebuild: its one run on T25 did not converge in detailed routing.
+SLICE_FINAL := $(SLICE)
 # ORFS merges the GDS again on every call (its klayout check is a phony prerequisite),
 # and a merged GDS carries the time it was written, so sign-off would see a new GDS
 # after each make. The flow stops at the final report, and the GDS is merged only when
@@ -18,7 +19,7 @@ RTL         := $(shell python3 -c "import json;print(' '.join(json.load(open('de
 MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
-        partition-place partition partition-views slice-synth slice-place slice \
+        partition-place partition partition-views slice-synth slice-place slice slice-eco \
         early floorplan-check flat-timing flat-verdicts flat-timing-selftest flat-ir ir-maps scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
         xcheck-partition xcheck-slice xcheck-selftest \
         gate-bist gate-bist-selftest slice-views handoff partition-handoff slice-handoff handoff-selftest \
@@ -99,13 +100,16 @@ slice-place: partition-views
 slice: partition-views
 	$(call STAGES,attn_slice,$(call FINISH,attn_slice))
 	$(MAKE) --no-print-directory $(SLICE)/6_final.gds
+
+# The timing ECO stage on the routed top (flow/eco.sh), into the eco variant.
+slice-eco: slice
 	NUM_CORES=$(NUM_CORES) flow/eco.sh attn_slice
 
 $(RESULTS)/%/base/6_final.gds: $(RESULTS)/%/base/6_final.def
 	NUM_CORES=$(NUM_CORES) flow/orfs.sh $* do-gds
 
 slice-views: slice
-	FLOW_VARIANT=eco bash flow/views.sh attn_slice
+	bash flow/views.sh attn_slice
 
 # HAND-OFF
 # Each level's views in build/handoff/LEVEL, then signoff's lef check and our own checks.
@@ -119,7 +123,7 @@ partition-handoff: partition-views
 	bash flow/check_handoff.sh attn_partition build/handoff/attn_partition $(PART)/6_final.gds
 
 slice-handoff: slice-views
-	FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) bash flow/handoff.sh attn_slice
+	NUM_CORES=$(NUM_CORES) bash flow/handoff.sh attn_slice
 	signoff run signoff/attn_slice_abstract.toml --only lef -j $(SIGNOFF_J) --out build/so/abstract_slice
 	bash flow/check_handoff.sh attn_slice build/handoff/attn_slice $(PART)/6_final.gds
 

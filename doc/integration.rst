@@ -241,8 +241,7 @@ Views
 
 Each level, the partition and the slice, is handed over in a folder of its
 own (``build/handoff/attn_partition`` and ``build/handoff/attn_slice``),
-which ``make handoff`` fills from the level's final database (the slice's is
-that of the timing ECO on its routed database, the flow's ``eco`` variant). In the table
+which ``make handoff`` fills from the level's final database. In the table
 LEVEL stands for ``attn_partition`` or ``attn_slice``. The corners are the
 kit's SS (slow), TT (typical) and FF (fast) libraries.
 

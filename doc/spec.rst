@@ -671,12 +671,12 @@ interfaces and drive small trees in the control end.
 Timing ECO on the routed top
 ----------------------------
 
-The top's final database is not the flow's own 6_final but that of a
-scripted ECO stage on it (``flow/eco.sh`` with ``flow/eco.tcl``, the
-``eco`` variant of the flow), which ``make slice`` runs after the final
-report and which sign-off, the hand-off, the gate-level runs and flat
-timing read. It repairs what the flow's own repair cannot see: the test
-modes, sign-off's slew limit and the clock leaves. It reads the flow's own
+A scripted ECO stage on the top's routed database (``make slice-eco``:
+``flow/eco.sh`` with ``flow/eco.tcl``, into the flow's ``eco`` variant)
+repairs what the flow's own repair cannot see: the test modes, sign-off's
+slew limit and the clock leaves. It is not part of the rebuild, and the
+top's final database is still the flow's own 6_final: its one run, on T25,
+did not converge in detailed routing (record T25). It reads the flow's own
 extraction of the routed top (6_final.spef) for every corner, in two
 sessions, because the AHB and TAP port delays count from a different clock
 in the test modes and OpenSTA cannot replace a delay with a reference pin:
@@ -696,10 +696,15 @@ in the test modes and OpenSTA cannot replace a delay with a reference pin:
 
 Legalization moves only new and resized cells. The changed cells' nets and
 those of every cell that touches a changed cell lose their wires, and the
-global and detailed routers route them again. If the detailed router still
-names a pin without an access point (DRT-1231), the nets of that cell and of
-its neighbours are routed again too, up to four times. The stage reruns
-when the content of one of its inputs changes.
+global router routes them again. If the detailed router names a pin
+without an access point (DRT-1231), the nets of that cell and of its
+neighbours lose their wires too, and it runs again in the same session, up
+to four times. In the one run (T25's ECO) the first detailed route stopped
+so at two pins beside changed cells; the second took up the whole top from
+its first pass, kept wires included, and did not converge (69,740
+violations after the first pass against the full route's 44,264, and still
+23,459 after the fourth, when it was stopped). The stage reruns when the
+content of one of its inputs changes.
 
 Every register group with an enable sits behind a ``clock_gate`` (an ICGx1
 cell) whose test enable is ``scan_en``: query and partial buses, staging
@@ -1840,8 +1845,7 @@ the partition's final netlist in each of the four instances.
    * - ``scan-sim-selftest``
      - ``PARTITION_ODB``, ``PARTITION_CHAINS``
 
-The databases default to each level's final ``6_final.odb`` (the top's of the
-ECO variant) and the chain lists to the level's ``scan_chains.txt``. Work files go to ``SCAN_DIR``
+The databases default to each level's final ``6_final.odb`` and the chain lists to the level's ``scan_chains.txt``. Work files go to ``SCAN_DIR``
 (``build/scan``). The self-test must end with ``SELFTEST PASS``. It runs the
 good partition netlist as a cone and in full, a copy with chain 2 opened at
 the ``SI`` pin of position 200, a copy in which positions 300 and 301 of
@@ -1911,7 +1915,7 @@ simulation has no delays, so timing is left to the sign-off STA.
      - ``GATE_SLICE``, ``GATE_PARTITION``
 
 Each input is a database (``.odb``) or a netlist and defaults to the
-level's final ``6_final.odb`` (the top's of the ECO variant). ``GATE_ARGS`` are passed to the bench as plusargs,
+level's final ``6_final.odb``. ``GATE_ARGS`` are passed to the bench as plusargs,
 for example ``+verilator+rand+reset+2 +verilator+seed+3`` for a random start
 state. Work files go to ``GATE_DIR`` (``build/gates``), and a build whose
 inputs have not changed is kept.
@@ -1962,7 +1966,7 @@ error and a time-out (``XCHECK_TIMEOUT``, 3,600 s of simulation).
      - ``XCHECK_PARTITION``, ``XCHECK_SLICE``
 
 Each input is a database (``.odb``) or a netlist and defaults to the
-level's final ``6_final.odb`` (the top's of the ECO variant). Work files go to ``XCHECK_DIR`` (``build/xcheck``).
+level's final ``6_final.odb``. Work files go to ``XCHECK_DIR`` (``build/xcheck``).
 
 The self-test must end with ``SELFTEST PASS``. It first runs the partition
 netlist as given, which must pass. It then removes the reset of the partial

@@ -2,8 +2,10 @@
 # Usage: flow/eco.sh LEVEL
 # The timing ECO stage. flow/eco.tcl repairs the base variant's routed database and
 # writes 6_1_fill.odb of the "eco" variant; the stock final report and GDS steps then
-# make that variant's 6_final.*, which sign-off reads. The stage reruns when the
-# content of one of its inputs changes, as the flow's stages do (flow/stamps.sh).
+# make that variant's 6_final.* (signoff run signoff/attn_slice.toml -D variant=eco).
+# The stage reruns when the content of one of its inputs changes, as the flow's stages
+# do (flow/stamps.sh). It is not part of the rebuild (make slice-eco): its one run, on
+# T25, did not converge in detailed routing.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 level=$1

@@ -1,7 +1,8 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Repairs the last slew, capacitance, setup and hold misses on the routed and filled
-# database and routes only what changed. It runs in the flow's session (flow/eco.sh)
-# and writes 6_1_fill.odb and .sdc of the ECO variant, from which the stock final
+# database and routes the changed nets again; the detailed router, though, takes up the
+# whole top from its first pass (run T25's ECO). It runs in the flow's session (flow/eco.sh)
+# and writes 6_1_fill.odb of the ECO variant, from which the stock final
 # report and GDS steps make that variant's 6_final.
 # The flow mode's constraints (6_1_fill.sdc) are copied from the routed database's.
 # Environment: ECO_PHASE (test or func, below), ECO_ODB (the routed database, or the

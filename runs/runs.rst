@@ -451,6 +451,26 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - none after 17 rounds
      - detailed route: 0 violations after nine passes (43,924 after the first), 71 min at 12 threads; sign-off drc and lvs pass
      - sign-off (``make signoff-slice``, 49 min at -j 10): SIGNOFF FAIL, 16 passed; setup -77 ps (func, SS), hold -6 ps (func, FF) and -85 ps (shift, SS); port skew passes; one cloned clock gate without a clock fails equiv, rtl, structure, crossings, constrained and gatesim, and so power and ir
+   * - T25
+     - top
+     - RTL of run L2, flow ece324c
+     - ``make slice NUM_CORES=12`` from the global route on T24c's clock tree database, with gate cloning left out of the repair on the global route (record T25)
+     - -0.138 after the repair on the global route (flow mode, a scan hop timed at the functional period)
+     - -0.825 (flow mode, endpoint TNS at the end of that repair)
+     - 1,593 endpoints missing hold before the repair on the global route, 497 hold buffers
+     - none after 17 rounds
+     - detailed route: 0 violations after 14 passes (44,264 after the first), 88.5 min at 12 threads, 35.6 GB
+     - no clock gate cloned; sign-off on T25 not ended when this row was written
+   * - T25-ECO
+     - top
+     - RTL of run L2, flow ed89f00
+     - ``make slice NUM_CORES=12`` after T25, when the ECO stage was part of it: the timing ECO (``flow/eco.sh``) on T25's routed database (record T25)
+     - in the ECO's own view on the flow's extraction: -137.0 before, 0.000 after repair (9 endpoints left at its 5 ps margin)
+     - -7.33 before
+     - shift -84.7 to +13.3 ps (10 buffers); func -45.8 to +10.0 ps (90 buffers)
+     - 
+     - the first detailed route stopped on DRT-1231 at 2 pins; the second, in the same session, took up the whole top: 69,740, 32,748, 30,496 and 23,459 violations after four passes, stopped in the fifth (peak 38.6 GB)
+     - no ECO database; not judged by sign-off. ``make slice-eco`` stays outside the rebuild
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -555,5 +575,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``, ``t23_slice_route.rst``, ``t25_slice_eco.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

@@ -2,10 +2,10 @@ include = ["signoff/attn_slice.limits.toml", "signoff/attn_slice.bumps.toml"]
 design = "design.json"
 patience = 6
 
-# The final database is the timing ECO's (flow/eco.sh), the "eco" variant of the flow.
-# A run of the flow other than the rebuild: signoff run ... -D variant=NAME
+# A run of the flow other than the rebuild: signoff run ... -D variant=NAME (the timing
+# ECO's is "eco", from make slice-eco)
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/attn_slice/$variant/1_2_yosys.v"

@@ -20,22 +20,22 @@ new machine (run P11, flow 16a90c6) its abstract and Liberty views came
 out byte-equal to the earlier machine's. Its full sign-off run ends
 SIGNOFF OPEN with 28 checks passed and mutants (25 of 30) the only open
 item, and `signoff run --release` on it ends SIGNOFF FAIL on that item
-alone. The top's make rebuild now routes (run T24c, flow aa20fa6; record T23): the
-global route has no overflow, and the detailed route ends with no violation
-after nine passes. T22's overflow came from port buffers that the fetch
-fence had pushed 120 to 160 um from their pins and from cells that
-placement and repair left at mid-height in the channels, and T23's from the
-query broadcast's select logic in the north band's corner over partition 0.
-Its sign-off run (`make signoff-slice`) ends SIGNOFF FAIL. Routing, DRC
-and LVS pass. Port skew and the test-mode port budgets now pass. Setup is
--77 ps and functional hold -6 ps (T16: -362 and -171 ps). The failures of
-equiv, rtl, structure, crossings, constrained and gate-level simulation
-have a single cause: the timing repair at global routing cloned one clock
-gate and left the clone's clock pin unconnected. Because the workload then
-fails on the final netlist, power and IR could not be measured. Gate
-cloning is now left out of that repair, but no run has used that change
-yet. No release has been made. Figures come from the runs and commits
-named below.
+alone. The top's make rebuild routes (runs T24c and T25, records T23 and T25): the
+global route has no overflow, and the detailed route ends with no
+violation. T24c's sign-off run (`make signoff-slice`) ended SIGNOFF FAIL.
+Routing, DRC and LVS passed, and so did port skew and the test-mode port
+budgets. Setup was -77 ps and functional hold -6 ps (T16: -362 and -171
+ps). Equiv, rtl, structure, crossings, constrained and gate-level
+simulation failed on one cause: the timing repair at global routing had
+cloned a clock gate and left the clone's clock pin unconnected, so power
+and IR could not be measured. T25 rebuilt the top from the global route
+with gate cloning left out of that repair, and no gate was cloned. A
+scripted timing ECO stage on the routed top (`make slice-eco`: hold in
+shift at the core synchronizers, clock leaves with a far register, slew,
+setup and hold) ran once on T25 and did not converge in detailed routing;
+it stays outside the rebuild. T25's own sign-off run had not ended when
+this was written. No release has been made. Figures come
+from the runs and commits named below.
 
 ## Targets and measured results
 
@@ -78,7 +78,8 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 |---|---|
 | `make test` | the CI set: lock, design, bench, mutants and coverage through `signoff`, the FP and partition unit benches, the four-state Icarus runs of the top and the partition on the RTL, the partition through placement, `signoff --early` on both levels, the floorplan check and the scan shift simulation of the placed partition |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make partition`, `make slice` | the ORFS flow of each level; for the top then the timing ECO stage on the routed database (`flow/eco.sh`), whose result (the flow's `eco` variant) is the top's final database |
+| `make partition`, `make slice` | the ORFS flow of each level |
+| `make slice-eco` | the timing ECO stage on the top's routed database (`flow/eco.sh`) into the flow's `eco` variant; not part of the rebuild, since its one run did not converge in detailed routing (record T25) |
 | `make signoff` | both levels to GDS and the full `signoff` run of each |
 | `make scan-sim-partition`, `make scan-sim-slice` | scan shift simulation of each level's final netlist (`PARTITION_ODB` and the other inputs can be set); `make scan-sim-selftest` shows it failing on a cut and on a swapped chain |
 | `make gate-bist` | the `+test=mbist` bench run on the flat gate-level design, the top's netlist with the partition's under all four instances (`GATE_SLICE`, `GATE_PARTITION`); `make gate-bist-selftest` shows it failing on a stuck macro read bit |
