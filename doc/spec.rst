@@ -664,8 +664,9 @@ registers arrive early on the mean by more than half a step of 30 ps gets BUFx4
 cells at its input, in up to two passes. In run T24c, the first to run it to its
 end, 705 buffers moved the earliest 1% of the top's registers from 800.1 to
 817.3 ps (median 836.6 ps), and the core_clk port registers then met the port
-skew bar at sign-off. Gate cloning is left out of the repair that follows it,
-since in T24c it cloned a clock gate without its clock pin (record T23). ``fabric_clk`` and ``tck`` enter on the west edge with their
+skew bar at sign-off. Gate cloning is left out of every repair from the tree
+on, since the setup repair after the tree cloned a clock gate without its
+clock pin in T24c and T25 (record T25). ``fabric_clk`` and ``tck`` enter on the west edge with their
 interfaces and drive small trees in the control end.
 
 Timing ECO on the routed top

@@ -325,7 +325,10 @@ CLK pin. The clone drives the seven ``drain_beat`` registers of partition
 3's entry, which then have no clock, so the final netlist computes wrong
 results, and the IR check, which takes its activity from the workload on
 that netlist, could not run. Gate cloning is now left out of the repair at
-global routing (commit ece324c); no run has yet used that change.
+global routing (commit ece324c); no run has yet used that change. (Record
+T25 corrects the place: the clone was made by the setup repair after the
+clock tree, and T25, which left cloning out at the global route only, has
+it too.)
 
 Against T16's sign-off, timing moved a long way: setup from -362 ps on 16
 endpoints to -77 ps on 112 (the merge intake's write request into the

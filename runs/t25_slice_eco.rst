@@ -29,6 +29,20 @@ with no gate cloned (column 5). The -138 ps is the flow mode's, on the
 partitions' chain inputs, which every sign-off mode holds constant or times
 at 10 ns.
 
+The cloned clock gate was still there. T25's final netlist has
+``clone_1__107573_`` with ENA, SE and GCLK but no CLK, driving
+``u_read_staging.drain_beat[3][0]`` to ``[6]`` on ``clonenet_1__058755_``,
+and ``make scan-sim-slice`` on T25 fails chain 7 at those registers
+(``position 1231 u_read_staging.drain_beat[3][4]$_SDFFCE_PN0P_ holds unknown
+bits``; 15 of 16 chains pass). The clone is in T25's (and T24c's)
+``4_1_cts.odb`` and not in ``3_place.odb``, and the clock tree stage's log
+has ``[INFO RSZ-0049] Cloned 3 instances.`` in the setup repair of the
+project's hook after the tree. Record T23 had put the cloning at the
+global route, so T25's change could not remove it. Gate cloning is now left
+out of every repair from the tree on (``flow/attn_slice/post_cts.tcl``);
+no run has used that change yet. The placement repair also cloned 11 cells
+(3_5), none of them a clock gate in the final netlist.
+
 The global route stage took 63 minutes. The detailed route ended with no
 violation after 14 passes (44,264 after the first, then 9,324, 6,992, 489,
 67, 30, 16, 14, 14, 8, 1, 1, 1 and 0), in 88.5 minutes at 12 threads with

@@ -1,3 +1,13 @@
+# NO GATE CLONING AFTER THE TREE
+# The setup repair after the tree cloned the read staging's clock gate _107573_
+# (RSZ-0049 "Cloned 3 instances" in 4_1_cts; clone_1__107573_ is in 4_1_cts.odb and not
+# in 3_place.odb) and left the clone's CLK pin unconnected, so seven drain_beat
+# registers had no clock: sign-off's equiv, structure, crossings, constrained and
+# gatesim checks failed on it, and the final netlist computed wrong results (runs T24c
+# and T25; T24c's record had put the cloning at the global route). Gate cloning is left
+# out of every repair from the tree on.
+set ::env(SKIP_GATE_CLONING) 1
+
 # TAP BALANCE
 # The bands are delayed at the band root to the mean arrival of the control end, then
 # every tap to the latest tap, by chains of buffers at the tap buffer's input. A first

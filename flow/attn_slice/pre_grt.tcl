@@ -43,11 +43,9 @@ if {![regsub -- {-congestion_iterations [0-9]+} $::env(GLOBAL_ROUTE_ARGS) {-cong
 utl::info FLW 996 "global route: $::env(GLOBAL_ROUTE_ARGS)"
 
 # NO GATE CLONING IN THE REPAIR AT GLOBAL ROUTE
-# The timing repair on the global route cloned the clock gate _107573_ of the read
-# staging (CloneMove) and left the clone's CLK pin unconnected, so seven drain_beat
-# registers of partition 3's entry lost their clock: sign-off's equiv, structure,
-# crossings and gatesim checks failed on it and the final netlist computed wrong results
-# (run T24c). Gate cloning is left out of this step's repairs.
+# A repair's gate cloning once cloned the read staging's clock gate _107573_ and left the
+# clone's CLK pin unconnected (flow/attn_slice/post_cts.tcl says where). Gate cloning is
+# left out of this step's repairs too.
 set ::env(SKIP_GATE_CLONING) 1
 
 # LAYER ADJUSTMENT
