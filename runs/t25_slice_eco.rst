@@ -186,5 +186,50 @@ minutes at 12 threads) but starts from the state that converged in T25.
 Sign-off
 --------
 
-``signoff run signoff/attn_slice.toml -D variant=base -j 12`` on T25 had not
-ended when this was written.
+``signoff run signoff/attn_slice.toml -D variant=base -j 12 --out
+build/so/attn_slice`` on T25's own 6_final (``make signoff-slice``'s
+command; make itself was not called, since at 5394693 it would rebuild the
+top from the clock tree)::
+
+    PASS  lock, size, placement, design, bench, coverage, grid, macros, mutants,
+          parasitics, corners, lvs, exceptions, sdc
+    FAIL  structure    undriven: clone_1__107573_.CLK
+    FAIL  crossings    clocked/func, capture, bist: 7 registers whose clock pin can switch
+                       and takes no clock of the SDC: u_read_staging.drain_beat[3][0] ...
+    FAIL  gatesim      10 of 18 items passed (every final-netlist test fails)
+    FAIL  equiv        clocks: 7 of 16188 registers' clocks and edges differ
+    FAIL  rtl          clocks: 7 of 16186 registers' clocks and edges differ from the RTL
+    FAIL  constrained  7 register clock pins have no clock; 28 endpoints unconstrained
+    ERROR power        the workload test=workload fails on the final netlist
+    OPEN  ir           (the same)
+    OPEN  slack        setup/func/SS: -0.137 ns ... u_merge_unit.g_intake[0].u_intake.write_request
+                       to u_merge_unit.u_store.macro/wd_in[161]; 126 of 33809 endpoints miss,
+                       by 7.228 ns in all
+                       hold/func/FF: -0.006776 ns, 3 endpoints (write data into the store)
+                       hold/shift and capture/SS: -0.084741 ns, u_tap_ctrl.cross_req to
+                       u_core_regs.tap_req_sync.meta, 3 endpoints
+                       setup/bist/SS: -0.044218 ns, 31 endpoints (read staging words into kv_data)
+    OPEN  electrical   slew/func/SS: 378 pins over, worst 0.5464 ns; TT 13 and FF 10 pins
+                       (read staging clock gates' SE, 0.40 ns); capacitance 23.76 fF (_073338_/Y)
+    OPEN  clocks       slew/TT: 119.2 ps, u_read_staging.kv_data[390] CLK; 12 of 16207 pins
+
+Routing and DRC had not ended when this was written.
+
+The setup miss is nearly twice T24c's (-77 ps) on the same paths, from
+a placement and clock tree that were T24c's own; only the repair at the
+global route and the detailed route differed. The flow's own extraction
+gave the same -137.0 ps (the ECO's "before"), so the difference between
+T24c and T25 is in the design, not in the extraction. The path is the
+intake's ``write_request`` register driving 56 loads through an INVx8 and
+three BUFx16f wire buffers of 24 to 74 loads each into the store's write
+data select (read on T24c's report; T25's has the same start and end).
+
+Other checks on T25's final database:
+
+* ``make scan-sim-slice``: 15 of 16 chains pass; chain 7 fails (``no stream
+  out, stream 0/2060, loads 39392/63840``) at the seven registers without a
+  clock (556 s).
+* ``make xcheck-slice``: XCHECK PASS (104 s).
+* Flat timing, flat IR, the IR maps and the gate-level BIST run did not run:
+  the last two need sign-off's IR output, and the BIST run's netlist has the
+  same seven unclocked registers on which gatesim fails.

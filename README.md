@@ -22,20 +22,20 @@ SIGNOFF OPEN with 28 checks passed and mutants (25 of 30) the only open
 item, and `signoff run --release` on it ends SIGNOFF FAIL on that item
 alone. The top's make rebuild routes (runs T24c and T25, records T23 and T25): the
 global route has no overflow, and the detailed route ends with no
-violation. T24c's sign-off run (`make signoff-slice`) ended SIGNOFF FAIL.
-Routing, DRC and LVS passed, and so did port skew and the test-mode port
-budgets. Setup was -77 ps and functional hold -6 ps (T16: -362 and -171
-ps). Equiv, rtl, structure, crossings, constrained and gate-level
-simulation failed on one cause: the timing repair at global routing had
-cloned a clock gate and left the clone's clock pin unconnected, so power
-and IR could not be measured. T25 rebuilt the top from the global route
-with gate cloning left out of that repair, and no gate was cloned. A
-scripted timing ECO stage on the routed top (`make slice-eco`: hold in
-shift at the core synchronizers, clock leaves with a far register, slew,
-setup and hold) ran once on T25 and did not converge in detailed routing;
-it stays outside the rebuild. T25's own sign-off run had not ended when
-this was written. No release has been made. Figures come
-from the runs and commits named below.
+violation. Its sign-off run on T25 (`signoff run` on the base variant, as
+`make signoff-slice` does) ends SIGNOFF FAIL. Routing, DRC and LVS pass,
+and so do port skew, the test-mode port budgets and the sdc check. Setup
+is -137 ps and functional hold -7 ps (T24c: -77 and -6 ps). Equiv, rtl,
+structure, crossings, constrained and gate-level simulation fail on one
+cause: the setup repair after the clock tree cloned a clock gate and left
+the clone's clock pin unconnected, so power and IR could not be measured.
+T25 left gate cloning out at the global route, where T24c's record had put
+it, so it kept the clone; gate cloning is now left out from the tree on,
+but no run has used that change. A scripted timing ECO stage on the routed
+top (`make slice-eco`: hold in shift at the core synchronizers, clock
+leaves with a far register, slew, setup and hold) ran once on T25 and did
+not converge in detailed routing; it stays outside the rebuild. No release
+has been made. Figures come from the runs and commits named below.
 
 ## Targets and measured results
 
@@ -53,20 +53,20 @@ rest on the SRAMs' typical-only views are estimates.
 | partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst | P8, P9 sign-off; the same in P11's | 5fc7a09, flow baf1b54; 5dd7697; 16a90c6 |
 | top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow); -6.8 ps (flow); -6.25 ps (flow) | T8; T22; T24c | 5fc7a09, flow 3ec00e1; 16a90c6; aa20fa6 |
 | top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode); with the clock trunk setup -175 ps on 13 scan inputs, hold -63 ps after 15,949 hold buffers | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
-| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -362 ps (func, SS, 16 scan inputs behind the tail lockup latches), hold -171 ps (FF, every mode, 1,163 endpoints from the partition data pipes to the merge intake); capture setup +17 ps (T16). Setup -77 ps (func, SS, 112 endpoints into the partial store's write data), hold -6 ps (func, FF, 2 endpoints) and -85 ps (shift and capture, SS, 3 to 5 endpoints at the core synchronizers' first stages) (T24c) | T16 sign-off; T24c sign-off: **missed** | 27408db; aa20fa6 |
+| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -362 ps (func, SS, 16 scan inputs behind the tail lockup latches), hold -171 ps (FF, every mode, 1,163 endpoints from the partition data pipes to the merge intake); capture setup +17 ps (T16). Setup -77 ps, hold -6 ps (func) and -85 ps (shift and capture) (T24c). Setup -137 ps (func, SS, 126 endpoints into the partial store's write data, TNS -7.23 ns) and -44 ps (bist, 31 endpoints); hold -6.8 ps (func, FF, 3 endpoints) and -85 ps (shift and capture, SS, 3 endpoints at the core synchronizers' first stages) (T25) | T16 sign-off; T24c sign-off; T25 sign-off: **missed** | 27408db; aa20fa6; ece324c |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 | 4ac5965 |
 | partition utilization | 54% | 55.7% routed (53.0% placed) | P6 | 5fc7a09 |
 | channels between partitions | at most 10 um | 8.1 um | T8 | 5fc7a09, flow 3ec00e1 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | P5, T16 | d77e3c6; 27408db |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.785% VDD, 0.788% VSS (5.5 mV of 0.7 V) at the PV accumulator macro | P8, P9; I2 | 5fc7a09; 5dd7697 |
 | static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS; flat 1.51% VDD and 1.36% VSS, pass (`make flat-ir`, maps from `make ir-maps`) | T16 sign-off with P9 | 27408db |
-| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds and 0 detailed-route violations after nine passes; sign-off routing, DRC and LVS pass (T24c) | T16; T22; T24c | flow b07f507; 16a90c6; aa20fa6 |
+| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds and 0 detailed-route violations after nine passes (T24c) and after 14 passes (T25); sign-off routing, DRC and LVS pass (T24c, T25) | T16; T22; T24c; T25 | flow b07f507; 16a90c6; aa20fa6; ece324c |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
-| top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins (T16). Port skew passes; clock slew 116.3 ps at TT on 12 read staging pins: **missed** (T24c) | T16 sign-off; T24c sign-off | 27408db; aa20fa6 |
+| top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins (T16). Port skew passes; clock slew 116.3 ps (T24c) and 119.2 ps (T25) at TT on 12 read staging register clock pins, the worst 116.5 um from its leaf buffer: **missed** | T16 sign-off; T24c and T25 sign-off | 27408db; aa20fa6; ece324c |
 | flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained: **missed** | T16 with P9 (`make flat-timing`) | 6025a85 |
-| four-state run, no unknown control output after reset | pass | pass on the RTL, the partition's final netlist and the routed top with the partition | CI; P9; T16 (`make xcheck-partition`, `xcheck-slice`) | 5dd7697; 27408db |
+| four-state run, no unknown control output after reset | pass | pass on the RTL, the partition's final netlist and the routed top with the partition (T16, and T25 again) | CI; P9; T16, T25 (`make xcheck-partition`, `xcheck-slice`) | 5dd7697; 27408db; ece324c |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
-| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 (31,908 flops, longest 1,995) on the routed top | P9, T16 | 5dd7697; 27408db |
+| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 (31,908 flops, longest 1,995) on the routed top (T16); 15 of 16 on T25, chain 7 failing at the seven registers behind the clone without a clock: **missed** (`make scan-sim-slice`) | P9, T16, T25 | 5dd7697; 27408db; ece324c |
 
 ## Use
 
@@ -122,30 +122,35 @@ the top's equivalence check.
 
 ## Open
 
-- The top's make rebuild (run T24c, flow aa20fa6) routes with no
-  violation, but its sign-off run fails on one cloned clock gate. The
-  timing repair at global routing cloned the read staging's gate
-  `_107573_` and left the clone's CLK pin unconnected, so seven
-  `drain_beat` registers have no clock. That fails equiv, rtl, structure,
-  crossings, constrained and gate-level simulation, and the workload
-  fails on the final netlist, so power and IR were not measured. Gate
-  cloning is now left out of that repair (commit ece324c), but no make run
-  has used that change yet. T24c ran from the synthesis database to the
-  end, on the netlist that make call T24 synthesized from the same inputs;
-  no make from an empty build folder has run at this commit.
-- Top timing (T24c sign-off). Setup misses by 77 ps on 112 paths from the
-  merge intake's write request into the partial store's write data, and
-  functional hold by 6 ps on 2 paths into the store. In shift and capture,
-  hold misses by 85 ps at the core synchronizers' first stages, which the
-  test clock muxes put on core_clk. T16 had setup -362 ps and hold -171 ps.
-- Top slew. 403 pins are over 0.32 ns at SS (worst 0.457 ns), and clock
-  slew is 116.3 ps at TT on 12 read staging register clock pins against
-  60 ps (T24c). Port skew passes since the clock balance on the global
-  route ran.
+- The top's make rebuild (run T25, flow ece324c) routes with no violation,
+  but its sign-off run fails on one cloned clock gate. The setup repair
+  after the clock tree cloned the read staging's gate `_107573_` and left
+  the clone's CLK pin unconnected, so seven `drain_beat` registers have no
+  clock. That fails equiv, rtl, structure, crossings, constrained and
+  gate-level simulation and one scan chain, and the workload fails on the
+  final netlist, so power and IR were not measured. Gate cloning is now
+  left out of every repair from the tree on (commit 5394693), but no make
+  run has used that change; it reruns the top from the clock tree (about
+  three hours at 12 threads). T25 ran from the global route on T24c's
+  clock tree database; no make from an empty build folder has run at this
+  commit.
+- Top timing (T25 sign-off). Setup misses by 137 ps on 126 paths from the
+  merge intake's write request into the partial store's write data (a
+  56-load select through three wire buffers), and by 44 ps in bist on 31
+  read staging paths; functional hold by 7 ps on 3 paths into the store. In
+  shift and capture, hold misses by 85 ps at the core synchronizers' first
+  stages, which the test clock muxes put on core_clk. The timing ECO
+  (`make slice-eco`) repaired all of these in its own view, on the flow's
+  extraction, which gave the same -137 ps as sign-off, but its detailed
+  route did not converge (record T25).
+- Top slew. 378 pins are over 0.32 ns at SS (worst 0.546 ns), the read
+  staging clock gates' SE pins at 0.40 ns at TT and FF, and one pin is at
+  23.76 fF against 23.04. Clock slew is 119.2 ps at TT on 12 register clock
+  pins against 60 ps (T25). Port skew passes.
 - Static IR at the top is 1.51% on VDD at the block-table macros against
   1.4% (run T16). The four M8/M9 strap sets and the bump pads feeding every
-  strap under them (commit 32fe443) are not yet measured, because T24c's
-  IR check needs the workload to pass on the final netlist.
+  strap under them (commit 32fe443) are not yet measured, because the IR
+  check needs the workload to pass on the final netlist (T24c, T25).
 - The partition is open on mutants alone (25 of 30): no port sees the five
   survivors, 25 and 32 are proved equivalent by the project's own proofs
   and 11, 18 and 24 stay undecided (run M4). At the release bars its run
@@ -153,13 +158,14 @@ the top's equivalence check.
 - The top's levels check needs a partition run that passes on the GDS it
   merges. Flat timing on T16 fails in every session on slack alone, equal
   to sign-off's, and in shift on 33 ps of hold at the core synchronizers.
-- Release 1.0 has not been made. `make signoff-slice` ran on T24c (SIGNOFF
-  FAIL, above). The full `make signoff` has not run on it: that adds the
-  partition's run and the flat timing, flat IR, scan shift, gate-level BIST
-  and four-state checks. `signoff run --release` has not run on the top
-  either, so the release section is not written. `signoff run
-  --release` ran on the partition alone (P11's database): SIGNOFF FAIL, 28
-  passed, mutants failed.
+- Release 1.0 has not been made. The top's sign-off ran on T25 (SIGNOFF
+  FAIL, above). The full `make signoff` has not run on it; of the project's
+  own checks, the scan shift simulation (15 of 16 chains) and the
+  four-state run (pass) ran on T25, and flat timing, flat IR and the
+  gate-level BIST run did not. `signoff run --release` has not run on the
+  top, so the release section is not written. `signoff run --release` ran
+  on the partition alone (P11's database): SIGNOFF FAIL, 28 passed,
+  mutants failed.
 - signoff's lef check stops on this kit (a `tool:` row, tried again with
-  signoff 1.6d: the same error); the project's own abstract check stands in
+  signoff 1.6d in two sessions: the same error); the project's own abstract check stands in
   and fails on 20 partition ports (label placement and one unread port).
