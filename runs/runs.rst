@@ -460,7 +460,7 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 1,593 endpoints missing hold before the repair on the global route, 497 hold buffers
      - none after 17 rounds
      - detailed route: 0 violations after 14 passes (44,264 after the first), 88.5 min at 12 threads, 35.6 GB
-     - sign-off (``signoff run``, -j 12): SIGNOFF FAIL; setup -137 ps (func, SS, 126 endpoints), hold -7 ps (func, FF) and -85 ps (shift, SS); the clock gate clone from the tree stage's repair is still there and fails equiv, rtl, structure, crossings, constrained and gatesim, and so power and ir; scan shift 15 of 16 chains
+     - sign-off (``signoff run``, -j 12): SIGNOFF FAIL, 17 passed, routing, DRC and LVS pass; setup -137 ps (func, SS, 126 endpoints), hold -7 ps (func, FF) and -85 ps (shift, SS); the clock gate clone from the tree stage's repair is still there and fails equiv, rtl, structure, crossings, constrained and gatesim, and so power and ir; scan shift 15 of 16 chains
    * - T25-ECO
      - top
      - RTL of run L2, flow ed89f00

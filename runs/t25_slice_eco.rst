@@ -192,7 +192,7 @@ command; make itself was not called, since at 5394693 it would rebuild the
 top from the clock tree)::
 
     PASS  lock, size, placement, design, bench, coverage, grid, macros, mutants,
-          parasitics, corners, lvs, exceptions, sdc
+          parasitics, corners, lvs, exceptions, sdc, goals
     FAIL  structure    undriven: clone_1__107573_.CLK
     FAIL  crossings    clocked/func, capture, bist: 7 registers whose clock pin can switch
                        and takes no clock of the SDC: u_read_staging.drain_beat[3][0] ...
@@ -213,7 +213,14 @@ top from the clock tree)::
                        (read staging clock gates' SE, 0.40 ns); capacitance 23.76 fF (_073338_/Y)
     OPEN  clocks       slew/TT: 119.2 ps, u_read_staging.kv_data[390] CLK; 12 of 16207 pins
 
-Routing and DRC had not ended when this was written.
+    PASS  drc          3 of 3 items passed, 3694 s
+    PASS  routing      6 of 6 items passed, 3858 s
+    OPEN  levels, record
+    SIGNOFF FAIL attn_slice (not signed off): 17 passed; failed: gatesim, equiv, rtl,
+    structure, crossings, power, constrained; open: ir, slack, clocks, electrical, levels, record
+
+The run took 64 minutes, of it 62 in drc and routing; the CI run beside it
+slowed those two.
 
 The setup miss is nearly twice T24c's (-77 ps) on the same paths, from
 a placement and clock tree that were T24c's own; only the repair at the

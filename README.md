@@ -23,8 +23,8 @@ item, and `signoff run --release` on it ends SIGNOFF FAIL on that item
 alone. The top's make rebuild routes (runs T24c and T25, records T23 and T25): the
 global route has no overflow, and the detailed route ends with no
 violation. Its sign-off run on T25 (`signoff run` on the base variant, as
-`make signoff-slice` does) ends SIGNOFF FAIL. Routing, DRC and LVS pass,
-and so do port skew, the test-mode port budgets and the sdc check. Setup
+`make signoff-slice` does) ends SIGNOFF FAIL with 17 checks passed.
+Routing, DRC and LVS pass, and so do port skew, the test-mode port budgets and the sdc check. Setup
 is -137 ps and functional hold -7 ps (T24c: -77 and -6 ps). Equiv, rtl,
 structure, crossings, constrained and gate-level simulation fail on one
 cause: the setup repair after the clock tree cloned a clock gate and left
