@@ -237,6 +237,13 @@ Other checks on T25's final database:
   out, stream 0/2060, loads 39392/63840``) at the seven registers without a
   clock (556 s).
 * ``make xcheck-slice``: XCHECK PASS (104 s).
-* Flat timing, flat IR, the IR maps and the gate-level BIST run did not run:
-  the last two need sign-off's IR output, and the BIST run's netlist has the
-  same seven unclocked registers on which gatesim fails.
+* ``make -j4 flat-timing`` (T25's and P11's sign-off output): FAIL in all
+  eight sessions. Each has 28 unconstrained endpoints (``clone_1__107573_/ENA``
+  and the seven ``drain_beat`` registers' D and SI, and their other inputs);
+  slow.func setup -0.1370 ns, TNS -7.2286 ns; fast.func hold -0.0068 ns;
+  slow.shift and slow.capture hold -0.0847 ns; fast.bist slack met. The
+  slack equals sign-off's.
+* Flat IR, the IR maps and the gate-level BIST run did not run: the first
+  two need sign-off's IR output, which the failing workload stopped, and
+  the BIST run's netlist has the same seven unclocked registers on which
+  gatesim fails.

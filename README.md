@@ -63,7 +63,7 @@ rest on the SRAMs' typical-only views are estimates.
 | top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds and 0 detailed-route violations after nine passes (T24c) and after 14 passes (T25); sign-off routing, DRC and LVS pass (T24c, T25) | T16; T22; T24c; T25 | flow b07f507; 16a90c6; aa20fa6; ece324c |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
 | top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins (T16). Port skew passes; clock slew 116.3 ps (T24c) and 119.2 ps (T25) at TT on 12 read staging register clock pins, the worst 116.5 um from its leaf buffer: **missed** | T16 sign-off; T24c and T25 sign-off | 27408db; aa20fa6; ece324c |
-| flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained: **missed** | T16 with P9 (`make flat-timing`) | 6025a85 |
+| flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained (T16). Setup -137 ps and hold -6.8 ps (func) and -84.7 ps (shift, capture), equal to sign-off's, and 28 endpoints unconstrained behind the clone without a clock in every session (T25): **missed** | T16 with P9; T25 with P11 (`make flat-timing`) | 6025a85; ece324c |
 | four-state run, no unknown control output after reset | pass | pass on the RTL, the partition's final netlist and the routed top with the partition (T16, and T25 again) | CI; P9; T16, T25 (`make xcheck-partition`, `xcheck-slice`) | 5dd7697; 27408db; ece324c |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
 | scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 (31,908 flops, longest 1,995) on the routed top (T16); 15 of 16 on T25, chain 7 failing at the seven registers behind the clone without a clock: **missed** (`make scan-sim-slice`) | P9, T16, T25 | 5dd7697; 27408db; ece324c |
@@ -156,13 +156,13 @@ the top's equivalence check.
   and 11, 18 and 24 stay undecided (run M4). At the release bars its run
   fails on that item.
 - The top's levels check needs a partition run that passes on the GDS it
-  merges. Flat timing on T16 fails in every session on slack alone, equal
-  to sign-off's, and in shift on 33 ps of hold at the core synchronizers.
+  merges. Flat timing on T25 fails in every session, on slack equal to
+  sign-off's and on the 28 endpoints behind the unclocked clone.
 - Release 1.0 has not been made. The top's sign-off ran on T25 (SIGNOFF
   FAIL, above). The full `make signoff` has not run on it; of the project's
-  own checks, the scan shift simulation (15 of 16 chains) and the
-  four-state run (pass) ran on T25, and flat timing, flat IR and the
-  gate-level BIST run did not. `signoff run --release` has not run on the
+  own checks, the scan shift simulation (15 of 16 chains), the four-state
+  run (pass) and flat timing (FAIL in every session, as sign-off) ran on
+  T25, and flat IR, the IR maps and the gate-level BIST run did not. `signoff run --release` has not run on the
   top, so the release section is not written. `signoff run --release` ran
   on the partition alone (P11's database): SIGNOFF FAIL, 28 passed,
   mutants failed.
