@@ -243,7 +243,9 @@ Other checks on T25's final database:
   slow.func setup -0.1370 ns, TNS -7.2286 ns; fast.func hold -0.0068 ns;
   slow.shift and slow.capture hold -0.0847 ns; fast.bist slack met. The
   slack equals sign-off's.
-* Flat IR, the IR maps and the gate-level BIST run did not run: the first
-  two need sign-off's IR output, which the failing workload stopped, and
-  the BIST run's netlist has the same seven unclocked registers on which
-  gatesim fails.
+* ``make gate-bist`` (T25's top with P11's partition in all four
+  instances, 307,444 cells flat): ``FIGURE mbist_cycles 5363``, ``BENCH
+  PASS``, ``GATE BIST PASS`` (665 s, 577 of them in the build). The memory
+  BIST does not use the seven unclocked registers.
+* Flat IR and the IR maps did not run: they need sign-off's IR output,
+  which the failing workload stopped.

@@ -46,7 +46,7 @@ rest on the SRAMs' typical-only views are estimates.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 | d77e3c6 |
-| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of the routed top with the routed partition in all four instances | P6; T16 with P8 (`make gate-bist`) | 5fc7a09; 27408db |
+| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of the routed top with the routed partition in all four instances (T16 with P8, and again T25 with P11) | P6; T16 with P8, T25 with P11 (`make gate-bist`) | 5fc7a09; 27408db; ece324c |
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 | 5fc7a09 |
 | top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 60,963 logic cells in the routed top (65,030 synthesized with every register kept, sign-off's size check passes) | T16 sign-off | 27408db |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 | 4ac5965 |
@@ -161,8 +161,9 @@ the top's equivalence check.
 - Release 1.0 has not been made. The top's sign-off ran on T25 (SIGNOFF
   FAIL, above). The full `make signoff` has not run on it; of the project's
   own checks, the scan shift simulation (15 of 16 chains), the four-state
-  run (pass) and flat timing (FAIL in every session, as sign-off) ran on
-  T25, and flat IR, the IR maps and the gate-level BIST run did not. `signoff run --release` has not run on the
+  run (pass), flat timing (FAIL in every session, as sign-off) and the
+  gate-level BIST run (pass, 5,363 cycles) ran on T25, and flat IR and the
+  IR maps did not. `signoff run --release` has not run on the
   top, so the release section is not written. `signoff run --release` ran
   on the partition alone (P11's database): SIGNOFF FAIL, 28 passed,
   mutants failed.
