@@ -74,6 +74,11 @@ for stage in 1 2 3 4 5 6; do
   stamp=$stamps/$stage
   results=$(ls "$work"/results/asap7/$level/$variant/${stage}_* "$work"/logs/asap7/$level/$variant/${stage}_* \
     2>/dev/null || true)
+  # ORFS makes clock_period.txt from the SDC and synthesizes again when it is older, so
+  # in a fresh checkout, whose SDC is newer than every result, it belongs to stage 1.
+  if [ $stage -eq 1 ] && [ -n "$results" ] && [ -f "$work"/results/asap7/$level/$variant/clock_period.txt ]; then
+    results="$results $work/results/asap7/$level/$variant/clock_period.txt"
+  fi
   if [ -n "$record" ]; then
     [ -n "$results" ] && echo "$hash" > "$stamp"
     continue
