@@ -43,7 +43,8 @@ stage_inputs() {
          echo build/attn_partition/views/attn_partition_slow.lib build/attn_partition/views/attn_partition_fast.lib
          echo flow/attn_slice/pre_cts.tcl flow/attn_slice/clock_trunk.tcl flow/attn_slice/post_cts.tcl flow/attn_slice/band_cells.tcl
        fi ;;
-    5) if [ "$level" = attn_slice ]; then echo flow/attn_slice/pre_grt.tcl flow/attn_slice/pre_drt.tcl; fi ;;
+    5) if [ "$level" = attn_slice ]; then echo flow/attn_slice/pre_grt.tcl; fi ;;
+    5d) if [ "$level" = attn_slice ]; then echo flow/attn_slice/pre_drt.tcl; fi ;;
     6) echo flow/pre_final_report.tcl ;;
   esac
 }
@@ -68,15 +69,23 @@ stale=0
 # second (the partition's views, just rewritten by flow/views.sh) was otherwise newer
 # than the results, so ORFS rebuilt the top from its synthesis database (run T24).
 now=@$(( $(date +%s) + 1 ))
-for stage in 1 2 3 4 5 6; do
+# The global route (5) and the detailed route with the fill (5d) are stamped apart, so
+# that a change to the detailed route's hook keeps the global route.
+for stage in 1 2 3 4 5 5d 6; do
   hash=$(stage_hash $stage "$previous")
   previous=$hash
   stamp=$stamps/$stage
-  results=$(ls "$work"/results/asap7/$level/$variant/${stage}_* "$work"/logs/asap7/$level/$variant/${stage}_* \
-    2>/dev/null || true)
+  case $stage in
+    5) patterns="5_1_*" ;;
+    5d) patterns="5_2_* 5_3_* 5_route*" ;;
+    *) patterns="${stage}_*" ;;
+  esac
+  results=$(for pattern in $patterns; do
+    ls "$work"/results/asap7/$level/$variant/$pattern "$work"/logs/asap7/$level/$variant/$pattern 2>/dev/null
+  done || true)
   # ORFS makes clock_period.txt from the SDC and synthesizes again when it is older, so
   # in a fresh checkout, whose SDC is newer than every result, it belongs to stage 1.
-  if [ $stage -eq 1 ] && [ -n "$results" ] && [ -f "$work"/results/asap7/$level/$variant/clock_period.txt ]; then
+  if [ "$stage" = 1 ] && [ -n "$results" ] && [ -f "$work"/results/asap7/$level/$variant/clock_period.txt ]; then
     results="$results $work/results/asap7/$level/$variant/clock_period.txt"
   fi
   if [ -n "$record" ]; then
@@ -84,7 +93,7 @@ for stage in 1 2 3 4 5 6; do
     continue
   fi
   if [ $stale -eq 0 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
-    if [ $stage -eq 1 ]; then
+    if [ "$stage" = 1 ]; then
       find "$work"/objects/asap7/$level/$variant -type f -exec touch -d "$now" {} + 2>/dev/null || true
     fi
     if [ -n "$results" ]; then touch -d "$now" $results; fi
