@@ -665,8 +665,13 @@ cells at its input, in up to two passes. In run T24c, the first to run it to its
 end, 705 buffers moved the earliest 1% of the top's registers from 800.1 to
 817.3 ps (median 836.6 ps), and the core_clk port registers then met the port
 skew bar at sign-off. Gate cloning is left out of every repair from the tree
-on, since the setup repair after the tree cloned a clock gate without its
-clock pin in T24c and T25 (record T25). ``fabric_clk`` and ``tck`` enter on the west edge with their
+on. The placement repair's gate cloning copied the read staging clock gate
+``_107573_`` and left the copy's clock pin unconnected (runs T24c to T26,
+record T26), so the detailed route's hook (``flow/attn_slice/pre_drt.tcl``)
+connects every clock gate clone without a clock to its original's clock net
+and gives that net its guides before the router starts; gate cloning in the
+placement repair is to be left out at the next rebuild from placement.
+``fabric_clk`` and ``tck`` enter on the west edge with their
 interfaces and drive small trees in the control end.
 
 Timing ECO on the routed top

@@ -471,6 +471,36 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 
      - the first detailed route stopped on DRT-1231 at 2 pins; the second, in the same session, took up the whole top: 69,740, 32,748, 30,496 and 23,459 violations after four passes, stopped in the fifth (peak 38.6 GB)
      - no ECO database; not judged by sign-off. ``make slice-eco`` stays outside the rebuild
+   * - T26
+     - top
+     - RTL of run L2, flow 5394693
+     - ``make slice NUM_CORES=12`` from the clock tree on T25's placement, with gate cloning left out of the repair after the tree (record T26)
+     - -0.1388 after the repair on the global route (flow mode, a scan hop timed at the functional period); -0.130 at the global route in the functional mode (record T26's own read, hold +3.2 ps there)
+     - -4.73 (functional mode, own read at the global route)
+     - 1,838 endpoints missing hold before the repair on the global route, which ended at -1.4 ps (flow mode)
+     - none after 17 rounds
+     - detailed route: 0 violations after 15 passes (43,923 after the first), 83 min at 12 threads, 35.1 GB
+     - the clock gate clone without a clock was still there, made by the placement repair (3_5); not signed off. A connection of its clock on the routed database stopped the detailed router with DRT-1231 at two other pins
+   * - T26b
+     - top
+     - RTL of run L2, flow 7ebaeec
+     - ``make slice NUM_CORES=12`` from the detailed route on T26's global route, the clone's clock connected in the detailed route's hook (record T26)
+     - RESULT_T26B_WNS
+     - RESULT_T26B_TNS
+     - RESULT_T26B_HOLD
+     - as T26
+     - detailed route: 0 violations after 12 passes (43,702 after the first), 84 min at 12 threads, 35.3 GB
+     - RESULT_T26B_SIGNOFF
+   * - GT1
+     - top
+     - RTL of run L2, branch gain-trees (not on main)
+     - placement and global route at 12 threads in a build folder of its own, with the high-fanout trees built again by gain after the placement repair (record T26)
+     - -0.0149 (placed); -0.0679 at the global route in the functional mode (own read)
+     - -0.054 (placed); -2.53 (global route, own read)
+     - +12.7 ps in the own read at the global route (T26: +3.2 ps)
+     - none after 17 rounds
+     - not run
+     - not judged by sign-off
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -575,5 +605,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``, ``t23_slice_route.rst``, ``t25_slice_eco.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``, ``t23_slice_route.rst``, ``t25_slice_eco.rst``, ``t26_slice_rebuild.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

@@ -43,6 +43,11 @@ out of every repair from the tree on (``flow/attn_slice/post_cts.tcl``);
 no run has used that change yet. The placement repair also cloned 11 cells
 (3_5), none of them a clock gate in the final netlist.
 
+Correction (record T26): both statements about the placement are wrong. Run
+T26, with gate cloning left out after the tree, still had the clone, and
+its source is the placement repair's ``Cloned 11 instances`` in 3_5; the
+tree stage's ``Cloned 3 instances`` did not make it.
+
 The global route stage took 63 minutes. The detailed route ended with no
 violation after 14 passes (44,264 after the first, then 9,324, 6,992, 489,
 67, 30, 16, 14, 14, 8, 1, 1, 1 and 0), in 88.5 minutes at 12 threads with
