@@ -11,7 +11,7 @@ hardened once and placed four times in the top (`attn_slice`).
 
 ![routed partition, run P8](runs/attn_partition_route.png)
 
-![routed top, run T25 (make slice, flow ece324c)](runs/attn_slice_route.png)
+![routed top, run T26b (make slice, flow 7ebaeec)](runs/attn_slice_route.png)
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
