@@ -10,10 +10,10 @@ chip. The function, rates, floorplan and clocking are in the design spec
 (Markdorf-ATTN design spec), and the beats, registers and port budgets in
 the interface note (Markdorf-ATTN interface).
 
-The slice is not signed off. The routed top is run T16's, with no route
-violations, and its full sign-off run fails on timing, clocks, slew, VDD
-drop and the test-mode port budgets (see Known misses). Figures below that
-depend on a routed top are T16's unless another run is named.
+The slice is not signed off. The routed top is run T26b's (release 1.0,
+commit 3d8ff6f), with no route violations, and its full sign-off run fails
+on timing, slew, IR drop and the levels check (see Known misses). Figures
+below that depend on a routed top are T26b's unless another run is named.
 
 Pins
 ====
@@ -407,7 +407,7 @@ Known misses
 
 Every miss below stands in the project's pending list and is still run by
 sign-off. Each gives its best figure and the run that made it. The top's
-figures come from run T16, the routed top with no route violations.
+figures come from run T26b, the routed top of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -421,43 +421,41 @@ figures come from run T16, the routed top with no route violations.
        logic). No partition port sees the five survivors. The project's
        own proofs show 25 and 32 equivalent, and 11, 18 and 24 stay
        undecided.
-     - M2 to M4
+     - M2 to M4; P11 at release 1.0
    * - top slack
-     - Setup -362 ps at SS on 16 scan inputs behind the chains' tail
-       lockup latches. Hold -171 ps at FF in every mode on 1,163 paths from
-       the partition data pipes into the merge intake.
-     - T16
+     - Setup -182 ps at SS on 156 paths from the merge intake's write
+       request into the partial store's write data. Functional hold -62 ps
+       at SS on the scan hops behind the cloned read staging clock gate.
+       Shift and capture hold -86 ps at SS at the core synchronizers' first
+       stages, and -2.9 ps at ``tdo``.
+     - T26b
    * - top electrical
-     - Slew up to 1.43 ns at SS on 610 pins, worst on the query broadcast
-       chain, and one repair buffer at 103.6 fF against 92.2 fF.
-     - T16
+     - Slew over 0.32 ns on 468 pins at SS, worst 0.519 ns, and the read
+       staging clock gates' SE pins at up to 0.425 ns at TT and FF.
+     - T26b
    * - top clocks
-     - core_clk port registers up to 63 ps from the mean at SS (66 ps at
-       FF) against 55.6 ps, and clock slew of 125 ps at TT on 10 read
-       staging pins against 60 ps.
-     - T16
+     - Clock slew of 110 ps at TT on 16 read staging register clock pins
+       against 60 ps. The core_clk port registers meet the port skew bar.
+     - T26b
    * - top IR drop
-     - 1.51% on VDD at the block-table macros against the top's 1.4%. VSS
-       passes at 1.36%.
-     - T16
-   * - top SDC
-     - In shift and capture the AHB and TAP port budgets were counted 13 ps
-       (SS) and 8.7 ps (FF) away from core_clk's mean arrival. The SDC now
-       counts them from that mean, not yet judged.
-     - T16
+     - VDD 3.01% at partition 3 against the top's 1.4% on the four-set
+       grid. VSS was not measured: the bump list has a VSS source on no VSS
+       wire.
+     - T26b
    * - top levels
      - No partition run that passes has judged the GDS that the top
        merges. The partition's run is open on mutants.
-     - P9, T16
+     - P11, T26b
    * - top record
      - The sign-off figures of the runs have no row for the top, because no
        top run passes to be recorded.
-     - T16
+     - T26b
    * - flat timing
-     - Not yet run on T16. On T8 it failed in every session on slack alone.
-     - T8
+     - FLAT_INT
+     - T26b with P11
    * - abstract check
      - Sign-off's lef check cannot run on this kit. The project's own
        abstract check fails on 20 partition ports (labels off the drawn
-       metal on the west edge, one unread port without metal).
+       metal on the west edge, one unread port without metal). The top's
+       abstract has not been checked on T26b.
      - P9

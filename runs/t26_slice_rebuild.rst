@@ -134,4 +134,65 @@ on the port inputs.
 Sign-off
 --------
 
-RESULT_SIGNOFF
+Release 1.0 ran from a clean checkout of commit 3d8ff6f in a folder of its
+own, with ``build/`` linked to the kept build folder; the stamps found every
+stage of both levels up to date, so the databases are P11's partition and
+T26b's top.
+
+``make -j2 signoff SIGNOFF_J=4 NUM_CORES=12`` ran the partition's sign-off
+(SIGNOFF OPEN, 28 passed, mutants open: WNS +20.8 ps, hold +10.1 ps, IR
+0.788%, as P11) and the top's beside it, together with both levels'
+``signoff run --release``. The kernel killed the top's run when memory ran
+out (``Out of memory: Killed process ... (python3) ... anon-rss:14649888kB``),
+and the top's release run, started four minutes later, stopped its power
+and IR checks with ``macro.report: there is no file
+build/so/attn_partition/report.json``: the top's power check reads the
+partition's sign-off report, which the partition's run had emptied while it
+ran. Both top runs were therefore made again after the partition's run had
+ended: ``make signoff-slice SIGNOFF_J=5 NUM_CORES=12`` alone, and ten
+minutes later ``signoff run signoff/attn_slice.toml --release -j 5`` beside
+it. A top run needs up to about 15 GB in one process, so no more than two
+run at once, and the top's run waits for the partition's.
+
+The partition's release run: SIGNOFF FAIL, 28 passed, failed: mutants.
+
+The top's run (``make signoff-slice``)::
+
+TOP_SO_BLOCK
+
+The clone's connection cleared the six checks that it had failed in T25
+(structure, crossings, equiv, rtl, constrained, gatesim), and power now
+runs; the workload passes on the final netlist. What is left:
+
+* Setup -181.65 ps at SS in func, ``u_merge_unit.g_intake[0].u_intake.
+  write_request`` to ``u_merge_unit.u_store.macro/wd_in[126]``, 156 of
+  33,837 endpoints, TNS -8.962 ns (T25: -137 ps, 126 endpoints). Its
+  cause is the buffer chain that trial GT1 addresses.
+* Hold in func -61.9 ps at SS (-51.1 at TT, -47.0 at FF) from
+  ``u_read_staging.drain_beat[3][4]`` to ``u_read_staging.kv_data[432]``
+  SI, 13 to 38 endpoints. These are the scan hops out of the seven
+  registers behind the clone: they had no clock in every repair, so no
+  hold buffer went in.
+* Shift and capture hold -86.3 ps at SS at the core synchronizers' first
+  stages (as T25) and -2.9 ps at ``tdo``'s output hold.
+* Slew over 0.32 ns on 468 pins at SS (worst ``_073196_/A`` 0.519 ns) and
+  the read staging clock gates' SE at up to 0.425 ns at TT and FF.
+* IR: VDD 3.0074% (21.1 mV at ``g_partition[3].u_partition``, 753.582,
+  105.657) against 1.4%, each partition counted at its own run's 63.5 mW;
+  VSS stopped with ``power.sources: ['M9', 11.58, 73.76] lies on no wire of
+  VSS``. The bump list (``signoff/attn_slice.bumps.toml``) no longer
+  matches the straps of the four-set grid. Neither was looked into further
+  in this session.
+
+The top's release run: TOP_RELEASE_BLOCK
+
+Other checks on T26b from the same checkout (``make -j3 scan-sim-slice
+xcheck-slice gate-bist scan-sim-partition xcheck-partition NUM_CORES=4``
+and, after the top's sign-off, ``make -j3 flat-timing flat-ir ir-maps``):
+
+* ``make scan-sim-slice``: SCAN PASS, 16 of 16 chains (31,908 flops,
+  longest 1,995), 509 s. ``make scan-sim-partition``: 8 of 8.
+* ``make xcheck-slice`` and ``make xcheck-partition``: XCHECK PASS.
+* ``make gate-bist`` (307,884 cells flat): ``FIGURE mbist_cycles 5363``,
+  GATE BIST PASS, 914 s.
+* OWN_SO_BLOCK

@@ -20,22 +20,12 @@ new machine (run P11, flow 16a90c6) its abstract and Liberty views came
 out byte-equal to the earlier machine's. Its full sign-off run ends
 SIGNOFF OPEN with 28 checks passed and mutants (25 of 30) the only open
 item, and `signoff run --release` on it ends SIGNOFF FAIL on that item
-alone. The top's make rebuild routes (runs T24c and T25, records T23 and T25): the
-global route has no overflow, and the detailed route ends with no
-violation. Its sign-off run on T25 (`signoff run` on the base variant, as
-`make signoff-slice` does) ends SIGNOFF FAIL with 17 checks passed.
-Routing, DRC and LVS pass, and so do port skew, the test-mode port budgets and the sdc check. Setup
-is -137 ps and functional hold -7 ps (T24c: -77 and -6 ps). Equiv, rtl,
-structure, crossings, constrained and gate-level simulation fail on one
-cause: the setup repair after the clock tree cloned a clock gate and left
-the clone's clock pin unconnected, so power and IR could not be measured.
-T25 left gate cloning out at the global route, where T24c's record had put
-it, so it kept the clone; gate cloning is now left out from the tree on,
-but no run has used that change. A scripted timing ECO stage on the routed
-top (`make slice-eco`: hold in shift at the core synchronizers, clock
-leaves with a far register, slew, setup and hold) ran once on T25 and did
-not converge in detailed routing; it stays outside the rebuild. No release
-has been made. Figures come from the runs and commits named below.
+alone (release 1.0, below). The top's make rebuild (run T26b, record T26)
+routes with no overflow and no detailed-route violation, and the read
+staging clock gate that the placement repair cloned without a clock now
+gets its clock before the detailed route. Its sign-off run (release 1.0)
+ends TOP_VERDICT. TOP_SUMMARY Figures come from the runs and commits
+named below.
 
 ## Targets and measured results
 
@@ -46,27 +36,27 @@ rest on the SRAMs' typical-only views are estimates.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 | d77e3c6 |
-| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of the routed top with the routed partition in all four instances (T16 with P8, and again T25 with P11) | P6; T16 with P8, T25 with P11 (`make gate-bist`) | 5fc7a09; 27408db; ece324c |
+| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of the routed top with the routed partition in all four instances (T16 with P8, and again T25 with P11), and again on T26b with P11 | P6; T16 with P8, T25 with P11 (`make gate-bist`); T26b with P11 | 5fc7a09; 27408db; ece324c; 3d8ff6f |
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 | 5fc7a09 |
 | top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 60,963 logic cells in the routed top (65,030 synthesized with every register kept, sign-off's size check passes) | T16 sign-off | 27408db |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 | 4ac5965 |
 | partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst | P8, P9 sign-off; the same in P11's | 5fc7a09, flow baf1b54; 5dd7697; 16a90c6 |
 | top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow); -6.8 ps (flow); -6.25 ps (flow) | T8; T22; T24c | 5fc7a09, flow 3ec00e1; 16a90c6; aa20fa6 |
 | top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode); with the clock trunk setup -175 ps on 13 scan inputs, hold -63 ps after 15,949 hold buffers | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
-| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -362 ps (func, SS, 16 scan inputs behind the tail lockup latches), hold -171 ps (FF, every mode, 1,163 endpoints from the partition data pipes to the merge intake); capture setup +17 ps (T16). Setup -77 ps, hold -6 ps (func) and -85 ps (shift and capture) (T24c). Setup -137 ps (func, SS, 126 endpoints into the partial store's write data, TNS -7.23 ns) and -44 ps (bist, 31 endpoints); hold -6.8 ps (func, FF, 3 endpoints) and -85 ps (shift and capture, SS, 3 endpoints at the core synchronizers' first stages) (T25) | T16 sign-off; T24c sign-off; T25 sign-off: **missed** | 27408db; aa20fa6; ece324c |
+| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -362 ps (func, SS, 16 scan inputs behind the tail lockup latches), hold -171 ps (FF, every mode, 1,163 endpoints from the partition data pipes to the merge intake); capture setup +17 ps (T16). Setup -77 ps, hold -6 ps (func) and -85 ps (shift and capture) (T24c). Setup -137 ps (func, SS, 126 endpoints into the partial store's write data, TNS -7.23 ns) and -44 ps (bist, 31 endpoints); hold -6.8 ps (func, FF, 3 endpoints) and -85 ps (shift and capture, SS, 3 endpoints at the core synchronizers' first stages) (T25). Setup -182 ps (func, SS, 156 endpoints into the partial store's write data, TNS -8.96 ns); hold -62 ps (func, SS, 13 scan hops behind the cloned gate's registers), -86 ps (shift and capture, SS, core synchronizers) and -2.9 ps at tdo (T26b) | T16 sign-off; T24c sign-off; T25 sign-off: **missed**; T26b sign-off (release 1.0) | 27408db; aa20fa6; ece324c; 3d8ff6f |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 | 4ac5965 |
 | partition utilization | 54% | 55.7% routed (53.0% placed) | P6 | 5fc7a09 |
 | channels between partitions | at most 10 um | 8.1 um | T8 | 5fc7a09, flow 3ec00e1 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | P5, T16 | d77e3c6; 27408db |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.785% VDD, 0.788% VSS (5.5 mV of 0.7 V) at the PV accumulator macro | P8, P9; I2 | 5fc7a09; 5dd7697 |
-| static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS; flat 1.51% VDD and 1.36% VSS, pass (`make flat-ir`, maps from `make ir-maps`) | T16 sign-off with P9 | 27408db |
-| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds and 0 detailed-route violations after nine passes (T24c) and after 14 passes (T25); sign-off routing, DRC and LVS pass (T24c, T25) | T16; T22; T24c; T25 | flow b07f507; 16a90c6; aa20fa6; ece324c |
+| static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS; flat 1.51% VDD and 1.36% VSS, pass (`make flat-ir`, maps from `make ir-maps`). On the four-set grid (T26b): top VDD 3.01% at partition 3: **missed**; VSS not measured (the bump list has a VSS source on no VSS wire); flat FLAT_IR_T26B | T16 sign-off with P9; T26b sign-off (release 1.0) | 27408db; 3d8ff6f |
+| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds and 0 detailed-route violations after nine passes (T24c) and after 14 passes (T25); sign-off routing, DRC and LVS pass (T24c, T25); 0 violations after 12 passes, the clone's clock connected before the detailed route, sign-off routing, DRC and LVS TOP_DRC (T26b) | T16; T22; T24c; T25; T26b | flow b07f507; 16a90c6; aa20fa6; ece324c; 7ebaeec |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
-| top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins (T16). Port skew passes; clock slew 116.3 ps (T24c) and 119.2 ps (T25) at TT on 12 read staging register clock pins, the worst 116.5 um from its leaf buffer: **missed** | T16 sign-off; T24c and T25 sign-off | 27408db; aa20fa6; ece324c |
-| flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained (T16). Setup -137 ps and hold -6.8 ps (func) and -84.7 ps (shift, capture), equal to sign-off's, and 28 endpoints unconstrained behind the clone without a clock in every session (T25): **missed** | T16 with P9; T25 with P11 (`make flat-timing`) | 6025a85; ece324c |
-| four-state run, no unknown control output after reset | pass | pass on the RTL, the partition's final netlist and the routed top with the partition (T16, and T25 again) | CI; P9; T16, T25 (`make xcheck-partition`, `xcheck-slice`) | 5dd7697; 27408db; ece324c |
+| top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins (T16). Port skew passes; clock slew 116.3 ps (T24c) and 119.2 ps (T25) at TT on 12 read staging register clock pins, the worst 116.5 um from its leaf buffer: **missed**. Port skew passes; clock slew 110.0 ps at TT on 16 read staging register clock pins (T26b): **missed** | T16 sign-off; T24c and T25 sign-off; T26b sign-off | 27408db; aa20fa6; ece324c; 3d8ff6f |
+| flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained (T16). Setup -137 ps and hold -6.8 ps (func) and -84.7 ps (shift, capture), equal to sign-off's, and 28 endpoints unconstrained behind the clone without a clock in every session (T25): **missed**. FLAT_T26B | T16 with P9; T25 with P11 (`make flat-timing`); T26b with P11 | 6025a85; ece324c; 3d8ff6f |
+| four-state run, no unknown control output after reset | pass | pass on the RTL, the partition's final netlist and the routed top with the partition (T16, and T25 again); T26b again | CI; P9; T16, T25 (`make xcheck-partition`, `xcheck-slice`); T26b | 5dd7697; 27408db; ece324c; 3d8ff6f |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
-| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 (31,908 flops, longest 1,995) on the routed top (T16); 15 of 16 on T25, chain 7 failing at the seven registers behind the clone without a clock: **missed** (`make scan-sim-slice`) | P9, T16, T25 | 5dd7697; 27408db; ece324c |
+| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 (31,908 flops, longest 1,995) on the routed top (T16); 15 of 16 on T25, chain 7 failing at the seven registers behind the clone without a clock (`make scan-sim-slice`); 16 of 16 on T26b, the clone now clocked, and the partition 8 of 8 again | P9, T16, T25; T26b | 5dd7697; 27408db; ece324c; 3d8ff6f |
 
 ## Use
 
@@ -120,53 +110,69 @@ after placement without an RTL change (run T7). The one change since the freeze 
 partitions' chain inputs with `scan_en` in `attn_slice` (run L2, 91ca3be), for
 the top's equivalence check.
 
+## Release 1.0
+
+Release 1.0 is commit 3d8ff6f. From a clean checkout of it in a folder of
+its own, with `build/` linked to the kept build folder (the stamps found
+every stage of both levels up to date, so the databases are P11's and
+T26b's), `make -j2 signoff SIGNOFF_J=4 NUM_CORES=12` ran the partition's
+sign-off run: SIGNOFF OPEN, 28 passed, mutants open. Its top run beside it
+was killed by the kernel when memory ran out (two top and two partition
+runs at once), and it had started before the partition's run had written
+the report that the top's power check reads; `make signoff-slice
+SIGNOFF_J=5 NUM_CORES=12` then ran it alone in the same checkout:
+TOP_MAKE_VERDICT. The project's own checks ran from the same checkout:
+scan shift 16 of 16 chains on the top and 8 of 8 on the partition, the
+four-state run passes on both, the gate-level BIST passes all 31 macros in
+5,363 cycles, and OWN_SO_CHECKS.
+
+`signoff run --release` at each level, from the same checkout:
+
+| level | verdict | failed or open |
+|---|---|---|
+| partition | SIGNOFF FAIL, 28 passed | mutants (25 of 30) |
+| top | TOP_RELEASE_VERDICT | TOP_RELEASE_ITEMS |
+
+Neither level is signed off. The release goes ahead from the best routed
+databases, P11's partition and T26b's top, with the open items below.
+
 ## Open
 
-- The top's make rebuild (run T25, flow ece324c) routes with no violation,
-  but its sign-off run fails on one cloned clock gate. The setup repair
-  after the clock tree cloned the read staging's gate `_107573_` and left
-  the clone's CLK pin unconnected, so seven `drain_beat` registers have no
-  clock. That fails equiv, rtl, structure, crossings, constrained and
-  gate-level simulation and one scan chain, and the workload fails on the
-  final netlist, so power and IR were not measured. Gate cloning is now
-  left out of every repair from the tree on (commit 5394693), but no make
-  run has used that change; it reruns the top from the clock tree (about
-  three hours at 12 threads). T25 ran from the global route on T24c's
-  clock tree database; no make from an empty build folder has run at this
-  commit.
-- Top timing (T25 sign-off). Setup misses by 137 ps on 126 paths from the
-  merge intake's write request into the partial store's write data (a
-  56-load select through three wire buffers), and by 44 ps in bist on 31
-  read staging paths; functional hold by 7 ps on 3 paths into the store. In
-  shift and capture, hold misses by 85 ps at the core synchronizers' first
-  stages, which the test clock muxes put on core_clk. The timing ECO
-  (`make slice-eco`) repaired all of these in its own view, on the flow's
-  extraction, which gave the same -137 ps as sign-off, but its detailed
-  route did not converge (record T25).
-- Top slew. 378 pins are over 0.32 ns at SS (worst 0.546 ns), the read
-  staging clock gates' SE pins at 0.40 ns at TT and FF, and one pin is at
-  23.76 fF against 23.04. Clock slew is 119.2 ps at TT on 12 register clock
-  pins against 60 ps (T25). Port skew passes.
-- Static IR at the top is 1.51% on VDD at the block-table macros against
-  1.4% (run T16). The four M8/M9 strap sets and the bump pads feeding every
-  strap under them (commit 32fe443) are not yet measured, because the IR
-  check needs the workload to pass on the final netlist (T24c, T25).
+- Top timing (T26b, release 1.0). Setup misses by 182 ps at SS on 156
+  paths (TNS -8.96 ns) from the merge intake's write request into the
+  partial store's write data. The placement repair strings that net's
+  buffer tree along its loads (ten BUFx16f in a row, record T26); trial
+  GT1, which builds the 46 deepest such trees again by gain, reads -68 ps at
+  its global route against T26's -130 ps, but has not been routed in detail
+  and is not on main. Functional hold misses by 62 ps on the scan hops
+  behind the cloned clock gate's seven registers, which no hold repair saw
+  with a clock; in shift and capture hold misses by 86 ps at the core
+  synchronizers' first stages and by 2.9 ps at `tdo`.
+- The placement repair's gate cloning is still on. The detailed route's
+  hook now gives the clone its clock, which fixed equiv, rtl, structure,
+  crossings, constrained, gate-level simulation and scan chain 7; leaving
+  gate cloning out of the placement repair needs a rebuild from placement.
+- Top slew: 468 pins over 0.32 ns at SS (worst 0.519 ns), and the read
+  staging clock gates' SE pins at up to 0.425 ns at TT and FF (scan_en,
+  which the functional constraints hold at 0, so the flow's repair leaves
+  it). Clock slew is 110.0 ps at TT on 16 read staging register clock pins
+  against 60 ps; port skew passes.
+- Top IR, first measured on the four-set grid: VDD 3.01% (21.1 mV at
+  partition 3) against 1.4%. The VSS run stops with an error because one
+  VSS source in the bump list lies on no VSS wire, so the bump list no
+  longer matches the strap sets; that is the project's configuration, not a
+  fault of the command.
 - The partition is open on mutants alone (25 of 30): no port sees the five
   survivors, 25 and 32 are proved equivalent by the project's own proofs
   and 11, 18 and 24 stay undecided (run M4). At the release bars its run
-  fails on that item.
-- The top's levels check needs a partition run that passes on the GDS it
-  merges. Flat timing on T25 fails in every session, on slack equal to
-  sign-off's and on the 28 endpoints behind the unclocked clone.
-- Release 1.0 has not been made. The top's sign-off ran on T25 (SIGNOFF
-  FAIL, above). The full `make signoff` has not run on it; of the project's
-  own checks, the scan shift simulation (15 of 16 chains), the four-state
-  run (pass), flat timing (FAIL in every session, as sign-off) and the
-  gate-level BIST run (pass, 5,363 cycles) ran on T25, and flat IR and the
-  IR maps did not. `signoff run --release` has not run on the
-  top, so the release section is not written. `signoff run --release` ran
-  on the partition alone (P11's database): SIGNOFF FAIL, 28 passed,
-  mutants failed.
-- signoff's lef check stops on this kit (a `tool:` row, tried again with
-  signoff 1.6d in two sessions: the same error); the project's own abstract check stands in
-  and fails on 20 partition ports (label placement and one unread port).
+  fails on that item, so the top's levels check stays open too.
+- FLAT_OPEN
+- signoff's lef check stops on this kit (a `tool:` row, tried again this
+  session with signoff 1.6d: the same error); the project's own abstract
+  check stands in and fails on 20 partition ports (label placement and one
+  unread port). `make handoff` has not run on T26b, so the top's abstract
+  has not been checked.
+- A timing ECO on the routed top (`make slice-eco`) did not converge in
+  detailed routing (record T25), and a clock connection on the routed
+  database stopped the router with DRT-1231 (record T26). Routed-database
+  ECOs stay outside the rebuild.
