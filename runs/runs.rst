@@ -485,12 +485,12 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - top
      - RTL of run L2, flow 7ebaeec
      - ``make slice NUM_CORES=12`` from the detailed route on T26's global route, the clone's clock connected in the detailed route's hook (record T26)
-     - RESULT_T26B_WNS
-     - RESULT_T26B_TNS
-     - RESULT_T26B_HOLD
+     - -0.1817 (sign-off, func, SS)
+     - -8.96 (sign-off, func, SS, 156 endpoints)
+     - -0.0619 (func, SS, scan hops behind the cloned gate), -0.0863 (shift and capture, SS)
      - as T26
      - detailed route: 0 violations after 12 passes (43,702 after the first), 84 min at 12 threads, 35.3 GB
-     - RESULT_T26B_SIGNOFF
+     - sign-off at release 1.0 (``make signoff-slice``): TOP_SO_SHORT; structure, crossings, equiv, rtl, constrained, gatesim and power pass; scan shift 16 of 16, four-state run and gate-level BIST pass
    * - GT1
      - top
      - RTL of run L2, branch gain-trees (not on main)

@@ -184,7 +184,18 @@ runs; the workload passes on the final netlist. What is left:
   matches the straps of the four-set grid. Neither was looked into further
   in this session.
 
-The top's release run: TOP_RELEASE_BLOCK
+The top's release run (``signoff run signoff/attn_slice.toml --release -j
+5``, beside the top's own run) passed lock, size, design, placement,
+structure, bench, coverage, crossings, grid, gatesim, equiv, power, lvs,
+macros, parasitics, corners, rtl, exceptions, constrained and sdc, failed
+slack, electrical, clocks and ir with the figures above, and stopped its
+routing check with ``error rules: openroad exited with -9``: the kernel
+took its route check's process when memory ran out (``Killed process ...
+(openroad.bin) ... anon-rss:10956216kB ... oom_score_adj:500``; its score
+had been raised so that it, not the top's own run, would go first). It was
+stopped by hand in its DRC check, 186 of 353 windows in, so that the top's
+own run could end in the session's time; it wrote no verdict. At the
+release bars it cannot end better than SIGNOFF FAIL.
 
 Other checks on T26b from the same checkout (``make -j3 scan-sim-slice
 xcheck-slice gate-bist scan-sim-partition xcheck-partition NUM_CORES=4``

@@ -24,7 +24,12 @@ alone (release 1.0, below). The top's make rebuild (run T26b, record T26)
 routes with no overflow and no detailed-route violation, and the read
 staging clock gate that the placement repair cloned without a clock now
 gets its clock before the detailed route. Its sign-off run (release 1.0)
-ends TOP_VERDICT. TOP_SUMMARY Figures come from the runs and commits
+ends TOP_VERDICT: structure, crossings, equiv, rtl, constrained,
+gate-level simulation and power now pass, and so do routing checks, LVS,
+port skew, the sdc and exceptions checks. Open are setup (-182 ps) and
+hold (-62 ps functional, -86 ps in shift and capture), slew, clock slew
+(110 ps against 60), IR (VDD 3.01% against 1.4%, VSS not measured) and
+the levels and record checks. Figures come from the runs and commits
 named below.
 
 ## Targets and measured results
@@ -131,9 +136,10 @@ four-state run passes on both, the gate-level BIST passes all 31 macros in
 | level | verdict | failed or open |
 |---|---|---|
 | partition | SIGNOFF FAIL, 28 passed | mutants (25 of 30) |
-| top | TOP_RELEASE_VERDICT | TOP_RELEASE_ITEMS |
+| top | no verdict line: stopped in its DRC check to leave the machine to the top's own run | failed slack, electrical, clocks and ir; routing ERROR (its route check was killed when memory ran out beside the other top run); 22 other checks passed, DRC, mutants, levels, goals and record not reached |
 
-Neither level is signed off. The release goes ahead from the best routed
+The top's release run cannot end better than SIGNOFF FAIL, since the release
+bars allow no open item. Neither level is signed off. The release goes ahead from the best routed
 databases, P11's partition and T26b's top, with the open items below.
 
 ## Open
