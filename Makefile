@@ -205,7 +205,12 @@ track-budget:
 
 # SIGN-OFF
 # The sign-off command at both levels, then the project's own checks that it does not make.
-signoff: signoff-partition signoff-slice
+# The top's run reads the partition's report (its power check), which the partition's
+# run empties while it runs, and each top run needs up to about 15 GB, so the two levels
+# run one after the other even under make -j (release 1.0's first run, record T26).
+signoff:
+	$(MAKE) signoff-partition
+	$(MAKE) signoff-slice
 	$(MAKE) flat-timing flat-ir ir-maps scan-sim-partition scan-sim-slice gate-bist xcheck-partition xcheck-slice
 
 # FLAT TIMING
