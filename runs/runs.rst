@@ -490,7 +490,7 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - -0.0619 (func, SS, scan hops behind the cloned gate), -0.0863 (shift and capture, SS)
      - as T26
      - detailed route: 0 violations after 12 passes (43,702 after the first), 84 min at 12 threads, 35.3 GB
-     - sign-off at release 1.0 (``make signoff-slice``): TOP_SO_SHORT; structure, crossings, equiv, rtl, constrained, gatesim and power pass; scan shift 16 of 16, four-state run and gate-level BIST pass
+     - sign-off at release 1.0 (``make signoff-slice``): SIGNOFF OPEN, 24 passed, open: ir, slack, clocks, electrical, levels, record; routing, DRC and LVS pass; structure, crossings, equiv, rtl, constrained, gatesim and power pass; scan shift 16 of 16, four-state run and gate-level BIST pass
    * - GT1
      - top
      - RTL of run L2, branch gain-trees (not on main)

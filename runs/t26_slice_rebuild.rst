@@ -158,7 +158,15 @@ The partition's release run: SIGNOFF FAIL, 28 passed, failed: mutants.
 
 The top's run (``make signoff-slice``)::
 
-TOP_SO_BLOCK
+    PASS  lock, size, design, structure, placement, crossings, bench, coverage,
+          grid, equiv, gatesim, lvs, parasitics, corners, power, macros, rtl,
+          exceptions, constrained, sdc, routing, mutants, goals, drc (6362 s)
+    OPEN  slack, electrical, clocks, ir, levels, record
+    SIGNOFF OPEN attn_slice (not signed off): 24 passed; open: ir, slack, clocks,
+    electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+It took 106 minutes beside the release run, 76 of them from the start to
+the end of DRC's 353 windows.
 
 The clone's connection cleared the six checks that it had failed in T25
 (structure, crossings, equiv, rtl, constrained, gatesim), and power now
@@ -206,4 +214,5 @@ and, after the top's sign-off, ``make -j3 flat-timing flat-ir ir-maps``):
 * ``make xcheck-slice`` and ``make xcheck-partition``: XCHECK PASS.
 * ``make gate-bist`` (307,884 cells flat): ``FIGURE mbist_cycles 5363``,
   GATE BIST PASS, 914 s.
-* OWN_SO_BLOCK
+* ``make -j3 flat-timing flat-ir ir-maps`` started after the top's run and had not
+  ended when this record was written.
