@@ -451,8 +451,8 @@ figures come from run T26b, the routed top of release 1.0.
        top run passes to be recorded.
      - T26b
    * - flat timing
-     - Not yet judged on T26b. On T25 it failed in every session on slack
-       equal to sign-off's.
+     - The slow sessions on T26b fail on slack equal to sign-off's, with no
+       endpoint unconstrained; the fast sessions were not yet judged.
      - T26b with P11
    * - abstract check
      - Sign-off's lef check cannot run on this kit. The project's own

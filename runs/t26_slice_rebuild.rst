@@ -214,5 +214,9 @@ and, after the top's sign-off, ``make -j3 flat-timing flat-ir ir-maps``):
 * ``make xcheck-slice`` and ``make xcheck-partition``: XCHECK PASS.
 * ``make gate-bist`` (307,884 cells flat): ``FIGURE mbist_cycles 5363``,
   GATE BIST PASS, 914 s.
-* ``make -j3 flat-timing flat-ir ir-maps`` started after the top's run and had not
-  ended when this record was written.
+* ``make -j3 flat-timing flat-ir ir-maps`` after the top's run: the four slow
+  flat timing sessions end ``verdict FAIL`` on slack alone with
+  ``unconstrained_endpoints 0``: func setup -0.1816 ns (TNS -9.013 ns) and
+  hold -0.0619 ns, bist setup -0.0565 ns and hold -0.0619 ns, shift hold
+  -0.0863 ns, capture hold as shift. The fast sessions, flat IR and the IR
+  maps had not ended when this record was written.

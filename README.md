@@ -58,7 +58,7 @@ rest on the SRAMs' typical-only views are estimates.
 | top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds and 0 detailed-route violations after nine passes (T24c) and after 14 passes (T25); sign-off routing, DRC and LVS pass (T24c, T25); 0 violations after 12 passes, the clone's clock connected before the detailed route, sign-off routing, DRC and LVS pass (T26b) | T16; T22; T24c; T25; T26b | flow b07f507; 16a90c6; aa20fa6; ece324c; 7ebaeec |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
 | top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins (T16). Port skew passes; clock slew 116.3 ps (T24c) and 119.2 ps (T25) at TT on 12 read staging register clock pins, the worst 116.5 um from its leaf buffer: **missed**. Port skew passes; clock slew 110.0 ps at TT on 16 read staging register clock pins (T26b): **missed** | T16 sign-off; T24c and T25 sign-off; T26b sign-off | 27408db; aa20fa6; ece324c; 3d8ff6f |
-| flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained (T16). Setup -137 ps and hold -6.8 ps (func) and -84.7 ps (shift, capture), equal to sign-off's, and 28 endpoints unconstrained behind the clone without a clock in every session (T25): **missed**. Not yet judged on T26b | T16 with P9; T25 with P11 (`make flat-timing`); T26b with P11 | 6025a85; ece324c; 3d8ff6f |
+| flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained (T16). Setup -137 ps and hold -6.8 ps (func) and -84.7 ps (shift, capture), equal to sign-off's, and 28 endpoints unconstrained behind the clone without a clock in every session (T25): **missed**. On T26b the slow sessions fail on slack alone (func setup -181.6 ps, hold -61.9 ps; bist setup -56.5 ps; shift and capture hold -86.3 ps) with no endpoint unconstrained; the fast sessions had not ended when this was written | T16 with P9; T25 with P11 (`make flat-timing`); T26b with P11 | 6025a85; ece324c; 3d8ff6f |
 | four-state run, no unknown control output after reset | pass | pass on the RTL, the partition's final netlist and the routed top with the partition (T16, and T25 again); T26b again | CI; P9; T16, T25 (`make xcheck-partition`, `xcheck-slice`); T26b | 5dd7697; 27408db; ece324c; 3d8ff6f |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
 | scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 (31,908 flops, longest 1,995) on the routed top (T16); 15 of 16 on T25, chain 7 failing at the seven registers behind the clone without a clock (`make scan-sim-slice`); 16 of 16 on T26b, the clone now clocked, and the partition 8 of 8 again | P9, T16, T25; T26b | 5dd7697; 27408db; ece324c; 3d8ff6f |
@@ -129,7 +129,7 @@ SIGNOFF_J=5 NUM_CORES=12` then ran it alone in the same checkout:
 SIGNOFF OPEN, 24 passed, open: ir, slack, clocks, electrical, levels and record (65 minutes after the partition's had ended). The project's own checks ran from the same checkout:
 scan shift 16 of 16 chains on the top and 8 of 8 on the partition, the
 four-state run passes on both, the gate-level BIST passes all 31 macros in
-5,363 cycles. Flat timing, flat IR and the IR maps were started after the top's run and had not ended when this was written; the open list says what is known.
+5,363 cycles. Flat timing, started after the top's run, fails in its four slow sessions on slack alone; its fast sessions, flat IR and the IR maps had not ended when this was written.
 
 `signoff run --release` at each level, from the same checkout:
 
@@ -172,7 +172,7 @@ databases, P11's partition and T26b's top, with the open items below.
   survivors, 25 and 32 are proved equivalent by the project's own proofs
   and 11, 18 and 24 stay undecided (run M4). At the release bars its run
   fails on that item, so the top's levels check stays open too.
-- Flat timing on T26b had not ended when this was written; its pending row keeps T25's figures. Flat IR and the IR maps need sign-off's IR output of both rails, and the top's VSS run stopped.
+- Flat timing on T26b: the four slow sessions fail on slack alone, as sign-off, with no endpoint unconstrained; the fast sessions had not ended when this was written. Flat IR and the IR maps need sign-off's IR output of both rails, and the top's VSS run stopped.
 - signoff's lef check stops on this kit (a `tool:` row, tried again this
   session with signoff 1.6d: the same error); the project's own abstract
   check stands in and fails on 20 partition ports (label placement and one
