@@ -63,7 +63,11 @@ resizer's name ``clone_N_<original>``; a gate without a clock that is not
 such a clone stops the stage), and a global route increment gives that net
 its guides. The stamps now keep the global route (5) and the detailed
 route with the fill (5d) apart, so the change reran the top from 5_2_route
-on T26's global route (``make slice NUM_CORES=12``, run T26b)::
+on T26's global route (``make slice NUM_CORES=12``, run T26b). Before that
+run, ``flow/stamps.sh --record`` was called once at each level outside make
+to write the stamps under the new split for the results that T26's make had
+built from unchanged inputs; that is the one place where stamps were written
+without a make run behind them::
 
     [INFO FLW-0945] detailed route: clock gate clone clone_1__107573_ on clknet_1_0__leaf_clktap_band_net
     [INFO FLW-0943] detailed route: 1 clock gate clones given their clock
