@@ -1511,24 +1511,27 @@ edge. Every layer runs in its preferred direction.
      - M8
      - 1.6
      - 25.0
-     - 5.0, 10.5, 17.5 and 23.0
+     - 5.0, 11.25, 17.5 and 23.75
      - 0.8
      - horizontal mesh, four sets
    * - top
      - M9
      - 1.6
      - 25.0
-     - 5.0, 10.5, 17.5 and 23.0
+     - 5.0, 11.25, 17.5 and 23.75
      - 0.8
      - vertical mesh under the bumps, four sets, the top's supply pins
 
 * The second set of M8 and M9 straps (offset 17.5 um) halved the mesh
   pitch, because most of the drop at the top's SRAMs lay in the mesh (run
   I1), and took VDD from 1.88% to 1.50% (run T16), still over the top's
-  1.4%. The sets at 10.5 and 23.0 um halve it again (run T23). The first set
-  keeps its offset, which the bump grid follows. The first VSS strap on M9
-  is at x = 6.08 um and VDD 2.4 um east of it.
-* A bump pad feeds every strap of its net under it: with the set at 10.5 um
+  1.4%. Two more sets halve it again (run T23). The first set keeps its
+  offset, which the bump grid follows. The first VSS strap on M9 is at
+  x = 6.08 um and VDD 2.4 um east of it. The sets stand 6.25 um apart (run
+  T27): at 10.5 and 23.0 um (runs T23 to T26b), 1.5 um from the VDD strap of
+  the set before, pdngen left out both sets' VSS straps on M8 and M9 without
+  a message, so VSS had half of VDD's straps.
+* A bump pad feeds every strap of its net under it: with the set at 11.25 um
   a VDD pad covers two VDD straps and a VSS pad three VSS straps (the set at
   17.5 um reaches under the VSS pads too), each fed at four points 4 um
   apart (``flow/bumps.py``).

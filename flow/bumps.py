@@ -15,7 +15,7 @@ PAD = 16.0
 CORE_X0 = 1.08
 STRAP_OFFSET = 5.0
 # Every set of straps; the bump grid follows the first, and a pad feeds each strap under it.
-STRAP_OFFSETS = (5.0, 10.5, 17.5, 23.0)
+STRAP_OFFSETS = (5.0, 11.25, 17.5, 23.75)
 STRAP_WIDTH = 1.6
 STRAP_SPACING = 0.8
 STRAP_PITCH = 25.0

@@ -34,7 +34,7 @@ stage_inputs() {
          flow/post_place.tcl
        # The top's timing-driven placement reads the partition's timing views (run T17).
        if [ "$level" = attn_slice ]; then
-         echo flow/gpl_threads.tcl flow/attn_slice/pre_gpl.tcl flow/attn_slice/post_resize.tcl flow/attn_slice/band_cells.tcl flow/attn_slice/post_place.tcl flow/attn_slice/post_gpl.tcl flow/attn_slice/band_pipes.tcl flow/attn_slice/buffer_chains.tcl
+         echo flow/gpl_threads.tcl flow/attn_slice/pre_gpl.tcl flow/attn_slice/post_resize.tcl flow/attn_slice/band_cells.tcl flow/attn_slice/post_place.tcl flow/attn_slice/post_gpl.tcl flow/attn_slice/band_pipes.tcl flow/attn_slice/buffer_chains.tcl flow/attn_slice/gain_trees.tcl
          echo build/attn_partition/views/attn_partition_slow.lib build/attn_partition/views/attn_partition_fast.lib
        fi ;;
     4) echo flow/pre_cts.tcl flow/post_cts.tcl

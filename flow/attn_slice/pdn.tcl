@@ -18,11 +18,15 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 
 
 # A second set of M8 and M9 straps halved the mesh pitch, since the drop at the SRAMs sits
 # mostly in the mesh (run I1), and took VDD from 1.88% to 1.50% at the block table, still
-# over the top's 1.4% (run T16). Two more sets halve it again. The set at 10.5 um puts a
+# over the top's 1.4% (run T16). Two more sets halve it again. The set at 11.25 um puts a
 # second pair of M9 straps under each 16 um bump pad, so every bump feeds twice the
 # straps. The first set keeps its offset, which the bump grid follows (flow/bumps.py).
-# M8 and M9 carry no signal.
-foreach offset {10.5 17.5 23.0} {
+# M8 and M9 carry no signal. The sets stand 6.25 um apart: at 10.5 and 23.0 um, 1.5 um
+# from the VDD strap of the set before, pdngen left out the VSS strap of both sets on M8
+# and M9 without a message (run T26b's DEF: 67 VSS straps on M9 against 133 VDD), and the
+# IR check found a VSS feed point of the bump list on no wire. At 11.25 and 23.75 um
+# every set has both straps (pdngen alone on the floorplan database, record T27).
+foreach offset {11.25 17.5 23.75} {
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset $offset
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset $offset
 }

@@ -48,6 +48,14 @@ utl::info FLW 996 "global route: $::env(GLOBAL_ROUTE_ARGS)"
 # left out of this step's repairs too.
 set ::env(SKIP_GATE_CLONING) 1
 
+# SLEW MARGIN AT GLOBAL ROUTE
+# Sign-off of run T26b found slew over 320 ps at SS on 468 pins, up to 519 ps, where the
+# flow aims at 300 ps. On 376 nets sampled from that database the extraction gave 1.3
+# times the placement estimate's wire capacitance (972 against 747 fF; median 1.13, 90th
+# percentile 1.54), and 2.7 times on the worst nets, hold buffers of the clock tree step
+# in the merge intake (record T27). The repair at global route aims 20% lower, at 240 ps.
+set ::env(SLEW_MARGIN) 20
+
 # LAYER ADJUSTMENT
 # With the platform's 25% of every layer held back, run T15's global route left 44
 # overflowing edges in eight gcells, at a channel mouth and beside the partial store,
@@ -155,6 +163,60 @@ proc ::clock_leaf_upsize {} {
   return [dict size $done]
 }
 
+# FAR CLOCK PINS
+# Sign-off holds each register clock pin to 60 ps of slew at TT. Runs T24c, T25 and T26b
+# missed it at 110 to 119 ps on 12 to 16 pins, worst u_read_staging.kv_data[390], 113 um
+# from its leaf BUFx8 along M4 while the leaf's other registers sat beside it. A leaf
+# buffer with a clock pin more than reach um away gets a BUFx4 at the centre of its far
+# pins (those over half that distance away), which then drives them, as the routed
+# database's ECO (flow/eco.tcl, CLOCK LEAVES) did. It runs before the balance, so the
+# balance and the hold repair after it see the far registers' later clock.
+proc ::clock_leaf_reach {reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} { dict set clock_pins $iterm [get_full_name $pin] }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
+  }
+  set added 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] ok dx dy
+    if {!$ok} continue
+    set far {}
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $clock_pins $iterm]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} continue
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $reach / 2} { lappend far [list $iterm $x $y] }
+    }
+    if {$farthest <= $reach || [llength $far] == 0} continue
+    set xs [lmap one $far {lindex $one 1}]
+    set ys [lmap one $far {lindex $one 2}]
+    set location [list [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]] \
+      [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]]
+    set pins [get_pins [lmap one $far {dict get $clock_pins [lindex $one 0]}]]
+    set name clkleaf_grt_$added
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+      -location $location -buffer_name $name -net_name ${name}_net
+    set first [lindex $far 0 0]
+    [$first getNet] setSigType CLOCK
+    utl::info FLW 988 [format "clock leaves: %s reaches a clock pin %.1f um away; %d far pins moved to a new buffer" \
+      [$net getName] [ord::dbu_to_microns $farthest] [llength $far]]
+    incr added
+  }
+  return $added
+}
+
 proc ::clock_balance_on_route {} {
   set ::clock_balance_count 0
   # One BUFx4 with a short load takes about 30 ps at SS (run T16's sign-off).
@@ -176,6 +238,8 @@ proc ::clock_balance_on_route {} {
   # placement is legal after the clock tree step, so this run moves nothing and only
   # builds the legalizer's rows.
   detailed_placement
+  set far [::clock_leaf_reach 60.0]
+  utl::info FLW 987 "clock leaves: $far buffers for clock pins far from their leaf buffer"
   for {set pass 1} {$pass <= 2} {incr pass} {
     set added [::clock_balance_pass $step $target]
     lassign [::clock_balance_registers] leaves all
@@ -194,5 +258,95 @@ if {[info commands ::repair_design_helper_stock] eq ""} {
       utl::warn FLW 985 "clock balance stopped: $message"
     }
     ::repair_design_helper_stock
+  }
+}
+
+# HOLD AT THE CROSSINGS IN THE TEST MODES
+# The flow's constraints hold test_mode at 0, where the TAP's and the AHB slave's
+# registers run on tck and fabric_clk and every crossing into core_clk has no hold check.
+# In shift and capture the test clock muxes put them on core_clk, at about 0.61 ns against
+# the core registers' 0.79 ns after the balance, so sign-off of runs T25 and T26b found
+# hold -86 ps at SS (-66 ps at FF) from u_tap_ctrl.cross_req into the core's request
+# synchronizer, and -74 ps from u_ahb_slave.cross_req into the other. After the stock
+# repair, test_mode is set to 1 for a while: every endpoint whose hold slack is then
+# under the margin, and was not in the flow's own view, gets hold buffers at its input,
+# one at a time until it meets the margin. The margin is 30 ps, 5 ps over the flow's:
+# on run T26b's global route database, the placement estimate gave the TAP's synchronizer
+# -68 ps where sign-off's extraction gave -86 ps. In the functional mode these endpoints
+# are crossings bounded to one core period, which the few buffers stay far below. On that
+# database 76 endpoints were under 30 ps in the test modes alone (3 under 0: the two
+# synchronizers and u_core_regs.bist_start, which the TAP's registers feed); the cap of
+# 200 stops the step on anything far larger than that.
+proc ::test_mode_hold {margin most} {
+  set endpoints {}
+  foreach pin [all_registers -data_pins] {
+    dict set endpoints [get_full_name $pin] [get_property $pin slack_min]
+  }
+  set_case_analysis 1 [get_ports test_mode]
+  set short {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
+    set before [dict get $endpoints [get_full_name $pin]]
+    if {$before ne "" && $before ne "INF" && $slack >= $before - 1.0} continue
+    lappend short [get_full_name $pin]
+  }
+  if {[llength $short] > 200} {
+    set_case_analysis 0 [get_ports test_mode]
+    error "[llength $short] endpoints short of hold only in the test modes, more than the 200 allowed; none repaired"
+  }
+  set added 0
+  foreach name $short {
+    set pin [get_pins $name]
+    set start [get_property $pin slack_min]
+    for {set count 0} {$count < $most} {incr count} {
+      if {[get_property $pin slack_min] >= $margin} break
+      set buffer_name testhold_$::test_hold_count
+      incr ::test_hold_count
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+    }
+    incr added $count
+    utl::info FLW 989 [format "test mode hold: %s from %.1f ps to %.1f ps with %d buffers" \
+      $name $start [get_property $pin slack_min] $count]
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  return [list [llength $short] $added]
+}
+
+# tdo's output hold in shift and capture: there the port's delay counts from core_clk's
+# mean arrival at the core registers, about 0.79 ns, and the TAP's tdo register, on the
+# TAP's branch, launches at about 0.61 ns; sign-off of run T26b found -2.9 ps at SS. The
+# flow's constraints time tdo against tck, so no repair sees it. Two BUFx2 go between the
+# register and the port, about 28 ps at SS; tdo's setup has half a tck period, or half a
+# test clock period, in every mode.
+proc ::tdo_buffers {count} {
+  set block [ord::get_db_block]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [[$block findBTerm tdo] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name tdohold_$index -net_name tdohold_${index}_net
+  }
+  set driver [[[$block findBTerm tdo] getNet] getFirstOutput]
+  utl::info FLW 968 "tdo: $count buffers, the port driven by [[$driver getInst] getName]"
+}
+
+if {[info commands ::repair_timing_helper_stock] eq ""} {
+  rename ::repair_timing_helper ::repair_timing_helper_stock
+  proc ::repair_timing_helper {args} {
+    ::repair_timing_helper_stock {*}$args
+    if {[llength $args] > 0} return
+    # An error here is logged as FLW-0985 and the flow goes on, with test_mode at 0 again.
+    set ::test_hold_count 0
+    if {[catch {::test_mode_hold 30.0 12} result]} {
+      set_case_analysis 0 [get_ports test_mode]
+      utl::warn FLW 985 "test mode hold stopped: $result"
+    } else {
+      lassign $result endpoints added
+      utl::info FLW 986 "test mode hold: $added buffers at $endpoints endpoints"
+    }
+    if {[catch {::tdo_buffers 2} result]} {
+      utl::warn FLW 985 "tdo buffers stopped: $result"
+    }
   }
 }
