@@ -119,10 +119,11 @@ Power
   y = 29.76 + 50j um with VDD where i + j is even. Each lands as a 16 um
   square pad on M9. The chip places a bump on every site.
 * The slice's supply pins are its M9 straps: 1.6 um wide, VSS first and VDD
-  2.4 um east of it, a pair every 25 um from x = 6.08 um (VSS) and a second
-  set 12.5 um east of the first. The M8 straps below run the same way
-  horizontally from y = 6.08 um. Every bump lies over a strap of its own net in the first
-  set.
+  2.4 um east of it, four pairs in every 25 um: from x = 6.08 um (VSS)
+  and 6.25, 12.5 and 18.75 um east of it. The M8 straps below run the same
+  way horizontally from y = 6.08 um. Every bump lies over a strap of its own
+  net in the first set. (Up to run T26b pdngen had left out the VSS straps
+  of the second and fourth pairs; run T27 has them all.)
 * The partitions' supply pins are their M6 straps (0.288 um at a 5.4 um
   pitch), which the slice's own M7 straps reach. The chip connects nothing
   to them.
@@ -392,7 +393,7 @@ Sign-off's ``lef`` check is run on each abstract with a configuration of its
 own, but it cannot judge a layout on this kit and stops with an error, which
 is listed as open. Our own abstract check stands in for it.
 
-The partition's abstract does not pass our own check yet. The 19 ports on
+The partition's abstract does not pass our own check yet. The 18 ports on
 its west edge have their GDS label where no drawn metal lies, and
 ``split_last_tokens[4]``, which the partition does not read, has no drawn
 metal at all. Both are listed as open.
@@ -456,7 +457,7 @@ figures come from run T26b, the routed top of release 1.0.
      - T26b with P11
    * - abstract check
      - Sign-off's lef check cannot run on this kit. The project's own
-       abstract check fails on 20 partition ports (labels off the drawn
+       abstract check fails on 19 partition ports (labels off the drawn
        metal on the west edge, one unread port without metal). The top's
        abstract has not been checked on T26b.
      - P9

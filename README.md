@@ -175,7 +175,7 @@ databases, P11's partition and T26b's top, with the open items below.
 - Flat timing on T26b: the four slow sessions fail on slack alone, as sign-off, with no endpoint unconstrained; the fast sessions had not ended when this was written. Flat IR and the IR maps need sign-off's IR output of both rails, and the top's VSS run stopped.
 - signoff's lef check stops on this kit (a `tool:` row, tried again this
   session with signoff 1.6d: the same error); the project's own abstract
-  check stands in and fails on 20 partition ports (label placement and one
+  check stands in and fails on 19 partition ports (label placement and one
   unread port). `make handoff` has not run on T26b, so the top's abstract
   has not been checked.
 - A timing ECO on the routed top (`make slice-eco`) did not converge in
