@@ -475,7 +475,7 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - top
      - RTL of run L2, flow 5394693
      - ``make slice NUM_CORES=12`` from the clock tree on T25's placement, with gate cloning left out of the repair after the tree (record T26)
-     - -0.1388 after the repair on the global route (flow mode, a scan hop timed at the functional period); -0.130 at the global route in the functional mode (record T26's own read, hold +3.2 ps there)
+     - -0.1388 after the repair on the global route (flow mode, a scan hop timed at the functional period); -0.130 at the global route in the functional mode (record T26's own read, hold +3.2 ps there, read without wire load as record T27 found)
      - -4.73 (functional mode, own read at the global route)
      - 1,838 endpoints missing hold before the repair on the global route, which ended at -1.4 ps (flow mode)
      - none after 17 rounds
@@ -495,7 +495,7 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - top
      - RTL of run L2, branch gain-trees (not on main)
      - placement and global route at 12 threads in a build folder of its own, with the high-fanout trees built again by gain after the placement repair (record T26)
-     - -0.0149 (placed); -0.0679 at the global route in the functional mode (own read)
+     - -0.0149 (placed); -0.0679 at the global route in the functional mode (own read, without wire load as record T27 found)
      - -0.054 (placed); -2.53 (global route, own read)
      - +12.7 ps in the own read at the global route (T26: +3.2 ps)
      - none after 17 rounds

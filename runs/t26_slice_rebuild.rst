@@ -224,3 +224,8 @@ and, after the top's sign-off, ``make -j3 flat-timing flat-ir ir-maps``):
   hold -0.0619 ns, bist setup -0.0565 ns and hold -0.0619 ns, shift hold
   -0.0863 ns, capture hold as shift. The fast sessions, flat IR and the IR
   maps had not ended when this record was written.
+
+Correction (record T27): the own reads at the global route in this record
+(T26 and GT1) loaded the database from disk and estimated the parasitics
+from global routes that such a database does not carry, so they left out
+the wires. They compare with each other only.

@@ -52,6 +52,16 @@ database (placement estimate), 152 register inputs have hold slack under
 SS) is timed against core_clk's mean arrival at the core registers there and
 against tck in the flow's constraints, so no repair saw it.
 
+**Record T26's own reads at the global route left out the wires.** They
+loaded ``5_1_grt.odb`` from disk and called ``estimate_parasitics
+-global_routing``, but a database read from disk carries no global routes,
+and on T26b's global route database that estimate gives no wire capacitance
+at all (``net55040``: 0 fF, against 7.6 fF in the placement estimate and
+20.4 fF in the extraction), even after ``read_guides``. T26's -130 ps and
+GT1's -67.85 ps setup and +3.2 ps and +12.7 ps hold were therefore read
+without wire load and compare only with each other. This record judges T27
+by sign-off alone.
+
 Changes for T27
 ---------------
 
