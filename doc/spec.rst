@@ -669,8 +669,22 @@ on. The placement repair's gate cloning copied the read staging clock gate
 ``_107573_`` and left the copy's clock pin unconnected (runs T24c to T26,
 record T26), so the detailed route's hook (``flow/attn_slice/pre_drt.tcl``)
 connects every clock gate clone without a clock to its original's clock net
-and gives that net its guides before the router starts; gate cloning in the
-placement repair is to be left out at the next rebuild from placement.
+and gives that net its guides before the router starts. From run T27 gate
+cloning is left out of the placement repair too, so that hook finds nothing.
+
+Three more steps run at the global route from run T27 (record T27):
+
+* Before the balance, a leaf buffer with a clock pin more than 60 um away
+  gets a BUFx4 at the centre of its far pins, which then drives them. The
+  worst clock slew at sign-off was at such a pin, 113 um from its leaf.
+* The repair aims at 240 ps of slew, 20% under the flow's 300 ps, because
+  the extraction gives about 1.3 times the estimate's wire capacitance.
+* After the repair, ``test_mode`` is set to 1 for one step. Every register
+  input then under 30 ps of hold, and not so with ``test_mode`` at 0, gets
+  BUFx2 cells at its input until it reaches 30 ps. These are the crossings
+  from the TAP and the AHB slave into ``core_clk``, which the test clock
+  muxes put on one clock in shift and capture. tdo gets two BUFx2 before
+  its port for its output hold in those modes.
 ``fabric_clk`` and ``tck`` enter on the west edge with their
 interfaces and drive small trees in the control end.
 
@@ -1043,6 +1057,15 @@ Instead, after the placement repair and before the last legalization of the
 placement and clock tree steps, every movable cell east of the control end
 that stands between the channel mouths goes to the nearer band at its own x
 (``flow/attn_slice/band_cells.tcl``), where the legalizer places it.
+
+The placement repair buffers a net with many loads for slew and wire length
+along its loads, which strings the buffers one behind another. In run T25 the
+merge intake's write request reached the partial store through eleven BUFx16f
+in a row, the top's worst setup path. From run T27 the trees of nets with at
+least 64 loads and six or more buffers in a row (46 nets, 1,400 buffers) are
+taken out after that repair and built again by gain
+(``flow/attn_slice/gain_trees.tcl``), with every other net held. The write
+request's tree went from ten buffers deep to three.
 
 Bands
 -----
