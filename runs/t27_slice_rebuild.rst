@@ -91,3 +91,103 @@ T27: make slice from the floorplan
 
 ``make slice NUM_CORES=12`` at commit 7d09a26, from the floorplan (the
 stamps found stage 2's ``pdn.tcl`` changed).
+
+* Floorplan and power grid, 125 s. pdngen gives 133 VSS and 133 VDD strap
+  pieces on M9.
+* Placement, 1,321 s. No clones in the repair (the 3_5 log has no
+  ``RSZ-0049``). The gain step found 46 nets with at least 64 loads and six
+  buffers in a row (1,400 buffers) and built them again, for example
+  ``_070491_/Y 201 loads, 11 buffers 10 deep before, 11 buffers 3 deep
+  after`` (the merge intake's write request). Setup after the placement
+  repair -15.0 ps, TNS -87 ps (flow mode), as GT1's -14.9 ps.
+* Clock tree, 970 s. The hold repair put in 16,038 hold buffers (T26: 135)
+  and ended at -36.5 ps on ``u_read_staging.kv_data[500]`` SI; the setup
+  repair after it ended at -114.4 ps on a partition's chain input (flow
+  mode).
+* Global route, 6,539 s: no overflow after 17 extra rounds (9 min). Eight
+  far clock pins' leaves got a buffer, the balance 717 and 52 delay buffers
+  (top registers from 735.9 to 986.3 ps, mean 840.7 ps). The repair at
+  240 ps put in 1,590 buffers on 852 nets (1,324 s). The timing repair
+  ended at -143.1 ps in the flow mode on ``g_partition[3].u_partition/
+  scan_in[4]`` (a chain input, held constant or timed at 10 ns in the
+  sign-off modes), and its hold repair put in 3,144 hold buffers (3,574 s
+  for both). The test mode step then put 114 BUFx2 at 61 inputs, among them
+  ``u_core_regs.tap_req_sync.meta`` from -68.0 to +40.7 ps (8 buffers),
+  ``ahb_req_sync.meta`` from -60.2 to +35.6 ps (6) and ``bist_start`` from
+  -18.7 to +37.9 ps (5), and two buffers went before tdo.
+* Detailed route, 5,897 s at 12 threads (a CI run shared three cores for
+  its first 40 minutes), 36.3 GB: 0 violations after ten passes (51,369,
+  12,237, 9,822, 905, 168, 60, 5, 3, 3 and 0).
+
+T27 sign-off
+------------
+
+``signoff run signoff/attn_slice.toml -j 8 --out build/so/attn_slice
+--record`` on T27 with P11's partition (report of 2026-12-26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T26b (release 1.0)
+     - T27
+   * - setup, func, SS
+     - -181.7 ps, 156 endpoints, TNS -8.96 ns
+     - -156.1 ps, 359 endpoints, TNS -26.05 ns
+   * - setup, bist, SS
+     - -56.5 ps
+     - -156.1 ps, 312 endpoints
+   * - hold, func, SS
+     - -61.9 ps (scan hops behind the clone)
+     - passes
+   * - hold, shift and capture, SS
+     - -86.3 ps (core synchronizers)
+     - passes
+   * - hold, every mode, FF
+     - -47.0 ps (func)
+     - -4.8 ps, 7 endpoints
+   * - tdo output hold, shift, SS
+     - -2.9 ps
+     - passes
+   * - slew over 0.32 ns, SS / TT / FF
+     - 468 / 13 / 9 pins
+     - 278 / 193 / 213 pins
+   * - clock slew at TT
+     - 110.0 ps, 16 pins
+     - 67.1 ps, 1 pin
+   * - IR, VDD / VSS
+     - 3.01% / error (source on no wire)
+     - 3.02% / 2.88%
+
+The worst setup path now starts at ``u_read_staging.read_sel[0]`` and ends
+at ``u_read_staging.kv_data[37]`` D: the read staging's word select, a net
+of 1,028 loads that the gain step rebuilt, drives the staged K/V words'
+input muxes. The merge intake's write request is off the worst list. The
+miss covers more endpoints than T26b's (359 against 156). The repair at the
+global route reported only the flow mode's worst, -143.1 ps on a chain input
+that sign-off does not time at 1.111 ns, and the functional paths were not
+read apart before the detailed route.
+
+Hold is the clearest gain. The functional miss behind the clone is gone
+with the clone, and the test mode step cleared the core synchronizers
+(-86.3 ps) and ``bist_start`` in shift and capture and tdo's output hold.
+The last 4.8 ps at FF is on seven paths from the scheduler's chain stage
+into partition 2's ``split_blocks`` port; flat timing puts them at -16.2 ps
+on the partition's own registers behind that port.
+
+The slew count fell at SS but rose at TT and FF, where the worst pins are
+combinational inputs (``_090347_/A1`` at 0.421 ns at TT); this was not
+traced further. The VSS drop is measured for the first time on this grid.
+Both rails peak at one node per partition, where sign-off puts that
+partition's own 63.5 mW into the top's grid; from sign-off's voltage files
+the top's own cells and SRAMs see at most 8.35 mV (1.19%, VDD, a repair
+buffer at 575.5, 15.9 um) and 7.45 mV (1.06%, VSS).
+
+The project's own checks on T27 with P11: scan shift 16 of 16 chains (31,908
+flops, longest 1,995), the four-state run passes, gate-level BIST passes all
+31 macros in 5,363 cycles, flat IR 3.80% VDD and 3.67% VSS (FAIL against
+2.4%), and flat timing as in the pending list. The hand-off views were
+written by running the commands of ``make slice-handoff`` one by one
+(``make slice-handoff`` itself first rewrites the partition's views, which
+were in use by the sign-off run); the own abstract check fails pins on 154
+west-edge ports of the top, as on the partition's 19.
