@@ -10,10 +10,12 @@ chip. The function, rates, floorplan and clocking are in the design spec
 (Markdorf-ATTN design spec), and the beats, registers and port budgets in
 the interface note (Markdorf-ATTN interface).
 
-The slice is not signed off. The routed top is run T26b's (release 1.0,
-commit 3d8ff6f), with no route violations, and its full sign-off run fails
-on timing, slew, IR drop and the levels check (see Known misses). Figures
-below that depend on a routed top are T26b's unless another run is named.
+The slice is not signed off. The latest routed top is run T27's (flow
+commit 7d09a26, after release 1.0 at commit 3d8ff6f, whose top was run
+T26b), with no route violations, and its full sign-off run is open on
+timing, slew, clock slew, IR drop and the levels check (see Known misses).
+Figures below that depend on a routed top are T27's unless another run is
+named.
 
 Pins
 ====
@@ -408,7 +410,7 @@ Known misses
 
 Every miss below stands in the project's pending list and is still run by
 sign-off. Each gives its best figure and the run that made it. The top's
-figures come from run T26b, the routed top of release 1.0.
+figures come from run T27, the top's latest rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -424,40 +426,42 @@ figures come from run T26b, the routed top of release 1.0.
        undecided.
      - M2 to M4; P11 at release 1.0
    * - top slack
-     - Setup -182 ps at SS on 156 paths from the merge intake's write
-       request into the partial store's write data. Functional hold -62 ps
-       at SS on the scan hops behind the cloned read staging clock gate.
-       Shift and capture hold -86 ps at SS at the core synchronizers' first
-       stages, and -2.9 ps at ``tdo``.
-     - T26b
+     - Setup -156 ps at SS in func and bist on 359 paths from the read
+       staging's word select into the staged K/V words. Hold passes at SS
+       and TT in every mode and misses by 4.8 ps at FF on 7 paths from the
+       scheduler's chain stage into partition 2's ``split_blocks`` port.
+     - T27
    * - top electrical
-     - Slew over 0.32 ns on 468 pins at SS, worst 0.519 ns, and the read
-       staging clock gates' SE pins at up to 0.425 ns at TT and FF.
-     - T26b
+     - Slew over 0.32 ns on 278 pins at SS (worst 0.496 ns), 193 at TT and
+       213 at FF (worst 0.426 ns).
+     - T27
    * - top clocks
-     - Clock slew of 110 ps at TT on 16 read staging register clock pins
-       against 60 ps. The core_clk port registers meet the port skew bar.
-     - T26b
+     - Clock slew of 67.1 ps at TT on one read staging register clock pin
+       against 60 ps. Every port skew item passes.
+     - T27
    * - top IR drop
-     - VDD 3.01% at partition 3 against the top's 1.4% on the four-set
-       grid. VSS was not measured: the bump list has a VSS source on no VSS
-       wire.
-     - T26b
+     - VDD 3.02% and VSS 2.88% against the top's 1.4%, each at the node
+       where sign-off puts a partition's own power into the top's grid. The
+       top's own cells and SRAMs see at most 1.19% and 1.06%. Flat IR is
+       3.80% and 3.67% against 2.4%.
+     - T27
    * - top levels
      - No partition run that passes has judged the GDS that the top
        merges. The partition's run is open on mutants.
-     - P11, T26b
+     - P11, T27
    * - top record
-     - The sign-off figures of the runs have no row for the top, because no
-       top run passes to be recorded.
-     - T26b
+     - None now: T27's run wrote the top's figures with ``--record``. Its
+       verdict was FAIL on the pending row for the missing figures, which
+       is removed.
+     - T27
    * - flat timing
-     - The slow sessions on T26b fail on slack equal to sign-off's, with no
-       endpoint unconstrained; the fast sessions were not yet judged.
-     - T26b with P11
+     - Func and bist fail setup at SS (-156.1 ps), func, capture and bist
+       fail hold at FF (-16.2 ps inside partition 2); shift passes at both
+       corners and capture at SS. No endpoint is unconstrained.
+     - T27 with P11
    * - abstract check
      - Sign-off's lef check cannot run on this kit. The project's own
        abstract check fails on 19 partition ports (labels off the drawn
-       metal on the west edge, one unread port without metal). The top's
-       abstract has not been checked on T26b.
-     - P9
+       metal on the west edge, one unread port without metal) and on 154
+       of the top's west-edge ports.
+     - P11, T27

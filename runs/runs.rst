@@ -501,6 +501,16 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - none after 17 rounds
      - not run
      - not judged by sign-off
+   * - T27
+     - top
+     - RTL of run L2, flow 7d09a26
+     - ``make slice NUM_CORES=12`` from the floorplan: both straps of every M8/M9 set, high-fanout trees built by gain and no gate cloning at placement, far clock pins, a 20% slew margin and the test modes' crossings at the global route (record T27)
+     - -0.1561 (sign-off, func and bist, SS)
+     - -26.05 (sign-off, func, SS, 359 endpoints)
+     - -0.0048 (FF, every mode, 7 endpoints into partition 2's split_blocks port); passes at SS and TT
+     - none after 17 rounds
+     - detailed route: 0 violations after ten passes (51,369 after the first), 98 min at 12 threads, 36.3 GB
+     - sign-off (``signoff run --record``): SIGNOFF FAIL, 24 passed (routing, DRC and LVS among them), failed only record, on its pending row for the missing figures that the run itself wrote (row removed); open: ir, slack, clocks, electrical, levels; scan shift 16 of 16, four-state run and gate-level BIST (5,363 cycles) pass; IR VDD 3.02%, VSS 2.88% at the partitions' nodes
    * - B1
      - top bench
      - 7cf430b, then d897b9a

@@ -123,7 +123,13 @@ T27 sign-off
 ------------
 
 ``signoff run signoff/attn_slice.toml -j 8 --out build/so/attn_slice
---record`` on T27 with P11's partition (report of 2026-12-26):
+--record`` on T27 with P11's partition, 4,258 s: SIGNOFF FAIL with 24
+checks passed (routing, DRC on 353 windows, LVS, equiv, structure,
+crossings, gatesim, power, sdc, constrained and exceptions among them).
+The one failed item was the pending row for the top's missing record
+figures: the run wrote those 16 figures to ``runs/signoff.csv``, so nothing
+failed under the row any more, and the row is removed. Open: ir, slack,
+clocks, electrical and levels.
 
 .. list-table::
    :header-rows: 1

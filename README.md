@@ -11,7 +11,7 @@ hardened once and placed four times in the top (`attn_slice`).
 
 ![routed partition, run P8](runs/attn_partition_route.png)
 
-![routed top, run T26b (make slice, flow 7ebaeec)](runs/attn_slice_route.png)
+![routed top, run T27 (make slice, flow 7d09a26)](runs/attn_slice_route.png)
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
@@ -20,17 +20,17 @@ new machine (run P11, flow 16a90c6) its abstract and Liberty views came
 out byte-equal to the earlier machine's. Its full sign-off run ends
 SIGNOFF OPEN with 28 checks passed and mutants (25 of 30) the only open
 item, and `signoff run --release` on it ends SIGNOFF FAIL on that item
-alone (release 1.0, below). The top's make rebuild (run T26b, record T26)
-routes with no overflow and no detailed-route violation, and the read
-staging clock gate that the placement repair cloned without a clock now
-gets its clock before the detailed route. Its sign-off run (release 1.0)
-ends SIGNOFF OPEN with 24 checks passed: structure, crossings, equiv, rtl, constrained,
-gate-level simulation and power now pass, and so do routing, DRC, LVS,
-port skew, the sdc and exceptions checks. Open are setup (-182 ps) and
-hold (-62 ps functional, -86 ps in shift and capture), slew, clock slew
-(110 ps against 60), IR (VDD 3.01% against 1.4%, VSS not measured) and
-the levels and record checks. Figures come from the runs and commits
-named below.
+alone (release 1.0, below). The top's latest make rebuild (run T27, record
+T27, after release 1.0) has both straps of every M8 and M9 set, the
+high-fanout trees built by gain, no gate cloning, and the test modes'
+crossings repaired at the global route. It routes with no overflow and no
+detailed-route violation. Its sign-off run (`--record`) ends SIGNOFF FAIL
+with 24 checks passed, routing, DRC and LVS among them. The one failed
+item is the pending row for the top's missing record figures, which that
+run wrote, so the row is removed. Hold now passes at SS and TT in every
+mode and misses by 4.8 ps at FF on 7 endpoints, and setup misses by 156 ps
+at SS. Open are slack, slew, clock slew (67 ps against 60), IR and the
+levels check. Figures come from the runs and commits named below.
 
 ## Targets and measured results
 
@@ -41,27 +41,27 @@ rest on the SRAMs' typical-only views are estimates.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | throughput, workload run | at most 16.5 cycles per cached token | 16.42 | bench `+test=workload`, RTL of d77e3c6 | d77e3c6 |
-| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of the routed top with the routed partition in all four instances (T16 with P8, and again T25 with P11), and again on T26b with P11 | P6; T16 with P8, T25 with P11 (`make gate-bist`); T26b with P11 | 5fc7a09; 27408db; ece324c; 3d8ff6f |
+| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of the routed top with the routed partition in all four instances (T16 with P8, and again T25 with P11), and again on T26b and on T27 with P11 | P6; T16 with P8, T25 with P11 (`make gate-bist`); T26b with P11; T27 with P11 | 5fc7a09; 27408db; ece324c; 3d8ff6f; 7d09a26 |
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,633 synthesized (with 7 macros) | P6 | 5fc7a09 |
 | top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 60,963 logic cells in the routed top (65,030 synthesized with every register kept, sign-off's size check passes) | T16 sign-off | 27408db |
 | partition setup, placed, SS, 5% OCV, 30 ps | WNS no worse than -0.055 ns | worst slack +0.031 ns | P2 | 4ac5965 |
 | partition setup and hold, every mode, SS, TT and FF | no violation | setup +20.8 ps, hold +10.1 ps worst | P8, P9 sign-off; the same in P11's | 5fc7a09, flow baf1b54; 5dd7697; 16a90c6 |
 | top setup, placed | WNS no worse than -0.055 ns | -8.8 ps (func), -5.2 ps on one scan input (flow); -6.8 ps (flow); -6.25 ps (flow) | T8; T22; T24c | 5fc7a09, flow 3ec00e1; 16a90c6; aa20fa6 |
 | top setup and hold after the clock tree | no violation | setup -167 ps on 31 scan inputs, hold -199 ps on scan hops after 10,010 hold buffers (flow mode); with the clock trunk setup -175 ps on 13 scan inputs, hold -63 ps after 15,949 hold buffers | T8, T14: **missed** | 5fc7a09, flow 3ec00e1; flow 5a8a849 |
-| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -362 ps (func, SS, 16 scan inputs behind the tail lockup latches), hold -171 ps (FF, every mode, 1,163 endpoints from the partition data pipes to the merge intake); capture setup +17 ps (T16). Setup -77 ps, hold -6 ps (func) and -85 ps (shift and capture) (T24c). Setup -137 ps (func, SS, 126 endpoints into the partial store's write data, TNS -7.23 ns) and -44 ps (bist, 31 endpoints); hold -6.8 ps (func, FF, 3 endpoints) and -85 ps (shift and capture, SS, 3 endpoints at the core synchronizers' first stages) (T25). Setup -182 ps (func, SS, 156 endpoints into the partial store's write data, TNS -8.96 ns); hold -62 ps (func, SS, 13 scan hops behind the cloned gate's registers), -86 ps (shift and capture, SS, core synchronizers) and -2.9 ps at tdo (T26b) | T16 sign-off; T24c sign-off; T25 sign-off: **missed**; T26b sign-off (release 1.0) | 27408db; aa20fa6; ece324c; 3d8ff6f |
+| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -362 ps (func, SS, 16 scan inputs behind the tail lockup latches), hold -171 ps (FF, every mode, 1,163 endpoints from the partition data pipes to the merge intake); capture setup +17 ps (T16). Setup -77 ps, hold -6 ps (func) and -85 ps (shift and capture) (T24c). Setup -137 ps (func, SS, 126 endpoints into the partial store's write data, TNS -7.23 ns) and -44 ps (bist, 31 endpoints); hold -6.8 ps (func, FF, 3 endpoints) and -85 ps (shift and capture, SS, 3 endpoints at the core synchronizers' first stages) (T25). Setup -182 ps (func, SS, 156 endpoints into the partial store's write data, TNS -8.96 ns); hold -62 ps (func, SS, 13 scan hops behind the cloned gate's registers), -86 ps (shift and capture, SS, core synchronizers) and -2.9 ps at tdo (T26b). Setup -156 ps (func and bist, SS, 359 endpoints from the read staging's word select into the staged K/V words, TNS -26.05 ns); hold passes at SS and TT in every mode, -4.8 ps at FF on 7 endpoints (T27) | T16 sign-off; T24c sign-off; T25 sign-off: **missed**; T26b sign-off (release 1.0); T27 sign-off: **missed** | 27408db; aa20fa6; ece324c; 3d8ff6f; 7d09a26 |
 | SLVT share | at most 28% of cells | 10.6% (partition, placed) | P2 | 4ac5965 |
 | partition utilization | 54% | 55.7% routed (53.0% placed) | P6 | 5fc7a09 |
 | channels between partitions | at most 10 um | 8.1 um | T8 | 5fc7a09, flow 3ec00e1 |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | P5, T16 | d77e3c6; 27408db |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.785% VDD, 0.788% VSS (5.5 mV of 0.7 V) at the PV accumulator macro | P8, P9; I2 | 5fc7a09; 5dd7697 |
-| static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS; flat 1.51% VDD and 1.36% VSS, pass (`make flat-ir`, maps from `make ir-maps`). On the four-set grid (T26b): top VDD 3.01% at partition 3: **missed**; VSS not measured (the bump list has a VSS source on no VSS wire); flat IR not measured on T26b (it needs both rails) | T16 sign-off with P9; T26b sign-off (release 1.0) | 27408db; 3d8ff6f |
-| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds and 0 detailed-route violations after nine passes (T24c) and after 14 passes (T25); sign-off routing, DRC and LVS pass (T24c, T25); 0 violations after 12 passes, the clone's clock connected before the detailed route, sign-off routing, DRC and LVS pass (T26b) | T16; T22; T24c; T25; T26b | flow b07f507; 16a90c6; aa20fa6; ece324c; 7ebaeec |
+| static IR drop, top and flat | 1.4% top, 2.4% flat | top 1.51% VDD at the block-table macros: **missed**; 1.36% VSS; flat 1.51% VDD and 1.36% VSS, pass (`make flat-ir`, maps from `make ir-maps`). On the four-set grid (T26b): top VDD 3.01% at partition 3: **missed**; VSS not measured (the bump list has a VSS source on no VSS wire); flat IR not measured on T26b (it needs both rails). With both straps of every set (T27): top VDD 3.02% and VSS 2.88%, each at one partition's node, where sign-off puts that partition's power; the top's own cells at most 1.19% and 1.06%; flat 3.80% VDD and 3.67% VSS (`make flat-ir`): **missed** | T16 sign-off with P9; T26b sign-off (release 1.0); T27 sign-off with P11 | 27408db; 3d8ff6f; 7d09a26 |
+| top routing | M7 and below, no violation | 0 violations after 8 detailed-route passes (44,136 after the first), on M2 to M7; global route without overflow (T16). The make rebuild's global route: 16,430 tracks of overflow after 15 rounds (T22), none after 17 rounds and 0 detailed-route violations after nine passes (T24c) and after 14 passes (T25); sign-off routing, DRC and LVS pass (T24c, T25); 0 violations after 12 passes, the clone's clock connected before the detailed route, sign-off routing, DRC and LVS pass (T26b); global route without overflow after 17 rounds, 0 violations after ten passes, sign-off routing, DRC and LVS pass (T27) | T16; T22; T24c; T25; T26b; T27 | flow b07f507; 16a90c6; aa20fa6; ece324c; 7ebaeec; 7d09a26 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 27 of 30 and 17 of 20; partition 25 of 30, the five survivors change no port, 25 and 32 proved equivalent: **missed** | M2, M3, M4 | 6efd1f0; 95a3812; 5dd7697 |
-| top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins (T16). Port skew passes; clock slew 116.3 ps (T24c) and 119.2 ps (T25) at TT on 12 read staging register clock pins, the worst 116.5 um from its leaf buffer: **missed**. Port skew passes; clock slew 110.0 ps at TT on 16 read staging register clock pins (T26b): **missed** | T16 sign-off; T24c and T25 sign-off; T26b sign-off | 27408db; aa20fa6; ece324c; 3d8ff6f |
-| flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained (T16). Setup -137 ps and hold -6.8 ps (func) and -84.7 ps (shift, capture), equal to sign-off's, and 28 endpoints unconstrained behind the clone without a clock in every session (T25): **missed**. On T26b the slow sessions fail on slack alone (func setup -181.6 ps, hold -61.9 ps; bist setup -56.5 ps; shift and capture hold -86.3 ps) with no endpoint unconstrained; the fast sessions had not ended when this was written | T16 with P9; T25 with P11 (`make flat-timing`); T26b with P11 | 6025a85; ece324c; 3d8ff6f |
-| four-state run, no unknown control output after reset | pass | pass on the RTL, the partition's final netlist and the routed top with the partition (T16, and T25 again); T26b again | CI; P9; T16, T25 (`make xcheck-partition`, `xcheck-slice`); T26b | 5dd7697; 27408db; ece324c; 3d8ff6f |
+| top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | 63 ps at SS (153 of 1,302 over), 66 ps at FF; clock slew 125 ps at TT on 10 pins (T16). Port skew passes; clock slew 116.3 ps (T24c) and 119.2 ps (T25) at TT on 12 read staging register clock pins, the worst 116.5 um from its leaf buffer: **missed**. Port skew passes; clock slew 110.0 ps at TT on 16 read staging register clock pins (T26b): **missed**. Port skew passes; clock slew 67.1 ps at TT on one pin (T27): **missed** | T16 sign-off; T24c and T25 sign-off; T26b sign-off; T27 sign-off | 27408db; aa20fa6; ece324c; 3d8ff6f; 7d09a26 |
+| flat timing, every corner and mode | no violation | setup -362 ps and hold -171 ps as in sign-off; shift hold -33 ps at the core synchronizers; no endpoint unconstrained (T16). Setup -137 ps and hold -6.8 ps (func) and -84.7 ps (shift, capture), equal to sign-off's, and 28 endpoints unconstrained behind the clone without a clock in every session (T25): **missed**. On T26b the slow sessions fail on slack alone (func setup -181.6 ps, hold -61.9 ps; bist setup -56.5 ps; shift and capture hold -86.3 ps) with no endpoint unconstrained; the fast sessions had not ended when this was written. On T27: slow func and bist fail setup (-156.1 ps), slow shift and capture and fast shift pass, fast func, capture and bist fail hold (-16.2 ps inside partition 2), no endpoint unconstrained | T16 with P9; T25 with P11 (`make flat-timing`); T26b with P11; T27 with P11 | 6025a85; ece324c; 3d8ff6f; 7d09a26 |
+| four-state run, no unknown control output after reset | pass | pass on the RTL, the partition's final netlist and the routed top with the partition (T16, and T25 again); T26b and T27 again | CI; P9; T16, T25 (`make xcheck-partition`, `xcheck-slice`); T26b; T27 | 5dd7697; 27408db; ece324c; 3d8ff6f; 7d09a26 |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | P5, CI | d77e3c6; 9c573c5 |
-| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 (31,908 flops, longest 1,995) on the routed top (T16); 15 of 16 on T25, chain 7 failing at the seven registers behind the clone without a clock (`make scan-sim-slice`); 16 of 16 on T26b, the clone now clocked, and the partition 8 of 8 again | P9, T16, T25; T26b | 5dd7697; 27408db; ece324c; 3d8ff6f |
+| scan shift | every chain shifts and loads in order | partition 8 of 8 on its final netlist; slice 16 of 16 (31,908 flops, longest 1,995) on the routed top (T16); 15 of 16 on T25, chain 7 failing at the seven registers behind the clone without a clock (`make scan-sim-slice`); 16 of 16 on T26b, the clone now clocked, and the partition 8 of 8 again; 16 of 16 on T27 | P9, T16, T25; T26b; T27 | 5dd7697; 27408db; ece324c; 3d8ff6f; 7d09a26 |
 
 ## Use
 
@@ -144,40 +144,44 @@ databases, P11's partition and T26b's top, with the open items below.
 
 ## Open
 
-- Top timing (T26b, release 1.0). Setup misses by 182 ps at SS on 156
-  paths (TNS -8.96 ns) from the merge intake's write request into the
-  partial store's write data. The placement repair strings that net's
-  buffer tree along its loads (ten BUFx16f in a row, record T26); trial
-  GT1, which builds the 46 deepest such trees again by gain, reads -68 ps at
-  its global route against T26's -130 ps, but has not been routed in detail
-  and is not on main. Functional hold misses by 62 ps on the scan hops
-  behind the cloned clock gate's seven registers, which no hold repair saw
-  with a clock; in shift and capture hold misses by 86 ps at the core
-  synchronizers' first stages and by 2.9 ps at `tdo`.
-- The placement repair's gate cloning is still on. The detailed route's
-  hook now gives the clone its clock, which fixed equiv, rtl, structure,
-  crossings, constrained, gate-level simulation and scan chain 7; leaving
-  gate cloning out of the placement repair needs a rebuild from placement.
-- Top slew: 468 pins over 0.32 ns at SS (worst 0.519 ns), and the read
-  staging clock gates' SE pins at up to 0.425 ns at TT and FF (scan_en,
-  which the functional constraints hold at 0, so the flow's repair leaves
-  it). Clock slew is 110.0 ps at TT on 16 read staging register clock pins
-  against 60 ps; port skew passes.
-- Top IR, first measured on the four-set grid: VDD 3.01% (21.1 mV at
-  partition 3) against 1.4%. The VSS run stops with an error because one
-  VSS source in the bump list lies on no VSS wire, so the bump list no
-  longer matches the strap sets; that is the project's configuration, not a
-  fault of the command.
+Figures are run T27's sign-off with P11's partition unless named otherwise.
+
+- Top setup misses by 156 ps at SS in func and bist on 359 endpoints (TNS
+  -26.05 ns), from the read staging's word select (`read_sel[0]`) into the
+  staged K/V words. The gain-built trees took the merge intake's write
+  request off the worst path (T26b: -182 ps there), and `read_sel` is the
+  next high-fanout net in line.
+- Top hold misses by 4.8 ps at FF on 7 endpoints, from the scheduler's
+  chain stage into partition 2's `split_blocks` port; flat timing puts the
+  same paths at -16.2 ps inside the partition. At SS and TT hold passes in
+  every mode, tdo and the core synchronizers included.
+- Top slew: 278 pins over 0.32 ns at SS (worst 0.496 ns), 193 at TT and
+  213 at FF. The extraction gives about 1.3 times the flow's estimate of
+  wire capacitance, and up to 2.7 times on long nets of weak drivers (scan
+  flops and hold buffers), so the flow's 20% margin at the global route
+  does not cover them (record T27).
+- Clock slew is 67.1 ps at TT on one read staging register clock pin
+  against 60 ps (T26b: 110.0 ps on 16); port skew passes.
+- Top IR: VDD 3.02% and VSS 2.88% against 1.4%, each at the one node per
+  partition where sign-off puts that partition's own power into the top's
+  grid (the maps in `runs/` show four points). The top's own cells and
+  SRAMs see at most 1.19% (VDD) and 1.06% (VSS). Flat IR is 3.80% and
+  3.67% against 2.4%, because it adds the partition's own drop to the top's
+  at that node.
 - The partition is open on mutants alone (25 of 30): no port sees the five
   survivors, 25 and 32 are proved equivalent by the project's own proofs
   and 11, 18 and 24 stay undecided (run M4). At the release bars its run
   fails on that item, so the top's levels check stays open too.
-- Flat timing on T26b: the four slow sessions fail on slack alone, as sign-off, with no endpoint unconstrained; the fast sessions had not ended when this was written. Flat IR and the IR maps need sign-off's IR output of both rails, and the top's VSS run stopped.
-- signoff's lef check stops on this kit (a `tool:` row, tried again this
-  session with signoff 1.6d: the same error); the project's own abstract
-  check stands in and fails on 19 partition ports (label placement and one
-  unread port). `make handoff` has not run on T26b, so the top's abstract
-  has not been checked.
+- Flat timing on T27: the slow sessions fail func and bist on setup
+  (-156.1 ps) and pass shift and capture; the fast sessions pass shift and
+  fail func, capture and bist on hold (-16.2 ps, above).
+- signoff's lef check stops on this kit (a `tool:` row); the project's own
+  abstract check stands in. It passes size and metal cover at both levels
+  and fails pins on 19 partition ports and on 154 top ports (T27), the
+  top's being its AHB, scan and TAP ports. On the partition the GDS label sits at the port's
+  centre, on the pin purpose, 18 nm short of where the router's wire
+  begins, so the label lies on no drawn metal; the top's report reads the
+  same way, but it was not traced further.
 - A timing ECO on the routed top (`make slice-eco`) did not converge in
   detailed routing (record T25), and a clock connection on the routed
   database stopped the router with DRT-1231 (record T26). Routed-database
