@@ -432,9 +432,11 @@ runs have settled the row or left it open.
 
        Status: the lockup latches are in the stitching script, and the test
        clock balance brings the fabric and TCK registers to 5.7 ps before the
-       core mean in T15. Hold in ``shift`` and ``capture`` has not been timed
-       on a trunk top (T8, with the tree builder: -1.04 ns from
-       ``ahb_hwdata``).
+       core mean in T15. Sign-off of T26b timed shift and capture on the
+       trunk top and found -86 ps at the core synchronizers, where the TAP's
+       and the AHB slave's registers launch about 0.18 ns before the core
+       registers (S29). In T27 hold passes in shift and capture at SS and
+       TT, and all 16 chains shift in the scan simulation.
      - hold check in shift and capture, scan shift simulation
    * - S27
      - In test_mode the TAP runs on ``core_clk`` while its ports keep half
@@ -448,4 +450,29 @@ runs have settled the row or left it open.
        TAP ports take half of the 10 ns period, counted from the TAP
        registers' own mean through the test clock muxes (interface note, Port
        budgets). Not yet timed by sign-off on a trunk top.
+     - slack check in shift and capture
+   * - S28
+     - pdngen leaves out a strap that stands 1.5 um from another set's strap
+       of the other net, without a message.
+     - major
+     - The four M8 and M9 strap sets stand 6.25 um apart (offsets 5.0,
+       11.25, 17.5 and 23.75 um) and the bump list follows them.
+
+       Status: fixed in T27. Up to T26b the VSS straps of the sets at 10.5
+       and 23.0 um were missing, so VSS had half of VDD's straps and the IR
+       check stopped on a VSS source on no wire. T27 has 133 straps of each
+       net on M9, and its VSS drop is measured (2.88%).
+     - ir check, the strap count in record T27
+   * - S29
+     - In shift and capture the crossings from the TAP and the AHB slave
+       into ``core_clk`` are timed on one clock, but the flow's mode holds
+       ``test_mode`` at 0, so no hold repair sees them.
+     - major
+     - At the global route ``test_mode`` is set to 1 for one step, and every
+       register input under 30 ps of hold only in that state gets BUFx2 at
+       its input; tdo gets two BUFx2 before its port.
+
+       Status: fixed in T27 (114 buffers at 61 inputs, the synchronizers
+       from -68.0 and -60.2 ps to +40.7 and +35.6 ps at the estimate).
+       Sign-off passes hold in shift and capture at SS and TT.
      - slack check in shift and capture

@@ -685,6 +685,7 @@ Three more steps run at the global route from run T27 (record T27):
   from the TAP and the AHB slave into ``core_clk``, which the test clock
   muxes put on one clock in shift and capture. tdo gets two BUFx2 before
   its port for its output hold in those modes.
+
 ``fabric_clk`` and ``tck`` enter on the west edge with their
 interfaces and drive small trees in the control end.
 

@@ -1,5 +1,5 @@
 T27: the top rebuilt from the floorplan with the VSS straps, gain-built trees and the test modes' hold
-====================================================================================================
+======================================================================================================
 
 Run T26b's sign-off (release 1.0) left the top open on ir, slack, clocks,
 electrical, levels and record. This record gives what was read on T26b's
