@@ -83,19 +83,20 @@ Clocks
      - Expected of the chip
    * - ``core_clk``
      - 900 MHz, 100 MHz in shift
-     - top registers at a median of 792 ps after the pin at the placement
-       estimate (run T15). The partitions' registers are balanced to the
-       same mean: each partition clock pin leads it by 378.8 ps, the
-       partition's own insertion delay (run P6's views)
+     - mean arrival at the top's registers 773 ps (SS), 578 ps (TT) and
+       466 ps (FF) after the pin in func, sign-off of run T27. The
+       partitions' registers are balanced to the same mean: each partition
+       clock pin leads it by 378.8 ps, the partition's own insertion delay
+       (run P6's views)
      - the tensor engine's and the router's port registers at the slice's
        mean arrival
    * - ``fabric_clk``
      - 450 MHz
-     - not measured yet
+     - 226 ps (SS), 160 ps (TT), 124 ps (FF), run T27
      - the AHB bus's own clock, in the bus's phase
    * - ``tck``
      - 25 MHz
-     - not measured yet
+     - 212 ps (SS), 149 ps (TT), 115 ps (FF), run T27
      - the chip's TAP clock
 
 The north and south budgets (445 and 500 ps) count from the mean clock
@@ -104,9 +105,11 @@ slice's ``core_clk`` insertion delay from its Liberty model and balances the
 neighbours' port registers against it. Any skew that the chip leaves between
 them comes out of the 30 ps setup and 8 ps hold uncertainty that both sides
 already carry. Inside the slice the port registers must stay within 55.6 ps
-(5% of the period) of the mean. The final insertion delays will come from
-the Liberty model of a routed top, which the current scripts have not made
-yet. The AHB and TAP budgets count from the mean arrival of their own
+(5% of the period) of the mean, which sign-off of run T27 confirms. The
+insertion delays above are sign-off's mean arrivals at each clock's
+registers. The top's Liberty models in the hand-off views, written from
+T27's extraction, carry their own clock tree path arcs, which were not
+compared with these figures. The AHB and TAP budgets count from the mean arrival of their own
 registers in the same way.
 
 ``fabric_clk`` and ``tck`` are asynchronous to ``core_clk`` and are not

@@ -140,11 +140,14 @@ four-state run passes on both, the gate-level BIST passes all 31 macros in
 
 The top's release run cannot end better than SIGNOFF FAIL, since the release
 bars allow no open item. Neither level is signed off. The release goes ahead from the best routed
-databases, P11's partition and T26b's top, with the open items below.
+databases, P11's partition and T26b's top. The top was rebuilt after the
+release (run T27, below); no release has been cut from it, and the open
+items below are T27's.
 
 ## Open
 
-Figures are run T27's sign-off with P11's partition unless named otherwise.
+Figures are run T27's sign-off (flow commit 7d09a26) with P11's partition
+unless named otherwise.
 
 - Top setup misses by 156 ps at SS in func and bist on 359 endpoints (TNS
   -26.05 ns), from the read staging's word select (`read_sel[0]`) into the
@@ -181,7 +184,11 @@ Figures are run T27's sign-off with P11's partition unless named otherwise.
   top's being its AHB, scan and TAP ports. On the partition the GDS label sits at the port's
   centre, on the pin purpose, 18 nm short of where the router's wire
   begins, so the label lies on no drawn metal; the top's report reads the
-  same way, but it was not traced further.
+  same way, but it was not traced further. On T27 the top's views were
+  written by running the commands of `make slice-handoff` one by one,
+  because the target first rewrites the partition's views, which the top's
+  sign-off run was reading; `make handoff` from a clean checkout has not
+  been run.
 - A timing ECO on the routed top (`make slice-eco`) did not converge in
   detailed routing (record T25), and a clock connection on the routed
   database stopped the router with DRT-1231 (record T26). Routed-database
