@@ -260,6 +260,10 @@ set hold_buffers 0
 set hold_pins 0
 foreach pin $partition_inputs {
   if {[llength [get_nets -quiet -of_objects $pin]] == 0} continue
+  # Clock pins are left alone: run E1, at the commit that did not yet skip them, put a
+  # BUFx2 before partitions 0 and 2's core_clk.
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
   set name [get_full_name $pin]
   set start [get_property $pin slack_min]
   if {$start eq "" || $start eq "INF" || $start >= 45.0} continue
