@@ -5,7 +5,8 @@ Design review
 The plan was checked by working concrete cases through it. Every fault below
 was shown with a failing case, and the plan was fixed at the cause with no
 requirement eased. Rows R and m are from the first round, rows S1 to S19
-from the second and rows S20 to S27 from the review of the clock trunk plan.
+from the second, rows S20 to S27 from the review of the clock trunk plan
+and rows S28 to S31 from the runs after it.
 The last column names the bench run (``+test=...``) or sign-off item that
 covers the fix. A status closes the fix column where the scripts or later
 runs have settled the row or left it open.
@@ -476,3 +477,35 @@ runs have settled the row or left it open.
        from -68.0 and -60.2 ps to +40.7 and +35.6 ps at the estimate).
        Sign-off passes hold in shift and capture at SS and TT.
      - slack check in shift and capture
+   * - S30
+     - The repairs after the placement's gain step string a high-fanout
+       register tree out again: on run T27 ``u_read_staging.read_sel[0]``
+       reached its 1,028 loads through twelve buffers in a row, 0.91 ns of
+       the 1.111 ns period, and 206 of the 278 slew misses at SS sat on such
+       trees' wires.
+     - major
+     - The timing ECO at the global route (``make slice-eco``) takes every
+       register tree of 64 or more loads behind 4 or more buffers in a row
+       out and builds it again from its loads' places, with one buffer
+       beside the register (record E1).
+
+       Status: in run E1; its sign-off figures are in record E1.
+     - slack and electrical checks
+   * - S31
+     - The port budgets count from the register clock pin at the mean
+       arrival, which the constraints pick when they are read. Read in a
+       session without wires they picked ``u_read_staging.read_sel[3]``'s
+       clock pin, 364 ps at FF against a mean of about 585 ps on T27's global
+       route database, and a hold repair then went after 744 port inputs
+       that sign-off passes.
+     - major
+     - The ECO picks the pins in a session of its own on the placement
+       estimate and writes the constraints out with them
+       (``flow/eco_sdc.tcl``).
+
+       Status: open for the flow's own stages. They keep the pins that the
+       clock tree step picked when it read the constraints before its
+       placement estimate (``u_scheduler.u_chain.stage_data[0][22]`` for
+       ``core_clk`` in T27's 5_1_grt.sdc); how far that pin's arrival lies
+       from the mean was not measured.
+     - slack check at the ports
