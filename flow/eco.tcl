@@ -288,6 +288,17 @@ check_placement -verbose
 global_route -congestion_iterations 40 -congestion_report_iter_step 5 -verbose \
   -congestion_report_file $::env(ECO_OUT)/eco_congestion_final.rpt
 estimate_parasitics -global_routing
+eco_report "after the last global route"
+# That route moves the parasitics: in run E1, which stopped here, setup went from 0.0 ps
+# after the repair to -78.6 ps and hold from +19.7 ps to -12.1 ps. So timing is repaired
+# once more on it, and the nets that this changes are routed again incrementally.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -skip_gate_cloning
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/eco_congestion_last.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
 eco_report "after the ECO"
 
 # RESULT
