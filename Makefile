@@ -7,9 +7,10 @@ STAGES      = flow/stamps.sh $(1) && NUM_CORES=$(NUM_CORES) flow/orfs.sh $(1) $(
 RESULTS     := build/flow/results/asap7
 PART        := $(RESULTS)/attn_partition/base
 SLICE       := $(RESULTS)/attn_slice/base
-# The top's final database. The timing ECO (make slice-eco, the flow's eco variant) is
-# not part of the rebuild: its one run on T25 did not converge in detailed routing.
-SLICE_FINAL := $(SLICE)
+# The top's final database is the timing ECO's (make slice-eco, the flow's eco variant),
+# which takes the rebuild's global route database and routes it again (record E1).
+SLICE_ECO   := $(RESULTS)/attn_slice/eco
+SLICE_FINAL := $(SLICE_ECO)
 # ORFS merges the GDS again on every call (its klayout check is a phony prerequisite),
 # and a merged GDS carries the time it was written, so sign-off would see a new GDS
 # after each make. The flow stops at the final report, and the GDS is merged only when
@@ -19,7 +20,7 @@ RTL         := $(shell python3 -c "import json;print(' '.join(json.load(open('de
 MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
-        partition-place partition partition-views slice-synth slice-place slice slice-eco \
+        partition-place partition partition-views slice-synth slice-place slice slice-grt slice-eco \
         early floorplan-check flat-timing flat-verdicts flat-timing-selftest flat-ir ir-maps scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
         xcheck-partition xcheck-slice xcheck-selftest \
         gate-bist gate-bist-selftest slice-views handoff partition-handoff slice-handoff handoff-selftest \
@@ -101,15 +102,21 @@ slice: partition-views
 	$(call STAGES,attn_slice,$(call FINISH,attn_slice))
 	$(MAKE) --no-print-directory $(SLICE)/6_final.gds
 
-# The timing ECO stage on the routed top (flow/eco.sh), into the eco variant.
-slice-eco: slice
+# The rebuild up to its global route, which the timing ECO takes.
+slice-grt: partition-views
+	$(call STAGES,attn_slice,$(CURDIR)/$(SLICE)/5_1_grt.odb)
+
+# The timing ECO stage on the top's global route database (flow/eco.sh), into the eco
+# variant: the top's final database. The base variant's own detailed route (make slice)
+# is not needed for it.
+slice-eco: slice-grt
 	NUM_CORES=$(NUM_CORES) flow/eco.sh attn_slice
 
 $(RESULTS)/%/base/6_final.gds: $(RESULTS)/%/base/6_final.def
 	NUM_CORES=$(NUM_CORES) flow/orfs.sh $* do-gds
 
-slice-views: slice
-	bash flow/views.sh attn_slice
+slice-views: slice-eco
+	FLOW_VARIANT=eco bash flow/views.sh attn_slice
 
 # HAND-OFF
 # Each level's views in build/handoff/LEVEL, then signoff's lef check and our own checks.
@@ -123,7 +130,7 @@ partition-handoff: partition-views
 	bash flow/check_handoff.sh attn_partition build/handoff/attn_partition $(PART)/6_final.gds
 
 slice-handoff: slice-views
-	NUM_CORES=$(NUM_CORES) bash flow/handoff.sh attn_slice
+	FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) bash flow/handoff.sh attn_slice
 	signoff run signoff/attn_slice_abstract.toml --only lef -j $(SIGNOFF_J) --out build/so/abstract_slice
 	bash flow/check_handoff.sh attn_slice build/handoff/attn_slice $(PART)/6_final.gds
 
@@ -298,8 +305,8 @@ ir-maps:
 signoff-partition: partition
 	signoff run signoff/attn_partition.toml -j $(SIGNOFF_J) --out build/so/attn_partition
 
-signoff-slice: slice
-	signoff run signoff/attn_slice.toml -j $(SIGNOFF_J) --out build/so/attn_slice
+signoff-slice: slice-eco
+	signoff run signoff/attn_slice.toml -D variant=eco -j $(SIGNOFF_J) --out build/so/attn_slice
 
 clean:
 	rm -rf build/*

@@ -689,43 +689,53 @@ Three more steps run at the global route from run T27 (record T27):
 ``fabric_clk`` and ``tck`` enter on the west edge with their
 interfaces and drive small trees in the control end.
 
-Timing ECO on the routed top
-----------------------------
+Timing ECO at the global route
+------------------------------
 
-A scripted ECO stage on the top's routed database (``make slice-eco``:
-``flow/eco.sh`` with ``flow/eco.tcl``, into the flow's ``eco`` variant)
-repairs what the flow's own repair cannot see: the test modes, sign-off's
-slew limit and the clock leaves. It is not part of the rebuild, and the
-top's final database is still the flow's own 6_final: its one run, on T25,
-did not converge in detailed routing (record T25). It reads the flow's own
-extraction of the routed top (6_final.spef) for every corner, in two
-sessions, because the AHB and TAP port delays count from a different clock
-in the test modes and OpenSTA cannot replace a delay with a reference pin:
+A scripted ECO stage (``make slice-eco``: ``flow/eco.sh`` with
+``flow/eco_sdc.tcl`` and ``flow/eco.tcl``, into the flow's ``eco``
+variant) takes the top's global route database (the base variant's
+5_1_grt.odb) and writes the eco variant's 5_1_grt.odb and route.guide; the
+stock detailed route, fill, final report and GDS steps then make that
+variant's 6_final. It starts from the global route because the detailed
+router has no incremental mode: on the routed database (run T25's ECO,
+record T25) it took up every net again from its first pass with the kept
+wires in its way and did not converge. So the stage pays for one full
+detailed route and starts it as the flow does. Both corners are loaded, and
+the functional mode's constraints are read:
 
-1. Shift. Hold repair under the shift constraints with a 10 ps margin. The
-   test clock muxes put the fabric and TAP registers on core_clk in shift
-   and capture, so the core synchronizers' first stages are timed for hold
-   there (run T24c: -85 ps). The buffers it adds are held untouched in the
-   second session.
-2. Functional mode. A clock leaf whose driver is more than 60 um from one of
-   its register clock pins gets a BUFx4 at the centre of its far pins (run
-   T24c: 116 ps of clock slew at TT on a register 113 um from its leaf
-   buffer, against 60 ps). Then slew and capacitance repair to 270 ps (the
-   limit is 320 ps; the nets that repair changes are seen without their
-   wires), setup repair with a 5 ps margin and hold repair with a 10 ps
-   margin, with gate cloning left out.
+1. Constraints. A first session reads them on the placement estimate and
+   writes them out with the port budgets' reference pins that
+   ``at_mean_arrival`` chose. Read without wires, it chose a pin about
+   220 ps early at FF, and a hold repair then went after 744 port inputs
+   that sign-off passes (record E1).
+2. Trees. Every register output whose tree has at least 64 loads behind at
+   least 4 buffers in a row (ports aside, at most 4,096 loads) loses its
+   buffers and gets a tree built from its loads' places: groups of up to 16
+   loads, each driven by a BUFx12f at its centre, then groups of up to 6 of
+   those under a BUFx16f, until at most 6 are left, which one BUFx16f
+   beside the register drives. The choice is by structure, since the
+   placement estimate did not show the setup miss: the placement's gain
+   trees had been strung out again by the later repairs, and run T27's
+   setup miss (-156 ps) came through twelve buffers in a row below
+   ``u_read_staging.read_sel[0]`` (design review S30).
+3. Clock leaves whose register clock pins see more than 55 ps at SS in the
+   placement estimate are sized up one step (run T27: 67.1 ps at TT on one
+   pin, 80.7 ps at SS).
+4. The whole top is routed globally with the flow's settings, then slew and
+   capacitance are repaired to 65% of the limit, and setup and hold with the
+   flow's margins (20 and 25 ps), gate cloning left out.
+5. Each partition input other than the clock under 45 ps of hold at FF
+   gets BUFx2 cells at the pin while its setup slack stays over 40 ps: run
+   T27's sign-off missed hold by 4.8 ps at partition 2's ``split_blocks``
+   where the flow had kept 25 ps, and flat timing put the partition's
+   registers behind that port 11 ps lower still.
+6. A last full global route gives every net its guides. Setup and hold are
+   repaired once more on it, and the nets that this changes are routed
+   again incrementally.
 
-Legalization moves only new and resized cells. The changed cells' nets and
-those of every cell that touches a changed cell lose their wires, and the
-global router routes them again. If the detailed router names a pin
-without an access point (DRT-1231), the nets of that cell and of its
-neighbours lose their wires too, and it runs again in the same session, up
-to four times. In the one run (T25's ECO) the first detailed route stopped
-so at two pins beside changed cells; the second took up the whole top from
-its first pass, kept wires included, and did not converge (69,740
-violations after the first pass against the full route's 44,264, and still
-23,459 after the fourth, when it was stopped). The stage reruns when the
-content of one of its inputs changes.
+The stage reruns when the content of one of its inputs changes. Run E1
+(record E1) is its run on T27.
 
 Every register group with an enable sits behind a ``clock_gate`` (an ICGx1
 cell) whose test enable is ``scan_en``: query and partial buses, staging

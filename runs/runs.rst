@@ -511,6 +511,16 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - none after 17 rounds
      - detailed route: 0 violations after ten passes (51,369 after the first), 98 min at 12 threads, 36.3 GB
      - sign-off (``signoff run --record``): SIGNOFF FAIL, 24 passed (routing, DRC and LVS among them), failed only record, on its pending row for the missing figures that the run itself wrote (row removed); open: ir, slack, clocks, electrical, levels; scan shift 16 of 16, four-state run and gate-level BIST (5,363 cycles) pass; IR VDD 3.02%, VSS 2.88% at the partitions' nodes
+   * - E1
+     - top
+     - RTL of run L2, flow d61aaca
+     - ``NUM_CORES=14 flow/eco.sh attn_slice`` (``make slice-eco``) on T27's global route database: 32 register trees built again, one clock leaf sized up, repair on the global route, a last global route and repair, then the stock detailed route, fill, report and GDS in the ``eco`` variant (record E1)
+     - 0.0 in the ECO's own view after its last repair (-68.1 on the last global route before that repair); sign-off below
+     - 0.0 in the ECO's own view
+     - +25.0 ps in the ECO's own view
+     - none, in both full global routes
+     - detailed route: 0 violations after nine passes (45,644 after the first), 90.6 min at 14 threads, 37.0 GB
+     - sign-off (``signoff run signoff/attn_slice.toml -D variant=eco -j 14 --record``) started on the final database; no result at this commit
    * - B1
      - top bench
      - 7cf430b, then d897b9a

@@ -62,7 +62,7 @@ database with the flow's own extraction (6_final.spef) for every corner, and
 then the stock final report and GDS steps, as the flow's ``eco`` variant.
 At ed89f00 ``make slice`` ran it and sign-off read that variant; since its
 run on T25 did not converge it is ``make slice-eco``, outside the rebuild,
-and the top's final database is the base variant's. The specification (Timing ECO on the routed top) gives its steps;
+and the top's final database is the base variant's. The specification gave its steps (in the section Timing ECO on the routed top, since replaced by Timing ECO at the global route, record E1);
 below are the trials on T24c's database that shaped them, with sign-off's
 own SPEF and 3 threads.
 

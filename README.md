@@ -11,7 +11,7 @@ hardened once and placed four times in the top (`attn_slice`).
 
 ![routed partition, run P8](runs/attn_partition_route.png)
 
-![routed top, run T27 (make slice, flow 7d09a26)](runs/attn_slice_route.png)
+![routed top, run E1 (make slice-eco on T27, flow d61aaca)](runs/attn_slice_route.png)
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. The partition is routed to
@@ -30,7 +30,11 @@ item is the pending row for the top's missing record figures, which that
 run wrote, so the row is removed. Hold now passes at SS and TT in every
 mode and misses by 4.8 ps at FF on 7 endpoints, and setup misses by 156 ps
 at SS. Open are slack, slew, clock slew (67 ps against 60), IR and the
-levels check. Figures come from the runs and commits named below.
+levels check. A timing ECO at T27's global route (run E1, record E1, flow
+d61aaca) builds the high-fanout register trees again from their loads'
+places and repairs on the global route; its detailed route ends with no
+violation, and it is now the top's final database (`make slice-eco`).
+Its sign-off run had not ended at this commit, so the open items below are still T27's. Figures come from the runs and commits named below.
 
 ## Targets and measured results
 
@@ -74,8 +78,8 @@ SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make test` | the CI set: lock, design, bench, mutants and coverage through `signoff`, the FP and partition unit benches, the four-state Icarus runs of the top and the partition on the RTL, the partition through placement, `signoff --early` on both levels, the floorplan check and the scan shift simulation of the placed partition |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make partition`, `make slice` | the ORFS flow of each level |
-| `make slice-eco` | the timing ECO stage on the top's routed database (`flow/eco.sh`) into the flow's `eco` variant; not part of the rebuild, since its one run did not converge in detailed routing (record T25) |
-| `make signoff` | both levels to GDS and the full `signoff` run of each |
+| `make slice-eco` | the timing ECO stage (`flow/eco.sh`) on the top's global route database (`make slice-grt`), then the stock detailed route, fill, report and GDS, into the flow's `eco` variant: the top's final database (record E1) |
+| `make signoff` | both levels to GDS (the top through `make slice-eco`) and the full `signoff` run of each, the top's with `-D variant=eco` |
 | `make scan-sim-partition`, `make scan-sim-slice` | scan shift simulation of each level's final netlist (`PARTITION_ODB` and the other inputs can be set); `make scan-sim-selftest` shows it failing on a cut and on a swapped chain |
 | `make gate-bist` | the `+test=mbist` bench run on the flat gate-level design, the top's netlist with the partition's under all four instances (`GATE_SLICE`, `GATE_PARTITION`); `make gate-bist-selftest` shows it failing on a stuck macro read bit |
 | `make flat-timing` | flat timing of the slice in `sta` from both levels' sign-off output, one corner and mode a session (`make -j3` runs three at once); endpoints that case analysis disables, outputs without a load and clock pins that only clock timing checks are counted apart from the unconstrained ones, and only `verdict PASS` in every report passes |
@@ -189,7 +193,8 @@ unless named otherwise.
   because the target first rewrites the partition's views, which the top's
   sign-off run was reading; `make handoff` from a clean checkout has not
   been run.
-- A timing ECO on the routed top (`make slice-eco`) did not converge in
-  detailed routing (record T25), and a clock connection on the routed
-  database stopped the router with DRT-1231 (record T26). Routed-database
-  ECOs stay outside the rebuild.
+- A timing ECO on the routed top did not converge in detailed routing
+  (record T25), and a clock connection on the routed database stopped the
+  router with DRT-1231 (record T26), because the detailed router has no
+  incremental mode. The timing ECO therefore takes the global route
+  database and pays for one full detailed route (run E1, record E1).
