@@ -489,7 +489,10 @@ runs have settled the row or left it open.
        out and builds it again from its loads' places, with one buffer
        beside the register (record E1).
 
-       Status: in run E1; its sign-off figures are in record E1.
+       Status: partly fixed in run E1: setup from -156 ps on 359
+       endpoints (T27) to -90.6 ps on 54, and slew misses at SS from 278
+       to 43 pins. The worst path left runs through a gate's tree, which
+       the ECO does not build again (record E1).
      - slack and electrical checks
    * - S31
      - The port budgets count from the register clock pin at the mean

@@ -10,12 +10,13 @@ chip. The function, rates, floorplan and clocking are in the design spec
 (Markdorf-ATTN design spec), and the beats, registers and port budgets in
 the interface note (Markdorf-ATTN interface).
 
-The slice is not signed off. The latest routed top is run T27's (flow
-commit 7d09a26, after release 1.0 at commit 3d8ff6f, whose top was run
-T26b), with no route violations, and its full sign-off run is open on
-timing, slew, clock slew, IR drop and the levels check (see Known misses).
-Figures below that depend on a routed top are T27's unless another run is
-named.
+The slice is not signed off. The latest routed top is run E1's, the
+timing ECO at the global route of run T27 (flow commit d61aaca, after
+release 1.0 at commit 3d8ff6f, whose top was run T26b), with no route
+violations, and its full sign-off run is open on timing, slew, clock slew,
+IR drop and the levels check (see Known misses). Figures below that depend
+on a routed top are T27's unless another run is named; E1 keeps T27's
+floorplan, pins, clock tree and power grid.
 
 Pins
 ====
@@ -413,7 +414,8 @@ Known misses
 
 Every miss below stands in the project's pending list and is still run by
 sign-off. Each gives its best figure and the run that made it. The top's
-figures come from run T27, the top's latest rebuild.
+figures come from run E1, the timing ECO on the top's latest rebuild
+(T27).
 
 .. list-table::
    :header-rows: 1
@@ -429,39 +431,40 @@ figures come from run T27, the top's latest rebuild.
        undecided.
      - M2 to M4; P11 at release 1.0
    * - top slack
-     - Setup -156 ps at SS in func and bist on 359 paths from the read
-       staging's word select into the staged K/V words. Hold passes at SS
-       and TT in every mode and misses by 4.8 ps at FF on 7 paths from the
-       scheduler's chain stage into partition 2's ``split_blocks`` port.
-     - T27
+     - Setup -90.6 ps at SS in func and bist on 54 paths from the read
+       staging's word select into the staged K/V words. Hold passes in func
+       and bist at every corner and misses in shift and capture by 11.1 ps
+       at FF on 6 paths from the BIST select into the partial store's write
+       data.
+     - E1
    * - top electrical
-     - Slew over 0.32 ns on 278 pins at SS (worst 0.496 ns), 193 at TT and
-       213 at FF (worst 0.426 ns).
-     - T27
+     - Slew over 0.32 ns on 43 pins at SS (worst 0.547 ns), 6 at TT and 2
+       at FF (worst 0.321 ns).
+     - E1
    * - top clocks
-     - Clock slew of 67.1 ps at TT on one read staging register clock pin
+     - Clock slew of 66.5 ps at TT on two read staging register clock pins
        against 60 ps. Every port skew item passes.
-     - T27
+     - E1
    * - top IR drop
      - VDD 3.02% and VSS 2.88% against the top's 1.4%, each at the node
-       where sign-off puts a partition's own power into the top's grid. The
-       top's own cells and SRAMs see at most 1.19% and 1.06%. Flat IR is
-       3.80% and 3.67% against 2.4%.
-     - T27
+       where sign-off puts a partition's own power into the top's grid,
+       along the partition's centre column. The top's own cells and SRAMs
+       see at most 1.19% and 1.06% (T27). Flat IR is 3.80% and 3.67% against
+       2.4% (E1).
+     - T27, E1
    * - top levels
      - No partition run that passes has judged the GDS that the top
        merges. The partition's run is open on mutants.
      - P11, T27
    * - top record
-     - None now: T27's run wrote the top's figures with ``--record``. Its
-       verdict was FAIL on the pending row for the missing figures, which
-       is removed.
-     - T27
+     - None: E1's run wrote the top's figures with ``--record``, and its
+       verdict is OPEN.
+     - E1
    * - flat timing
-     - Func and bist fail setup at SS (-156.1 ps), func, capture and bist
-       fail hold at FF (-16.2 ps inside partition 2); shift passes at both
-       corners and capture at SS. No endpoint is unconstrained.
-     - T27 with P11
+     - Func and bist fail setup at SS (-90.6 ps), shift and capture fail
+       hold at FF (-11.1 ps at the partial store); shift and capture pass
+       at SS and func and bist at FF. No endpoint is unconstrained.
+     - E1 with P11
    * - abstract check
      - Sign-off's lef check cannot run on this kit. The project's own
        abstract check fails on 19 partition ports (labels off the drawn

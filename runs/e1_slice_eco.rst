@@ -167,8 +167,88 @@ Sign-off
 --------
 
 ``signoff run signoff/attn_slice.toml -D variant=eco -j 14 --out
-build/so/attn_slice --record`` was started on E1's final database at 04:18
-(``make signoff-slice``'s command at this commit; make itself was not
-called). It had not ended when this record was written; its result is not
-part of this record yet. The project's own four-state run and scan shift
-simulation were started beside it on E1's database.
+build/so/attn_slice --record`` on E1's final database (``make
+signoff-slice``'s command at this commit; make itself was not called),
+4,036 s::
+
+    PASS  lock, size, design, structure, bench, placement, crossings, coverage,
+          equiv, gatesim, grid, mutants, power, macros, rtl, parasitics, corners,
+          lvs, exceptions, constrained, sdc, drc, routing, goals
+    OPEN  slack        setup/func/SS: -0.090591 ns, u_read_staging.word[0][0] to
+                       u_read_staging.kv_data[56]; 54 of 33837 endpoints miss, by 1.39 ns in all
+                       setup/bist/SS: -0.090591 ns, 36 endpoints, 1.059 ns in all
+                       hold/shift and capture/FF: -0.011115 ns, u_bist_ctrl.bist_active to
+                       u_merge_unit.u_store.macro/wd_in[66]; 6 endpoints
+                       hold/shift and capture/TT: -0.002244 ns, 1 endpoint
+    OPEN  electrical   slew/func/SS: 43 pins over, worst _072707_/B 0.547 ns; TT 6 pins
+                       (0.3572 ns), FF 2 pins (0.3213 ns)
+    OPEN  clocks       slew/TT: 66.453 ps, u_read_staging.kv_data[484] CLK; 2 of 16214 pins
+    OPEN  ir           VDD 3.0151 % at g_partition[3]; VSS 2.8811 % at g_partition[2]
+    OPEN  levels
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN attn_slice (not signed off): 24 passed; open: ir, slack, clocks,
+    electrical, levels
+
+Every failed item is on the pending list, so the verdict is OPEN (T27's was
+FAIL on its stale record row alone). Hold passes in func and bist at every
+corner (worst +4.5 ps at FF in func, the merge element's write data into the
+partial store), partition 2's ``split_blocks`` port included; the FF miss that T27
+had there is gone, though the ECO's partition input step added nothing
+(above): the path's own cells did not change, so the difference lies in the
+clocks of the rerouted top, which this record did not trace. Against T27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T27
+     - E1
+   * - setup, func, SS
+     - -156.1 ps, 359 endpoints, TNS -26.05 ns
+     - -90.6 ps, 54 endpoints, TNS -1.39 ns
+   * - hold, FF
+     - -4.8 ps on 7 endpoints, every mode
+     - passes in func and bist; -11.1 ps on 6 endpoints in shift and capture
+   * - slew over 0.32 ns, SS / TT / FF
+     - 278 / 193 / 213 pins
+     - 43 / 6 / 2 pins
+   * - clock slew, TT
+     - 67.1 ps, 1 pin
+     - 66.5 ps, 2 pins
+   * - IR, VDD / VSS
+     - 3.02% / 2.88%
+     - 3.02% / 2.88%
+   * - cell area
+     - 14,765.4 um2
+     - 15,000.8 um2
+   * - signal wire length
+     - 1,268,530 um
+     - 1,217,063 um
+   * - power (sign-off's workload)
+     - 301.6 mW
+     - 301.3 mW
+
+What the misses show:
+
+* Setup: the worst path now leaves ``word[0][0]`` through its new tree
+  (3 levels, one repair buffer on its longest wire) and then through the
+  gate ``_060741_`` (an INVx13 with 258 loads), whose old chain of two
+  BUFx24 and a BUFx16f the ECO left as it was: gate outputs have not been
+  roots since the second trial. Gate trees with the buffer beside the root,
+  which the second trial did not yet have, are the next step. After the
+  word mux the path also passes three wire buffers (190 ps) to a staged
+  word register far from its mux.
+* Hold in shift and capture: ``bist_active``'s tree was built again and now
+  reaches the store's write data mux through three buffers, 13 to 31 ps
+  each at FF. The functional
+  and BIST modes hold ``bist_active`` constant, and the ECO repairs the
+  functional mode only. The test modes need a hold step of their own in
+  the ECO, as the global route has one (``test_mode_hold``).
+* Clock slew: sizing the leaf up did not help, since the slew comes from the
+  leaf's 89 um wire to the far BUFx4. That BUFx4 needs a branch of its own.
+
+Own checks on E1 with P11's partition: the four-state run passes (``make
+xcheck-slice``), scan shift passes on all 16 chains (31,908 flops, longest
+1,995, ``make scan-sim-slice``, 616 s), and gate-level BIST passes all 31
+macros in 5,363 cycles (``make gate-bist``). Flat timing and flat IR are in
+the README and the pending list.

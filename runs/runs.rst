@@ -515,12 +515,12 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - top
      - RTL of run L2, flow d61aaca
      - ``NUM_CORES=14 flow/eco.sh attn_slice`` (``make slice-eco``) on T27's global route database: 32 register trees built again, one clock leaf sized up, repair on the global route, a last global route and repair, then the stock detailed route, fill, report and GDS in the ``eco`` variant (record E1)
-     - 0.0 in the ECO's own view after its last repair (-68.1 on the last global route before that repair); sign-off below
-     - 0.0 in the ECO's own view
-     - +25.0 ps in the ECO's own view
+     - -0.0906 (sign-off, func and bist, SS); 0.0 in the ECO's own view after its last repair
+     - -1.39 (sign-off, func, SS, 54 endpoints)
+     - passes in func and bist (worst +4.5 ps at FF); -0.0111 (shift and capture, FF, 6 endpoints from bist_active into the partial store)
      - none, in both full global routes
      - detailed route: 0 violations after nine passes (45,644 after the first), 90.6 min at 14 threads, 37.0 GB
-     - sign-off (``signoff run signoff/attn_slice.toml -D variant=eco -j 14 --record``) started on the final database; no result at this commit
+     - sign-off (``signoff run signoff/attn_slice.toml -D variant=eco -j 14 --record``): SIGNOFF OPEN, 24 passed (routing, DRC and LVS among them); open: ir, slack, clocks, electrical, levels; slew over 0.32 ns on 43 / 6 / 2 pins at SS / TT / FF; clock slew 66.5 ps at TT; IR as T27; scan shift 16 of 16, four-state run and gate-level BIST (5,363 cycles) pass
    * - B1
      - top bench
      - 7cf430b, then d897b9a

@@ -16,16 +16,16 @@ attn_partition,wire_length_um,244745
 attn_slice,bench_mbist_cycles,5363
 attn_slice,bench_shortctx_token_cycles,33.32
 attn_slice,bench_token_cycles,16.42
-attn_slice,cell_area_um2,14765.4
+attn_slice,cell_area_um2,15000.8
 attn_slice,core_area_um2,173336
 attn_slice,die_area_um2,175595
 attn_slice,excepted_endpoints,1068
 attn_slice,exceptions,7
-attn_slice,hold_slack_ns,-0.004811
+attn_slice,hold_slack_ns,-0.011115
 attn_slice,max_delays_ns,1.111
 attn_slice,period_ns,1.111
-attn_slice,power_mw,301.647
-attn_slice,setup_slack_ns,-0.156084
+attn_slice,power_mw,301.256
+attn_slice,setup_slack_ns,-0.090591
 attn_slice,synth_cells,65030
 attn_slice,timed_endpoints,136871
-attn_slice,wire_length_um,1.26853e+06
+attn_slice,wire_length_um,1.21706e+06
