@@ -260,8 +260,8 @@ set hold_buffers 0
 set hold_pins 0
 foreach pin $partition_inputs {
   if {[llength [get_nets -quiet -of_objects $pin]] == 0} continue
-  # Clock pins are left alone: run E1, at the commit that did not yet skip them, put a
-  # BUFx2 before partitions 0 and 2's core_clk.
+  # Clock pins are left alone: the sixth trial, which did not yet skip them, put a BUFx2
+  # before partitions 0 and 2's core_clk (record E1).
   set iterm [sta::sta_to_db_pin $pin]
   if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
   set name [get_full_name $pin]
@@ -289,8 +289,8 @@ global_route -congestion_iterations 40 -congestion_report_iter_step 5 -verbose \
   -congestion_report_file $::env(ECO_OUT)/eco_congestion_final.rpt
 estimate_parasitics -global_routing
 eco_report "after the last global route"
-# That route moves the parasitics: in run E1, which stopped here, setup went from 0.0 ps
-# after the repair to -78.6 ps and hold from +19.7 ps to -12.1 ps. So timing is repaired
+# That route moves the parasitics: in the sixth trial, which stopped here, setup went
+# from 0.0 ps after the repair to -78.6 ps and hold from +19.7 ps to -12.1 ps (record E1). So timing is repaired
 # once more on it, and the nets that this changes are routed again incrementally.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -skip_gate_cloning

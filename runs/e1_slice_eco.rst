@@ -112,7 +112,10 @@ The run (E1)
 ------------
 
 ``NUM_CORES=14 flow/eco.sh attn_slice`` at flow d61aaca on T27's databases
-(``make slice`` found the base variant up to date). The first session chose
+(``make slice`` found the base variant up to date). After the run, two
+comments in ``flow/eco.tcl`` that had called the sixth trial "run E1" were
+corrected; no command changed, but the stage's stamp follows the file's
+content, so ``make slice-eco`` runs the stage again. The first session chose
 the port budgets' reference pins on the placement estimate:
 ``u_merge_unit.g_intake[0].u_intake.pair_tag[1]`` for core_clk, and for
 fabric_clk and tck the same pins as the flow's constraints
