@@ -120,6 +120,9 @@
    "+test=errors",
    "+test=shortctx",
    "+test=merge_order",
+   "+test=bist_query",
+   "+test=tap",
+   "+test=stream",
    "+test=resets +seed=2",
    "+test=edges +seed=2"
   ]

@@ -54,23 +54,9 @@ if {$scan_en_value ne ""} {
 }
 
 # MEMORY BIST SELECT
-# The BIST controller's active register steers the top's macro muxes and, through the
-# BIST bus, the partitions'. Holding it at 0 in func and at 1 in bist times each mode's
-# macro inputs alone. Its inverted output is set when the kit maps it to a QN flop.
-if {$sdc_mode in {func bist}} {
-  set select_value [expr {$sdc_mode eq "bist" ? 1 : 0}]
-  set select_cells [get_cells u_bist_ctrl.bist_active*]
-  if {[llength $select_cells] != 1} {
-    error "attn_slice.sdc: [llength $select_cells] BIST select registers"
-  }
-  foreach output_pin [get_pins -of_objects $select_cells -filter "direction == output"] {
-    if {[get_property $output_pin lib_pin_name] eq "QN"} {
-      set_case_analysis [expr {1 - $select_value}] $output_pin
-    } else {
-      set_case_analysis $select_value $output_pin
-    }
-  }
-}
+# The BIST select (u_bist_ctrl.bist_active) gets no case analysis in func or bist. Besides the macro
+# muxes it drives control registers that switch at speed at a BIST start and at DONE,
+# so all its paths are timed in both at-speed modes.
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]

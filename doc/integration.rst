@@ -156,8 +156,10 @@ the clocks running, for at least their minimum length.
    * - ``core_rst_n``
      - asserted at any time, asynchronously, released through the slice's
        own synchronizer
-     - 160 ns (144 core cycles)
-     - ``query_ready``, ``result_valid``, ``axi_arvalid`` and
+     - 160 ns and 4 ``tck`` cycles, with ``tck`` running
+     - If ``tck`` is slower or stopped during a core reset, the TAP is reset
+       (``trst_n`` or five TMS = 1) before its next BIST_MAP or BIST_START
+       access. ``query_ready``, ``result_valid``, ``axi_arvalid`` and
        ``axi_rready`` fall at once and rise at most 16 core cycles after
        release. The same reset must reset the tensor engine's query and
        result ports and the router's AXI read port, because the slice drops
@@ -199,6 +201,9 @@ Scan:
   tester holds ``core_rst_n`` and ``trst_n`` steady through each capture
   pulse. ``fabric_clk`` and ``tck`` are not used.
 * Every ``scan_out`` is low while ``scan_en`` is low.
+* Before functional use after test mode, apply all three resets at their
+  minimum. The macros, the block table included, keep their contents
+  through shift and capture.
 
 TAP (IEEE 1149.1, 4-bit instruction register, IDCODE 32'h0A770001). Each
 ``tdo`` changes on the falling edge of ``tck`` and is 0 outside the shift
@@ -352,9 +357,10 @@ Constraints
 Each mode's SDC is the level's own constraints as sign-off reads them, after
 the tree and with the mode's case values. The port delays count from the
 clock pin of a register at the mean clock arrival (``-reference_pin``),
-which is chosen on the extracted database. The BIST select is the register
-behind ``bist_active`` (``u_bist.mem_active`` in the partition,
-``u_bist_ctrl.bist_active`` in the slice).
+which is chosen on the extracted database. The BIST select (the register
+``u_bist.mem_active`` in the partition, ``u_bist_ctrl.bist_active`` in the
+slice) has no case value in any mode, so the ``func`` and ``bist`` files can
+be equal.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +373,7 @@ behind ``bist_active`` (``u_bist.mem_active`` in the partition,
    * - ``func``
      - 0
      - 0
-     - 0
+     - free
    * - ``shift``
      - 1
      - 1
@@ -379,7 +385,7 @@ behind ``bist_active`` (``u_bist.mem_active`` in the partition,
    * - ``bist``
      - 0
      - 0
-     - 1
+     - free
 
 Checks
 ------

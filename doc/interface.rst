@@ -314,7 +314,7 @@ with dimension d of token t at bytes 256t + 2d and 256t + 2d + 1 (little
 endian). The read at base + 64b (b = 0 to 63) returns token b / 4,
 dimensions 32(b % 4) + i (i = 0 to 31) in bits [16i+15:16i] of
 ``axi_rdata``. Every block is read whole, the last one too, as 64 K reads
-followed by 64 V reads.
+followed by 64 V reads, each in ascending address order.
 
 The AXI rules:
 
@@ -331,7 +331,8 @@ The AXI rules:
   is an error beat. It is taken and counted against the oldest outstanding
   read like any other beat. Its data goes to the K/V buffer as usual, the
   split is marked in error, STATUS.READ_ERR is set and the query returns
-  128 x 0x7FC0. Timing and later queries are not affected.
+  128 x 0x7FC0. Later queries are not affected. The NaN row leaves at one
+  beat every 2 cycles, so rows behind it can leave earlier.
 * A beat that arrives with no read outstanding is a fault of the fabric, and
   its outcome is not specified.
 
@@ -343,6 +344,8 @@ The slave takes a transfer in the address phase when ``ahb_hsel``,
 transfers get a zero-wait OKAY. Every accepted transfer is a single 32-bit
 access, whatever ``ahb_hburst`` says.
 
+* The slave decodes all 32 address bits, so an address above 0xFFF is
+  unmapped.
 * An access to an unmapped address, with ``ahb_hsize`` other than 3'b010 or
   with ``ahb_haddr[1:0]`` other than 0, gets ERROR without reaching the core.
 * Every other access crosses to the core domain by request and acknowledge,
@@ -351,7 +354,8 @@ access, whatever ``ahb_hburst`` says.
   cycles.
 * ERROR is the usual two-cycle response: ``ahb_hresp`` high with
   ``ahb_hreadyout`` low, then ``ahb_hresp`` high with ``ahb_hreadyout`` high.
-  A write that ends with ERROR changes nothing.
+  A write that ends with ERROR changes nothing, except a TABLE write cut by
+  a core reset, which may have been carried out.
 * Writes to read-only registers and fields are ignored with OKAY. Reserved
   bits read as 0.
 
@@ -373,8 +377,12 @@ access, whatever ``ahb_hburst`` says.
      - STATUS
      - RO, W1C
      - 0
-     - [0] DESC_ERR, sticky, write 1 to clear. [1] READ_ERR (RRESP, RID or
-       RLAST fault), sticky, write 1 to clear. [8] BUSY, any query in flight
+     - [0] DESC_ERR, sticky, write 1 to clear, set within 2 core cycles of
+       the bad descriptor beat. [1] READ_ERR (RRESP, RID or RLAST fault),
+       sticky, write 1 to clear, set within 3 core cycles of the error beat
+       and set again when the split's partial reaches the merge unit, before
+       the query's result row. [8] BUSY, any query in flight. BUSY follows
+       the query port within one core cycle
    * - 0x008
      - KV_BASE_LO
      - RW
@@ -468,11 +476,12 @@ and is 0 outside Shift-IR and Shift-DR.
 The TAP fetches the map and DONE from the core domain by request and
 acknowledge when BIST_MAP is loaded (Update-IR) and again at every Update-DR.
 Capture-DR loads the last completed fetch. ERR is 1 if no fetch has
-completed since the instruction was loaded, or if a core reset cut the last
-one short. A fetch completes within 3 ``tck`` cycles of its request, so a
-Capture-DR at least 3 cycles after the Update-IR or Update-DR (for example
-after two cycles in Run-Test/Idle) sees it. The shortest path through the
-state machine may capture ERR.
+completed since the instruction was loaded or since the last core reset. A
+fetch completes within 3 ``tck`` cycles of its request, so a Capture-DR at
+least 3 cycles after the Update-IR or Update-DR sees it. The cycles are
+counted from the Update state to the Capture-DR state, so one cycle in
+Run-Test/Idle is enough. The path from Update straight to Select-DR-Scan
+may capture ERR.
 
 A BIST start from the TAP is carried out under the same conditions as one
 from AHB-Lite (see Requests that meet). A refused start has no effect on the
@@ -495,23 +504,30 @@ No port takes a transfer while the logic behind it is in reset.
        cycle. They stay low after release until every partition has left
        reset, at most 16 core cycles after ``core_rst_n`` rises. The other
        north and south outputs are don't care. An AHB access that reaches
-       the core, or is pending, ends with ERROR. The TAP's BIST_MAP capture
-       shows ERR. A BIST start from either side is dropped.
+       the core, or is pending, ends with ERROR. An access whose address
+       phase ends within 3 ``fabric_clk`` cycles after ``core_rst_n`` rises
+       can still end with ERROR. The TAP's BIST_MAP capture shows ERR. A
+       BIST start from either side is dropped.
    * - ``ahb_hresetn`` low
-     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0. A transfer in the first
+     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the first rising edge
+       of ``fabric_clk`` with ``ahb_hresetn`` low. A transfer in the first
        cycle after release is served.
    * - ``trst_n`` low
-     - ``tdo`` is 0. The TAP takes ``tms`` from the first rising edge of
-       ``tck`` after release.
+     - ``tdo`` is 0 from the assertion of ``trst_n``, with or without
+       ``tck``. The TAP takes ``tms`` from the first rising edge of ``tck``
+       after release.
 
 The tensor engine's query and result ports and the fabric router's AXI port
 are reset with ``core_rst_n``. Both ends discard partial transfers, so the
 first query beat after the reset is a descriptor, the first result beat is
 beat 0 of a row, and no read is outstanding.
 
-The minimum low times are 160 ns for ``core_rst_n``, 4 ``fabric_clk``
-cycles for ``ahb_hresetn`` and 2 ``tck`` cycles for ``trst_n``. Their
-derivation is in the design spec, section Resets.
+The minimum low times are 160 ns and 4 ``tck`` cycles, with ``tck``
+running, for ``core_rst_n``, 4 ``fabric_clk`` cycles for ``ahb_hresetn`` and
+2 ``tck`` cycles for ``trst_n``. If ``tck`` is slower or stopped during a
+core reset, the TAP must be reset (``trst_n`` or five TMS = 1) before its
+next BIST_MAP or BIST_START access. The derivation is in the design spec,
+section Resets.
 
 Requests that meet
 ==================
@@ -535,11 +551,20 @@ Requests that meet
    * - BIST start: while BIST runs or a query is in flight
      - Refused. From AHB-Lite the write gets ERROR, from the TAP it is
        dropped.
+   * - BIST start and a descriptor beat
+     - Never at the same edge. A start is decided one core cycle after the
+       edge at which it reaches the core, and ``query_ready`` is low from
+       that edge on. A descriptor taken at that edge or before is in flight,
+       so the start is refused and the port opens again one cycle later.
+       Otherwise the start runs.
+   * - BIST start from the TAP and a TABLE access
+     - The start is carried out. The access ends OKAY if it reached the
+       table first, otherwise with ERROR as during BIST.
    * - BIST start: AHB-Lite and TAP together
      - One run. If both reach the core in the same cycle, the run starts and
        the AHB write gets OKAY. Otherwise the later one is refused as above.
    * - query port during BIST
-     - ``query_ready`` is low until DONE.
+     - ``query_ready`` is low until one core cycle after DONE.
    * - BIST map: AHB read and TAP fetch
      - Both are served, in either order, with the same value.
    * - STATUS sticky bit: write 1 to clear and a new error event
@@ -552,8 +577,10 @@ Requests that meet
        so a read never meets a write of the same slot.
    * - K/V buffer sets: fill and compute
      - Never meet. A set is filled only after its credit returned and is
-       computed only once all 512 words are in. Sets fill in the order 0, 1,
-       0, 1 across split boundaries.
+       computed only once all 512 words are in. The credit comes at the last
+       K read, and the V words of the refill follow its 256 K words, after
+       the last V read (design spec, Fill time and fabric latency). Sets fill
+       in the order 0, 1, 0, 1 across split boundaries.
    * - staging: beats for several partitions
      - Every beat is taken into the input register in issue order.
        ``axi_rready`` is high only when every partition with reads
@@ -753,7 +780,9 @@ levels together. The partition meets the 55.6 ps in run P8 with 48.1 ps.
    * - ``kv_credit``
      - out
      - 1
-     - one-cycle pulse: a K/V set is free again (2 credits after reset)
+     - one-cycle pulse: the score unit has read the K words of a block's
+       last valid token, and the set can be filled again (2 credits after
+       reset)
    * - ``part_valid``
      - out
      - 1
@@ -819,8 +848,8 @@ The rules at the partition boundary:
 
 * A K/V word of beat b goes to ``kv_addr[7:0]`` = 4b + j with
   ``kv_data`` = ``axi_rdata[128j+127:128j]``, for j = 0 to 3. A set is full
-  after its 512 words (256 K and 256 V, in any order). The top sends words
-  for a set only with a K/V credit.
+  after its 512 words, the 256 K words before the 256 V words, each half in
+  any order. The top sends words for a set only with a K/V credit.
 * The top sends the 32 query words of a slot no later than 4 cycles before
   the first split descriptor that uses them.
 * Splits run in the order received, and the blocks of the K/V sets are taken

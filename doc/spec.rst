@@ -424,17 +424,24 @@ set. The fill time is
   T_fill(L) = 30 + max(L + 508, 2L + 252)
 
 A partition keeps its pace when the next block is full before the current
-one ends. The reads of a block start when the set before it is freed, one
-block (1,024 cycles) earlier, so the condition is T_fill(L) <= 1,024. This
-holds for L up to 371 cycles, about 370. At L = 300, T_fill is 882 cycles.
-Beyond that limit a partition waits T_fill - 1,024 cycles a block.
+one ends. The score unit frees a set at the last K read of its block's last
+token, one cycle before the next block starts, so the reads of a block start
+one block (1,024 cycles) before it is needed and the condition is
+T_fill(L) <= 1,024. This holds for L up to 371 cycles, about 370. At L = 300,
+T_fill is 882 cycles. Beyond that limit a partition waits T_fill - 1,024
+cycles a block.
+
+The PV unit reads the V words of the freed set for another 88 cycles, a
+fixed pipeline delay behind the score unit. A fill writes all 256 K words of
+a block before its first V word, at most one word a cycle, so the V half
+reaches the set at least 256 cycles after the credit, and a fill never meets
+a compute read. An assertion in ``part_kv_buffers`` checks both rules.
 
 A block with t valid tokens computes in only 64t cycles. The reads of the
 block after it start when the short block starts, on the credit of the block
 before, so the partition then idles for about T_fill - 64t cycles. A run
 whose queries end in partial blocks therefore measures more than 16 cycles a
-token. The workload case measures 16.42 (bench run ``+test=workload`` in run
-L2).
+token. The workload case measures 16.29 (bench run ``+test=workload``).
 
 Two split slots let the next split's descriptor be sent while the current
 one computes. A split slot is held until the partial's last beat has left, so
@@ -574,7 +581,10 @@ Clocks
      - 40 ns
      - TAP controller and its data registers
 
-The three clocks are asynchronous to each other. Every crossing is a
+``fabric_clk`` runs at up to 450 MHz and ``tck`` at up to 25 MHz, at any
+phase to ``core_clk``. The core reset's minimum length also depends on
+``tck`` (section Resets). The three clocks are asynchronous to each other.
+Every crossing is a
 request and acknowledge handshake. The request and the acknowledge each pass
 a ``sync_2ff`` synchronizer, and the data they qualify is held stable while
 the request is up. The constraints limit the delay of every crossing path to
@@ -842,8 +852,10 @@ Each domain has its own reset.
 * ``ahb_hresetn`` is the AHB-Lite bus reset. It is released synchronously to
   ``fabric_clk`` as AMBA defines it and is timed as an AHB input, so the
   slave serves a transfer in the first cycle after release.
-* ``trst_n`` resets the TAP controller and instruction register
-  asynchronously. The other TCK registers reset synchronously from it.
+* ``trst_n`` resets the TAP controller, the instruction register and the
+  ``tdo`` register asynchronously, so ``tdo`` is 0 from the assertion of
+  ``trst_n``, with or without ``tck``. The other TCK registers reset
+  synchronously from it.
 
 A reset of one domain alone has the following effect.
 
@@ -869,7 +881,8 @@ A reset of one domain alone has the following effect.
    * - ``ahb_hresetn``
      - Clears the slave's state and its request flop. Address, write flag
        and write data registers are not reset. ``ahb_hreadyout`` is high and
-       ``ahb_hresp`` is OKAY while the reset is low.
+       ``ahb_hresp`` is OKAY from the first rising edge of ``fabric_clk``
+       with ``ahb_hresetn`` low.
      - None. A request that the core has already seen is carried out with
        the unchanged payload, and its acknowledge is ignored. Whether a
        request raised just before the reset is carried out is free.
@@ -884,15 +897,18 @@ Minimum lengths
 Each minimum covers the clocks, pipelines and handshakes that the reset must
 clear. The bench applies every reset at exactly its minimum.
 
-* ``core_rst_n``: **160 ns** (144 core cycles). The core itself needs 4
-  cycles, one clean edge after the three register stages of the tree. The
+* ``core_rst_n``: **160 ns and 4 tck cycles, with tck running** (144 core
+  cycles at 25 MHz). The core itself needs 4 cycles, one clean edge after
+  the three register stages of the tree. The
   fabric side sees the reset through its own two-flop synchronizer and needs
   it for at least two of its cycles (4.4 ns). The TCK side needs the
   synchronized reset for two of its own cycles, one to end a pending fetch
   and drop its request and one to mark the snapshot as cut short. With one
   period for the sampling uncertainty of the first flop that is 3 tck periods
   plus the flop's aperture, which we round up to 4 periods, 160 ns. The TCK
-  side is the longest of the three.
+  side is the longest of the three. If ``tck`` is slower or stopped during a
+  core reset, the TAP never sees it, so the TAP must be reset (``trst_n`` or
+  five TMS = 1) before its next BIST_MAP or BIST_START access.
 * ``ahb_hresetn``: **4 fabric_clk cycles** (8.9 ns). The request flop clears
   at the first edge of the reset. A request already in the core's
   synchronizer is taken, payload included, at most 3 core cycles (3.3 ns)
@@ -921,7 +937,7 @@ Modes
    * - ``func``
      - 0
      - 0
-     - 0
+     - free
      - core 1.111 ns, fabric 2.222 ns, TCK 40 ns
    * - ``shift``
      - 1
@@ -936,13 +952,15 @@ Modes
    * - ``bist``
      - 0
      - 0
-     - 1
+     - free
      - core 1.111 ns, fabric 2.222 ns, TCK 40 ns
 
 The BIST select is the controller's ``bist_active``, set by a BIST start and
-cleared at DONE. Timing holds it at 0 in ``func`` and at 1 in ``bist`` by case
-analysis. In ``shift`` and ``capture`` the macro enables are held off by
-``test_mode`` and ``scan_en``, so the select is left free. In ``test_mode``
+cleared at DONE. It is left free in every mode. Besides the macro muxes it
+drives control registers that switch at speed at a BIST start and at DONE,
+so ``func`` and ``bist`` time all its paths and hold the same case values.
+In ``shift`` and ``capture`` the macro enables are held off by
+``test_mode`` and ``scan_en``. In ``test_mode``
 the output of ``reset_sync`` follows ``core_rst_n`` directly, so the tester
 controls the core reset. Capture is timed in its own mode because one clock
 then drives all three domains, and a path from an AHB holding register into
@@ -1727,6 +1745,31 @@ random start state.
        reads delayed by 600 cycles, so their partials finish out of split
        order. Results compared with the model, which merges in split
        order.
+   * - ``+test=stream``
+     - Three streams of forty queries of 128 tokens (5,120 tokens) on random
+       BF16 data, in splits of 1, 2 and 4 blocks (``+split`` runs one of
+       them). The AXI model returns every read after ``+latency`` cycles
+       (default 360, near the limit under Fill time and fabric latency), and
+       the address, data and result channels are always ready. Results
+       compared. For each stream the run prints ``FIGURE
+       stream_token_cycles_S`` (cycles between the first and the last K/V
+       read beat, divided by the tokens) and fails above **16.05**. The span
+       leaves out the first fill and the last block's compute, so a stream
+       at full rate measures just under 16.
+   * - ``+test=bist_query``
+     - A BIST start over AHB-Lite with a query waiting at the port, and BIST
+       starts from the TAP and from AHB-Lite swept over the cycles around a
+       descriptor beat. ``query_ready`` must stay low from the start until
+       DONE, a start must either run with the descriptor taken after DONE or
+       be refused with the descriptor in flight, each sweep must see both,
+       and every row is compared. The block table holds the pattern that
+       BIST leaves, so a row is the same before and after a run.
+   * - ``+test=tap``
+     - ``trst_n`` pulsed with ``tck`` stopped, at power-up and in Shift-DR
+       with ``tdo`` at 1: ``tdo`` must be 0 from the assertion on. Then a
+       BIST start from the TAP against a TABLE read or write at 20 offsets
+       around the start's arrival in the core: BIST must run every time,
+       and the access must end OKAY before the start or ERROR after it.
 
 The runs ``+test=resets +seed=2`` and ``+test=edges +seed=2`` repeat two of
 them with other random choices.
@@ -1767,8 +1810,8 @@ location after the first global placement (``flow/scan_swap.tcl``,
 ``flow/scan_stitch.tcl``). Each level orders its scan flops along a
 serpentine of 10 um bands, keeps every clock domain together and cuts the
 order into chains of equal length. Reset synchronizers, the first stage of
-every synchronizer, and the TAP controller and instruction register are left
-out of the chains.
+every synchronizer, and the TAP controller, instruction and ``tdo``
+registers are left out of the chains.
 
 .. list-table::
    :header-rows: 1

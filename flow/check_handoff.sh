@@ -28,13 +28,15 @@ for corner in slow typical fast; do
 done
 
 # MODES
-# Each mode holds its own case values, so two equal files mean that the mode did not
-# reach the SDC.
+# Shift and capture hold test_mode and scan_en at values of their own, so a file equal to
+# another means that the mode did not reach the SDC. The at-speed modes func and bist hold
+# the same values and may be equal.
 for mode in func shift capture bist; do
   sdc=$handoff/${level}_$mode.sdc
   [ -s "$sdc" ] || continue
   grep -q "^create_clock" "$sdc" || fail "$sdc has no clock"
   for other in func shift capture bist; do
+    [ "$mode$other" = funcbist ] && continue
     if [[ "$other" > "$mode" ]] && [ -s "$handoff/${level}_$other.sdc" ] \
        && cmp -s "$sdc" "$handoff/${level}_$other.sdc"; then
       fail "the $mode and $other SDC are equal"

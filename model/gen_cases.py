@@ -203,6 +203,16 @@ def shortctx():
     case.save()
 
 
+def stream():
+    # Forty queries for each split length of 1, 2 and 4 blocks, in that order.
+    case = Case("stream", 0x07_2000_0000, 17)
+    random_pages(case, 64)
+    for split in (1, 2, 4):
+        for _ in range(40):
+            case.query(128, case.rng.randint(0, 56), split)
+    case.save()
+
+
 def edges():
     case = Case("edges", 0xFF_FFFF_E000, 13)
     random_pages(case, 64)
@@ -583,7 +593,18 @@ def resets():
     case.save()
 
 
+def bist_query():
+    # The entries hold the pattern that memory BIST leaves in the block table (checkerboard,
+    # even addresses 0xAAAAAAAA), so a row is the same before and after a BIST run.
+    case = Case("bist_query", 0x06_1230_0000, 18)
+    for index in range(8):
+        case.write_table(index, 0xAAAAAAAA if index % 2 == 0 else 0x55555555)
+    case.query(40, 0, 1)
+    case.query(9, 4, 1)
+    case.save()
+
+
 if __name__ == "__main__":
     os.makedirs(CASES, exist_ok=True)
-    for run in (workload, shortctx, edges, errors, merge_order, resets):
+    for run in (workload, shortctx, stream, edges, errors, merge_order, resets, bist_query):
         run()

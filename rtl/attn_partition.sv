@@ -200,6 +200,7 @@ module attn_partition
   );
 
   // SCORE
+  logic        set_release;
   logic        sums_valid;
   logic [31:0] even_sum;
   logic [31:0] odd_sum;
@@ -217,6 +218,7 @@ module attn_partition
     .key_set     (key_set),
     .key_addr    (key_addr),
     .key_data    (key_data),
+    .set_release (set_release),
     .query_read  (query_read),
     .query_addr  (query_addr),
     .query_data  (query_data),
@@ -225,6 +227,13 @@ module attn_partition
     .odd_sum     (odd_sum),
     .sums_tag    (sums_tag)
   );
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      kv_credit <= 1'b0;
+    else
+      kv_credit <= set_release;
+  end
 
   // SOFTMAX
   logic        weight_valid;
@@ -265,7 +274,6 @@ module attn_partition
   );
 
   // PV
-  logic        set_release;
   logic        row_done;
   logic        row_entry;
   logic        emit_read;
@@ -286,7 +294,6 @@ module attn_partition
     .value_set    (value_set),
     .value_addr   (value_addr),
     .value_data   (value_data),
-    .set_release  (set_release),
     .row_done     (row_done),
     .row_entry    (row_entry),
     .emit_read    (emit_read),
@@ -302,13 +309,6 @@ module attn_partition
     .bist_clear   (mem_clear),
     .bist_fail    (macro_fail[5:4])
   );
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n)
-      kv_credit <= 1'b0;
-    else
-      kv_credit <= set_release;
-  end
 
   // PARTIAL EMISSION
   partial_emitter u_emitter (

@@ -74,6 +74,7 @@ module attn_slice
   // QUERY PATH
   logic         intake_valid;
   logic         intake_ready;
+  logic         query_hold;
   logic         slots_busy;
   logic         order_valid;
   logic [1:0]   order_qslot;
@@ -271,8 +272,9 @@ module attn_slice
   );
 
   // QUERY INTAKE
-  assign intake_valid = query_valid & ports_on;
-  assign query_ready  = intake_ready & port_gate;
+  // The port is closed from the edge that sees a BIST start until DONE.
+  assign intake_valid = query_valid & ports_on & ~query_hold;
+  assign query_ready  = intake_ready & port_gate & ~query_hold;
 
   query_intake u_query_intake (
     .core_clk         (core_clk),
@@ -799,6 +801,7 @@ module attn_slice
     .read_error_event (read_error_event),
     .busy             (slice_busy),
     .bist_start       (bist_start_request),
+    .query_hold       (query_hold),
     .bist_running     (bist_running),
     .bist_done        (bist_done),
     .bist_map         (bist_map),

@@ -18,6 +18,7 @@ module core_regs (
   input  logic        read_error_event,
   input  logic        busy,
   output logic        bist_start,
+  output logic        query_hold,       // query port closed for a BIST start or run
   input  logic        bist_running,
   input  logic        bist_done,
   input  logic [30:0] bist_map,
@@ -79,16 +80,18 @@ module core_regs (
   logic        register_hit;
   logic [31:0] register_value;
   logic        start_write;
+  logic        start_seen;
+  logic        start_ahb;                // AHB-Lite start waiting for its decision
+  logic        start_tap;                // TAP start waiting for its decision
+  logic        start_waiting;
   logic        start_refused;
+  logic        start_granted;
   logic        table_blocked;
 
   assign map_value    = bist_done ? {1'b0, bist_map} : 32'h0;
   assign table_access = ahb_addr[9];
   assign start_write  = ahb_write & (ahb_addr == ADDR_BIST_CTRL) & ahb_wdata[0];
   assign table_blocked = bist_running | bist_start;
-
-  // A start is also refused while a table access is open, so the table always acknowledges it.
-  assign start_refused = busy | table_blocked | tbl_req | (ahb_new & table_access);
 
   always_comb begin
     register_hit   = 1'b1;
@@ -128,9 +131,13 @@ module core_regs (
         ahb_dropped <= 1'b0;
         if (table_access && !table_blocked) begin
           tbl_req <= 1'b1;
-        end else begin
+        end else if (!start_write) begin
           ahb_ack <= 1'b1;
         end
+      end
+
+      if (start_ahb) begin
+        ahb_ack <= ahb_req_seen;
       end
 
       if (tbl_req && tbl_ack) begin
@@ -149,8 +156,10 @@ module core_regs (
       if (table_access) begin
         ahb_error <= table_blocked;
       end else begin
-        ahb_error <= !register_hit || (start_write && start_refused);
+        ahb_error <= !register_hit;
       end
+    end else if (start_ahb) begin
+      ahb_error <= start_refused;
     end else if (tbl_req && tbl_ack) begin
       ahb_rdata <= tbl_rdata;
       ahb_error <= tbl_error;
@@ -167,7 +176,9 @@ module core_regs (
       tap_ack     <= 1'b0;
     end else if (tap_new) begin
       tap_handled <= 1'b1;
-      tap_ack     <= 1'b1;
+      tap_ack     <= !tap_start;
+    end else if (start_tap) begin
+      tap_ack <= 1'b1;
     end
   end
 
@@ -178,12 +189,25 @@ module core_regs (
   end
 
   // BIST START
+  // A start is decided in the cycle after it is seen, and the query port is closed from the edge
+  // that sees it. A descriptor taken at that edge or before is in flight at the decision and the
+  // start is refused; none is taken after it until DONE.
+  assign start_seen    = (ahb_new & start_write) | (tap_new & tap_start);
+  assign start_waiting = start_ahb | start_tap;
+  assign start_refused = busy | table_blocked;
+  assign start_granted = start_waiting & ~start_refused;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      start_ahb  <= 1'b0;
+      start_tap  <= 1'b0;
       bist_start <= 1'b0;
+      query_hold <= 1'b0;
     end else begin
-      bist_start <= !start_refused &&
-                    ((ahb_new && start_write) || (tap_new && tap_start));
+      start_ahb  <= ahb_new & start_write;
+      start_tap  <= tap_new & tap_start;
+      bist_start <= start_granted;
+      query_hold <= start_seen | start_granted | table_blocked;
     end
   end
 

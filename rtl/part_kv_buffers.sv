@@ -85,8 +85,9 @@ module part_kv_buffers (
   end
 
   // BUFFER MACROS
-  // Index 2*kind + set: K0, K1, V0, V1. A fill and a compute read never
-  // meet on one macro, because a set is refilled only after its credit.
+  // Index 2*kind + set: K0, K1, V0, V1. A set is refilled after its credit,
+  // which comes at the block's last K read, and its V half only after the K
+  // half, by which time the V reads of the block before are long done.
   logic [127:0] rdata [4];
   logic         key_set_q;
   logic         value_set_q;
@@ -131,6 +132,17 @@ module part_kv_buffers (
       .bist_clear   (bist_clear),
       .bist_fail    (bist_fail[i])
     );
+
+    // CHECKS
+    // A macro is being refilled from its fill's first word until the set is
+    // full, and no compute read may reach it in that time.
+    assert property (@(posedge core_clk) !rst_n || !(reading && (filling
+                                                     || fill_set == SET && (KIND ? fill_count[8] : fill_count != '0))))
+      else $error("compute read of %s%0d after its refill started", KIND ? "V" : "K", SET);
   end
+
+  // CHECKS
+  assert property (@(posedge core_clk) !rst_n || !lane_valid || lane_addr[8] == fill_count[8])
+    else $error("V word before the last K word of a fill");
 
 endmodule

@@ -15,7 +15,6 @@ module pv_unit
   output logic         value_set,
   output logic [7:0]   value_addr,
   input  logic [127:0] value_data,
-  output logic         set_release,   // V reads of a block's last token done
   output logic         row_done,      // split's last token written
   output logic         row_entry,
   input  logic         emit_read,
@@ -65,13 +64,6 @@ module pv_unit
     end else if (busy) begin
       step <= step + 1'b1;
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n)
-      set_release <= 1'b0;
-    else
-      set_release <= busy && step == LAST_STEP && tag.block_last;
   end
 
   // STAGE TRACKING

@@ -14,6 +14,7 @@ module score_unit
   output logic         key_set,
   output logic [7:0]   key_addr,
   input  logic [127:0] key_data,
+  output logic         set_release,   // K reads of a block's last token done
   output logic         query_read,
   output logic [6:0]   query_addr,
   input  logic [63:0]  query_data,
@@ -29,6 +30,7 @@ module score_unit
   localparam int OPERAND_BITS = 16 * LANES;
   localparam int STEP_BITS    = $clog2(TOKEN_CYCLES);
   localparam logic [STEP_BITS-1:0] LAST_STEP = STEP_BITS'(TOKEN_CYCLES - 1);
+  localparam logic [STEP_BITS-1:0] LAST_KEY_STEP = STEP_BITS'(TOKEN_CYCLES - KEY_STEP);
 
   // STAGES FROM THE READ CYCLE
   localparam int LOAD_STAGE = 1;
@@ -80,6 +82,17 @@ module score_unit
   assign key_addr   = {tag.token, 4'(step / STEP_BITS'(KEY_STEP))};
   assign query_read = busy && step % STEP_BITS'(QUERY_STEP) == '0;
   assign query_addr = {qslot, 5'(step / STEP_BITS'(QUERY_STEP))};
+
+  // SET RELEASE
+  // The set is released at the block's last K read, while the PV unit still
+  // reads its V words for 88 cycles. A refill writes its 256 K words before
+  // any V word, so its V half comes at least 256 cycles after the release.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      set_release <= 1'b0;
+    else
+      set_release <= busy && step == LAST_KEY_STEP && tag.block_last;
+  end
 
   // STAGE TRACKING
   logic [SUM_STAGE:1]   stage_valid;

@@ -88,7 +88,7 @@ module tap_ctrl (
     end
   end
 
-  // The remaining TCK-domain registers reset synchronously in Test-Logic-Reset, which trst_n forces.
+  // The remaining TCK-domain registers, tdo aside, reset synchronously in Test-Logic-Reset, which trst_n forces.
   logic tap_reset;
 
   assign tap_reset = (state == TEST_LOGIC_RESET);
@@ -194,12 +194,17 @@ module tap_ctrl (
   end
 
   // TDO
-  always_ff @(negedge tck) begin
-    case (state)
-      SHIFT_IR: tdo <= ir_shift[0];
-      SHIFT_DR: tdo <= dr_shift[0];
-      default:  tdo <= 1'b0;
-    endcase
+  // trst_n clears tdo directly, since tck may stand still while the TAP is held in reset.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+    end else begin
+      case (state)
+        SHIFT_IR: tdo <= ir_shift[0];
+        SHIFT_DR: tdo <= dr_shift[0];
+        default:  tdo <= 1'b0;
+      endcase
+    end
   end
 
 endmodule

@@ -107,7 +107,7 @@ reason = "map snapshot written in the edge that raises tap_ack and held until th
 scheme = "other"
 from = ["trst_n"]
 modes = ["func", "bist"]
-reason = "IEEE 1149.1 asynchronous reset of the TAP state and instruction registers, with no synchronizer; its release is a TCK input with half the tck period before the rising edge (interface note, port budgets), so no capturing edge meets it"
+reason = "IEEE 1149.1 asynchronous reset of the TAP state, instruction and tdo registers, with no synchronizer; its release is a TCK input with half the tck period before the rising edge (interface note, port budgets), so no rising edge meets it, and the falling-edge tdo register has 0 at its input in Test-Logic-Reset, so a release at a falling edge leaves it at 0"
 
 # Capture: the test muxes put the fabric and TCK domains on core_clk, and test_mode takes
 # core_rst_n past reset_sync, so the resets reach plain register inputs.

@@ -624,11 +624,19 @@ module attn_slice_tb;
     case (test_name)
       "workload":    test_workload();
       "shortctx":    test_shortctx();
+      "stream":      test_stream();
       "mbist":       test_mbist();
       "resets":      test_resets();
       "edges":       test_edges();
       "errors":      test_errors();
       "merge_order": test_merge_order();
+      "bist_query":  test_bist_query();
+      "bist_table":  test_bist_table();
+      "trst_stopped": test_trst_stopped();
+      "tap":         begin
+        test_trst_stopped();
+        test_bist_table();
+      end
       default:       fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -680,6 +688,59 @@ module attn_slice_tb;
     wait_results(query_count, 40000);
     token_cycles = real'(last_result_cycle - first_query_cycle) / real'(tokens);
     $display("FIGURE shortctx_token_cycles %0.2f", token_cycles);
+  endtask
+
+  // STREAM AT A FIXED LATENCY
+  // The span from the first to the last read beat leaves out the first fill
+  // and the last block's compute, so a stream at the full rate measures just
+  // under 16. The 0.05 above it allows 256 cycles, about 3 a block in each
+  // partition.
+  task automatic test_stream();
+    int  tokens;
+    int  latency;
+    int  split;
+    int  first;
+    int  done;
+    real token_cycles;
+    int  splits[$];
+    watchdog_us = 400.0;
+    load_case("stream");
+    latency = 360;
+    splits = '{1, 2, 4};
+    if ($value$plusargs("split=%d", split))
+      splits = '{split};
+    void'($value$plusargs("latency=%d", latency));
+    u_memory.latency_min = latency;
+    u_memory.latency_max = latency;
+    start_all();
+    configure();
+    done = 0;
+
+    // one stream of 40 queries for each split length
+    foreach (splits[i]) begin
+      case (splits[i])
+        1:       first = 0;
+        2:       first = 40;
+        4:       first = 80;
+        default: begin
+          fail($sformatf("no stream of %0d-block splits", splits[i]));
+          return;
+        end
+      endcase
+      u_memory.clear_statistics();
+      tokens = 0;
+      for (int n = first; n < first + 40; n++)
+        tokens += query_tokens(n);
+      send_queries(first, 40);
+      done += 40;
+      wait_results(done, 120000);
+      token_cycles = real'(u_memory.last_beat_cycle - u_memory.first_beat_cycle) / real'(tokens);
+      $display("stream: %0d-block splits, latency %0d, %0d tokens, cycles %0d..%0d", splits[i], latency,
+               tokens, u_memory.first_beat_cycle, u_memory.last_beat_cycle);
+      $display("FIGURE stream_token_cycles_%0d %0.3f", splits[i], token_cycles);
+      if (token_cycles > 16.05)
+        fail($sformatf("%0d-block splits: stream_token_cycles %0.3f above 16.05", splits[i], token_cycles));
+    end
   endtask
 
   // MERGE ORDER
@@ -1143,6 +1204,362 @@ module attn_slice_tb;
     wait_results(3, 40000);
     ahb_read_check(ADDRESS_STATUS, 32'h0, 32'h0000_0103);
     check_table();
+  endtask
+
+  // BIST START AND THE QUERY PORT
+  // The watch takes the cycle of each descriptor beat and the first cycle from watch_from on
+  // with query_ready high. A rising edge reads the number of the cycle that it ends.
+  int     watch_beat = 0;
+  longint watch_descriptor = -1;
+  longint watch_from = -1;
+  longint watch_ready = -1;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      watch_beat = 0;
+    end else begin
+      if (query_valid && query_ready === 1'b1) begin
+        if (watch_beat == 0)
+          watch_descriptor = cycle;
+        watch_beat = (watch_beat == 8) ? 0 : watch_beat + 1;
+      end
+      if (query_ready === 1'b1 && watch_from >= 0 && watch_ready < 0 && cycle >= watch_from)
+        watch_ready = cycle;
+    end
+  end
+
+  task automatic watch_clear();
+    watch_descriptor = -1;
+    watch_from = -1;
+    watch_ready = -1;
+  endtask
+
+  function automatic string response_name(bit error);
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  function automatic string access_name(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // Reads BIST_STATUS until RUNNING is clear. last_running is the cycle in which the last read
+  // that showed RUNNING started, or -1 if none did.
+  task automatic poll_running(output longint last_running, output logic [31:0] status);
+    longint start;
+    longint read_start;
+    start = cycle;
+    last_running = -1;
+    forever begin
+      read_start = cycle;
+      ahb_read_value(ADDRESS_BIST_STATUS, status);
+      if (!status[1])
+        break;
+      last_running = read_start;
+      if (cycle - start > 60000) begin
+        fail("BIST still running after 60,000 cycles");
+        break;
+      end
+    end
+  endtask
+
+  // A run that started must have held the port from the start until DONE: query_ready low from
+  // watch_from to the last read that showed RUNNING, and the descriptor taken after that read.
+  task automatic check_held_run(string where, longint last_running, logic [31:0] status);
+    if (last_running < 0) begin
+      fail($sformatf("%s: BIST not running after the start, BIST_STATUS %h", where, status));
+      return;
+    end
+    if (status[1:0] !== 2'b01)
+      fail($sformatf("%s: BIST_STATUS %h after the run, expected DONE", where, status));
+    if (watch_ready >= 0 && watch_ready <= last_running)
+      fail($sformatf("%s: query_ready high in cycle %0d during BIST (held from %0d, RUNNING read in %0d)", where,
+                     watch_ready, watch_from, last_running));
+    if (watch_ready >= 0 && watch_ready - watch_from < MBIST_MIN_CYCLES - 64)
+      fail($sformatf("%s: query_ready high in cycle %0d, sooner after the start than a BIST run can end", where,
+                     watch_ready));
+    if (watch_descriptor <= last_running)
+      fail($sformatf("%s: descriptor taken in cycle %0d, before DONE (RUNNING read in %0d)", where,
+                     watch_descriptor, last_running));
+  endtask
+
+  task automatic test_bist_query();
+    bit          error;
+    logic [31:0] status;
+    logic [32:0] map;
+    logic [63:0] data_out;
+    logic [3:0]  captured;
+    longint      last_running;
+    longint      request_cycle;
+    int          results_target;
+    int          runs;
+    int          refusals;
+    watchdog_us = 90.0;
+    load_case("bist_query");
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 80;
+    start_all();
+    configure();
+
+    // AHB-Lite start with a query waiting at the port
+    section("AHB-Lite start with a query waiting at the port");
+    watch_clear();
+    u_ahb.write(ADDRESS_BIST_CTRL, 32'h1, error);
+    watch_from = cycle;
+    if (error)
+      fail("BIST start with no query in flight answered with ERROR");
+    send_queries(0, 1);
+    poll_running(last_running, status);
+    results_target = 1;
+    wait_results(results_target, 20000);
+    check_held_run("AHB-Lite start", last_running, status);
+    ahb_read_check(ADDRESS_BIST_MAP, {1'b0, MAP_ALL_PASS});
+    ahb_read_check(ADDRESS_STATUS, 32'h0, 32'h0000_0103);
+
+    // The TAP raises its request at the rising edge of tck that leaves Update-DR, 36 core cycles
+    // after the one that enters it. The descriptor is sent from 2 cycles before that edge to 4
+    // after it, so that its beat is taken from before the core sees the start to after.
+    section("TAP start against a descriptor beat, swept over the core edges");
+    u_tap.scan_ir(IR_BIST_START, captured);
+    runs = 0;
+    refusals = 0;
+    for (int offset = -2; offset <= 4; offset++) begin
+      watch_clear();
+      fork
+        u_tap.scan_dr(1, 64'd1, data_out);
+        begin
+          @(negedge tck);
+          repeat (5) @(posedge tck);
+          repeat (36 + offset) @(posedge core_clk);
+          send_queries(1, 1);
+        end
+        begin
+          @(negedge tck);
+          repeat (6) @(posedge tck);
+          request_cycle = cycle;
+          watch_from = cycle + 3;
+        end
+      join
+      wait_core(20);
+      poll_running(last_running, status);
+      results_target++;
+      wait_results(results_target, 20000);
+      if (verbose && last_running >= 0)
+        $display("%0d: TAP start at offset %0d: request in cycle %0d, descriptor in %0d, BIST ran", cycle, offset,
+                 request_cycle, watch_descriptor);
+      if (verbose && last_running < 0)
+        $display("%0d: TAP start at offset %0d: request in cycle %0d, descriptor in %0d, start refused", cycle, offset,
+                 request_cycle, watch_descriptor);
+      if (last_running >= 0) begin
+        runs++;
+        check_held_run($sformatf("TAP start, offset %0d", offset), last_running, status);
+        ahb_read_check(ADDRESS_BIST_MAP, {1'b0, MAP_ALL_PASS});
+      end else begin
+        refusals++;
+        if (watch_descriptor > request_cycle + 3)
+          fail($sformatf("TAP start at offset %0d dropped with no query in flight: request in cycle %0d, descriptor in %0d",
+                         offset, request_cycle, watch_descriptor));
+      end
+    end
+    if (runs == 0 || refusals == 0)
+      fail($sformatf("TAP sweep: %0d runs and %0d refused starts, so it did not cross the descriptor", runs, refusals));
+    tap_read_map(map, 1'b1);
+    if (map !== {1'b0, 1'b1, MAP_ALL_PASS})
+      fail($sformatf("TAP map after the sweep %h, expected 0ffffffff", map));
+
+    // The address phase is taken at a rising edge of fabric_clk and the request raised at the next,
+    // once the acknowledge of the access before has fallen.
+    section("AHB-Lite start against a descriptor beat, swept over the core edges");
+    runs = 0;
+    refusals = 0;
+    for (int offset = 1; offset <= 6; offset++) begin
+      watch_clear();
+      u_ahb.idle(8);
+      fork
+        u_ahb.write(ADDRESS_BIST_CTRL, 32'h1, error);
+        begin
+          @(negedge fabric_clk);
+          @(posedge fabric_clk);
+          repeat (offset) @(posedge core_clk);
+          send_queries(1, 1);
+        end
+        begin
+          @(negedge fabric_clk);
+          repeat (2) @(posedge fabric_clk);
+          request_cycle = cycle;
+          watch_from = cycle + 3;
+        end
+      join
+      poll_running(last_running, status);
+      results_target++;
+      wait_results(results_target, 20000);
+      if (verbose)
+        $display("%0d: AHB-Lite start at offset %0d: request in cycle %0d, descriptor in %0d, %s", cycle, offset,
+                 request_cycle, watch_descriptor, response_name(error));
+      if (!error) begin
+        runs++;
+        check_held_run($sformatf("AHB-Lite start, offset %0d", offset), last_running, status);
+        ahb_read_check(ADDRESS_BIST_MAP, {1'b0, MAP_ALL_PASS});
+      end else begin
+        refusals++;
+        if (last_running >= 0)
+          fail($sformatf("AHB-Lite start at offset %0d answered with ERROR, but BIST ran", offset));
+        if (watch_descriptor > request_cycle + 3)
+          fail($sformatf("AHB-Lite start at offset %0d refused with no query in flight: request in cycle %0d, descriptor in %0d",
+                         offset, request_cycle, watch_descriptor));
+      end
+    end
+    if (runs == 0 || refusals == 0)
+      fail($sformatf("AHB-Lite sweep: %0d runs and %0d refused starts, so it did not cross the descriptor", runs,
+                     refusals));
+    ahb_read_check(ADDRESS_STATUS, 32'h0, 32'h0000_0103);
+  endtask
+
+  // TAP START AGAINST A TABLE ACCESS
+  // The last March C- element leaves pol 0 under the checkerboard: bit j of word a is a[0] ^ j[0].
+  function automatic logic [31:0] table_after_bist(int index);
+    return index[0] ? 32'h5555_5555 : 32'hAAAA_AAAA;
+  endfunction
+
+  task automatic test_bist_table();
+    bit          error;
+    bit          write;
+    bit          full_run;
+    int          index;
+    int          phase_offset;
+    int          table_errors;
+    int          table_okays;
+    logic [31:0] status;
+    logic [31:0] entry_value;
+    logic [31:0] data;
+    logic [32:0] map;
+    logic [63:0] data_out;
+    logic [3:0]  captured;
+    longint      done_cycle;
+    longint      update_cycle;
+    watchdog_us = 60.0;
+    start_all(1'b0);
+
+    section("BIST run before the sweep");
+    ahb_write_check(ADDRESS_BIST_CTRL, 32'h1);
+    poll_bist(done_cycle, 60000);
+    ahb_read_check(ADDRESS_BIST_MAP, {1'b0, MAP_ALL_PASS});
+
+    // The access is issued from 22 to 41 core cycles after the rising edge of tck that enters
+    // Update-DR, so that its address phase lies from about 23 to 43 cycles after it. The TAP
+    // raises its request 36 cycles after that edge. Runs that are not taken to DONE are cut
+    // short by a core reset.
+    section("TAP start against a table access, swept over the core cycles");
+    u_tap.scan_ir(IR_BIST_START, captured);
+    table_errors = 0;
+    table_okays = 0;
+    for (int delay = 22; delay < 42; delay++) begin
+      index = 64 + delay;
+      write = delay % 2 == 1;
+      full_run = delay == 22 || delay == 32 || delay == 41;
+      ahb_read_value(ADDRESS_TABLE + 32'(4 * index), entry_value);
+      fork
+        u_tap.scan_dr(1, 64'd1, data_out);
+        begin
+          @(negedge tck);
+          repeat (5) @(posedge tck);
+          update_cycle = cycle;
+          repeat (delay) @(posedge core_clk);
+          fork
+            begin
+              if (write)
+                u_ahb.write(ADDRESS_TABLE + 32'(4 * index), 32'h1234_0000 + 32'(delay), error);
+              else
+                u_ahb.read(ADDRESS_TABLE + 32'(4 * index), data, error);
+            end
+            begin
+              @(negedge fabric_clk);
+              @(posedge fabric_clk);
+              phase_offset = int'(cycle - update_cycle);
+            end
+          join
+        end
+      join
+      wait_core(10);
+      ahb_read_value(ADDRESS_BIST_STATUS, status);
+      if (verbose)
+        $display("%0d: table %s with its address phase %0d core cycles after Update-DR: %s, BIST_STATUS %h", cycle,
+                 access_name(write), phase_offset, response_name(error), status);
+      if (status[1:0] !== 2'b10)
+        fail($sformatf("TAP start met by a table %s %0d core cycles after Update-DR: BIST_STATUS %h, expected RUNNING",
+                       access_name(write), phase_offset, status));
+      if (!error && !write && data !== entry_value)
+        fail($sformatf("table read met by a BIST start ended OKAY with %h, expected %h", data, entry_value));
+      if (error)
+        table_errors++;
+      else
+        table_okays++;
+      if (full_run && status[1]) begin
+        poll_bist(done_cycle, 60000);
+        ahb_read_check(ADDRESS_BIST_MAP, {1'b0, MAP_ALL_PASS});
+        ahb_read_check(ADDRESS_TABLE + 32'(4 * index), table_after_bist(index));
+        tap_read_map(map, 1'b1);
+        if (map !== {1'b0, 1'b1, MAP_ALL_PASS})
+          fail($sformatf("TAP map after a run met by a table access %h, expected 0ffffffff", map));
+        u_tap.scan_ir(IR_BIST_START, captured);
+      end else begin
+        core_reset(200.0);
+        wait_core(20);
+        u_tap.idle(4);
+      end
+    end
+    $display("table accesses met by a TAP start: %0d OKAY, %0d ERROR", table_okays, table_errors);
+  endtask
+
+  // TRST_N WITH TCK STOPPED
+  task automatic tdo_low_for(int ns, string where);
+    repeat (ns) begin
+      #1;
+      if (tdo !== 1'b0) begin
+        fail($sformatf("tdo %b %s", tdo, where));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_trst_stopped();
+    logic unused;
+
+    // tck stands at 0 from power-up, and trst_n is released and pulsed
+    section("trst_n pulsed at power-up with tck stopped");
+    force tck = 1'b0;
+    #10;
+    trst_n = 1'b1;
+    #20;
+    trst_n = 1'b0;
+    tdo_low_for(80, "with trst_n low at power-up, tck stopped");
+    trst_n = 1'b1;
+    tdo_low_for(200, "after trst_n at power-up, tck stopped");
+    release tck;
+    start_all(1'b0);
+
+    // IDCODE bit 0 is 1, so tdo is 1 from the first falling edge in Shift-DR
+    section("trst_n in Shift-DR with tck stopped");
+    tap_check_idcode(1'b1);
+    u_tap.clock(1'b1, 1'b0, unused);
+    u_tap.clock(1'b0, 1'b0, unused);
+    u_tap.clock(1'b0, 1'b0, unused);
+    @(negedge tck);
+    #1;
+    force tck = 1'b0;
+    if (tdo !== 1'b1)
+      fail($sformatf("tdo %b in Shift-DR with IDCODE bit 0 at the output, expected 1", tdo));
+    #100;
+    trst_n = 1'b0;
+    tdo_low_for(80, "with trst_n low in Shift-DR, tck stopped");
+    trst_n = 1'b1;
+    tdo_low_for(200, "after trst_n in Shift-DR, tck stopped");
+    release tck;
+    tap_check_idcode(1'b0);
+    tap_check_idcode(1'b1);
   endtask
 
 endmodule

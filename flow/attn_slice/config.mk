@@ -94,7 +94,7 @@ export IO_PLACER_V     = M5
 
 # SCAN
 # The first stage of every synchronizer stays out of the chains. Reset synchronizers and the
-# TAP's state and instruction registers have asynchronous resets and no scan twin.
+# TAP's state, instruction and tdo registers have asynchronous resets and no scan twin.
 export SCAN_CHAINS  = 16
 export SCAN_EXCLUDE = *.meta*
 export SCAN_CLOCK_PORTS = core_clk fabric_clk tck

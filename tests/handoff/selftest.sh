@@ -34,15 +34,15 @@ rm -rf "$out"
 mkdir -p "$out/bad"
 
 # BAD HAND-OFF
-# The typical SPEF is left out, bist gets the func SDC, the netlist is the one from before
+# The typical SPEF is left out, capture gets the func SDC, the netlist is the one from before
 # scan, and the abstract is narrower than the layout, has bist_active and bist_clear
 # swapped and no obstruction on M2.
 for view in "$views"/*; do
   ln -s "$view" "$out/bad/$(basename "$view")"
 done
-rm -f "$out/bad/attn_partition_typical.spef" "$out/bad/attn_partition_bist.sdc" \
+rm -f "$out/bad/attn_partition_typical.spef" "$out/bad/attn_partition_capture.sdc" \
       "$out/bad/attn_partition.v" "$out/bad/attn_partition.lef" "$out/bad/abstract.rpt"
-cp "$views/attn_partition_func.sdc" "$out/bad/attn_partition_bist.sdc"
+cp "$views/attn_partition_func.sdc" "$out/bad/attn_partition_capture.sdc"
 ln -s "$results/1_2_yosys.v" "$out/bad/attn_partition.v"
 python3 - "$views/attn_partition.lef" "$out/bad/attn_partition.lef" <<'PYTHON'
 import re
@@ -58,7 +58,7 @@ text = text[:obs] + re.sub(r"    LAYER M2 ;\n( +RECT [^\n]*\n)+", "", text[obs:]
 open(sys.argv[2], "w").write(text)
 PYTHON
 bash "$root/flow/check_handoff.sh" attn_partition "$out/bad" "$results/6_final.gds" > "$out/bad.log" 2>&1
-expect bad 1 "$out/bad.log" $? "^FAIL no view attn_partition_typical.spef" "^FAIL the bist and func SDC are equal" \
+expect bad 1 "$out/bad.log" $? "^FAIL no view attn_partition_typical.spef" "^FAIL the capture and func SDC are equal" \
   "^FAIL .*has no scan flop" "^handoff FAIL attn_partition"
 expect abstract 1 "$out/bad/abstract.rpt" 1 "^FAIL size" "^FAIL covered/M2" \
   "bist_active: M5 .* lies on bist_clear" "^abstract FAIL"

@@ -74,8 +74,12 @@ def build(name, directory, seed):
             keys += kblock[:valid]
             values += vblock[:valid]
 
+            # A fill sends its K words before its V words, each half in any order.
             words = block_words(kblock, vblock)
-            rng.shuffle(words)
+            key_words, value_words = words[:256], words[256:]
+            rng.shuffle(key_words)
+            rng.shuffle(value_words)
+            words = key_words + value_words
             bad_word = -1
             if block_index in ERROR_BLOCKS.get(name, set()):
                 bad_word = rng.randrange(512)
