@@ -23,12 +23,12 @@ MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
         partition-place partition partition-views slice-synth slice-place slice slice-grt slice-eco \
         early floorplan-check flat-timing flat-verdicts flat-timing-selftest flat-ir ir-maps scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
         xcheck-partition xcheck-slice xcheck-selftest \
-        gate-bist gate-bist-selftest slice-views handoff partition-handoff slice-handoff handoff-selftest \
+        gate-bist gate-bist-selftest vt-partition vt-slice vt-placed vt-selftest slice-views handoff partition-handoff slice-handoff handoff-selftest \
         track-budget \
         signoff signoff-partition signoff-slice mutant-proofs clean
 
 # CI
-test: bench units xcheck partition-place early floorplan-check scan-sim-placed
+test: bench units xcheck partition-place early floorplan-check scan-sim-placed vt-placed
 
 # FUNCTION
 bench:
@@ -194,6 +194,37 @@ gate-bist:
 gate-bist-selftest:
 	bash tests/gates/selftest.sh $(GATE_DIR)/selftest $(GATE_SLICE) $(GATE_PARTITION)
 
+# THRESHOLD VOLTAGE SHARE
+# SLVT cells against 28% of the logic cells, on each level's final database (VT_PARTITION,
+# VT_SLICE). vt-selftest shows the check failing on the partition with every cell swapped
+# to its SLVT twin.
+VT_DIR       ?= build/vt
+VT_PARTITION ?= $(PART)/6_final.odb
+VT_SLICE     ?= $(SLICE_FINAL)/6_final.odb
+VT_CHECK      = VT_ODB=$(2) VT_REPORT=$(VT_DIR)/$(1).rpt $(3) \
+                openroad -no_splash -threads 1 -exit flow/check_vt.tcl > $(VT_DIR)/$(1).log 2>&1
+
+vt-partition:
+	mkdir -p $(VT_DIR) && rm -f $(VT_DIR)/attn_partition.rpt
+	$(call VT_CHECK,attn_partition,$(VT_PARTITION)) || { cat $(VT_DIR)/attn_partition.log; exit 1; }
+	cat $(VT_DIR)/attn_partition.rpt
+
+vt-slice:
+	mkdir -p $(VT_DIR) && rm -f $(VT_DIR)/attn_slice.rpt
+	$(call VT_CHECK,attn_slice,$(VT_SLICE)) || { cat $(VT_DIR)/attn_slice.log; exit 1; }
+	cat $(VT_DIR)/attn_slice.rpt
+
+# CI counts the placed partition and sees the check fail.
+vt-placed: partition-place
+	$(MAKE) vt-partition vt-selftest VT_PARTITION=$(PART)/3_place.odb
+
+vt-selftest:
+	mkdir -p $(VT_DIR) && rm -f $(VT_DIR)/selftest.rpt
+	! $(call VT_CHECK,selftest,$(VT_PARTITION),VT_BREAK=1)
+	grep -q "^note VT_BREAK: [1-9]" $(VT_DIR)/selftest.rpt
+	grep -q "^vt FAIL" $(VT_DIR)/selftest.rpt
+	@echo "vt-selftest PASS: the check fails with every cell swapped to SLVT"
+
 # TRACK BUDGET
 # Nets that cross each cut of the bands and the control end's passage, against the
 # horizontal tracks left there after the power grid. BUDGET_SOURCE is guides, wires or
@@ -218,7 +249,8 @@ track-budget:
 signoff:
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-slice
-	$(MAKE) flat-timing flat-ir ir-maps scan-sim-partition scan-sim-slice gate-bist xcheck-partition xcheck-slice
+	$(MAKE) flat-timing flat-ir ir-maps scan-sim-partition scan-sim-slice gate-bist xcheck-partition xcheck-slice \
+	  vt-partition vt-slice
 
 # FLAT TIMING
 # The top with the partition's netlist in each instance, from both levels' sign-off output,
