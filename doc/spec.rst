@@ -1701,7 +1701,10 @@ random start state.
        read over AHB-Lite and through the TAP data register, and a map read
        before DONE or after a core reset during BIST must not read as a
        pass. A table access and a second start during BIST get ERROR. The
-       run also checks IDCODE and BYPASS.
+       run also checks IDCODE and BYPASS. Last, BIST runs once more with
+       ``test_mode`` at 1 and the AHB-Lite master on the core clock, as in
+       capture: no macro may be enabled, so no comparator sees a read, and
+       the run must reach DONE with all 31 map bits at 1.
    * - ``+test=resets``
      - Every reset at its minimum length, with queries running. A core reset
        within a query's beats and within a result row, an AHB reset in each

@@ -43,6 +43,7 @@ module attn_slice_tb;
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
   logic tck = 1'b0;
+  bit   fabric_on_core = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -52,9 +53,18 @@ module attn_slice_tb;
     end
   end
 
+  // In test_mode the core clock drives the fabric domain, so the bench then
+  // clocks its AHB-Lite master from the core clock, 0.2 ns ahead of it.
   initial begin
     #0.37;
-    forever #(fabric_half) fabric_clk = ~fabric_clk;
+    forever begin
+      if (fabric_on_core) begin
+        @(core_clk);
+        #(core_period / 2.0 - 0.2) fabric_clk = ~core_clk;
+      end else begin
+        #(fabric_half) fabric_clk = ~fabric_clk;
+      end
+    end
   end
 
   initial begin
@@ -953,6 +963,40 @@ module attn_slice_tb;
     if (map !== {1'b0, 1'b1, MAP_FAULTY})
       fail($sformatf("TAP map with two stuck bits %h, expected %h", map, {1'b0, 1'b1, MAP_FAULTY}));
     macro_fault_pkg::clear_faults();
+
+    // test_mode, the bus on the core clock as in capture
+    // No macro is enabled while test_mode is high, so no comparator sees a
+    // read and every map bit must read as a pass.
+    section("BIST with test_mode high");
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    wait_core(4);
+    test_mode = 1'b1;
+    fabric_on_core = 1'b1;
+    #(CORE_RESET_NS);
+    core_rst_n = 1'b1;
+    @(negedge fabric_clk);
+    ahb_hresetn = 1'b1;
+    wait_core(50);
+    ahb_read_check(ADDRESS_BIST_STATUS, 32'h0, 32'h3);
+    ahb_write_check(ADDRESS_BIST_CTRL, 32'h1);
+    poll_bist(done_cycle, 60000);
+    ahb_read_check(ADDRESS_BIST_STATUS, 32'h1, 32'h3);
+    ahb_read_check(ADDRESS_BIST_MAP, {1'b0, MAP_ALL_PASS});
+
+    // back to func
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    wait_core(4);
+    test_mode = 1'b0;
+    fabric_on_core = 1'b0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1'b1;
+    @(posedge fabric_clk);
+    #0.2;
+    ahb_hresetn = 1'b1;
+    wait_core(50);
+    ahb_read_check(ADDRESS_BIST_STATUS, 32'h0, 32'h3);
   endtask
 
   // RESETS
