@@ -56,17 +56,21 @@ We describe one query from its arrival to its result.
   writes it into its query buffer in a cycle that the score unit leaves free.
 * The scheduler cuts the context into blocks of 16 tokens and the blocks
   into splits of the descriptor's split length, the last split shorter. Each
-  split reserves a partial tag from a ring of 12 and is dealt to one
-  partition. The last block of the context carries its count of valid tokens
-  (1 to 16).
+  split is dealt to one partition and then reserves a partial tag from a
+  ring of 12, in deal order. The last block of the context carries its count
+  of valid tokens (1 to 16).
 * The scheduler deals splits round-robin over the partitions. It skips a
-  partition that has no free K/V buffer set or still has blocks of an
-  earlier split to fetch, and it deals only while a tag is free. The first
-  block's reads start at once. The split descriptor follows on the partition's
-  split port as soon as the partition has a free split slot and the query
-  row has been broadcast, so the reads of the next split overlap the emission
-  of the partial before it. A partition holds up to two dealt splits that
-  wait for a slot.
+  partition that has two dealt blocks whose K/V sets are not yet free,
+  unless every split that waits for its split slot has its tag, and one that
+  has three. A deal does not wait for a tag, so a merge that falls behind
+  holds back only descriptors. The reads of a split's first block start when
+  a set is free, or up to 256 cycles before its credit is due if the split
+  was dealt ahead (see Fill time and fabric latency). The split descriptor
+  follows on the partition's split port as soon as the split
+  has its tag, the partition has a free split slot and the query row has been
+  broadcast, so the reads of the next split overlap the emission of the
+  partial before it. A partition holds up to two dealt splits that wait for a
+  slot.
 * For each block the fetch unit looks up the page number in the block table,
   forms the address ``kv_base + page * 8192`` and issues 128 single-beat
   64-byte reads, 64 for K and then 64 for V. All reads use ARID 0 and return
@@ -75,10 +79,10 @@ We describe one query from its arrival to its result.
 * The read staging unit at the centre of the south band takes every beat
   into an input register, holds it in one of two 512-bit entries of its
   partition and writes it out as four 128-bit words over the partition's K/V
-  lane.
+  lane. The first word of a block waits for the set's credit.
 * The partition computes the blocks of a K/V set in fill order, one token
   every 64 cycles, and returns the set's credit when the block's last valid
-  token has been read from V. At the end of a split it normalizes the output
+  token has been read from K. At the end of a split it normalizes the output
   row and emits the partial (m, r, out) as 65 beats of 64 bits.
 * The merge unit takes the partials of all queries in tag-ring order, which
   is deal order, so each query's partials are merged in split order. When a
@@ -423,13 +427,28 @@ set. The fill time is
 
   T_fill(L) = 30 + max(L + 508, 2L + 252)
 
-A partition keeps its pace when the next block is full before the current
-one ends. The score unit frees a set at the last K read of its block's last
-token, one cycle before the next block starts, so the reads of a block start
-one block (1,024 cycles) before it is needed and the condition is
-T_fill(L) <= 1,024. This holds for L up to 371 cycles, about 370. At L = 300,
-T_fill is 882 cycles. Beyond that limit a partition waits T_fill - 1,024
-cycles a block.
+The score unit frees a set at the last K read of its block's last token,
+one cycle before the next block starts. The scheduler deals a partition's
+next split while two blocks are still dealt, if the splits before it have
+their tags, so its page is known before the set is freed. The fetch unit
+forecasts the credit, one block (1,024 cycles) after the one before it, or
+after the last beat of a block that came late, and starts the reads of such
+a split's first block 256 cycles before it. Such a block's reads also skip
+the 18 cycles of scheduler and lookup. The read staging unit holds the words
+until the credit arrives, so a fill never writes a set before its credit. A
+short block's credit comes before the forecast, and its set is filled on the
+credit. A partition keeps its pace when the next block is full before the
+current one ends, that is T_fill(L) - 18 <= 1,024 + 256 for a split's first
+block dealt ahead and T_fill(L) <= 1,024 for the other blocks, which start
+on the credit. With one-block splits this holds for L up to about 500 (the
+stream measures 15.95 at L = 500 and 16.33 at L = 520), with longer splits
+for L up to about 370. At L = 300, T_fill is 882 cycles. When L is short, a
+block's first beats reach the staging unit before the credit and hold the
+return channel until it comes.
+
+The credit that such early words wait for never waits on a merge. A split
+dealt ahead follows splits that all have their tags, and a later block of a
+split, whose credit may wait for the split's own tag, is not read ahead.
 
 The PV unit reads the V words of the freed set for another 88 cycles, a
 fixed pipeline delay behind the score unit. A fill writes all 256 K words of
@@ -438,10 +457,13 @@ reaches the set at least 256 cycles after the credit, and a fill never meets
 a compute read. An assertion in ``part_kv_buffers`` checks both rules.
 
 A block with t valid tokens computes in only 64t cycles. The reads of the
-block after it start when the short block starts, on the credit of the block
-before, so the partition then idles for about T_fill - 64t cycles. A run
-whose queries end in partial blocks therefore measures more than 16 cycles a
-token. The workload case measures 16.29 (bench run ``+test=workload``).
+block after it start up to 256 cycles before the short block starts, ahead
+of the credit of the block before, so the partition then idles for about
+T_fill - 18 - 256 - 64t cycles, about 550 after a block of one token at
+L = 300. A run whose queries end in partial blocks therefore measures more
+than 16 cycles a token for the same compute. The workload case measures
+15.99 and its three further draws 16.15 to 16.24 (bench run
+``+test=workload``).
 
 Two split slots let the next split's descriptor be sent while the current
 one computes. A split slot is held until the partial's last beat has left, so
@@ -449,9 +471,9 @@ with one-block splits both slots are taken at the start of each block, by the
 split that computes and by the one before it, which is still emitting. The
 slot comes back about 220 cycles into the block (PV drain about 70, emission
 130, and the pulse's way to the scheduler with the descriptor about 20). The
-reads of the next split therefore start on the K/V credit, at the start of
-the block, and only its descriptor waits for the split slot (see Normal
-operation). A scheduler that started the reads on the split slot would need
+reads of the next split therefore start ahead of the K/V credit, before the
+start of the block, and only its descriptor waits for the split slot (see
+Normal operation). A scheduler that started the reads on the split slot would need
 220 + T_fill(L) <= 1,024. That fails above L = 261 and gives about 17 cycles
 a token at L = 300 with one-block splits. With splits of two blocks or more
 the reads of the next split wait for the K/V set anyway, and the two rules
@@ -493,11 +515,12 @@ Two further limits hold at full rate and need no larger context:
 * The merge unit takes one partial every 256 cycles without a gap. With
   one-block splits the four partitions deliver exactly that, so the merge
   unit is busy all the time.
-* A tag is held from deal to the end of its merge, 2,500 to 3,300 cycles
-  with one-block splits, because the partitions run in step and the fourth
-  partial of a round waits up to 768 cycles to merge. At one deal every 256
-  cycles 10 to 12 tags are in use, and the last partition's deal can wait up
-  to about 150 cycles for a tag.
+* A tag is held from its reservation to the end of its merge. The merge
+  unit takes one partial every 256 cycles and the partials of a round wait
+  for it in ring order, so with one-block splits the ring is often full.
+  A split then waits for its tag after the deal, while its reads go on, and
+  only its descriptor waits. In the workload runs no block waits for its
+  descriptor.
 
 Memories
 ========
@@ -1691,7 +1714,11 @@ random start state.
        returns for 200 cycles in every 2,500, which bunches them. The result
        port never stalls. The run prints ``FIGURE token_cycles`` (cycles
        between the first and the last K/V read beat, divided by the tokens)
-       and fails above **16.5**.
+       and fails above **16.5**. Three further draws of the same workload
+       from other seeds (``workload_draw1`` to ``workload_draw3``, with 23 to
+       31 tokens in their partial blocks) follow in the same run, each after
+       a core reset, print ``FIGURE draw1_token_cycles`` to
+       ``draw3_token_cycles`` and fail above **16.5** too.
    * - ``+test=mbist``
      - BIST started from AHB-Lite and from the TAP. The run prints ``FIGURE
        mbist_cycles`` (core cycles from the start to DONE) and fails at

@@ -195,6 +195,22 @@ def workload():
     case.save()
 
 
+def workload_draws():
+    # Further draws of the throughput run: six queries of 241 to 292 tokens, five of them
+    # ending in a partial block. These seeds give few tokens in the partial blocks.
+    for number, seed in enumerate((309, 324, 329), 1):
+        case = Case("workload_draw%d" % number, 0x2F_5A30_0040, seed)
+        random_pages(case, 40)
+        full = case.rng.randrange(6)
+        for n in range(6):
+            if n == full:
+                context = case.rng.choice([256, 272, 288])
+            else:
+                context = case.rng.choice([c for c in range(241, 293) if c % 16])
+            case.query(context, case.rng.randint(0, 40 - (context + 15) // 16), 1)
+        case.save()
+
+
 def shortctx():
     case = Case("shortctx", 0x00_0100_0000, 12)
     random_pages(case, 12)
@@ -606,5 +622,5 @@ def bist_query():
 
 if __name__ == "__main__":
     os.makedirs(CASES, exist_ok=True)
-    for run in (workload, shortctx, stream, edges, errors, merge_order, resets, bist_query):
+    for run in (workload, workload_draws, shortctx, stream, edges, errors, merge_order, resets, bist_query):
         run()

@@ -497,6 +497,7 @@ module attn_slice
     .axi_rid          (axi_rid),
     .axi_rresp        (axi_rresp),
     .axi_rlast        (axi_rlast),
+    .stage_credit     (stage_credit),
     .issue_valid      (issue_valid),
     .issue_partition  (issue_partition),
     .beat_done        (beat_done),

@@ -32,31 +32,53 @@ module fetch_unit
 
   localparam int OUTSTANDING_WIDTH = $clog2(MAX_OUTSTANDING + 1);
 
+  // The first block of a split may start its reads this many cycles before the credit of its
+  // set is due. The staging unit holds the words until the credit arrives, and they hold the
+  // return channel if they come sooner. The scheduler deals such a block only when the split
+  // before it has its tag, so that credit never waits on a merge. A later block of a split
+  // starts on the credit, because its own split may still wait for a tag.
+  localparam int READ_AHEAD = 256;
+
+  // Cycles from one credit to the next when the next block is in, and from the last beat of a
+  // late block to its credit, both for a block of 16 tokens.
+  localparam logic [10:0] CREDIT_TO_CREDIT = 11'd1024;
+  localparam logic [10:0] BEAT_TO_CREDIT   = 11'd1030;
+
   // SPLIT LISTS, TWO PER PARTITION
   logic [8:0]  list_index [PARTITIONS][2];
   logic [9:0]  list_count [PARTITIONS][2];
+  logic        list_first [PARTITIONS][2];
   logic        list_head  [PARTITIONS];
   logic [1:0]  list_size  [PARTITIONS];
 
   // PAGE PREFETCH
   logic        lookup_pending;
   logic [1:0]  lookup_partition;
+  logic        lookup_first;
   logic [1:0]  lookup_rr;
   logic [1:0]  lookup_pick;
   logic        lookup_fire;
   logic [3:0]  needs_page;
   logic [3:0]  list_full;
   logic        base_valid [PARTITIONS];
+  logic        base_first [PARTITIONS];
   logic [47:0] base_addr  [PARTITIONS];
 
   // BLOCK ISSUE STATE
   logic        active      [PARTITIONS];
   logic [47:0] next_addr   [PARTITIONS];
   logic [6:0]  beat_count  [PARTITIONS];
-  logic [1:0]  credit      [PARTITIONS];
+  logic signed [2:0] credit [PARTITIONS];     // free sets, -1 after a read-ahead start
   logic [1:0]  spacing     [PARTITIONS];
   logic [OUTSTANDING_WIDTH-1:0] outstanding [PARTITIONS];
   logic [3:0]  start;
+  logic [3:0]  ahead;
+
+  // CREDIT FORECAST
+  logic [6:0]  placed_beats [PARTITIONS];
+  logic [1:0]  placed_blocks [PARTITIONS];  // blocks in, credit not yet back
+  logic        forecast_valid [PARTITIONS];
+  logic [10:0] until_credit [PARTITIONS];
   logic [3:0]  eligible;
   logic [1:0]  issue_rr;
   logic [1:0]  issue_pick;
@@ -93,9 +115,11 @@ module fetch_unit
       if (lookup_fire && lookup_pick == 2'(p)) begin
         list_index[p][list_head[p]] <= list_index[p][list_head[p]] + 9'd1;
         list_count[p][list_head[p]] <= list_count[p][list_head[p]] - 10'd1;
+        list_first[p][list_head[p]] <= 1'b0;
       end
       if (block_valid && block_partition == 2'(p)) begin
         list_index[p][list_head[p] ^ list_size[p][0]] <= block_index;
+        list_first[p][list_head[p] ^ list_size[p][0]] <= 1'b1;
         list_count[p][list_head[p] ^ list_size[p][0]] <= block_count;
       end
     end
@@ -139,18 +163,59 @@ module fetch_unit
     if (lookup_fire) begin
       lookup_index     <= list_index[lookup_pick][list_head[lookup_pick]];
       lookup_partition <= lookup_pick;
+      lookup_first     <= list_first[lookup_pick][list_head[lookup_pick]];
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (lookup_done)
-      base_addr[lookup_partition] <= kv_base + {3'd0, lookup_page, 13'd0};
+    if (lookup_done) begin
+      base_addr[lookup_partition]  <= kv_base + {3'd0, lookup_page, 13'd0};
+      base_first[lookup_partition] <= lookup_first;
+    end
+  end
+
+  // CREDIT FORECAST
+  // A block starts computing on the credit of the block before it, or about 12 cycles after its
+  // last beat if that comes later. Its own credit follows one full block after that start. A
+  // short block's credit comes earlier, and its set is then filled on the credit.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        placed_beats[p]   <= 7'd0;
+        placed_blocks[p]  <= 2'd0;
+        forecast_valid[p] <= 1'b0;
+        until_credit[p]   <= 11'd0;
+      end
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        logic       block_in;
+        logic [1:0] blocks_next;
+        block_in    = beat_done[p] && placed_beats[p] == 7'd127;
+        blocks_next = placed_blocks[p] + 2'(block_in) - 2'(kv_credit[p]);
+
+        if (beat_done[p])
+          placed_beats[p] <= placed_beats[p] + 7'd1;
+        placed_blocks[p] <= blocks_next;
+
+        if (kv_credit[p]) begin
+          forecast_valid[p] <= (blocks_next != 2'd0);
+          until_credit[p]   <= CREDIT_TO_CREDIT;
+        end else if (block_in && placed_blocks[p] == 2'd0) begin
+          forecast_valid[p] <= 1'b1;
+          until_credit[p]   <= BEAT_TO_CREDIT;
+        end else if (until_credit[p] != 11'd0) begin
+          until_credit[p] <= until_credit[p] - 11'd1;
+        end
+      end
+    end
   end
 
   // BLOCK START
   always_comb begin
-    for (int p = 0; p < PARTITIONS; p++)
-      start[p] = ~active[p] & base_valid[p] & (credit[p] != 2'd0);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      ahead[p] = (credit[p] == 3'sd0) & forecast_valid[p] & (until_credit[p] < 11'(READ_AHEAD)) & base_first[p];
+      start[p] = ~active[p] & base_valid[p] & ((credit[p] > 3'sd0) | ahead[p]);
+    end
   end
 
   // READ PACING
@@ -200,7 +265,7 @@ module fetch_unit
       for (int p = 0; p < PARTITIONS; p++) begin
         base_valid[p]  <= 1'b0;
         active[p]      <= 1'b0;
-        credit[p]      <= 2'd2;
+        credit[p]      <= 3'sd2;
         spacing[p]     <= 2'd0;
         outstanding[p] <= '0;
       end
@@ -222,7 +287,7 @@ module fetch_unit
         else if (loaded && beat_count[p] == 7'd127)
           active[p] <= 1'b0;
 
-        credit[p] <= credit[p] - 2'(start[p]) + 2'(kv_credit[p]);
+        credit[p] <= credit[p] - 3'(start[p]) + 3'(kv_credit[p]);
 
         if (sent)
           spacing[p] <= 2'd2;
@@ -269,6 +334,10 @@ module fetch_unit
   assign issue_partition = ar_partition;
 
   // CHECKS
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_check
+    assert property (@(posedge core_clk) disable iff (!rst_n) credit[p] >= -3'sd1)
+      else $error("read-ahead start for partition %0d without a credit due", p);
+  end
   assert property (@(posedge core_clk) disable iff (!rst_n) !(block_valid && list_full[block_partition]))
     else $error("split list overrun");
 

@@ -1,4 +1,4 @@
-// AXI read return staging: input register, two 512-bit entries per partition, word drain.
+// AXI read return staging: input register, two 512-bit entries per partition, word drain on a credit.
 module read_staging
   import attn_pkg::*;
 (
@@ -13,6 +13,9 @@ module read_staging
   input  logic [1:0]   axi_rid,
   input  logic [1:0]   axi_rresp,
   input  logic         axi_rlast,
+
+  // K/V set credits from the lanes
+  input  logic [3:0]   stage_credit,
 
   // issued reads, in order
   input  logic         issue_valid,
@@ -60,6 +63,8 @@ module read_staging
   logic [3:0]   place;
   logic [3:0]   release_entry;
   logic [2:0]   occupied_next [PARTITIONS];
+  logic [1:0]   set_credit [PARTITIONS];
+  logic [3:0]   draining;
 
   // READY DECISION
   logic         arriving_known;
@@ -124,10 +129,14 @@ module read_staging
   end
 
   // PLACEMENT
+  // The first word of a block waits for a set credit, because the fetch unit may start a block's
+  // reads before the credit comes back.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
+      draining[p]      = (occupied[p] != 2'd0)
+                       & ((word[p] != 2'd0) | (drain_beat[p] != 7'd0) | (set_credit[p] != 2'd0));
       place[p]         = pop & (front[0] == 2'(p));
-      release_entry[p] = (occupied[p] != 2'd0) & (word[p] == 2'd3);
+      release_entry[p] = draining[p] & (word[p] == 2'd3);
       occupied_next[p] = 3'(occupied[p]) + 3'(place[p]) - 3'(release_entry[p]);
     end
   end
@@ -142,6 +151,7 @@ module read_staging
         read_sel[p]   <= 1'b0;
         word[p]       <= 2'd0;
         drain_beat[p] <= 7'd0;
+        set_credit[p] <= 2'd2;
       end
       read_error_event <= 1'b0;
     end else begin
@@ -149,8 +159,10 @@ module read_staging
         occupied[p] <= occupied_next[p][1:0];
         if (place[p])
           write_sel[p] <= ~write_sel[p];
-        if (occupied[p] != 2'd0)
+        if (draining[p])
           word[p] <= word[p] + 2'd1;
+        set_credit[p] <= set_credit[p] + 2'(stage_credit[p])
+                       - 2'(draining[p] && word[p] == 2'd0 && drain_beat[p] == 7'd0);
         if (release_entry[p]) begin
           read_sel[p]   <= ~read_sel[p];
           drain_beat[p] <= drain_beat[p] + 7'd1;
@@ -191,6 +203,8 @@ module read_staging
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_check
     assert property (@(posedge core_clk) !rst_n || !place[p] || occupied[p] != 2'd2 || release_entry[p])
       else $error("staging entry overrun for partition %0d", p);
+    assert property (@(posedge core_clk) !rst_n || !(stage_credit[p] && set_credit[p] == 2'd2))
+      else $error("set credit overrun for partition %0d", p);
   end
 
   // DRAIN REGISTERS
@@ -199,12 +213,12 @@ module read_staging
       kv_valid <= '0;
     else
       for (int p = 0; p < PARTITIONS; p++)
-        kv_valid[p] <= (occupied[p] != 2'd0);
+        kv_valid[p] <= draining[p];
   end
 
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (occupied[p] != 2'd0) begin
+      if (draining[p]) begin
         kv_addr[9*p +: 9]     <= {drain_beat[p], word[p]};
         kv_data[128*p +: 128] <= entry_data[p][read_sel[p]][128*word[p] +: 128];
         kv_err[p]             <= entry_err[p][read_sel[p]];
@@ -216,7 +230,8 @@ module read_staging
   // The rready for the next cycle is decided without axi_rvalid, so it must hold whether or not
   // a beat arrives now and is followed by another. A queue position not yet in the front
   // registers is unknown, and then every partition must have room. An entry that finishes
-  // draining by the time the following beat is placed counts as free.
+  // draining by the time the following beat is placed counts as free. An entry past its first
+  // word drains on without a credit.
   assign arriving_position   = 2'(pop);
   assign arriving_known      = (front_count > arriving_position);
   assign following_known     = (front_count > arriving_position + 2'd1);
@@ -228,7 +243,7 @@ module read_staging
       logic [1:0] word_next;
       logic       release_next;
       logic       release_after;
-      word_next     = (occupied[p] != 2'd0) ? word[p] + 2'd1 : word[p];
+      word_next     = draining[p] ? word[p] + 2'd1 : word[p];
       release_next  = (occupied_next[p] != 3'd0) & (word_next == 2'd3);
       release_after = (occupied_next[p] > 3'(release_next)) & (word_next == 2'd2);
       held_later[p]    = occupied_next[p] - 3'(release_next | release_after);

@@ -71,6 +71,7 @@ module scheduler
   // DEAL DECISION
   logic [9:0] owed [PARTITIONS];          // blocks dealt whose buffer set is not yet free
   logic [3:0] deal_open;
+  logic [3:0] all_tagged;
   logic [1:0] rr_next;
   logic [1:0] pick;
   logic       pick_ok;
@@ -87,13 +88,29 @@ module scheduler
   logic       deal_first;
   logic       deal_last;
 
+  // DEALT SPLITS AWAITING A TAG, IN DEAL ORDER
+  logic [1:0] untagged_partition [8];
+  logic [1:0] untagged_qslot     [8];
+  logic       untagged_first     [8];
+  logic       untagged_last      [8];
+  logic [2:0] untagged_write;
+  logic [2:0] untagged_read;
+  logic [3:0] untagged_count;
+  logic       tag_fire;
+  logic       tag_valid;
+  logic [1:0] tag_partition;
+  logic [1:0] tag_qslot;
+  logic       tag_first;
+  logic       tag_last;
+
   // DEALT SPLITS AWAITING A SPLIT SLOT
   logic [1:0] wait_qslot       [PARTITIONS][2];
   logic [9:0] wait_blocks      [PARTITIONS][2];
   logic [4:0] wait_last_tokens [PARTITIONS][2];
   logic [3:0] wait_tag         [PARTITIONS][2];
-  logic       wait_head  [PARTITIONS];
-  logic [1:0] wait_count [PARTITIONS];
+  logic       wait_head   [PARTITIONS];
+  logic [1:0] wait_count  [PARTITIONS];
+  logic [1:0] wait_tagged [PARTITIONS];
   logic [1:0] credit     [PARTITIONS];
   logic [3:0] ready_to_send;
   logic [3:0] wait_full;
@@ -172,9 +189,14 @@ module scheduler
   // PARTITION CHOICE
   // A partition takes a new split once at most one dealt block still holds a buffer set, so the
   // split's first reads start on the freed set while its descriptor may still wait for a slot.
+  // With two, it takes one ahead only when its splits waiting for a slot all have their tags. The
+  // fetch unit may then start the new split's reads before the credit, and that credit must not
+  // wait on a tag, whose merge may need beats queued behind those reads.
   always_comb begin
-    for (int p = 0; p < PARTITIONS; p++)
-      deal_open[p] = (owed[p] < 10'd2) & ~wait_full[p];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      all_tagged[p] = (wait_tagged[p] == wait_count[p]) & ~(deal_valid & (deal_partition == 2'(p)));
+      deal_open[p]  = ((owed[p] < 10'd2) | ((owed[p] == 10'd2) & all_tagged[p])) & ~wait_full[p];
+    end
   end
 
   always_comb begin
@@ -191,8 +213,9 @@ module scheduler
   assign final_split = (cur_remaining <= cur_split);
   assign take        = final_split ? cur_remaining : cur_split;
 
-  // One deal every other cycle, so alloc_ok and alloc_tag always reflect the previous deal.
-  assign deal = cur_valid & alloc_ok & pick_ok & ~deal_valid;
+  // A deal does not wait for a tag. Tags are taken later in deal order, so a merge that lags
+  // behind holds back only split descriptors and never the reads.
+  assign deal = cur_valid & pick_ok & ~deal_valid;
 
   // CURRENT QUERY
   always_ff @(posedge core_clk) begin
@@ -255,33 +278,81 @@ module scheduler
     end
   end
 
-  assign alloc_valid     = deal_valid;
-  assign alloc_qslot     = deal_qslot;
-  assign alloc_first     = deal_first;
-  assign alloc_last      = deal_last;
-
   assign fetch_valid     = deal_valid;
   assign fetch_partition = deal_partition;
   assign fetch_index     = deal_index;
   assign fetch_blocks    = deal_blocks;
 
+  // TAG QUEUE
+  // One tag every other cycle, so alloc_ok and alloc_tag always reflect the previous one.
+  assign tag_fire = (untagged_count != 4'd0) & alloc_ok & ~tag_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      untagged_write <= '0;
+      untagged_read  <= '0;
+      untagged_count <= '0;
+    end else begin
+      if (deal_valid)
+        untagged_write <= untagged_write + 3'd1;
+      if (tag_fire)
+        untagged_read <= untagged_read + 3'd1;
+      untagged_count <= untagged_count + 4'(deal_valid) - 4'(tag_fire);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (deal_valid) begin
+      untagged_partition[untagged_write] <= deal_partition;
+      untagged_qslot[untagged_write]     <= deal_qslot;
+      untagged_first[untagged_write]     <= deal_first;
+      untagged_last[untagged_write]      <= deal_last;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      tag_valid <= 1'b0;
+    else
+      tag_valid <= tag_fire;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (tag_fire) begin
+      tag_partition <= untagged_partition[untagged_read];
+      tag_qslot     <= untagged_qslot[untagged_read];
+      tag_first     <= untagged_first[untagged_read];
+      tag_last      <= untagged_last[untagged_read];
+    end
+  end
+
+  assign alloc_valid = tag_valid;
+  assign alloc_qslot = tag_qslot;
+  assign alloc_first = tag_first;
+  assign alloc_last  = tag_last;
+
   // WAITING SPLITS
-  // The tag is taken in the cycle the merge unit reserves it.
+  // The tag is taken in the cycle the merge unit reserves it, into the partition's oldest
+  // split without one.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        wait_head[p]  <= 1'b0;
-        wait_count[p] <= 2'd0;
+        wait_head[p]   <= 1'b0;
+        wait_count[p]  <= 2'd0;
+        wait_tagged[p] <= 2'd0;
       end
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
         logic push;
         logic pop;
-        push = deal_valid && deal_partition == 2'(p);
-        pop  = send && send_pick == 2'(p);
+        logic took_tag;
+        push     = deal_valid && deal_partition == 2'(p);
+        pop      = send && send_pick == 2'(p);
+        took_tag = tag_valid && tag_partition == 2'(p);
         if (pop)
           wait_head[p] <= ~wait_head[p];
-        wait_count[p] <= wait_count[p] + 2'(push) - 2'(pop);
+        wait_count[p]  <= wait_count[p] + 2'(push) - 2'(pop);
+        wait_tagged[p] <= wait_tagged[p] + 2'(took_tag) - 2'(pop);
       end
     end
   end
@@ -292,8 +363,9 @@ module scheduler
         wait_qslot[p][wait_head[p] ^ wait_count[p][0]]       <= deal_qslot;
         wait_blocks[p][wait_head[p] ^ wait_count[p][0]]      <= deal_blocks;
         wait_last_tokens[p][wait_head[p] ^ wait_count[p][0]] <= deal_last_tokens;
-        wait_tag[p][wait_head[p] ^ wait_count[p][0]]         <= alloc_tag;
       end
+      if (tag_valid && tag_partition == 2'(p))
+        wait_tag[p][wait_head[p] ^ wait_tagged[p][0]] <= alloc_tag;
     end
   end
 
@@ -307,7 +379,7 @@ module scheduler
 
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++)
-      ready_to_send[p] = (wait_count[p] != 2'd0)
+      ready_to_send[p] = (wait_tagged[p] != 2'd0)
                        & ~slots_taken[p]
                        & row_sent[wait_qslot[p][wait_head[p]]];
   end
@@ -383,5 +455,9 @@ module scheduler
     else $error("split dealt to a partition with no room to hold it");
   assert property (@(posedge core_clk) disable iff (!rst_n) !(send && slots_taken[send_pick]))
     else $error("split sent without a split slot");
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(tag_valid && !alloc_ok))
+    else $error("tag taken from a full ring");
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(deal_valid && untagged_count == 4'd8))
+    else $error("tag queue overrun");
 
 endmodule

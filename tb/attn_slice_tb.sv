@@ -653,11 +653,21 @@ module attn_slice_tb;
   end
 
   // WORKLOAD
+  // The committed case gives the figure and the power activity. The further draws of the same
+  // workload follow it in the same run, each held to the same limit.
   task automatic test_workload();
+    watchdog_us = 200.0;
+    run_workload("workload", "token_cycles");
+    for (int draw = 1; draw <= 3; draw++) begin
+      results_done = 0;
+      run_workload($sformatf("workload_draw%0d", draw), $sformatf("draw%0d_token_cycles", draw));
+    end
+  endtask
+
+  task automatic run_workload(string name, string figure);
     int     tokens;
     real    token_cycles;
-    watchdog_us = 120.0;
-    load_case("workload");
+    load_case(name);
     u_memory.latency_min = 40;
     u_memory.latency_max = 300;
     u_memory.hold_every = 2500;
@@ -671,13 +681,13 @@ module attn_slice_tb;
     send_queries(0, query_count);
     wait_results(query_count, 100000);
     token_cycles = real'(u_memory.last_beat_cycle - u_memory.first_beat_cycle) / real'(tokens);
-    $display("workload: %0d tokens, %0d read beats, %0d outstanding at most, cycles %0d..%0d",
-             tokens, u_memory.beats, u_memory.max_outstanding, u_memory.first_beat_cycle, u_memory.last_beat_cycle);
-    $display("workload: %0d cycles with rready low under rvalid, %0d cycles with 256 reads outstanding",
-             u_memory.stalled_returns, u_memory.full_cycles);
-    $display("FIGURE token_cycles %0.2f", token_cycles);
+    $display("%s: %0d tokens, %0d read beats, %0d outstanding at most, cycles %0d..%0d",
+             name, tokens, u_memory.beats, u_memory.max_outstanding, u_memory.first_beat_cycle, u_memory.last_beat_cycle);
+    $display("%s: %0d cycles with rready low under rvalid, %0d cycles with 256 reads outstanding",
+             name, u_memory.stalled_returns, u_memory.full_cycles);
+    $display("FIGURE %s %0.2f", figure, token_cycles);
     if (token_cycles > 16.5)
-      fail($sformatf("token_cycles %0.2f above 16.5", token_cycles));
+      fail($sformatf("%s %0.2f above 16.5", figure, token_cycles));
     ahb_read_check(ADDRESS_STATUS, 32'h0000_0000, 32'h0000_0103);
   endtask
 
