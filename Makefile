@@ -6,6 +6,9 @@ FLOW        := NUM_CORES=$(NUM_CORES) flow/orfs.sh
 STAGES      = flow/stamps.sh $(1) && NUM_CORES=$(NUM_CORES) flow/orfs.sh $(1) $(2) && flow/stamps.sh $(1) --record
 RESULTS     := build/flow/results/asap7
 PART        := $(RESULTS)/attn_partition/base
+# The partition's final database is the threshold ECO's (make partition-vt, the flow's vt
+# variant), which swaps cells of the routed base variant to a faster flavour (record P12).
+PART_FINAL  := $(RESULTS)/attn_partition/vt
 SLICE       := $(RESULTS)/attn_slice/base
 # The top's final database is the timing ECO's (make slice-eco, the flow's eco variant),
 # which takes the rebuild's global route database and routes it again (record E1).
@@ -20,7 +23,7 @@ RTL         := $(shell python3 -c "import json;print(' '.join(json.load(open('de
 MODELS      := tb/macro_fault_pkg.sv $(wildcard models/*.v)
 
 .PHONY: early-partition early-slice test bench units xcheck fp-tests cases \
-        partition-place partition partition-views slice-synth slice-place slice slice-grt slice-eco \
+        partition-place partition partition-vt partition-views slice-synth slice-place slice slice-grt slice-eco \
         early floorplan-check flat-timing flat-verdicts flat-timing-selftest flat-ir ir-maps scan-sim-placed scan-sim-partition scan-sim-slice scan-sim-selftest \
         xcheck-partition xcheck-slice xcheck-selftest \
         gate-bist gate-bist-selftest vt-partition vt-slice vt-placed vt-selftest slice-views handoff partition-handoff slice-handoff handoff-selftest \
@@ -57,7 +60,7 @@ xcheck:
 # The same check on a level's final netlist, with the kit's Liberty functions for the cells
 # and models/ for the macros. A database (.odb) or a netlist can be given for each level.
 XCHECK_DIR       ?= build/xcheck
-XCHECK_PARTITION ?= $(PART)/6_final.odb
+XCHECK_PARTITION ?= $(PART_FINAL)/6_final.odb
 XCHECK_SLICE     ?= $(SLICE_FINAL)/6_final.odb
 
 xcheck-partition:
@@ -88,8 +91,12 @@ partition:
 	$(call STAGES,attn_partition,$(call FINISH,attn_partition))
 	$(MAKE) --no-print-directory $(PART)/6_final.gds
 
-partition-views: partition
-	bash flow/views.sh attn_partition
+# The threshold ECO on the routed base variant, timed on sign-off's extraction of it.
+partition-vt: partition
+	NUM_CORES=$(NUM_CORES) flow/vt_eco.sh attn_partition build/so/attn_partition_rc $(SIGNOFF_J)
+
+partition-views: partition-vt
+	FLOW_VARIANT=vt bash flow/views.sh attn_partition
 
 # TOP
 slice-synth:
@@ -125,14 +132,14 @@ slice-views: slice-eco
 handoff: partition-handoff slice-handoff
 
 partition-handoff: partition-views
-	NUM_CORES=$(NUM_CORES) bash flow/handoff.sh attn_partition
+	FLOW_VARIANT=vt NUM_CORES=$(NUM_CORES) bash flow/handoff.sh attn_partition
 	signoff run signoff/attn_partition_abstract.toml --only lef -j $(SIGNOFF_J) --out build/so/abstract_partition
-	bash flow/check_handoff.sh attn_partition build/handoff/attn_partition $(PART)/6_final.gds
+	bash flow/check_handoff.sh attn_partition build/handoff/attn_partition $(PART_FINAL)/6_final.gds
 
 slice-handoff: slice-views
 	FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) bash flow/handoff.sh attn_slice
 	signoff run signoff/attn_slice_abstract.toml --only lef -j $(SIGNOFF_J) --out build/so/abstract_slice
-	bash flow/check_handoff.sh attn_slice build/handoff/attn_slice $(PART)/6_final.gds
+	bash flow/check_handoff.sh attn_slice build/handoff/attn_slice $(PART_FINAL)/6_final.gds
 
 # The selftest must see the hand-off checks fail on a missing SPEF, two equal mode SDC,
 # a netlist without scan, an abstract that is too small, has two pins swapped or leaves
@@ -157,8 +164,8 @@ floorplan-check: partition-place
 # SCAN_FLAGS=--full simulates every cell instead of the shift cone alone.
 SCAN_DIR         ?= build/scan
 SCAN_FLAGS       ?=
-PARTITION_ODB    ?= $(PART)/6_final.odb
-PARTITION_CHAINS ?= $(PART)/scan_chains.txt
+PARTITION_ODB    ?= $(PART_FINAL)/6_final.odb
+PARTITION_CHAINS ?= $(PART_FINAL)/scan_chains.txt
 SLICE_ODB        ?= $(SLICE_FINAL)/6_final.odb
 SLICE_CHAINS     ?= $(SLICE_FINAL)/scan_chains.txt
 
@@ -174,7 +181,7 @@ scan-sim-slice:
 
 # CI shifts through the placed partition's chains.
 scan-sim-placed: partition-place
-	$(MAKE) scan-sim-partition PARTITION_ODB=$(PART)/3_place.odb
+	$(MAKE) scan-sim-partition PARTITION_ODB=$(PART)/3_place.odb PARTITION_CHAINS=$(PART)/scan_chains.txt
 
 scan-sim-selftest:
 	bash tests/scan/selftest.sh $(SCAN_DIR)/selftest $(PARTITION_ODB) $(PARTITION_CHAINS)
@@ -184,7 +191,7 @@ scan-sim-selftest:
 # plusargs, for example +verilator+rand+reset+2 for a random start.
 GATE_DIR       ?= build/gates
 GATE_SLICE     ?= $(SLICE_FINAL)/6_final.odb
-GATE_PARTITION ?= $(PART)/6_final.odb
+GATE_PARTITION ?= $(PART_FINAL)/6_final.odb
 GATE_ARGS      ?=
 
 gate-bist:
@@ -199,7 +206,7 @@ gate-bist-selftest:
 # VT_SLICE). vt-selftest shows the check failing on the partition with every cell swapped
 # to its SLVT twin.
 VT_DIR       ?= build/vt
-VT_PARTITION ?= $(PART)/6_final.odb
+VT_PARTITION ?= $(PART_FINAL)/6_final.odb
 VT_SLICE     ?= $(SLICE_FINAL)/6_final.odb
 VT_CHECK      = VT_ODB=$(2) VT_REPORT=$(VT_DIR)/$(1).rpt $(3) \
                 openroad -no_splash -threads 1 -exit flow/check_vt.tcl > $(VT_DIR)/$(1).log 2>&1
@@ -334,8 +341,8 @@ IR_LEVELS ?= partition slice flat
 ir-maps:
 	python3 flow/ir_maps.py --partition $(PARTITION_SO) --slice $(SLICE_SO) --levels "$(IR_LEVELS)" --out $(IR_DIR)
 
-signoff-partition: partition
-	signoff run signoff/attn_partition.toml -j $(SIGNOFF_J) --out build/so/attn_partition
+signoff-partition: partition-vt
+	signoff run signoff/attn_partition.toml -D variant=vt -j $(SIGNOFF_J) --out build/so/attn_partition
 
 signoff-slice: slice-eco
 	signoff run signoff/attn_slice.toml -D variant=eco -j $(SIGNOFF_J) --out build/so/attn_slice

@@ -585,12 +585,16 @@ Requests that meet
      - Every beat is taken into the input register in issue order.
        ``axi_rready`` is high only when every partition with reads
        outstanding would keep a free entry after that beat is placed.
+       A block's reads can start before its K/V set is free, and its first
+       beat then stays in its entry until the set's credit, which can hold
+       ``axi_rready`` low.
    * - AXI address channel: four partitions
      - One address a cycle. The order among partitions that are ready in the
        same cycle is free and does not change any result.
    * - partial tags and the partial buses
-     - A tag from the ring of 12 is reserved when a split is dealt, and a
-       split is dealt only with a free tag, so a partial always has a slot.
+     - A tag from the ring of 12 is reserved for each dealt split, in deal
+       order, and a split descriptor is sent only with its tag, so a partial
+       always has a slot.
        The partial buses have no back pressure, and beats from several
        partitions in the same cycle are all taken. The order in which they
        are written to the partial store is free. Partials are merged in tag

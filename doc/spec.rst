@@ -770,6 +770,24 @@ the functional mode's constraints are read:
 The stage reruns when the content of one of its inputs changes. Run E1
 (record E1) is its run on T27.
 
+Threshold ECO on the routed partition
+-------------------------------------
+
+The partition's final database is the ``vt`` variant of a second scripted
+stage (``make partition-vt``: ``flow/vt_eco.sh`` with ``flow/vt_eco.tcl``).
+Sign-off extracts the routed base variant (``signoff run --only
+parasitics``), and the stage times it on that extraction in the functional
+mode, both corners loaded. While a path misses setup at SS by less than
+10 ps, its slowest cell that has a faster flavour of the same size is
+swapped (RVT to LVT, LVT to SLVT), unless hold at FF through the cell would
+fall under 20 ps. The flavours share footprint and pins, so no wire moves
+and the extraction stays valid. The stock final report and GDS steps then
+make the variant's 6_final. On run P12 it swapped 16 cells and took setup
+from -3.0 to +10.9 ps in its own timing (record P12). An own session with
+the flow's extraction and constraints put the endpoint of sign-off's worst
+path 118 ps clear, with about half the load on the clock buffers' nets;
+that difference was not traced, so the stage times on sign-off's extraction.
+
 Every register group with an enable sits behind a ``clock_gate`` (an ICGx1
 cell) whose test enable is ``scan_en``: query and partial buses, staging
 entries, score, softmax, PV, merge, BIST and the AHB registers. A gate is

@@ -2,10 +2,15 @@ include = "signoff/attn_partition.limits.toml"
 design = "designs/attn_partition.json"
 patience = 4
 
+# A run of the flow other than the rebuild: signoff run ... -D variant=NAME (the threshold
+# ECO's is "vt", from make partition-vt, and is the partition's final database)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/attn_partition/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/attn_partition/base/6_final.odb"
-gds = "build/flow/results/asap7/attn_partition/base/6_final.gds"
+synth = "build/flow/results/asap7/attn_partition/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/attn_partition/$variant/6_final.odb"
+gds = "build/flow/results/asap7/attn_partition/$variant/6_final.gds"
 
 # MODES
 [[mode]]

@@ -33,7 +33,7 @@ sdc = ["constraints/attn_slice.sdc"]
 [[macro]]
 name = "attn_partition"
 lef = "build/attn_partition/views/attn_partition.lef"
-gds = "build/flow/results/asap7/attn_partition/base/6_final.gds"
+gds = "build/flow/results/asap7/attn_partition/vt/6_final.gds"
 report = "build/so/attn_partition/report.json"
 lib = { slow = "build/attn_partition/views/attn_partition_slow.lib", fast = "build/attn_partition/views/attn_partition_fast.lib", typical = "build/attn_partition/views/attn_partition_typical.lib" }
 

@@ -33,8 +33,8 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) \
                          $(wildcard $(PARTITION_VIEWS)/attn_partition.lef)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY = fake.*
-# The partitions' layout comes from the partition's own GDS.
-export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/flow/results/asap7/attn_partition/base/6_final.gds
+# The partitions' layout comes from the partition's final GDS, the threshold ECO's.
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/flow/results/asap7/attn_partition/vt/6_final.gds
 
 # The views are taken only once they exist, so the top can be synthesized first.
 # The partition's Liberty goes to each corner alone. In ADDITIONAL_LIBS it would also

@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$1
 views=${2:-$root/build/handoff/attn_partition}
-results=${3:-$root/build/flow/results/asap7/attn_partition/base}
+results=${3:-$root/build/flow/results/asap7/attn_partition/vt}
 failures=0
 
 expect() {
