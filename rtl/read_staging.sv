@@ -64,6 +64,7 @@ module read_staging
   logic [3:0]   release_entry;
   logic [2:0]   occupied_next [PARTITIONS];
   logic [1:0]   set_credit [PARTITIONS];
+  logic [3:0]   block_open;                   // drain past the first word of a block
   logic [3:0]   draining;
 
   // READY DECISION
@@ -130,11 +131,11 @@ module read_staging
 
   // PLACEMENT
   // The first word of a block waits for a set credit, because the fetch unit may start a block's
-  // reads before the credit comes back.
+  // reads before the credit comes back. block_open is kept in a register of its own, since the
+  // word select has a wide tree and draining enables clock gates.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      draining[p]      = (occupied[p] != 2'd0)
-                       & ((word[p] != 2'd0) | (drain_beat[p] != 7'd0) | (set_credit[p] != 2'd0));
+      draining[p]      = (occupied[p] != 2'd0) & (block_open[p] | (set_credit[p] != 2'd0));
       place[p]         = pop & (front[0] == 2'(p));
       release_entry[p] = draining[p] & (word[p] == 2'd3);
       occupied_next[p] = 3'(occupied[p]) + 3'(place[p]) - 3'(release_entry[p]);
@@ -151,6 +152,7 @@ module read_staging
         read_sel[p]   <= 1'b0;
         word[p]       <= 2'd0;
         drain_beat[p] <= 7'd0;
+        block_open[p] <= 1'b0;
         set_credit[p] <= 2'd2;
       end
       read_error_event <= 1'b0;
@@ -159,10 +161,11 @@ module read_staging
         occupied[p] <= occupied_next[p][1:0];
         if (place[p])
           write_sel[p] <= ~write_sel[p];
-        if (draining[p])
-          word[p] <= word[p] + 2'd1;
-        set_credit[p] <= set_credit[p] + 2'(stage_credit[p])
-                       - 2'(draining[p] && word[p] == 2'd0 && drain_beat[p] == 7'd0);
+        if (draining[p]) begin
+          word[p]       <= word[p] + 2'd1;
+          block_open[p] <= !(word[p] == 2'd3 && drain_beat[p] == 7'd127);
+        end
+        set_credit[p] <= set_credit[p] + 2'(stage_credit[p]) - 2'(draining[p] && !block_open[p]);
         if (release_entry[p]) begin
           read_sel[p]   <= ~read_sel[p];
           drain_beat[p] <= drain_beat[p] + 7'd1;
@@ -205,6 +208,8 @@ module read_staging
       else $error("staging entry overrun for partition %0d", p);
     assert property (@(posedge core_clk) !rst_n || !(stage_credit[p] && set_credit[p] == 2'd2))
       else $error("set credit overrun for partition %0d", p);
+    assert property (@(posedge core_clk) !rst_n || block_open[p] == (word[p] != 2'd0 || drain_beat[p] != 7'd0))
+      else $error("block_open out of step for partition %0d", p);
   end
 
   // DRAIN REGISTERS
