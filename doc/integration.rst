@@ -10,13 +10,15 @@ chip. The function, rates, floorplan and clocking are in the design spec
 (Markdorf-ATTN design spec), and the beats, registers and port budgets in
 the interface note (Markdorf-ATTN interface).
 
-The slice is not signed off. The latest routed top is run E1's, the
-timing ECO at the global route of run T27 (flow commit d61aaca, after
-release 1.0 at commit 3d8ff6f, whose top was run T26b), with no route
-violations, and its full sign-off run is open on timing, slew, clock slew,
-IR drop and the levels check (see Known misses). Figures below that depend
-on a routed top are T27's unless another run is named; E1 keeps T27's
-floorplan, pins, clock tree and power grid.
+The slice is not signed off. The partition of the current RTL is run P12
+(its threshold ECO's variant), whose sign-off run is open on mutants alone.
+The top of the current RTL is not routed yet. The latest routed top is run
+E1's, the timing ECO at the global route of run T27 (flow commit d61aaca),
+on the RTL before the repairs of record P12; its full sign-off run is open
+on timing, slew, clock slew, IR drop and the levels check (see Known
+misses). Figures below that depend on a routed top are T27's unless another
+run is named; E1 keeps T27's floorplan, pins, clock tree and power grid, and
+the repairs change none of them.
 
 Pins
 ====
@@ -420,8 +422,8 @@ Known misses
 
 Every miss below stands in the project's pending list and is still run by
 sign-off. Each gives its best figure and the run that made it. The top's
-figures come from run E1, the timing ECO on the top's latest rebuild
-(T27).
+figures come from run E1, the timing ECO on the top's latest routed rebuild
+(T27), on the RTL before the repairs.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +437,7 @@ figures come from run E1, the timing ECO on the top's latest rebuild
        logic). No partition port sees the five survivors. The project's
        own proofs show 25 and 32 equivalent, and 11, 18 and 24 stay
        undecided.
-     - M2 to M4; P11 at release 1.0
+     - M2 to M4; P11 at release 1.0; P12
    * - top slack
      - Setup -90.6 ps at SS in func and bist on 54 paths from the read
        staging's word select into the staged K/V words. Hold passes in func

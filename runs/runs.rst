@@ -521,6 +521,26 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - none, in both full global routes
      - detailed route: 0 violations after nine passes (45,644 after the first), 90.6 min at 14 threads, 37.0 GB
      - sign-off (``signoff run signoff/attn_slice.toml -D variant=eco -j 14 --record``): SIGNOFF OPEN, 24 passed (routing, DRC and LVS among them); open: ir, slack, clocks, electrical, levels; slew over 0.32 ns on 43 / 6 / 2 pins at SS / TT / FF; clock slew 66.5 ps at TT; IR as T27; scan shift 16 of 16, four-state run and gate-level BIST (5,363 cycles) pass
+   * - P12
+     - partition
+     - ff463fa (the repaired RTL), flow ca7cf4d
+     - ``make partition-views NUM_CORES=10`` on a new machine with an empty build folder (49 min to the views), then the threshold ECO ``make partition-vt``: 16 cells RVT to LVT on sign-off's extraction (record P12)
+     - +0.0109 (sign-off, func and bist, SS); the base variant -0.0030 on 2 endpoints
+     - 0
+     - +0.0073 (FF)
+     - 0
+     - detailed route: 0 violations after seven passes (13,230 after the first), 25.6 min at 10 threads, 19.5 GB; drc and lvs pass
+     - sign-off (``signoff run signoff/attn_partition.toml -D variant=vt --record``): SIGNOFF OPEN, mutants (25 of 30) only; 47,484 cells synthesized; SLVT 10.4%; 63.5 mW; scan shift 8 of 8 and four-state run pass
+   * - T28
+     - top
+     - 80fdb07 (the repaired RTL), flow ca7cf4d
+     - ``make slice-eco NUM_CORES=10`` from an empty build folder, started after P12; not finished when this table was last written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -625,5 +645,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``, ``t23_slice_route.rst``, ``t25_slice_eco.rst``, ``t26_slice_rebuild.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``, ``t23_slice_route.rst``, ``t25_slice_eco.rst``, ``t26_slice_rebuild.rst``, ``t27_slice_rebuild.rst``, ``e1_slice_eco.rst``, ``p12_partition_repairs.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

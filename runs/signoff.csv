@@ -1,18 +1,21 @@
 name,figure,value
+attn_partition,bench_draw1_token_cycles,16.18
+attn_partition,bench_draw2_token_cycles,16.24
+attn_partition,bench_draw3_token_cycles,16.15
 attn_partition,bench_mbist_cycles,5363
-attn_partition,bench_token_cycles,16.42
-attn_partition,cell_area_um2,6646.56
+attn_partition,bench_token_cycles,15.99
+attn_partition,cell_area_um2,6627.12
 attn_partition,core_area_um2,23685.2
 attn_partition,die_area_um2,24354.7
 attn_partition,excepted_endpoints,0
-attn_partition,exceptions,3
-attn_partition,hold_slack_ns,0.007911
+attn_partition,exceptions,2
+attn_partition,hold_slack_ns,0.007264
 attn_partition,period_ns,1.111
-attn_partition,power_mw,63.4115
-attn_partition,setup_slack_ns,0.012338
-attn_partition,synth_cells,47633
-attn_partition,timed_endpoints,35108
-attn_partition,wire_length_um,244745
+attn_partition,power_mw,63.5169
+attn_partition,setup_slack_ns,0.010892
+attn_partition,synth_cells,47484
+attn_partition,timed_endpoints,35110
+attn_partition,wire_length_um,242569
 attn_slice,bench_mbist_cycles,5363
 attn_slice,bench_shortctx_token_cycles,33.32
 attn_slice,bench_token_cycles,16.42
