@@ -149,6 +149,25 @@ dict for {name count} $counts {
   utl::info FLW 971 "clock trunk: tap $name takes $count sinks"
 }
 
+# A tap that took no sink is removed, since the tree builder stops on a listed net without
+# loads (CTS-0056), and so is its trunk buffer if that drives nothing else.
+foreach tap $taps {
+  lassign $tap name tap_x tap_y net is_control
+  if {[dict exists $counts $name]} continue
+  set index [lsearch -exact $::clock_tap_nets $net]
+  set ::clock_tap_nets [lreplace $::clock_tap_nets $index $index]
+  odb::dbInst_destroy [$block findInst clktap_$name]
+  odb::dbNet_destroy $net
+  set trunk [dict get $trunk_net $name]
+  if {[llength [$trunk getITerms]] == 1} {
+    set index [lsearch -exact $::clock_trunk_nets $trunk]
+    set ::clock_trunk_nets [lreplace $::clock_trunk_nets $index $index]
+    odb::dbInst_destroy [$block findInst clktrunk_$name]
+    odb::dbNet_destroy $trunk
+  }
+  utl::info FLW 997 "clock trunk: tap $name takes no sink and is removed"
+}
+
 # TRUNK WIRES
 # Double width and spacing on the trunk.
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
@@ -158,9 +177,13 @@ foreach net $::clock_trunk_nets {
 
 # TREES BELOW THE TAPS
 # Every clock net below a tap, clock gate outputs and test clock muxes included, is listed
-# for the tree builder, which otherwise builds no tree behind a gate.
+# for the tree builder, which otherwise builds no tree behind a gate. An inverter's own output
+# is not listed: the flow clones each clock inverter next to its loads before the tree and
+# drops the net that it drove, and a listed net that is gone stops the tree builder (CTS-0056;
+# the TAP's tap_clock, once the tdo register took an asynchronous reset).
 proc clock_nets_below {net} {
   set found {}
+  set seen {}
   set queue [list $net]
   while {[llength $queue]} {
     set current [lindex $queue 0]
@@ -171,12 +194,16 @@ proc clock_nets_below {net} {
       set master [$inst getMaster]
       set gate [string match ICG* [$master getName]]
       if {[$master isBlock] || ([$iterm isClocked] && !$gate)} continue
+      set inverter [string match INV* [$master getName]]
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal]} continue
         set next [$output getNet]
-        if {$next eq "NULL" || [lsearch -exact $found $next] >= 0} continue
-        lappend found $next
+        if {$next eq "NULL" || [lsearch -exact $seen $next] >= 0} continue
+        lappend seen $next
         lappend queue $next
+        if {!$inverter} {
+          lappend found $next
+        }
       }
     }
   }
@@ -197,5 +224,5 @@ foreach clock_port {fabric_clk tck} {
   }
 }
 set cts_nets [lsort -unique $cts_nets]
-utl::info FLW 972 "clock trunk: [llength $nodes] trunk buffers, [llength $::clock_tap_nets] taps, [llength $cts_nets] nets for the tree builder"
+utl::info FLW 972 "clock trunk: [llength $::clock_trunk_nets] trunk buffers, [llength $::clock_tap_nets] taps, [llength $cts_nets] nets for the tree builder"
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $cts_nets " "]]
