@@ -36,7 +36,7 @@ for mode in func shift capture bist; do
   [ -s "$sdc" ] || continue
   grep -q "^create_clock" "$sdc" || fail "$sdc has no clock"
   for other in func shift capture bist; do
-    [ "$mode$other" = funcbist ] && continue
+    case $mode$other in funcbist|bistfunc) continue ;; esac
     if [[ "$other" > "$mode" ]] && [ -s "$handoff/${level}_$other.sdc" ] \
        && cmp -s "$sdc" "$handoff/${level}_$other.sdc"; then
       fail "the $mode and $other SDC are equal"

@@ -322,6 +322,28 @@ scan-sim-partition`` SCAN PASS (8 of 8 chains), ``make vt-partition`` 5,448
 of 52,324 logic cells SLVT (10.4%). The layout picture
 ``runs/attn_partition_route.png`` is P12's base variant
 (``final_routing.webp.png``, shrunk four times by ``flow/shrink_png.py``),
-which the ECO leaves unchanged in shape. The control draw's two survivors,
-95 (``bist_seq``) and 111 (``pv_unit``'s stage reset), were not yet looked
-into when this was written.
+which the ECO leaves unchanged in shape.
+
+The control draw's two survivors change nothing at the ports under the
+interface's rules (own Verilator runs with hand copies of each mutant,
+outside the repository; no formal proof):
+
+* 111, ``pv_unit``'s ``stage_valid`` without its reset: the register shifts
+  in ``busy``, which keeps its reset, so it empties within 8 edges of any
+  reset, and the core reset's minimum of 160 ns gives the partition more
+  than 140. A core reset at 160 ns on the last token of a split, at 9
+  positions, gave port traces equal to the clean RTL's. A 4.5 ns reset,
+  below the minimum, gave wrong rows at 4 of the 9.
+* 95, the accumulator sequencer's ``mem_pol`` on the edge where an element
+  ends: ``mem_ce`` falls on the same edge, and the next start sets the
+  polarity on the edge where ``mem_ce`` rises, so the changed value is never
+  used. Stuck-at faults in partition 0's ACC0 and ACC1 gave the same maps
+  with and without it.
+
+A hand-off of P12 (``make partition-handoff``) wrote every view and failed
+two of the own checks: the abstract's pins on 19 ports, as on P11 (the 18
+west-edge M4 labels lie 18 nm off the drawn wire, and the unread
+``split_last_tokens[4]`` has no metal), and the check that no two mode SDC
+are equal, which had to let func and bist be equal in both orders (fixed in
+the commit after this record's first version; ``make handoff-selftest``
+passes). signoff's lef check stops on the kit, as before.
