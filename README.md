@@ -193,7 +193,8 @@ been cut from them, and the open items below are E1's.
   abstract check stands in. On P11 and T27 it passed size and metal cover
   and failed pins on 19 partition ports and 154 top ports, because the GDS
   label sits at the port's centre, 18 nm short of where the router's wire
-  begins. The hand-off of P12 has not been written.
+  begins. P12's hand-off (`make partition-handoff`) fails the same 19
+  partition ports; the top's waits for T28.
 - Queries that mix split lengths of 1, 2 and 4 blocks in one stream
   measured 16.5 cycles a token at L = 300 before the repairs; that was not
   traced.
