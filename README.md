@@ -30,8 +30,8 @@ cells of the routed database to a faster flavour (`make partition-vt`), and
 its sign-off run ends SIGNOFF OPEN with mutants (25 of 30) the only open
 item: setup +10.9 ps at SS, hold +7.3 ps at FF, routing, DRC and LVS pass.
 The top has not been laid out on the repaired RTL. Its rebuild (`make
-slice-eco`, run T28) was started from an empty build folder and had not
-reached the global route when this was written. The top's figures below are
+slice-eco`, run T28, record T28) reached its global route with no overflow
+and was in the timing ECO when this was written. The top's figures below are
 therefore those of run E1 (the timing ECO at run T27's global route), whose
 RTL is the one before the repairs, and E1's databases are not on this
 machine. Figures come from the runs and commits named below.
@@ -155,9 +155,11 @@ been cut from them, and the open items below are E1's.
 
 ## Open
 
-- The top is not laid out on the repaired RTL. Its rebuild and timing ECO
-  (`make slice-eco NUM_CORES=10`, run T28) run from an empty build folder,
-  and the top's sign-off, hand-off views and own checks wait for it. Every
+- The top is not laid out on the repaired RTL. Its rebuild (`make
+  slice-eco NUM_CORES=10`, run T28, record T28) reached the global route
+  with no overflow and setup -147.8 ps in the flow mode on a partition
+  chain input (T27: -143.1 ps); its timing ECO, detailed route, sign-off,
+  hand-off views and own checks are still to run. Every
   top figure in the table is run E1's, on the RTL before the repairs, and
   the items below stay open until T28 is signed off.
 - Top setup (E1) misses by 90.6 ps at SS in func and bist on 54 endpoints,
