@@ -62,11 +62,17 @@ The run on fdd36e6
   put 147 BUFx2 at 64 inputs, most of them the TAP's ``snapshot`` register
   (from -2.3 to 7.0 ps up to 30 to 41 ps with two or three buffers each),
   and two buffers went before tdo.
-* Timing ECO (``flow/eco.sh``): started on the global route database; its
-  trees step rebuilt the register trees (751 tree buffers) and sized up one
-  clock leaf. It was still running when this was written, and the session
-  that ran it ended before its detailed route, so its result, the top's
-  sign-off and the project's own checks on the top are not in this record.
+* Timing ECO (``flow/eco.sh``): started on the global route database. Its
+  functional view, in which the BIST select is now timed (record P12),
+  read as follows (SS setup, FF hold, ps; E1 on T27 in brackets)::
+
+      before, placement estimate       setup  -38.8 (0.0)     hold -24.9 (-17.1)   TNS -1,665.9
+      29 trees built again: 751 tree buffers; 1 clock leaf sized up
+      after the trees, global route    setup  -62.1 (-58.7)   hold -39.9 (-18.7)   TNS -4,792.3
+
+  It was still repairing when this was written, and the session that ran
+  it ended before its detailed route, so its result, the top's sign-off
+  and the project's own checks on the top are not in this record.
 
 The stamps of stages 1 to 5 are recorded, so a later ``make slice-eco`` on
 the same build folder starts at the timing ECO.
