@@ -1799,9 +1799,11 @@ random start state.
        them). The AXI model returns every read after ``+latency`` cycles
        (default 360, near the limit under Fill time and fabric latency), and
        the address, data and result channels are always ready. Results
-       compared. For each stream the run prints ``FIGURE
-       stream_token_cycles_S`` (cycles between the first and the last K/V
-       read beat, divided by the tokens) and fails above **16.05**. The span
+       compared. A fourth stream of one-block splits runs at L = 460, which
+       only the read-ahead of a split's first block keeps at full rate. For
+       each stream the run prints ``FIGURE stream_token_cycles_S`` (S is 1,
+       2, 4 or ``ahead``; cycles between the first and the last K/V read
+       beat, divided by the tokens) and fails above **16.05**. The span
        leaves out the first fill and the last block's compute, so a stream
        at full rate measures just under 16.
    * - ``+test=bist_query``

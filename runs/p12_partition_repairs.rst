@@ -217,6 +217,16 @@ logic. The other four change nothing at the ports:
   still ends within the time that the 256-word shapes set (5,363 cycles
   with and without it).
 
+The read-ahead (b0f9a50) changed the draw: 27 of 30 and 19 of 20, with
+two new survivors in the fetch unit's credit forecast, 23 (the countdown
+that never counts) and 90 (every beat counted as a block's last). Both only
+turn the read-ahead off, which the bench's latencies did not need. The
+stream run now ends with one-block splits at L = 460, where only the
+read-ahead keeps full rate: hand copies of both mutants measure 17.232
+there against 15.928 and fail. The mutant run on that bench (``--only
+lock,design,bench,mutants``) caught 28 of 30 and 19 of 20, the survivors
+being 8, 21 and 111 above.
+
 ``make units`` and ``make xcheck`` pass.
 
 P12: the partition

@@ -716,27 +716,33 @@ module attn_slice_tb;
   // under 16. The 0.05 above it allows 256 cycles, about 3 a block in each
   // partition.
   task automatic test_stream();
-    int  tokens;
-    int  latency;
-    int  split;
-    int  first;
-    int  done;
-    real token_cycles;
-    int  splits[$];
-    watchdog_us = 400.0;
+    int    tokens;
+    int    latency;
+    int    split;
+    int    first;
+    int    done;
+    real   token_cycles;
+    int    splits[$];
+    int    latencies[$];
+    string names[$];
+    watchdog_us = 520.0;
     load_case("stream");
     latency = 360;
-    splits = '{1, 2, 4};
-    if ($value$plusargs("split=%d", split))
-      splits = '{split};
     void'($value$plusargs("latency=%d", latency));
-    u_memory.latency_min = latency;
-    u_memory.latency_max = latency;
+    splits    = '{1, 2, 4, 1};
+    latencies = '{latency, latency, latency, 460};
+    names     = '{"1", "2", "4", "ahead"};
+    if ($value$plusargs("split=%d", split)) begin
+      splits    = '{split};
+      latencies = '{latency};
+      names     = '{$sformatf("%0d", split)};
+    end
     start_all();
     configure();
     done = 0;
 
-    // one stream of 40 queries for each split length
+    // one stream of 40 queries for each split length, and one-block splits at a latency
+    // that only the read-ahead of a split's first block keeps at full rate
     foreach (splits[i]) begin
       case (splits[i])
         1:       first = 0;
@@ -747,6 +753,8 @@ module attn_slice_tb;
           return;
         end
       endcase
+      u_memory.latency_min = latencies[i];
+      u_memory.latency_max = latencies[i];
       u_memory.clear_statistics();
       tokens = 0;
       for (int n = first; n < first + 40; n++)
@@ -755,11 +763,11 @@ module attn_slice_tb;
       done += 40;
       wait_results(done, 120000);
       token_cycles = real'(u_memory.last_beat_cycle - u_memory.first_beat_cycle) / real'(tokens);
-      $display("stream: %0d-block splits, latency %0d, %0d tokens, cycles %0d..%0d", splits[i], latency,
+      $display("stream: %0d-block splits, latency %0d, %0d tokens, cycles %0d..%0d", splits[i], latencies[i],
                tokens, u_memory.first_beat_cycle, u_memory.last_beat_cycle);
-      $display("FIGURE stream_token_cycles_%0d %0.3f", splits[i], token_cycles);
+      $display("FIGURE stream_token_cycles_%s %0.3f", names[i], token_cycles);
       if (token_cycles > 16.05)
-        fail($sformatf("%0d-block splits: stream_token_cycles %0.3f above 16.05", splits[i], token_cycles));
+        fail($sformatf("stream %s: stream_token_cycles %0.3f above 16.05", names[i], token_cycles));
     end
   endtask
 
