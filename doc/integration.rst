@@ -463,7 +463,7 @@ figures come from run E1, the timing ECO on the top's latest routed rebuild
    * - top levels
      - No partition run that passes has judged the GDS that the top
        merges. The partition's run is open on mutants.
-     - P11, T27
+     - P11, T27; P12
    * - top record
      - None: E1's run wrote the top's figures with ``--record``, and its
        verdict is OPEN.
