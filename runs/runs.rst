@@ -541,6 +541,26 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - none after 19 rounds
      - not run
      - 
+   * - P13
+     - partition
+     - 64ad149 (P12's RTL and flow)
+     - ``make partition-vt NUM_CORES=10`` on a new machine with an empty build folder (57 min with the threshold ECO), then its views: the same 16 swaps as P12
+     - +0.0109 (sign-off, func and bist, SS), as P12
+     - 0
+     - +0.0073 (FF), as P12
+     - 0
+     - sign-off (``signoff run signoff/attn_partition.toml -D variant=vt -j 3``, 36 min beside the top's flow): SIGNOFF OPEN, 28 passed, mutants (25 of 30) only; its record check found each of the 17 figures recorded for P12 in ``runs/signoff.csv`` measured again with the same value
+     - SLVT 10.4% (``make vt-partition``); scan shift 8 of 8 and four-state run pass; own abstract check fails pins on the same 19 ports
+   * - T29
+     - top
+     - 64ad149 (T28's RTL and flow)
+     - ``make slice-eco NUM_CORES=12`` from an empty build folder, after P13: every figure up to the global route equal to T28's; the timing ECO ended; the detailed route was running when the session ended (record T29)
+     - 0.0 in the ECO's own functional view on the global route (-0.1478 in the flow mode at the global route, a partition chain input)
+     - 0.0 in the ECO's view
+     - +0.0247 in the ECO's view (FF)
+     - none, in the global route stage after 19 rounds and in both of the ECO's full global routes
+     - not finished
+     - 27 slew misses in the ECO's view (E1: 19)
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -645,5 +665,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``, ``t23_slice_route.rst``, ``t25_slice_eco.rst``, ``t26_slice_rebuild.rst``, ``t27_slice_rebuild.rst``, ``e1_slice_eco.rst``, ``p12_partition_repairs.rst``, ``t28_slice_rebuild.rst``. The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``, ``t23_slice_route.rst``, ``t25_slice_eco.rst``, ``t26_slice_rebuild.rst``, ``t27_slice_rebuild.rst``, ``e1_slice_eco.rst``, ``p12_partition_repairs.rst``, ``t28_slice_rebuild.rst``, ``t29_slice_rebuild.rst`` (with P13). The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

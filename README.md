@@ -25,16 +25,19 @@ draw tried. The BIST select is now timed in func and bist, and SLVT is
 counted on each level's final database.
 
 The partition was laid out again on the repaired RTL from an empty build
-folder (run P12). Its final database is the threshold ECO's, which swaps 16
-cells of the routed database to a faster flavour (`make partition-vt`), and
-its sign-off run ends SIGNOFF OPEN with mutants (25 of 30) the only open
-item: setup +10.9 ps at SS, hold +7.3 ps at FF, routing, DRC and LVS pass.
-The top has not been laid out on the repaired RTL. Its rebuild (`make
-slice-eco`, run T28, record T28) reached its global route with no overflow
-and was in the timing ECO when this was written. The top's figures below are
-therefore those of run E1 (the timing ECO at run T27's global route), whose
-RTL is the one before the repairs, and E1's databases are not on this
-machine. Figures come from the runs and commits named below.
+folder (run P12, and again as run P13 with the same result). Its final
+database is the threshold ECO's, which swaps 16 cells of the routed
+database to a faster flavour (`make partition-vt`), and its sign-off run
+ends SIGNOFF OPEN with mutants (25 of 30) the only open item: setup +10.9
+ps at SS, hold +7.3 ps at FF, routing, DRC and LVS pass. The top has not
+been signed off on the repaired RTL. Its rebuild from an empty build folder
+(`make slice-eco NUM_CORES=12`, run T29, record T29) passed the timing ECO
+(setup 0.0 ps and hold +24.7 ps in the ECO's own functional view on the
+global route) and was in its detailed route when this was written. The
+top's figures below are therefore those of run E1 (the timing ECO at run
+T27's global route), whose RTL is the one before the repairs, and E1's
+databases are not on this machine. Figures come from the runs and commits
+named below.
 
 ## Targets and measured results
 
@@ -155,26 +158,41 @@ been cut from them, and the open items below are E1's.
 
 ## Open
 
-- The top is not laid out on the repaired RTL. Its rebuild (`make
-  slice-eco NUM_CORES=10`, run T28, record T28) reached the global route
-  with no overflow and setup -147.8 ps in the flow mode on a partition
-  chain input (T27: -143.1 ps); its timing ECO, detailed route, sign-off,
-  hand-off views and own checks are still to run. Every
-  top figure in the table is run E1's, on the RTL before the repairs, and
-  the items below stay open until T28 is signed off.
+- The top is not routed or signed off on the repaired RTL. Its rebuild
+  (`make slice-eco NUM_CORES=12`, run T29, record T29; T28 had stopped in
+  the ECO) repeated T28's figures up to the global route and finished the
+  timing ECO: setup 0.0 ps, hold +24.7 ps and 27 slew misses in the ECO's
+  own view on the global route (E1: 0.0, +25.0 and 19). Its detailed route
+  was running when this was written; sign-off, hand-off views and own
+  checks are still to run. Every top figure in the table is run E1's, on
+  the RTL before the repairs, and the items below stay open until the top
+  of the repaired RTL is signed off.
+- From an empty build folder the whole build and sign-off take longer than
+  a working session: partition with its threshold ECO 57 minutes, top
+  floorplan and placement 27, clock tree 16, global route 102, timing ECO 82, and from
+  earlier runs the top's detailed route about 90 to 98 minutes, its fill,
+  report and GDS and its sign-off run about 67 to 71 minutes (records P13,
+  T29, T27 and E1). The ECO stage now keeps a stamp of its repair session,
+  so with the build folder kept a rerun of `make slice-eco` starts at the
+  detailed route. The two hold repairs (43 minutes at the global route and
+  40 in the ECO) are the largest single steps.
 - Top setup (E1) misses by 90.6 ps at SS in func and bist on 54 endpoints,
   from the read staging's word select (`word[0][0]`) through the gate
   `_060741_`, whose old chain of buffers the ECO leaves as it is, into the
   staged K/V words. The read-ahead adds logic beside that select: on the
   first placement of the repaired RTL the drain clock gates' enable came
   out 676 ps short through the select's tree, which the read staging now
-  avoids with a register of its own; T28 shows how the rest of the new
-  logic times.
+  avoids with a register of its own. T29's ECO rebuilt the word select
+  trees (`word[0][0]` from 11 buffers 6 deep to 3 levels) and ended at
+  0.0 ps in its own view on the global route, where E1 had ended alike
+  and then missed by 90.6 ps in sign-off's extraction.
 - Top hold (E1) passes in func and bist and misses by 11.1 ps at FF in
   shift and capture on 6 endpoints, from the BIST select into the partial
   store's write data. The BIST select is no longer held constant in func,
-  so the ECO now repairs its paths too; whether that covers the test modes
-  is open until T28.
+  so the ECO now repairs its paths too (in T29 it rebuilt the select's
+  tree of 317 loads); the ECO times the functional mode only, so whether
+  that covers the test modes is open until the top of the repaired RTL is
+  signed off.
 - Top slew (E1): 43 pins over 0.32 ns at SS (worst 0.547 ns), 6 at TT and 2
   at FF. Clock slew 66.5 ps at TT on two read staging register clock pins
   against 60 ps, from an 89 um leaf wire to a far BUFx4. Port skew passes.
@@ -183,23 +201,32 @@ been cut from them, and the open items below are E1's.
   the partition's centre column. The top's own cells see at most 1.19% and
   1.06% (T27). Flat IR 3.80% and 3.67% against 2.4%.
 - Top SLVT share: not counted on a final database (`make vt-slice` waits
-  for T28).
+  for the top's detailed route).
 - The partition is open on mutants alone (25 of 30 in its sign-off run on
   P12): no port sees the five survivors, 25 and 32 are proved equivalent by
   the project's own proofs and 11, 18 and 24 stay undecided (run M4). At
   the release bars its run fails on that item, so the top's levels check
   stays open too.
 - Flat timing and flat IR were last run on E1 with P11 and have not been
-  run with P12.
+  run with P12 or P13.
 - signoff's lef check stops on this kit (a `tool:` row); the project's own
   abstract check stands in. On P11 and T27 it passed size and metal cover
   and failed pins on 19 partition ports and 154 top ports, because the GDS
   label sits at the port's centre, 18 nm short of where the router's wire
-  begins. P12's hand-off (`make partition-handoff`) fails the same 19
-  partition ports; the top's waits for T28.
-- Queries that mix split lengths of 1, 2 and 4 blocks in one stream
-  measured 16.5 cycles a token at L = 300 before the repairs; that was not
-  traced.
+  begins. The hand-offs of P12 and P13 (`make partition-handoff`) fail the
+  same 19 partition ports; the top's waits for its routed database.
+  signoff 1.6d stopped the lef check with the same error again on P13's
+  hand-off.
+- Queries that mix split lengths of 1, 2 and 4 blocks in one stream run
+  slower than one split length. On the repaired RTL, streams of 40 queries
+  of 128 tokens (own probe: a scratch case built with the case generator's
+  classes, run on the sign-off bench binary of P13, not part of the bench)
+  measured 15.948 at L = 300 and 15.996 at L = 360 with the lengths in turn
+  (1, 2, 4, 1, ...), and 16.023, 15.998 and 16.280 at L = 300 (16.065,
+  16.054 and 16.321 at L = 370) with three random orders. The design
+  spec's rate analysis takes one split length per stream; the cause of the
+  random orders' loss (at most four queries in flight, with results in
+  order) is not traced.
 - A timing ECO on the routed top did not converge in detailed routing
   (record T25), and a clock connection on the routed database stopped the
   router with DRT-1231 (record T26), because the detailed router has no
