@@ -559,7 +559,7 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - 0.0 in the ECO's view
      - +0.0247 in the ECO's view (FF)
      - none, in the global route stage after 19 rounds and in both of the ECO's full global routes
-     - not finished
+     - detailed route: 46,349 violations after the first pass and 10,951 after the second (E1: 45,644 and 10,078); stopped in the third by the session's end
      - 27 slew misses in the ECO's view (E1: 19)
    * - B1
      - top bench

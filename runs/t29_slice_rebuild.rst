@@ -85,7 +85,11 @@ worst setup endpoints are scan lockup latches' D inputs
 slack of 0.0 ps.
 
 The ECO script ran from 01:43 to 03:05; the stock detailed route of the
-``eco`` variant started at 03:05 at 12 threads.
+``eco`` variant started at 03:05 at 12 threads. Pin access took 7 minutes;
+the first pass ended at 03:39 with 46,349 violations and the second at
+about 04:05 with 10,951 (E1: 45,644 and 10,078), at a peak of 37.6 GB. The
+third pass was running when the session ended, which ends the run, so T29
+has no routed database, sign-off or own checks on the top.
 
 Time from an empty build folder
 -------------------------------
