@@ -174,7 +174,8 @@ been cut from them, and the open items below are E1's.
   report and GDS and its sign-off run about 67 to 71 minutes (records P13,
   T29, T27 and E1). The ECO stage now keeps a stamp of its repair session,
   so with the build folder kept a rerun of `make slice-eco` starts at the
-  detailed route. The two hold repairs (43 minutes at the global route and
+  detailed route (tried on a stub flow only; T29's stamp was written by
+  hand from its unchanged inputs). The two hold repairs (43 minutes at the global route and
   40 in the ECO) are the largest single steps.
 - Top setup (E1) misses by 90.6 ps at SS in func and bist on 54 endpoints,
   from the read staging's word select (`word[0][0]`) through the gate
