@@ -119,7 +119,7 @@
    "+test=edges",
    "+test=errors",
    "+test=shortctx",
-   "+test=merge_order",
+   "+test=order",
    "+test=bist_query",
    "+test=tap",
    "+test=stream",

@@ -61,8 +61,8 @@ We describe one query from its arrival to its result.
   of valid tokens (1 to 16).
 * The scheduler deals splits round-robin over the partitions. It skips a
   partition that has two dealt blocks whose K/V sets are not yet free,
-  unless every split that waits for its split slot has its tag, and one that
-  has three. A deal does not wait for a tag, so a merge that falls behind
+  unless every split that waits for its split slot has its tag and its
+  query row has been broadcast, and one that has three. A deal does not wait for a tag, so a merge that falls behind
   holds back only descriptors. The reads of a split's first block start when
   a set is free, or up to 256 cycles before its credit is due if the split
   was dealt ahead (see Fill time and fabric latency). The split descriptor
@@ -430,7 +430,8 @@ set. The fill time is
 The score unit frees a set at the last K read of its block's last token,
 one cycle before the next block starts. The scheduler deals a partition's
 next split while two blocks are still dealt, if the splits before it have
-their tags, so its page is known before the set is freed. The fetch unit
+their tags and their query rows, so its page is known before the set is
+freed. The fetch unit
 forecasts the credit, one block (1,024 cycles) after the one before it, or
 after the last beat of a block that came late, and starts the reads of such
 a split's first block 256 cycles before it. Such a block's reads also skip
@@ -446,9 +447,13 @@ for L up to about 370. At L = 300, T_fill is 882 cycles. When L is short, a
 block's first beats reach the staging unit before the credit and hold the
 return channel until it comes.
 
-The credit that such early words wait for never waits on a merge. A split
-dealt ahead follows splits that all have their tags, and a later block of a
-split, whose credit may wait for the split's own tag, is not read ahead.
+The credit that such early words wait for never waits on a merge or on
+query beats, which the slice does not control: while they wait they hold
+the return channel for every partition. A split dealt ahead follows splits
+that all have their tags and whose query rows have been broadcast, so the
+block whose credit it waits for computes without waiting for a later
+query's beats or for ``result_ready``. A later block of a split, whose
+credit may wait for the split's own tag, is not read ahead.
 
 The PV unit reads the V words of the freed set for another 88 cycles, a
 fixed pipeline delay behind the score unit. A fill writes all 256 K words of
@@ -1793,6 +1798,16 @@ random start state.
        reads delayed by 600 cycles, so their partials finish out of split
        order. Results compared with the model, which merges in split
        order.
+   * - ``+test=order``
+     - The ``+test=merge_order`` checks above, then the held beats check: query 1
+       of 400 tokens in splits of 8 blocks (8, 8, 8 and 1 block), query 2
+       of 4 blocks in splits of 2 on other entries, whose descriptor and
+       first data beat are taken and whose other seven beats are then held
+       until query 1's result has left. Query 1's result must come within
+       12,000 cycles of its last beat (alone about 9,800), with returns 1
+       cycle after the address and again at 300, and both results are
+       compared. ``+test=merge_order`` and ``+test=held_beats`` run the two
+       parts alone.
    * - ``+test=stream``
      - Three streams of forty queries of 128 tokens (5,120 tokens) on random
        BF16 data, in splits of 1, 2 and 4 blocks (``+split`` runs one of

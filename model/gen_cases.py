@@ -609,6 +609,17 @@ def resets():
     case.save()
 
 
+def held_beats():
+    # Query 1 spans 25 blocks in splits of 8, 8, 8 and 1 block, so partition 3 finishes
+    # first; query 2 (4 blocks in splits of 2) follows on other entries, and the bench holds
+    # its data beats after the first until query 1's result has left.
+    case = Case("held_beats", 0x03_4560_0000, 19)
+    random_pages(case, 29)
+    case.query(400, 0, 8)
+    case.query(64, 25, 2)
+    case.save()
+
+
 def bist_query():
     # The entries hold the pattern that memory BIST leaves in the block table (checkerboard,
     # even addresses 0xAAAAAAAA), so a row is the same before and after a BIST run.
@@ -622,5 +633,5 @@ def bist_query():
 
 if __name__ == "__main__":
     os.makedirs(CASES, exist_ok=True)
-    for run in (workload, workload_draws, shortctx, stream, edges, errors, merge_order, resets, bist_query):
+    for run in (workload, workload_draws, shortctx, stream, edges, errors, merge_order, held_beats, resets, bist_query):
         run()

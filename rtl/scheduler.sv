@@ -71,7 +71,8 @@ module scheduler
   // DEAL DECISION
   logic [9:0] owed [PARTITIONS];          // blocks dealt whose buffer set is not yet free
   logic [3:0] deal_open;
-  logic [3:0] all_tagged;
+  logic [3:0] all_tagged;               // waiting splits all with a tag and a sent row
+  logic [3:0] rows_in;
   logic [1:0] rr_next;
   logic [1:0] pick;
   logic       pick_ok;
@@ -189,12 +190,15 @@ module scheduler
   // PARTITION CHOICE
   // A partition takes a new split once at most one dealt block still holds a buffer set, so the
   // split's first reads start on the freed set while its descriptor may still wait for a slot.
-  // With two, it takes one ahead only when its splits waiting for a slot all have their tags. The
-  // fetch unit may then start the new split's reads before the credit, and that credit must not
-  // wait on a tag, whose merge may need beats queued behind those reads.
+  // With two, it takes one ahead only when its splits waiting for a slot all have their tags and
+  // their query rows. The fetch unit may then start the new split's reads before the credit, and
+  // that credit must wait only on compute that can go on: not on a tag, whose merge may need
+  // beats queued behind those reads, nor on a row, whose query beats the slice does not control.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      all_tagged[p] = (wait_tagged[p] == wait_count[p]) & ~(deal_valid & (deal_partition == 2'(p)));
+      rows_in[p]    = ((wait_count[p] == 2'd0) | row_sent[wait_qslot[p][wait_head[p]]])
+                    & ((wait_count[p] != 2'd2) | row_sent[wait_qslot[p][~wait_head[p]]]);
+      all_tagged[p] = (wait_tagged[p] == wait_count[p]) & rows_in[p] & ~(deal_valid & (deal_partition == 2'(p)));
       deal_open[p]  = ((owed[p] < 10'd2) | ((owed[p] == 10'd2) & all_tagged[p])) & ~wait_full[p];
     end
   end

@@ -325,6 +325,8 @@ module attn_slice_tb;
   int     send_index;
   int     send_beat;
   int     query_gap_percent = 0;
+  int     hold_query = -1;          // this query's beats from hold_from_beat on wait
+  int     hold_from_beat = 0;
   int     queries_accepted = 0;
   int     queries_dropped = 0;
   longint first_query_cycle = -1;
@@ -353,7 +355,7 @@ module attn_slice_tb;
         send_beat = 0;
         sending = 1'b1;
       end
-      if (sending && !chance(query_gap_percent)) begin
+      if (sending && !chance(query_gap_percent) && !(send_index == hold_query && send_beat >= hold_from_beat)) begin
         query_valid <= 1'b1;
         query_data <= case_words[query_base(send_index) + 1 + send_beat];
       end else begin
@@ -640,6 +642,12 @@ module attn_slice_tb;
       "edges":       test_edges();
       "errors":      test_errors();
       "merge_order": test_merge_order();
+      "held_beats":  test_held_beats();
+      "order":       begin
+        watchdog_us = 130.0;
+        test_merge_order();
+        test_held_beats();
+      end
       "bist_query":  test_bist_query();
       "bist_table":  test_bist_table();
       "trst_stopped": test_trst_stopped();
@@ -773,7 +781,8 @@ module attn_slice_tb;
 
   // MERGE ORDER
   task automatic test_merge_order();
-    watchdog_us = 40.0;
+    if (watchdog_us < 40.0)
+      watchdog_us = 40.0;
     load_case("merge_order");
     u_memory.latency_min = 50;
     u_memory.latency_max = 150;
@@ -782,6 +791,46 @@ module attn_slice_tb;
     configure();
     send_queries(0, query_count);
     wait_results(query_count, 30000);
+  endtask
+
+  // A RESULT WHILE A LATER QUERY'S BEATS ARE HELD
+  // Query 1 (25 blocks, splits of 8) is followed by query 2 (4 blocks, splits of 2), whose
+  // descriptor and first data beat are taken and whose other seven beats are then held until
+  // query 1's result has left. Query 1's result depends only on its own beats (Interface,
+  // Result port), so it must come as it does alone, about 9,800 cycles after its beats; the
+  // limit allows 12,000. Returns 1 cycle after the address, then 300.
+  task automatic test_held_beats();
+    int     latencies[$];
+    longint beats_cycle;
+    if (watchdog_us < 60.0)
+      watchdog_us = 60.0;
+    latencies = '{1, 300};
+    foreach (latencies[i]) begin
+      section($sformatf("query 1's result with query 2's beats held, latency %0d", latencies[i]));
+      load_case("held_beats");
+      u_memory.latency_min = latencies[i];
+      u_memory.latency_max = latencies[i];
+      u_memory.hold_every = 0;
+      u_memory.delay_extra = 0;
+      results_done = 0;
+      send_queue.delete();
+      start_all();
+      configure();
+      hold_query = 1;
+      hold_from_beat = 2;
+      queries_accepted = 0;
+      send_queries(0, 2);
+      while (queries_accepted == 0)
+        @(posedge core_clk);
+      beats_cycle = cycle;
+      wait_results(1, 12000);
+      $display("held_beats latency %0d: query 1's result %0d cycles after its last beat, query 2 %0s",
+               latencies[i], cycle - beats_cycle, sending && send_index == 1 ? "held" : "not held");
+      if (!(sending && send_index == 1 && send_beat == hold_from_beat))
+        fail("query 2's beats were not held as the test intends");
+      hold_query = -1;
+      wait_results(2, 20000);
+    end
   endtask
 
   // EDGES
