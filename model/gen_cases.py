@@ -521,6 +521,40 @@ def rounding_values(case, start):
     rounded_up = [(parts[0][0], parts[0][1] + 1, parts[0][2])] + parts[1:]
     assert model.merge(parts) != model.merge(rounded_up), "the tie's rounding does not show"
 
+    # Four splits with l = 1 + k ulp, merged with a one-token split of l = 1. Each
+    # log2(l) x 2^23 is below 128 with its leading one in bit 5 or 6, which ln
+    # normalizes by its leading zero count. V is +1 in a split's own 32 dimensions
+    # and -1 in the last split, so those results are the small difference of two
+    # weights and show an error in ln(l). The four splits are dealt in a row, so in
+    # the bench's runs each partition normalizes one of them.
+    sum_ulps = (23, 45, 67, 89)
+    first = pages(len(sum_ulps) + 1)
+    for block, ulps in enumerate(sum_ulps):
+        case.memory.set_const(case.table[first + block], 0xC2C8, 0, 0)
+        target = f32_bits(math.log(ulps * 2.0 ** -23) * math.sqrt(model.DIMS))
+        for raw in sorted(range(target - 4000, target + 4000), key=lambda x: abs(x - target)):
+            weight = model.f32_exp(model.f32_mul(raw, model.F32_RSQRT_DIMS))
+            if model.f32_add(0x3F800000, weight) == 0x3F800000 + ulps:
+                break
+        else:
+            raise ValueError("no score total gives the sum 1 + %d ulp" % ulps)
+        case.token_row(first, 16 * block, 0)
+        score_row(first, 16 * block + 1, raw)
+        for position in (16 * block, 16 * block + 1):
+            address, _ = case.element_address(first, position, 32 * block, value=True)
+            case.memory.override(address, 0, 32, BF16_ONE)
+    last = 16 * len(sum_ulps)
+    case.memory.set_const(case.table[first + len(sum_ulps)], 0, 0, 0)
+    case.token_row(first, last, BF16_MINUS_ONE, value=True)
+    case.query(last + 1, first, 1, ones)
+
+    parts = query_partials(case, last + 1, first, 1, ones)
+    for block, ulps in enumerate(sum_ulps):
+        assert 32 <= (fp.G_SLOPE[0] * ulps) >> 16 < 128, "the leading one of log2(l) is not in bit 5 or 6"
+        without = list(parts)
+        without[block] = (parts[block][0], 0, parts[block][2])
+        assert model.merge(parts) != model.merge(without), "the row does not show ln(l)"
+
 
 def query_partials(case, context, first, split, q):
     memory = case.memory
