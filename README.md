@@ -22,7 +22,11 @@ one edge, a BIST start from the TAP is no longer refused by a table access,
 credit at the block's last K read, while the top reads a split's first block
 ahead of that credit, so the workload run meets 16.5 cycles a token on every
 draw tried. The BIST select is now timed in func and bist, and SLVT is
-counted on each level's final database.
+counted on each level's final database. A split is read ahead of its
+K/V credit only when the splits before it in its partition have their
+tags and their query rows, so an earlier query's result no longer waits
+for a later query's data beats (record T30); that change is in the top's
+scheduler alone and is not yet laid out.
 
 The partition was laid out again on the repaired RTL from an empty build
 folder (run P12, and again as run P13 with the same result). Its final
@@ -49,8 +53,8 @@ L2). Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput, workload run | at most 16.5 cycles per cached token | 15.99 on the workload case and 16.18, 16.24 and 16.15 on three further draws; at most 16.28 over 124 random draws (own runs) | bench `+test=workload`; record P12 | b0f9a50 |
-| full-rate stream at fixed latency | 16 cycles a token up to the latency that the design spec gives | 15.870, 15.919 and 15.928 at L = 360 (splits of 1, 2 and 4 blocks), 15.928 at L = 460 (one-block splits) | bench `+test=stream` | 1babaec |
+| throughput, workload run | at most 16.5 cycles per cached token | 15.99 on the workload case and 16.18, 16.24 and 16.15 on three further draws; at most 16.28 over 124 random draws (own runs), and 15.63 to 16.31 over 128 other draws, the same before and after the scheduler's guard (own runs, record T30) | bench `+test=workload`; records P12 and T30 | b0f9a50; ae8c648 |
+| full-rate stream at fixed latency | 16 cycles a token up to the latency that the design spec gives | 15.870, 15.919 and 15.928 at L = 360 (splits of 1, 2 and 4 blocks), 15.928 at L = 460 (one-block splits) | bench `+test=stream` | 1babaec; the same at ae8c648 |
 | memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of E1 with P11 (`make gate-bist`) | bench `+test=mbist`; E1 with P11 | b0f9a50; d61aaca |
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,484 synthesized (with 7 macros) | P12 sign-off | ff463fa |
 | top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 60,963 logic cells in the routed top (65,030 synthesized with every register kept) | T16 sign-off | 27408db |
@@ -64,7 +68,7 @@ L2). Figures that rest on the SRAMs' typical-only views are estimates.
 | static IR drop, top and flat | 1.4% top, 2.4% flat | top VDD 3.02% and VSS 2.88%, each at one partition's node, where sign-off puts that partition's power; the top's own cells at most 1.19% and 1.06% (T27); flat 3.80% VDD and 3.67% VSS (`make flat-ir`): **missed** | E1 sign-off with P11 | d61aaca |
 | top routing | M7 and below, no violation | the timing ECO's two global routes without overflow, 0 violations after nine detailed-route passes; sign-off routing, DRC and LVS pass | E1 | d61aaca |
 | partition routing | M6 and below, no violation | 0 violations after seven passes; sign-off routing, DRC and LVS pass | P12 | ff463fa |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 28 of 30 and 19 of 20 (the three survivors change no port, record P12); partition 25 of 30 and 18 of 20, the five survivors of the whole draw change no port, 25 and 32 proved equivalent: **missed** | bench; P12 sign-off | 1babaec; ff463fa |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 28 of 30 and 19 of 20 (the survivors 8, 21 and 111 change no port, record P12; the scheduler's guard moved the draw, and the edges case now catches its replacement 30, record T30); partition 25 of 30 and 18 of 20, the five survivors of the whole draw change no port, 25 and 32 proved equivalent: **missed** | bench; P12 sign-off | f7cfdf4; ff463fa |
 | top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | port skew passes; clock slew 66.5 ps at TT on two read staging register clock pins: **missed** | E1 sign-off | d61aaca |
 | flat timing, every corner and mode | no violation | slow func and bist fail setup (-90.6 ps), slow shift and capture and fast func and bist pass, fast shift and capture fail hold (-11.1 ps); no endpoint unconstrained: **missed** | E1 with P11 (`make flat-timing`) | d61aaca |
 | four-state run, no unknown control output after reset | pass | pass on the RTL, on P12's final partition netlist and on E1 with P11 | CI; P12 (`make xcheck-partition`); E1 | b0f9a50; ff463fa; d61aaca |
@@ -125,7 +129,8 @@ report, a review or a failing test, recorded in `runs/`. Since the freeze the
 partitions' chain inputs are gated with `scan_en` in `attn_slice` (run L2,
 91ca3be), for the top's equivalence check, and four faults found by directed
 runs are repaired, with the read-ahead that the workload's draws need
-(record P12: ff463fa, b0f9a50 and 80fdb07).
+(record P12: ff463fa, b0f9a50 and 80fdb07), and the read-ahead no longer
+waits on a later query's beats (record T30: ae8c648).
 
 ## Release 1.0
 
