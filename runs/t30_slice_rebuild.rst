@@ -98,6 +98,13 @@ of 30 caught (3 others proved equivalent) and the record item not applicable
 ("17 figures were written to runs/signoff.csv, not compared"). The figures
 it wrote equal the committed ones (``git diff runs/signoff.csv`` is empty),
 so setup +10.9 ps, hold +7.3 ps, 63.5 mW and the rest are P12's again.
+The own checks on the vt variant's final database: ``make vt-partition``
+SLVT 5,448 of 52,324 cells (10.4%), ``make scan-sim-partition`` 8 of 8
+chains pass, ``make xcheck-partition`` pass. ``make partition-handoff``:
+signoff's lef check stops again with ``error run: asap7 has no deck for
+drawn layouts`` (signoff 1.6d), and the own abstract check fails pins on
+the same 19 ports as P11 to P13 (the 18 west-edge M4 scan and test ports'
+labels on no metal, and ``split_last_tokens[4]``).
 
 T30, the top up to its clock tree
 ---------------------------------
@@ -136,6 +143,15 @@ the flow's 25 ps hold margin calls for them whatever the skew:
   31.0 ps, less the 8 ps uncertainty and a 2.4 ps library hold time. So
   11,348 of them (73%) fall under the 25 ps margin with no skew at all,
   and none under 0.
+
+One trial (variant ``h10``: T30's ``3_place.odb`` through the clock tree
+step at 3 threads with ``HOLD_SLACK_MARGIN=10``, not the flow's setting)
+found 12,719 endpoints under the margin instead of 20,902 and put in 9,686
+hold buffers instead of 16,465, ending at the same -57.8 ps on
+``u_read_staging.kv_data[159]`` SI. So about 7,000 of the buffers come
+from the margin alone, and the rest from skew on the links and from logic
+paths. The trial's database was not carried further, so how its shift and
+capture hold would fare at sign-off is not known.
 
 The margin dates from the partition's run P4, whose sign-off missed hold
 by 8 ps at FF after the flow had met it. Whether the top's chain links need

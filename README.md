@@ -29,7 +29,7 @@ for a later query's data beats (record T30); that change is in the top's
 scheduler alone and is not yet laid out.
 
 The partition was laid out again on the repaired RTL from an empty build
-folder (run P12, and again as run P13 with the same result). Its final
+folder (run P12, and again as runs P13 and P14 with the same result). Its final
 database is the threshold ECO's, which swaps 16 cells of the routed
 database to a faster flavour (`make partition-vt`), and its sign-off run
 ends SIGNOFF OPEN with mutants (25 of 30) the only open item: setup +10.9
@@ -37,7 +37,9 @@ ps at SS, hold +7.3 ps at FF, routing, DRC and LVS pass. The top has not
 been signed off on the repaired RTL. Its rebuild from an empty build folder
 (`make slice-eco NUM_CORES=12`, run T29, record T29) passed the timing ECO
 (setup 0.0 ps and hold +24.7 ps in the ECO's own functional view on the
-global route) and was in its detailed route when this was written. The
+global route) and ended in its detailed route; run T30 (record T30) builds
+the top of the current RTL again and had not reached its detailed route
+when this was written. The
 top's figures below are therefore those of run E1 (the timing ECO at run
 T27's global route), whose RTL is the one before the repairs, and E1's
 databases are not on this machine. Figures come from the runs and commits
@@ -163,15 +165,15 @@ been cut from them, and the open items below are E1's.
 
 ## Open
 
-- The top is not routed or signed off on the repaired RTL. Its rebuild
-  (`make slice-eco NUM_CORES=12`, run T29, record T29; T28 had stopped in
-  the ECO) repeated T28's figures up to the global route and finished the
-  timing ECO: setup 0.0 ps, hold +24.7 ps and 27 slew misses in the ECO's
-  own view on the global route (E1: 0.0, +25.0 and 19). Its detailed route
-  was running when this was written; sign-off, hand-off views and own
-  checks are still to run. Every top figure in the table is run E1's, on
-  the RTL before the repairs, and the items below stay open until the top
-  of the repaired RTL is signed off.
+- The top is not routed or signed off on the repaired RTL. Run T29
+  (record T29) finished the timing ECO on the RTL before the scheduler's
+  deal guard (setup 0.0 ps, hold +24.7 ps and 27 slew misses in the ECO's
+  own view on the global route; E1: 0.0, +25.0 and 19) and ended in its
+  detailed route. Run T30 (record T30) builds the top of the current RTL
+  from an empty build folder again and had not reached the detailed route
+  when this was written. Every top figure in the table is run E1's, on the
+  RTL before the repairs, and the items below stay open until the top of
+  the current RTL is signed off.
 - From an empty build folder the whole build and sign-off take longer than
   a working session: partition with its threshold ECO 57 minutes, top
   floorplan and placement 27, clock tree 16, global route 102, timing ECO 82, and from
@@ -182,6 +184,13 @@ been cut from them, and the open items below are E1's.
   detailed route (tried on a stub flow only; T29's stamp was written by
   hand from its unchanged inputs). The two hold repairs (43 minutes at the global route and
   40 in the ECO) are the largest single steps.
+- The clock tree step puts in about 16,500 hold buffers (T30: 16,465),
+  13,444 of them on scan chain links. With ideal clocks a direct chain
+  link has 13.4 to about 40 ps of hold slack at FF, so the flow's 25 ps
+  hold margin calls for a buffer on 73% of the links with no skew at all;
+  a trial with a 10 ps margin still put in 9,686 (record T30). Chains
+  ordered by clock leaf, or a smaller margin on the links, have not been
+  tried through sign-off.
 - Top setup (E1) misses by 90.6 ps at SS in func and bist on 54 endpoints,
   from the read staging's word select (`word[0][0]`) through the gate
   `_060741_`, whose old chain of buffers the ECO leaves as it is, into the
@@ -208,21 +217,21 @@ been cut from them, and the open items below are E1's.
   1.06% (T27). Flat IR 3.80% and 3.67% against 2.4%.
 - Top SLVT share: not counted on a final database (`make vt-slice` waits
   for the top's detailed route).
-- The partition is open on mutants alone (25 of 30 in its sign-off run on
-  P12): no port sees the five survivors, 25 and 32 are proved equivalent by
+- The partition is open on mutants alone (25 of 30 in its sign-off runs on
+  P12, P13 and P14): no port sees the five survivors, 25 and 32 are proved equivalent by
   the project's own proofs and 11, 18 and 24 stay undecided (run M4). At
   the release bars its run fails on that item, so the top's levels check
   stays open too.
 - Flat timing and flat IR were last run on E1 with P11 and have not been
-  run with P12 or P13.
+  run with P12, P13 or P14.
 - signoff's lef check stops on this kit (a `tool:` row); the project's own
   abstract check stands in. On P11 and T27 it passed size and metal cover
   and failed pins on 19 partition ports and 154 top ports, because the GDS
   label sits at the port's centre, 18 nm short of where the router's wire
-  begins. The hand-offs of P12 and P13 (`make partition-handoff`) fail the
-  same 19 partition ports; the top's waits for its routed database.
-  signoff 1.6d stopped the lef check with the same error again on P13's
-  hand-off.
+  begins. The hand-offs of P12, P13 and P14 (`make partition-handoff`)
+  fail the same 19 partition ports; the top's waits for its routed
+  database. signoff 1.6d stopped the lef check with the same error again
+  on P14's hand-off.
 - Queries that mix split lengths of 1, 2 and 4 blocks in one stream run
   slower than one split length. On the repaired RTL, streams of 40 queries
   of 128 tokens (own probe: a scratch case built with the case generator's
