@@ -561,6 +561,26 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - none, in the global route stage after 19 rounds and in both of the ECO's full global routes
      - detailed route: 46,349 violations after the first pass and 10,951 after the second (E1: 45,644 and 10,078); stopped in the third by the session's end
      - 27 slew misses in the ECO's view (E1: 19)
+   * - P14
+     - partition
+     - 0be1a39 (P12's RTL and flow)
+     - ``make partition-vt NUM_CORES=10 SIGNOFF_J=3`` on a new machine with an empty build folder (94 min beside the bench, the top's synthesis and CI), then its views: the same 16 swaps as P12
+     - +0.0109 (sign-off, func and bist, SS), as P12
+     - 0
+     - +0.0073 (FF), as P12
+     - 0
+     - sign-off (``signoff run signoff/attn_partition.toml -D variant=vt -j 3``, 61 min beside the top's flow): SIGNOFF OPEN, 27 passed, mutants (25 of 30) only; the record item wrote the 17 figures, equal to the committed ones, without comparing them (record T30)
+     - SLVT 10.4% (``make vt-partition``); scan shift 8 of 8 and four-state run pass; own abstract check fails pins on the same 19 ports
+   * - T30
+     - top
+     - f7cfdf4 (the scheduler's deal guard; T29's flow)
+     - ``make slice-eco NUM_CORES=12 SIGNOFF_J=3`` from an empty build folder, after P14 (record T30)
+     - -0.00386 after the placement repair (flow mode; T29: -0.00346)
+     - -0.02362 after the placement repair
+     - clock tree step: 16,465 hold buffers (T29: 16,141)
+     - none after 18 rounds of the global route stage
+     - global route stage: setup -0.0448 after its repair (flow mode, a partition chain input; T29: -0.1478), hold repair of 2,045 endpoints still running when the session landed; no ECO, detailed route or sign-off (record T30)
+     - 
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -665,5 +685,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``, ``t23_slice_route.rst``, ``t25_slice_eco.rst``, ``t26_slice_rebuild.rst``, ``t27_slice_rebuild.rst``, ``e1_slice_eco.rst``, ``p12_partition_repairs.rst``, ``t28_slice_rebuild.rst``, ``t29_slice_rebuild.rst`` (with P13). The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``, ``t23_slice_route.rst``, ``t25_slice_eco.rst``, ``t26_slice_rebuild.rst``, ``t27_slice_rebuild.rst``, ``e1_slice_eco.rst``, ``p12_partition_repairs.rst``, ``t28_slice_rebuild.rst``, ``t29_slice_rebuild.rst`` (with P13), ``t30_slice_rebuild.rst`` (with P14). The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

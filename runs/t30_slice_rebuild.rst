@@ -160,3 +160,19 @@ after the tree) would hold at sign-off, has not been tried. The two later
 hold repairs (43 minutes in T29's global route stage, about 40 in its
 ECO) met 2,157 and 1,961 endpoints; which of them are chain links was not
 read.
+
+T30, the global route stage
+---------------------------
+
+The stage started at about 07:35. The first route took 11.7 minutes and
+ended without overflow after 18 extra rounds. After the far clock pins
+(9 buffers) and the balance (810 and 96 delay buffers) the top's registers
+reach their clock at 837.8 to 1,012.3 ps (1% 842.7, median 860.5, 99%
+949.6). repair_design put in 1,691 buffers on 861 nets, and the setup
+repair ended at -44.8 ps on ``g_partition[3].u_partition/scan_in[2]``, a
+partition chain input that sign-off holds constant or times at 10 ns (T29:
+-147.8 ps on partition 1's). The hold repair found 2,045 endpoints (T29:
+2,157) and was still running at 09:42, at -0.1 ps on a read staging
+register's SI with 2,140 passes done, when the session had to land. So T30
+has no timing ECO, detailed route, sign-off or own checks on the top; the
+run ends with the session.
