@@ -579,7 +579,7 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - -0.02362 after the placement repair
      - clock tree step: 16,465 hold buffers (T29: 16,141)
      - none after 18 rounds of the global route stage
-     - global route stage: setup -0.0448 after its repair (flow mode, a partition chain input; T29: -0.1478), hold repair of 2,045 endpoints still running when the session landed; no ECO, detailed route or sign-off (record T30)
+     - global route stage: setup -0.0448 after its repair (flow mode, a partition chain input; T29: -0.1478), hold repair of 2,045 endpoints with 492 buffers; the timing ECO started (hold -21.6 in its first view, 31 trees built again) and was in its first full global route when the session landed; no detailed route or sign-off (record T30)
      - 
    * - B1
      - top bench

@@ -172,7 +172,15 @@ reach their clock at 837.8 to 1,012.3 ps (1% 842.7, median 860.5, 99%
 repair ended at -44.8 ps on ``g_partition[3].u_partition/scan_in[2]``, a
 partition chain input that sign-off holds constant or times at 10 ns (T29:
 -147.8 ps on partition 1's). The hold repair found 2,045 endpoints (T29:
-2,157) and was still running at 09:42, at -0.1 ps on a read staging
-register's SI with 2,140 passes done, when the session had to land. So T30
-has no timing ECO, detailed route, sign-off or own checks on the top; the
-run ends with the session.
+2,157) and put in 492 hold buffers, and the test mode step put 185 BUFx2
+at 89 endpoints (T29: 147 at 64). The stage ended at 09:56, about 141
+minutes after it started (T29: 102 minutes, without a CI run and a
+partition sign-off beside it).
+
+The timing ECO started at once. Its functional view before any change (the
+placement estimate) gave setup 0.0 ps and hold -21.6 ps (T29: -38.8 and
+-24.9), with 2 slew misses, and it took 31 trees to build again (763 tree
+buffers; T29: 29 and 751) and sized up one clock leaf. It was in its first
+full global route when the session landed at about 10:15, so T30 has no
+finished ECO, detailed route, sign-off or own checks on the top; the run
+ends with the session.

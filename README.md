@@ -38,8 +38,8 @@ been signed off on the repaired RTL. Its rebuild from an empty build folder
 (`make slice-eco NUM_CORES=12`, run T29, record T29) passed the timing ECO
 (setup 0.0 ps and hold +24.7 ps in the ECO's own functional view on the
 global route) and ended in its detailed route; run T30 (record T30) builds
-the top of the current RTL again and had not reached its detailed route
-when this was written. The
+the top of the current RTL again and was in its timing ECO, before the
+detailed route, when this was written. The
 top's figures below are therefore those of run E1 (the timing ECO at run
 T27's global route), whose RTL is the one before the repairs, and E1's
 databases are not on this machine. Figures come from the runs and commits
@@ -170,8 +170,8 @@ been cut from them, and the open items below are E1's.
   deal guard (setup 0.0 ps, hold +24.7 ps and 27 slew misses in the ECO's
   own view on the global route; E1: 0.0, +25.0 and 19) and ended in its
   detailed route. Run T30 (record T30) builds the top of the current RTL
-  from an empty build folder again and had not reached the detailed route
-  when this was written. Every top figure in the table is run E1's, on the
+  from an empty build folder again and was in its timing ECO, before the
+  detailed route, when this was written. Every top figure in the table is run E1's, on the
   RTL before the repairs, and the items below stay open until the top of
   the current RTL is signed off.
 - From an empty build folder the whole build and sign-off take longer than
