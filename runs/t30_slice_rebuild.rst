@@ -77,7 +77,10 @@ ulp, merged with a one-token split whose V is -1, so each result is the
 small difference of two merge weights. A hand copy of the mutant fails
 ``+test=edges`` with 32 errors at both seeds and passes the old case. The
 mutant run then caught 28 of 30 and 19 of 20, with the survivors 8, 21 and
-111 of record P12.
+111 of record P12. The new query catches the mutant only while its 45 ulp
+split is dealt to partition 0. That was read from a scratch copy of the
+bench at seeds 1 and 2, the two seeds of the bench's edges runs, and a
+change to the deal order could move it.
 
 P14, the partition
 ------------------
