@@ -581,6 +581,16 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - none after 18 rounds of the global route stage
      - global route stage: setup -0.0448 after its repair (flow mode, a partition chain input; T29: -0.1478), hold repair of 2,045 endpoints with 492 buffers; the timing ECO started (hold -21.6 in its first view, 31 trees built again) and was in its first full global route when the session landed; no detailed route or sign-off (record T30)
      - 
+   * - E2
+     - top
+     - f7cfdf4 (the current RTL, T30's flow), run at 436a3fd
+     - ``make slice-eco NUM_CORES=12 SIGNOFF_J=3`` on the kept build folder: T30's global route database through the timing ECO (31 trees built again, 763 tree buffers), then the stock detailed route, fill, report and GDS in the ``eco`` variant (record E2)
+     - -0.0712 (sign-off, func and bist, SS, 51 endpoints); -0.0009 in the ECO's own view after its last repair
+     - -1.07 (sign-off, func, SS)
+     - passes in func and bist; -0.0001 (shift and capture, FF, one endpoint from the port ahb_hwdata[29])
+     - none, in both of the ECO's full global routes
+     - detailed route: 0 violations after nine passes (44,471 after the first), 98.7 min at 12 threads, 37.0 GB
+     - sign-off (``signoff run signoff/attn_slice.toml -D variant=eco -j 10 --record``, 77 min): SIGNOFF FAIL, 24 passed (routing, DRC and LVS among them); failed: clocks, on its stale pending row alone (every clock item passes); open: ir, slack, electrical, levels; slew over 0.32 ns on 38 / 6 / 0 pins at SS / TT / FF, one capacitance pin; IR as E1; SLVT 4.1%; scan shift 16 of 16, four-state run and gate-level BIST (5,363 cycles) pass; flat timing fails setup in slow func and bist only
    * - B1
      - top bench
      - 7cf430b, then d897b9a
@@ -685,5 +695,5 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
 Records: ``p1_partition_place.rst``, ``p2_partition_place.rst``, ``p3_partition_route.rst``,
 ``p4_partition_route.rst``, ``p5_partition_signoff.rst``, ``t1_slice_synth.rst``, ``t2_slice_place.rst``,
 ``t3_merge_synth.rst``, ``t4_slice_floorplan.rst``, ``t5_slice_route.rst``, ``b1_throughput.rst``,
-``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``, ``t23_slice_route.rst``, ``t25_slice_eco.rst``, ``t26_slice_rebuild.rst``, ``t27_slice_rebuild.rst``, ``e1_slice_eco.rst``, ``p12_partition_repairs.rst``, ``t28_slice_rebuild.rst``, ``t29_slice_rebuild.rst`` (with P13), ``t30_slice_rebuild.rst`` (with P14). The sign-off figures of each level's last
+``m1_mutants.rst``, ``m2_partition_mutants.rst``, ``m3_partition_mutants.rst``, ``m4_partition_mutants.rst``, ``g1_gate_bist.rst``, ``l1_slice_logic_checks.rst``, ``l2_slice_chain_gates.rst``, ``i1_top_ir_grid.rst``, ``t10_slice_clock_trunk.rst``, ``x1_netlist_xcheck.rst``, ``i2_ir_maps.rst``, ``t17_slice_rebuild.rst``, ``t16_slice_signoff.rst``, ``t21_slice_place.rst``, ``t22_slice_rebuild.rst``, ``t23_slice_route.rst``, ``t25_slice_eco.rst``, ``t26_slice_rebuild.rst``, ``t27_slice_rebuild.rst``, ``e1_slice_eco.rst``, ``p12_partition_repairs.rst``, ``t28_slice_rebuild.rst``, ``t29_slice_rebuild.rst`` (with P13), ``t30_slice_rebuild.rst`` (with P14), ``e2_slice_eco.rst``. The sign-off figures of each level's last
 full run are in ``signoff.csv``, which the sign-off command writes.

@@ -11,7 +11,7 @@ hardened once and placed four times in the top (`attn_slice`).
 
 ![routed partition, run P12](runs/attn_partition_route.png)
 
-![routed top, run E1 (make slice-eco on T27, flow d61aaca, RTL before the repairs)](runs/attn_slice_route.png)
+![routed top, run E2 (make slice-eco on T30's global route, the current RTL)](runs/attn_slice_route.png)
 
 The design is **not signed off**. The RTL, the reference model and the
 self-checking bench are complete at full size. Directed runs against the
@@ -21,61 +21,61 @@ one edge, a BIST start from the TAP is no longer refused by a table access,
 `trst_n` clears `tdo` with `tck` stopped, and a partition returns a K/V set's
 credit at the block's last K read, while the top reads a split's first block
 ahead of that credit, so the workload run meets 16.5 cycles a token on every
-draw tried. The BIST select is now timed in func and bist, and SLVT is
+draw tried. The BIST select is timed in func and bist, and SLVT is
 counted on each level's final database. A split is read ahead of its
 K/V credit only when the splits before it in its partition have their
 tags and their query rows, so an earlier query's result no longer waits
-for a later query's data beats (record T30); that change is in the top's
-scheduler alone and is not yet laid out.
+for a later query's data beats (record T30).
 
-The partition was laid out again on the repaired RTL from an empty build
-folder (run P12, and again as runs P13 and P14 with the same result). Its final
+Both levels are laid out on the current RTL. The partition's final
 database is the threshold ECO's, which swaps 16 cells of the routed
-database to a faster flavour (`make partition-vt`), and its sign-off run
-ends SIGNOFF OPEN with mutants (25 of 30) the only open item: setup +10.9
-ps at SS, hold +7.3 ps at FF, routing, DRC and LVS pass. The top has not
-been signed off on the repaired RTL. Its rebuild from an empty build folder
-(`make slice-eco NUM_CORES=12`, run T29, record T29) passed the timing ECO
-(setup 0.0 ps and hold +24.7 ps in the ECO's own functional view on the
-global route) and ended in its detailed route; run T30 (record T30) builds
-the top of the current RTL again and was in its timing ECO, before the
-detailed route, when this was written. The
-top's figures below are therefore those of run E1 (the timing ECO at run
-T27's global route), whose RTL is the one before the repairs, and E1's
-databases are not on this machine. Figures come from the runs and commits
-named below.
+database to a faster flavour (`make partition-vt`, run P14, which gives
+run P12's figures again), and its sign-off run ends SIGNOFF OPEN with
+mutants (25 of 30) the only open item: setup +10.9 ps at SS, hold +7.3 ps
+at FF, routing, DRC and LVS pass. The top's final database is the timing
+ECO's at run T30's global route, detailed-routed without violation (`make
+slice-eco NUM_CORES=12`, run E2, record E2). Its sign-off run ends
+SIGNOFF FAIL with 24 items passed, routing, DRC and LVS among them. Open
+are setup (-71.2 ps at SS on 51 endpoints of the read staging's word
+select), hold (-0.1 ps at FF in shift and capture on one AHB input), slew
+and capacitance (38 and one pins), the IR drop of run E1 and the
+partition's verdict. The one failed item, clocks, failed only because
+its pending row had nothing left to excuse: every clock check passes, and
+the row is removed. The figures below come from the
+runs and commits named in each row.
 
 ## Targets and measured results
 
 Each figure names the run that made it and its commit. `runs/runs.rst` has
 the table of runs with the earlier figures, and `runs/signoff.csv` the
-figures of each level's last full sign-off run. Top figures are of run E1,
-whose RTL is the one before the repairs (5fc7a09 with the chain gates of run
-L2). Figures that rest on the SRAMs' typical-only views are estimates.
+figures of each level's last full sign-off run. Top figures are of run E2,
+made at 436a3fd, whose RTL, constraints and flow are those of f7cfdf4.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | throughput, workload run | at most 16.5 cycles per cached token | 15.99 on the workload case and 16.18, 16.24 and 16.15 on three further draws; at most 16.28 over 124 random draws (own runs), and 15.63 to 16.31 over 128 other draws, the same before and after the scheduler's guard (own runs, record T30) | bench `+test=workload`; records P12 and T30 | b0f9a50; ae8c648 |
 | full-rate stream at fixed latency | 16 cycles a token up to the latency that the design spec gives | 15.870, 15.919 and 15.928 at L = 360 (splits of 1, 2 and 4 blocks), 15.928 at L = 460 (one-block splits) | bench `+test=stream` | 1babaec; the same at ae8c648 |
-| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of E1 with P11 (`make gate-bist`) | bench `+test=mbist`; E1 with P11 | b0f9a50; d61aaca |
+| memory BIST, 31 macros | pass within 50,000 cycles | 5,363 cycles on the RTL; all 31 pass in 5,363 cycles on the flat netlist of E2 with P14 (`make gate-bist`) | bench `+test=mbist`; E2 with P14 | b0f9a50; 436a3fd |
 | partition cells | about 26,000 planned, at most 78,000 (1.5 x 52,000) | 47,484 synthesized (with 7 macros) | P12 sign-off | ff463fa |
-| top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 60,963 logic cells in the routed top (65,030 synthesized with every register kept) | T16 sign-off | 27408db |
+| top cells (own) | 64,000 planned at RTL freeze, at most 96,000 (1.5 x 64,000) | 66,134 synthesized with every register kept (sign-off's size item passes); the routed top holds 103,068 cells without tap, fill and decap cells, with its clock tree, about 17,000 hold buffers and the repairs' buffers (`make vt-slice`'s count) | E2 sign-off | 436a3fd |
 | partition setup and hold, every mode, SS, TT and FF | no violation | setup +10.9 ps (func and bist, SS), hold +7.3 ps (FF) | P12 sign-off, threshold ECO | ff463fa, flow ca7cf4d |
-| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -90.6 ps (func and bist, SS, 54 endpoints from the read staging's word select into the staged K/V words, TNS -1.39 ns); hold passes in func and bist, -11.1 ps at FF in shift and capture on 6 endpoints from the BIST select into the partial store: **missed** | E1 sign-off | d61aaca |
-| SLVT share | at most 28% of cells | partition 10.4% of logic cells on its final database (5,448 of 52,324, `make vt-partition`; the threshold ECO's 16 swaps are RVT to LVT); top not counted, since no top of the repaired RTL is routed | P12 | ff463fa |
+| top setup and hold, routed, every mode, SS, TT and FF | no violation | setup -71.2 ps (func and bist, SS, 51 endpoints from the read staging's word select into the staged K/V words, TNS -1.07 ns); hold passes in func and bist, -0.1 ps at FF in shift and capture on one endpoint, from the port `ahb_hwdata[29]`: **missed**. Every path from the BIST select meets in all four modes (hold +43.5 ps at FF, setup +144.0 ps at SS, `flow/report_bist_select.tcl` on the flat slice) | E2 sign-off | 436a3fd |
+| SLVT share | at most 28% of cells | partition 10.4% of logic cells on its final database (5,448 of 52,324, `make vt-partition`; the threshold ECO's 16 swaps are RVT to LVT); top 4.1% on its final routed database (4,197 of 103,068, `make vt-slice`) | P14; E2 | ff463fa; 436a3fd |
 | partition utilization | 54% | 53.0% placed (`make floorplan-check`) | P12 | ff463fa |
 | channels between partitions | at most 10 um | 8.1 um | T8 | 5fc7a09, flow 3ec00e1 |
-| routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | P12, E1 | ff463fa; d61aaca |
+| routing layers | partition M1 to M6, top M7, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | P12, E2 | ff463fa; 436a3fd |
 | static IR drop, partition | 1.0% of the supply at the power virus | 0.788% (5.5 mV of 0.7 V) | P12 sign-off | ff463fa |
-| static IR drop, top and flat | 1.4% top, 2.4% flat | top VDD 3.02% and VSS 2.88%, each at one partition's node, where sign-off puts that partition's power; the top's own cells at most 1.19% and 1.06% (T27); flat 3.80% VDD and 3.67% VSS (`make flat-ir`): **missed** | E1 sign-off with P11 | d61aaca |
-| top routing | M7 and below, no violation | the timing ECO's two global routes without overflow, 0 violations after nine detailed-route passes; sign-off routing, DRC and LVS pass | E1 | d61aaca |
+| static IR drop, top and flat | 1.4% top, 2.4% flat | top VDD 3.02% and VSS 2.88%, each at one partition's node, where sign-off puts that partition's power; the top's own cells at most 1.19% and 1.06% (T27); flat 3.80% VDD and 3.67% VSS (`make flat-ir`): **missed** | E2 sign-off with P14 | 436a3fd |
+| top routing | M7 and below, no violation | the timing ECO's two global routes without overflow, 0 violations after nine detailed-route passes; sign-off routing, DRC and LVS pass | E2 | 436a3fd |
 | partition routing | M6 and below, no violation | 0 violations after seven passes; sign-off routing, DRC and LVS pass | P12 | ff463fa |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 28 of 30 and 19 of 20 (the survivors 8, 21 and 111 change no port, record P12; the scheduler's guard moved the draw, and the edges case now catches its replacement 30, record T30); partition 25 of 30 and 18 of 20, the five survivors of the whole draw change no port, 25 and 32 proved equivalent: **missed** | bench; P12 sign-off | f7cfdf4; ff463fa |
-| top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | port skew passes; clock slew 66.5 ps at TT on two read staging register clock pins: **missed** | E1 sign-off | d61aaca |
-| flat timing, every corner and mode | no violation | slow func and bist fail setup (-90.6 ps), slow shift and capture and fast func and bist pass, fast shift and capture fail hold (-11.1 ps); no endpoint unconstrained: **missed** | E1 with P11 (`make flat-timing`) | d61aaca |
-| four-state run, no unknown control output after reset | pass | pass on the RTL, on P12's final partition netlist and on E1 with P11 | CI; P12 (`make xcheck-partition`); E1 | b0f9a50; ff463fa; d61aaca |
+| top port skew and clock slew | 55.6 ps at core_clk's port registers, 60 ps clock slew | port skew and clock slew pass | E2 sign-off | 436a3fd |
+| top slew and capacitance | the kit's limits, 0.32 ns slew | 38 pins over at SS (worst 0.573 ns), 6 at TT, none at FF; one pin over its capacitance limit at every corner (23.58 fF against 23.04 at SS): **missed** | E2 sign-off | 436a3fd |
+| flat timing, every corner and mode | no violation | slow func and bist fail setup (-71.2 ps), slow shift and capture and all four fast sessions pass (worst hold +0.6 ps); no endpoint unconstrained: **missed** | E2 with P14 (`make flat-timing`) | 436a3fd |
+| four-state run, no unknown control output after reset | pass | pass on the RTL, on P14's final partition netlist and on E2 with P14 | CI; P14 (`make xcheck-partition`); E2 (`make xcheck-slice`) | b0f9a50; ff463fa; 436a3fd |
 | coverage | 90% of lines and branches | passes (ROM tables left out, with reason) | bench, CI | b0f9a50 |
-| scan shift | every chain shifts and loads in order | partition 8 of 8 on P12's final netlist; slice 16 of 16 (31,908 flops, longest 1,995) on E1 | P12 (`make scan-sim-partition`); E1 | ff463fa; d61aaca |
+| scan shift | every chain shifts and loads in order | partition 8 of 8 on P14's final netlist; slice 16 of 16 (32,085 flops, longest 2,007) on E2 with P14 | P14 (`make scan-sim-partition`); E2 (`make scan-sim-slice`) | ff463fa; 436a3fd |
 
 ## Use
 
@@ -165,25 +165,38 @@ been cut from them, and the open items below are E1's.
 
 ## Open
 
-- The top is not routed or signed off on the repaired RTL. Run T29
-  (record T29) finished the timing ECO on the RTL before the scheduler's
-  deal guard (setup 0.0 ps, hold +24.7 ps and 27 slew misses in the ECO's
-  own view on the global route; E1: 0.0, +25.0 and 19) and ended in its
-  detailed route. Run T30 (record T30) builds the top of the current RTL
-  from an empty build folder again and was in its timing ECO, before the
-  detailed route, when this was written. Every top figure in the table is run E1's, on the
-  RTL before the repairs, and the items below stay open until the top of
-  the current RTL is signed off.
+- The top's sign-off run on E2 (record E2) is not a pass. Setup misses by
+  71.2 ps at SS in func and bist on 51 endpoints (TNS -1.07 ns), from the
+  read staging's word select (`word[2][0]`) through its rebuilt tree and
+  then the gate `_060420_` (an INVx13), whose old chain of six wire and
+  gain buffers the ECO leaves as it is, since gate outputs are not tree
+  roots, into the staged K/V words; the timing ECO ended at -0.9 ps in its
+  own view on the global route. Gate trees with the buffer beside the root
+  are the next step (E1 missed by 90.6 ps on the same kind of path).
+- Top hold misses by 0.1 ps at FF in shift and capture on one endpoint,
+  from the port `ahb_hwdata[29]` into `u_ahb_slave.cross_wdata[29]`, whose
+  clock in the test modes comes through the fabric clock's mux and the AHB
+  payload clock gates. The timing ECO times the functional mode alone, so
+  test mode hold at the ports is left to the global route stage's step. The
+  flat fast sessions pass hold in every mode (worst +0.6 ps). The BIST
+  select's paths meet in every mode (E1 had missed by 11.1 ps there).
+- Top slew (E2): 38 pins over 0.32 ns at SS (worst 0.573 ns) and 6 at TT,
+  and one pin over its capacitance limit. 22 of the 38 SS pins sit on nets
+  that the clock tree step's hold buffers (HB4xp67) drive, each with a
+  scan link's SI and a functional load on a long wire.
+- Top IR (E2, the grid of E1): VDD 3.02% and VSS 2.88% against 1.4%, each at
+  the node where sign-off puts a partition's own power into the top's grid,
+  along the partition's centre column. The top's own cells see at most
+  1.19% and 1.06% (T27). Flat IR 3.80% and 3.67% against 2.4%.
 - From an empty build folder the whole build and sign-off take longer than
   a working session: partition with its threshold ECO 57 minutes, top
-  floorplan and placement 27, clock tree 16, global route 102, timing ECO 82, and from
-  earlier runs the top's detailed route about 90 to 98 minutes, its fill,
-  report and GDS and its sign-off run about 67 to 71 minutes (records P13,
-  T29, T27 and E1). The ECO stage now keeps a stamp of its repair session,
-  so with the build folder kept a rerun of `make slice-eco` starts at the
-  detailed route (tried on a stub flow only; T29's stamp was written by
-  hand from its unchanged inputs). The two hold repairs (43 minutes at the global route and
-  40 in the ECO) are the largest single steps.
+  floorplan and placement 27, clock tree 16, global route 102 to 141,
+  timing ECO 67, detailed route 99, fill, final report and GDS 17, and the
+  top's sign-off run about an hour (records P13, T29, T30 and E2). E2 ran
+  on a kept build folder, where the stamps found the partition and the
+  top's stages up to the global route current. The two hold repairs (43
+  minutes at the global route and about 40 in the ECO) are the largest
+  single steps.
 - The clock tree step puts in about 16,500 hold buffers (T30: 16,465),
   13,444 of them on scan chain links. With ideal clocks a direct chain
   link has 13.4 to about 40 ps of hold slack at FF, so the flow's 25 ps
@@ -191,47 +204,21 @@ been cut from them, and the open items below are E1's.
   a trial with a 10 ps margin still put in 9,686 (record T30). Chains
   ordered by clock leaf, or a smaller margin on the links, have not been
   tried through sign-off.
-- Top setup (E1) misses by 90.6 ps at SS in func and bist on 54 endpoints,
-  from the read staging's word select (`word[0][0]`) through the gate
-  `_060741_`, whose old chain of buffers the ECO leaves as it is, into the
-  staged K/V words. The read-ahead adds logic beside that select: on the
-  first placement of the repaired RTL the drain clock gates' enable came
-  out 676 ps short through the select's tree, which the read staging now
-  avoids with a register of its own. T29's ECO rebuilt the word select
-  trees (`word[0][0]` from 11 buffers 6 deep to 3 levels) and ended at
-  0.0 ps in its own view on the global route, where E1 had ended alike
-  and then missed by 90.6 ps in sign-off's extraction.
-- Top hold (E1) passes in func and bist and misses by 11.1 ps at FF in
-  shift and capture on 6 endpoints, from the BIST select into the partial
-  store's write data. The BIST select is no longer held constant in func,
-  so the ECO now repairs its paths too (in T29 it rebuilt the select's
-  tree of 317 loads); the ECO times the functional mode only, so whether
-  that covers the test modes is open until the top of the repaired RTL is
-  signed off.
-- Top slew (E1): 43 pins over 0.32 ns at SS (worst 0.547 ns), 6 at TT and 2
-  at FF. Clock slew 66.5 ps at TT on two read staging register clock pins
-  against 60 ps, from an 89 um leaf wire to a far BUFx4. Port skew passes.
-- Top IR (E1): VDD 3.02% and VSS 2.88% against 1.4%, each at the node
-  where sign-off puts a partition's own power into the top's grid, along
-  the partition's centre column. The top's own cells see at most 1.19% and
-  1.06% (T27). Flat IR 3.80% and 3.67% against 2.4%.
-- Top SLVT share: not counted on a final database (`make vt-slice` waits
-  for the top's detailed route).
 - The partition is open on mutants alone (25 of 30 in its sign-off runs on
   P12, P13 and P14): no port sees the five survivors, 25 and 32 are proved equivalent by
   the project's own proofs and 11, 18 and 24 stay undecided (run M4). At
   the release bars its run fails on that item, so the top's levels check
   stays open too.
-- Flat timing and flat IR were last run on E1 with P11 and have not been
-  run with P12, P13 or P14.
 - signoff's lef check stops on this kit (a `tool:` row); the project's own
-  abstract check stands in. On P11 and T27 it passed size and metal cover
-  and failed pins on 19 partition ports and 154 top ports, because the GDS
-  label sits at the port's centre, 18 nm short of where the router's wire
-  begins. The hand-offs of P12, P13 and P14 (`make partition-handoff`)
-  fail the same 19 partition ports; the top's waits for its routed
-  database. signoff 1.6d stopped the lef check with the same error again
-  on P14's hand-off.
+  abstract check stands in. It passes size and metal cover and fails pins
+  on 19 partition ports (P11 to P14) and on 154 top ports (T27 and E2,
+  with the partition merge passing), because the GDS label sits at the
+  port's centre, 18 nm short of where the router's wire begins. signoff
+  1.6d stopped the lef check with the same error again on P14's and E2's
+  hand-offs.
+- The timing ECO (`flow/eco.tcl`) and the threshold ECO (`flow/vt_eco.tcl`)
+  are stages of the build; no ECO script or metal patch of an earlier
+  layout is left outside it.
 - Queries that mix split lengths of 1, 2 and 4 blocks in one stream run
   slower than one split length. On the repaired RTL, streams of 40 queries
   of 128 tokens (own probe: a scratch case built with the case generator's
