@@ -74,7 +74,10 @@ signoff-slice``'s command with ``--record``; make itself was not called),
 
 The clock items themselves all pass (port skew and clock slew at every
 corner), so the pending row for the clocks was stale and is removed; the
-FAIL comes from that row alone. Against E1:
+FAIL comes from that row alone. With the row removed, ``signoff run
+signoff/attn_slice.toml -D variant=eco --only clocks -j 8 --out
+build/so/clocks_e2`` on the same database (19:11 to 20:18) gave ``PASS
+clocks 32 of 32 items passed``. Against E1:
 
 .. list-table::
    :header-rows: 1

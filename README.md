@@ -40,8 +40,9 @@ are setup (-71.2 ps at SS on 51 endpoints of the read staging's word
 select), hold (-0.1 ps at FF in shift and capture on one AHB input), slew
 and capacitance (38 and one pins), the IR drop of run E1 and the
 partition's verdict. The one failed item, clocks, failed only because
-its pending row had nothing left to excuse: every clock check passes, and
-the row is removed. The figures below come from the
+its pending row had nothing left to excuse: every clock check passes, the
+row is removed, and a run of the clocks item alone then passed it (32 of
+32). The figures below come from the
 runs and commits named in each row.
 
 ## Targets and measured results
