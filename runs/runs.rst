@@ -590,7 +590,7 @@ corner with 8 ps of uncertainty and the flow's 15 ps margin.
      - passes in func and bist; -0.0001 (shift and capture, FF, one endpoint from the port ahb_hwdata[29])
      - none, in both of the ECO's full global routes
      - detailed route: 0 violations after nine passes (44,471 after the first), 98.7 min at 12 threads, 37.0 GB
-     - sign-off (``signoff run signoff/attn_slice.toml -D variant=eco -j 10 --record``, 77 min): SIGNOFF FAIL, 24 passed (routing, DRC and LVS among them); failed: clocks, on its stale pending row alone (every clock item passes); open: ir, slack, electrical, levels; slew over 0.32 ns on 38 / 6 / 0 pins at SS / TT / FF, one capacitance pin; IR as E1; SLVT 4.1%; scan shift 16 of 16, four-state run and gate-level BIST (5,363 cycles) pass; flat timing fails setup in slow func and bist only
+     - sign-off (``signoff run signoff/attn_slice.toml -D variant=eco -j 10 --record``, 77 min): SIGNOFF FAIL, 24 passed (routing, DRC and LVS among them); failed: clocks, on its stale pending row alone (every clock item passes; with the row removed, ``--only clocks`` passes 32 of 32); open: ir, slack, electrical, levels; slew over 0.32 ns on 38 / 6 / 0 pins at SS / TT / FF, one capacitance pin; IR as E1; SLVT 4.1%; scan shift 16 of 16, four-state run and gate-level BIST (5,363 cycles) pass; flat timing fails setup in slow func and bist only
    * - B1
      - top bench
      - 7cf430b, then d897b9a

@@ -161,8 +161,9 @@ four-state run passes on both, the gate-level BIST passes all 31 macros in
 The top's release run cannot end better than SIGNOFF FAIL, since the release
 bars allow no open item. Neither level is signed off. The release goes ahead from the best routed
 databases, P11's partition and T26b's top. The top was rebuilt after the
-release (run T27) and given the timing ECO (run E1, below); no release has
-been cut from them, and the open items below are E1's.
+release (runs T27 and E1), and the top of the current RTL was laid out as
+run E2; no release has been cut from them, and the open items below are
+E2's and P14's.
 
 ## Open
 
